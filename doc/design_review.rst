@@ -1,0 +1,151 @@
+Design review
+=============
+
+Before the RTL was written, the plan was read against the requirements by
+readers who had no part in it, each working concrete cases through it
+(ordinary operation, limits and errors and mode changes, budgets). A second
+reading later added the cases S1 to S4, which concern the scale crossing, the
+framing and the resets. Every finding was fixed in the plan or in the
+specification. The table gives the failing case, its severity, the fix and
+the test or run that covers it. Bench runs are named by their plusargs
+(``test=...``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An int4 sample at 16 lanes reads the next anchor's single word in the
+       slot of the next pair's row read, so each of 26 anchor changes costs a
+       cycle and F = 27 takes 1,430 cycles.
+     - high
+     - An int4 anchor word is read twice, in the two idle slots an int8
+       refill uses (one cycle before and one after the new anchor's first
+       issue), keeping elements 0 to 31 and then 32 to 63.
+     - ``test=workload_int4`` and ``test=workload_mixed``, each printing the
+       throughput figure
+   * - R2
+     - A sample whose row 0 is int8 and rows 1 to 26 int4 is read in one
+       format, so all 351 bytes are wrong with no status.
+     - high
+     - The format is per row: a 32-bit int4 mask a row buffer, written with
+       the metadata. An int4 dense row is sign-extended to 64 bytes.
+     - ``test=workload_mixed``, ``test=sizes``
+   * - R3
+     - Reading the metadata at the pair's issue and a plain array multiplier
+       put P and C at cycle 11 and the byte at cycle 22.
+     - high
+     - The metadata is read ahead of the issue by a fixed lead, the
+       correction terms are a pipeline of their own, and the multipliers are
+       Booth encoded and timed in the kit at SS before the datapath froze.
+     - The depth test (every pair exactly 19 cycles from issue to its
+       staging word), the assertion in ``piu_part``, placed timing at SS
+   * - R4
+     - A sample with F = 1 has no pair, so no byte closes its vector and
+       egress stalls.
+     - high
+     - The packer closes a vector by byte count, 64 + F(F-1)/2, with F from
+       the ingress. The sequencer frees an F = 1 buffer at once.
+     - ``test=sizes`` (F = 1, 2, 32 and back-to-back samples of different F)
+   * - R5
+     - A missing last flag merges two samples, and every later vector is one
+       sample late.
+     - high
+     - Framing rules: a first beat of row 0 always opens a sample, every beat
+       is checked, the first bad beat closes the sample and sets
+       ``STATUS.FRAME``, and beats are dropped up to the next row 0.
+     - ``test=malformed``
+   * - R6
+     - After a core reset a sample in the first cycle uses the default scale,
+       because the reload crosses two domains.
+     - high
+     - A core-side valid bit, cleared by the core reset and set by the next
+       transfer, holds ``in_ready`` low until the copy is loaded.
+     - ``test=reset_core``, ``test=reset_both``
+   * - R7
+     - A reset that falls just after a clock edge leaves ``in_ready``,
+       ``out_valid`` or ``reg_ack`` high for one more edge, and the sender
+       counts a transfer that the reset drops.
+     - high
+     - The three outputs are gated by an asynchronously asserted reset chain
+       of their own domain.
+     - Handshake monitor in every run, reset runs at random times
+   * - R8
+     - An FP16 subnormal bias treated as special gives a defined byte where
+       the formula gives 85.
+     - high
+     - Subnormals are converted exactly. Only infinite or NaN inputs and NaN
+       results give the defined byte and ``STATUS.SPECIAL``.
+     - ``test=special``, the arithmetic unit test on the model's vectors
+   * - R9
+     - The top's grid designed with power-less partition abstracts carries a
+       fifth of the real load.
+     - medium
+     - The top's grid analysis adds each partition's power at its M6 pins.
+     - Top IR-drop run with the partitions' power (not run yet)
+   * - R10
+     - An int8 dense row is four 128-bit words that reach one single-port
+       bank in two cycles while partitions also write.
+     - medium
+     - A four-word dense-row buffer drains into the bank around partition
+       writes.
+     - ``test=stalls``, ``test=workload_int8``
+   * - R11
+     - A later sample's scale and F arrive while an earlier one runs on the
+       same partition, and one copy gives the earlier one the wrong values.
+     - medium
+     - Current and next copies of the per-sample values in each partition,
+       one for each row buffer.
+     - ``test=scales``
+   * - R12
+     - A 5 um south band has about 137 tracks for about 150 wires.
+     - medium
+     - South band 7 um, scan pins on the south edge beside their chains.
+     - Global route of the top with no overflow in the bands (not run yet)
+   * - R13
+     - Hold buffers on the 634 macro inputs, taps, the tree and repair push a
+       core sized from synthesized area above 54%.
+     - medium
+     - The core is sized for the final routed utilization, with the growth
+       derived in the plan.
+     - The floorplan check on the final partition database (placement only
+       so far)
+   * - S1
+     - A core reset alone with ``SCALE`` unchanged: the register side sees
+       no difference and starts no transfer, so the core's valid bit stays
+       low and ingress hangs.
+     - high
+     - The core's valid bit returns to ``reg_clk`` through a synchronizer,
+       and the register side repeats the transfer while it reads low.
+     - ``test=reset_core``
+   * - S2
+     - ``reg_rst_n`` released first, ``SCALE`` written while the core is in
+       reset: the core takes the pending default transfer and a waiting
+       sample uses the default scale.
+     - high
+     - ``in_ready`` also needs the register side's "current" bit, seen
+       through a synchronizer, and ``STATUS.PENDING`` tells software when a
+       write applies.
+     - ``test=reset_both``
+   * - S3
+     - A sample closed before row 0 is complete has F = 0, which the packer,
+       sequencer and model could each read differently.
+     - medium
+     - Such a sample closes as F = 1, with the missing dense elements zero,
+       in the specification, model, ingress, packer and sequencer.
+     - ``test=malformed``
+   * - S4
+     - An asynchronously asserted reset reaches the D logic of synchronous
+       reset flops inside their setup window, so a scale transfer can be
+       caught half reset.
+     - high
+     - Each domain has two chains: an asynchronously asserted one that gates
+       only ``in_ready``, ``out_valid`` or ``reg_ack``, and a plain
+       synchronizer of the raw reset for every synchronous reset flop.
+     - Structure, by the clock-domain crossing check on the final netlist
+       (not run yet)

@@ -1,0 +1,152 @@
+PIU implementation plan
+=======================
+
+The pairwise interaction unit (PIU) sits in a strip between the embedding
+gather engine (north) and the top-MLP engine (south). It takes the rows of a
+sample, forms the quantized dot product of every pair of rows, corrects it
+for the rows' scales, biases and row sums, requantizes it to int8 and streams
+the vector to the top-MLP engine. The chip has 16 such strips. This plan is
+the specification of the block's structure, timing, floorplan and clocking.
+What is seen at the ports is in the interface specification, and the
+arithmetic of a pair in the pair arithmetic note.
+
+Levels
+------
+
+========  =============  ===================================================
+Level     Module         Contents
+========  =============  ===================================================
+top       ``piu``        ingress distributor, row sum, output packer with two
+                         256x128 SRAMs, register file, reset synchronizers,
+                         band registers, four partitions
+partition ``piu_part``   pair sequencer, 512-bit anchor register, dot-product
+                         lanes, correction terms, fused multiply-add,
+                         requantization, two 64x256 row SRAMs, two 32x46
+                         metadata SRAMs
+========  =============  ===================================================
+
+The partition is hardened once and placed four times (``u_part0`` to
+``u_part3``), all R0, so one abstract and one set of port budgets serve every
+copy. Sample ``n`` after a core reset runs on partition ``n mod 4``.
+
+Clocks and modes
+----------------
+
+=============  ============  ==================  ==========================
+Clock          ``func``      ``shift``           Reaches
+=============  ============  ==================  ==========================
+``clk``        888.88 ps     10 ns               partitions, ingress,
+                                                 packer, SRAMs
+``reg_clk``    10 ns         10 ns               register file
+=============  ============  ==================  ==========================
+
+``reg_clk`` is asynchronous to ``clk``. The only signals that cross are the
+request and acknowledge of the scale transfer, the core's valid bit, the
+register side's "current" bit and the two status bits, each through a
+two-flop synchronizer, and the scale and clear data, which are held stable
+while the request is high. Setup is timed at SS (0.63 V, 100 C) and hold at
+SS and FF, with 27 ps of setup and 8 ps of hold uncertainty and a 5% derate.
+
+``shift`` holds ``scan_en`` and ``scan_mode`` at 1. Every flip-flop but the
+synchronizer stages is a scan flip-flop, so functional flip-flops use
+synchronous reset and the reset synchronizers are bypassed in test mode. The
+clock gates take ``scan_en`` as their test enable and pass the clock in
+shift.
+
+Resets
+~~~~~~
+
+Each domain has two reset chains. An asynchronously asserted, synchronously
+released chain gates only the handshake outputs (``in_ready`` and
+``out_valid``, or ``reg_ack``), so they fall with the reset. A plain two-flop
+synchronizer of the raw reset drives every synchronous-reset flip-flop, so an
+asynchronous assertion never reaches their D logic inside the setup window.
+The partitions get the synchronized core reset through band registers.
+
+Pipeline
+--------
+
+A partition issues a pair every 4 cycles at 16 lanes (``64/LANES`` in
+general). The issue is the cycle in which the row SRAM is read for the pair's
+first word. Anchor row ``i`` is held in flip-flops, and the streamed row
+``j`` is read from the row SRAM, 32 int8 elements or 64 int4 elements a word.
+
+===============================================  ======  =======
+Stage (16 lanes)                                 Cycles  Done at
+===============================================  ======  =======
+Row word read                                    2       2
+Lane products and lane sum of quarter 0          3       5
+Accumulate the four quarters                     4       9
+Fused multiply-add with P and C                  5       14
+Round half up and saturate                       1       15
+Partition output register                        1       16
+Band register and packer input register          2       18
+Packer staging word                              1       19
+Margin against the 21-cycle depth                2       21
+===============================================  ======  =======
+
+The depth is a constant for every pair. An assertion in the partition holds
+the byte at 16 cycles after the issue, and the project's depth test measures
+every pair from its issue to its staging word in the packer.
+
+The correction terms P and C of a pair are computed from the metadata of
+both rows and the sample's scale in a pipeline of their own, so the
+metadata is read a fixed lead ahead of the issue. The sequencer generates
+pairs in order, reads their metadata, and issues each pair after the lead.
+The anchor row is refilled in the row SRAM's idle read slots, one cycle
+before and one cycle after the new anchor's first issue, so an anchor change
+costs no cycle. At a sample switch the new anchor comes from the other
+buffer's SRAM, so the switch costs no cycle either when the next sample is
+complete.
+
+Throughput
+~~~~~~~~~~
+
+At F = 27 a sample has 351 pairs, so a partition needs 351 x 4 = 1,404
+cycles a sample. The four partitions run side by side, so four samples take
+1,404 cycles plus the switch overhead, and the specification's 1,420 leaves
+16 cycles for it. Ingress needs 54 beats a sample (15% of the port at that
+rate) and egress 26 words (7%).
+
+Memories
+--------
+
+=================  =====================  ======  ===========================
+Memory             Macro                  Count   Use
+=================  =====================  ======  ===========================
+Row store          ``fakeram7_64x256``    2 each  current and next sample,
+                                          copy    word = row * 2 + beat
+Metadata           ``fakeram_32x46``      2 each  scale, bias and row sum of
+                                          copy    each row
+Output buffer      ``fakeram_256x128``    2       bank = partition bit 0, two
+                                                  64-word regions a partition
+=================  =====================  ======  ===========================
+
+The macros' views are typical only, so every timing figure through them is an
+estimate, and the SDC derates them by 10%. ``fakeram7_64x256`` ships no
+behavioural model, so the project has its own for all three macros.
+
+Floorplan
+---------
+
+The strip is 5:1, its height set by the neighbours. The four partitions sit
+in a row, with the output packer, its SRAMs and the register file in a
+centre column. A 14 um north band carries the 256-bit row bus east and west
+from the ingress under the ``in_*`` pins, and a 7 um south band carries the
+result streams, the register port and the scan wires.
+
+Each partition has its row SRAMs flush with its north edge at the west and
+east sides, mirrored so that their pins face each other, with the anchor
+register and the lanes between them. The row-write pins land on the north
+edge between the macros. The correction, fused multiply-add and
+requantization stages fill the south half and end at the result pins on the
+south edge, and the metadata SRAMs sit beside the correction unit.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+Partitions route to M6 with their supply pins on M6. The top routes signals
+to M7 and its supplies on an M8/M9 mesh joined to the partitions' M6 pins.
+The specification's 3% static IR drop is shared out as 1% inside a partition
+and 2% at the top, since the drops add. Macro power is taken as 3.0 mW for a
+64x256, 0.5 mW for a 32x46 and 4.0 mW for a 256x128.
