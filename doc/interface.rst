@@ -177,7 +177,9 @@ value last acknowledged, whenever a clear is requested, after a register
 reset, and whenever the core reports that it holds no valid copy (after a core
 reset). ``PENDING`` is 1 from the edge that completes the write, or from a
 reset, until such a transfer has finished and the copy matches the register.
-While the core sees ``PENDING`` as 1 (up to 3 ``clk`` cycles late),
+It also reads 1 after a core reset, from at most 3 ``reg_clk`` cycles after
+``rst_n`` falls until the transfer after the release has finished, because
+the core then holds no valid copy. While the core sees ``PENDING`` as 1 (up to 3 ``clk`` cycles late),
 ``in_ready`` is low. So:
 
 * a sample whose first beat is accepted before the write's edge uses the old
@@ -218,9 +220,10 @@ both             both lengths        As both together. The first transfer after 
 The minimum lengths cover the two-flop synchronizers, the reset pipeline to
 the partitions and the handshake state on the reset side. A request on the
 register port in the first cycle after ``reg_rst_n`` rises is held until the
-release has passed the synchronizer, and completes from the third rising edge
-of ``reg_clk`` after the release. A beat offered in the first cycle after
-``rst_n`` rises waits for ``in_ready``.
+release has passed the synchronizer (two edges) and ``reg_ack`` has been
+registered (one more), so it completes on the fourth rising edge of
+``reg_clk`` after the release at the earliest. A beat offered in the first
+cycle after ``rst_n`` rises waits for ``in_ready``.
 
 Scan
 ----

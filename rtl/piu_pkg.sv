@@ -5,9 +5,10 @@ package piu_pkg;
   localparam int ROWS = 32;                // rows a sample at most
   localparam int ELEMENTS = 64;            // elements a row
   localparam int PARTITIONS = 4;
+  localparam int LANES = 16;               // lanes a partition, 16 or 32
 
   // PIPELINE DEPTHS (cycles from input valid to output valid)
-  localparam int CORRECT_LATENCY = 15;     // piu_correct
+  localparam int CORRECT_LATENCY = 14;     // piu_correct
   localparam int FMA_LATENCY = 5;          // piu_fma
   localparam int REQUANT_LATENCY = 1;      // piu_requant
 

@@ -1,0 +1,20 @@
+// Row store of one buffer: a 64x256 single-port SRAM, word = row * 2 + beat.
+module piu_row_ram (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [5:0]   address,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data       // valid only in the cycle after a read
+);
+
+  fakeram7_64x256 u_sram (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

@@ -1,0 +1,89 @@
+include = "signoff/piu.limits.toml"
+design = "design.json"
+
+# The build folder can be moved with -D build=FOLDER, to judge a scratch
+# database without touching the flow's own.
+[vars]
+build = "build"
+
+[files]
+synth = "$build/piu/1_synth.v"
+odb = "$build/piu/6_final.odb"
+gds = "$build/piu/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/piu.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/piu.sdc"]
+
+# MACROS
+[[macro]]
+name = "piu_part"
+lef = "$build/piu_part/piu_part.lef"
+gds = "$build/piu_part/6_final.gds"
+lib = { slow = "$build/piu_part/piu_part_ss.lib", typical = "$build/piu_part/piu_part_tt.lib", fast = "$build/piu_part/piu_part_ff.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["models/fakeram_32x46.sv"]
+
+# PORT BUDGETS
+# The scan chains are idle in func, and their pins take half a core period
+# each way so that every endpoint stays constrained.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.4444]
+output_ns = [0.0, 0.4444]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through the two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so the tester drives both resets as plain inputs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["transfer_request_reg", "register_current_reg", "core_ack_reg", "core_valid_reg", "core_frame_reg", "core_special_reg"]
+reason = "the scale handshake's request and acknowledge and the level status bits, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["transfer_scale[*]_reg", "transfer_clear[*]_reg"]
+reason = "held by the register side while its request is high, and taken by the core only on the synchronized request"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are word aligned, so the two low address bits are ignored"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and are stitched into chains after global placement"
+
+# POWER
+[power]
+workload = "test=workload_int8"

@@ -1,0 +1,68 @@
+include = "signoff/piu_part.limits.toml"
+design = "designs/piu_part.json"
+
+# The build folder can be moved with -D build=FOLDER, to judge a scratch
+# database without touching the flow's own.
+[vars]
+build = "build"
+
+[files]
+synth = "$build/piu_part/1_synth.v"
+odb = "$build/piu_part/6_final.odb"
+gds = "$build/piu_part/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/piu_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/piu_part.sdc"]
+
+# PORT BUDGETS
+# One set serves all four placements, because every port is registered next
+# to its pin and the top drives or takes it with a band register beside the
+# partition.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["models/fakeram_32x46.sv"]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition has no reset synchronizer to bypass, and keeps the pin so that its scan interface matches the top's"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and are stitched into chains after global placement"
+
+# POWER
+[power]
+workload = "test=workload_int8"
