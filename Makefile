@@ -1,0 +1,124 @@
+DESIGN ?= piu_part
+NUM_THREADS ?= 4
+ABSTRACT_SOURCE ?= 3_place
+CHECK_STAGE ?= 3_place
+
+export FLOW_HOME ?= /opt/orfs/flow
+export NUM_THREADS
+export TMPDIR ?= /tmp
+export QT_QPA_PLATFORM = offscreen
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
+LEVELS := piu_part piu
+CORNERS := ss tt ff
+
+# A stage reruns when the content of its inputs changes. Its stamp holds a
+# hash of them and is rewritten only when that hash differs, so make sees a
+# new date only then.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# The build folder may be a link to a cache that does not exist yet.
+$(shell test ! -L build || mkdir -p "$$(readlink build)")
+
+# STAGE INPUTS
+RTL := design.json $(wildcard rtl/*.sv)
+LIBRARY := flow/lib/setup.tcl flow/lib/checks.tcl
+PARTITION_VIEWS := build/piu_part/piu_part.lef $(foreach corner,$(CORNERS),build/piu_part/piu_part_$(corner).lib)
+
+level_inputs_piu_part :=
+level_inputs_piu := $(PARTITION_VIEWS)
+
+# LEVEL RULES
+define level_rules
+build/$(1)/stamps/synth: $(RTL) flow/synth.tcl FORCE
+	$$(stamp)
+
+build/$(1)/1_synth.v: build/$(1)/stamps/synth
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	DESIGN=$(1) OUT=$$@ REPORT=build/$(1)/reports/synth_cells.rpt \
+	  yosys -c flow/synth.tcl 2>&1 | tee build/$(1)/logs/1_synth.log > /dev/null
+
+build/$(1)/stamps/floorplan: build/$(1)/1_synth.v $(LIBRARY) flow/lib/scan.tcl flow/stages/floorplan.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1).sdc $$(level_inputs_$(1)) FORCE
+	$$(stamp)
+
+build/$(1)/2_floorplan.odb: build/$(1)/stamps/floorplan
+	@mkdir -p build/$(1)/logs
+	DESIGN=$(1) BUILD_DIR=build/$(1) $(OPENROAD) flow/stages/floorplan.tcl 2>&1 | tee build/$(1)/logs/2_floorplan.log
+
+build/$(1)/stamps/global_place: build/$(1)/2_floorplan.odb $(LIBRARY) flow/lib/scan.tcl flow/stages/global_place.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/eco.tcl constraints/$(1).sdc $$(level_inputs_$(1)) FORCE
+	$$(stamp)
+
+build/$(1)/3_1_place_gp.odb: build/$(1)/stamps/global_place
+	DESIGN=$(1) BUILD_DIR=build/$(1) $(OPENROAD) flow/stages/global_place.tcl 2>&1 | tee build/$(1)/logs/3_1_place_gp.log
+
+build/$(1)/stamps/place: build/$(1)/3_1_place_gp.odb $(LIBRARY) flow/lib/reports.tcl flow/stages/place.tcl \
+    flow/$(1)/setup.tcl constraints/$(1).sdc $$(level_inputs_$(1)) FORCE
+	$$(stamp)
+
+build/$(1)/3_place.odb: build/$(1)/stamps/place
+	DESIGN=$(1) BUILD_DIR=build/$(1) $(OPENROAD) flow/stages/place.tcl 2>&1 | tee build/$(1)/logs/3_place.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# PARTITION ABSTRACT
+# The LEF and each corner's Liberty come from sessions of their own, since
+# a session with several corners gives every view the slow clock-to-output.
+build/piu_part/stamps/abstract: build/piu_part/$(ABSTRACT_SOURCE).odb $(LIBRARY) flow/stages/abstract.tcl \
+    flow/piu_part/setup.tcl constraints/piu_part.sdc FORCE
+	$(stamp)
+
+build/piu_part/piu_part.lef: build/piu_part/stamps/abstract
+	DESIGN=piu_part BUILD_DIR=build/piu_part ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEW=lef \
+	  $(OPENROAD) flow/stages/abstract.tcl 2>&1 | tee build/piu_part/logs/abstract_lef.log
+
+build/piu_part/piu_part_%.lib: build/piu_part/stamps/abstract
+	DESIGN=piu_part BUILD_DIR=build/piu_part ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEW=$* \
+	  $(OPENROAD) flow/stages/abstract.tcl 2>&1 | tee build/piu_part/logs/abstract_$*.log
+
+# TARGETS
+.PHONY: synth floorplan global-place place abstract ci-flow check-floorplan early-piu_part early-piu ci FORCE
+
+synth: build/$(DESIGN)/1_synth.v
+floorplan: build/$(DESIGN)/2_floorplan.odb
+global-place: build/$(DESIGN)/3_1_place_gp.odb
+place: build/$(DESIGN)/3_place.odb
+abstract: $(PARTITION_VIEWS)
+
+# The flow through global placement of the partition, held to its
+# constraints, macros and supplies.
+ci-flow: build/piu_part/3_1_place_gp.odb
+	DESIGN=piu_part BUILD_DIR=build/piu_part CHECK_STAGE=3_1_place_gp \
+	  $(OPENROAD) flow/stages/check.tcl 2>&1 | tee build/piu_part/logs/ci_flow.log
+
+check-floorplan: build/$(DESIGN)/$(CHECK_STAGE).odb
+	DESIGN=$(DESIGN) BUILD_DIR=build/$(DESIGN) CHECK_STAGE=$(CHECK_STAGE) \
+	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee build/$(DESIGN)/logs/check_floorplan_$(CHECK_STAGE).log
+
+# EARLY SIGN-OFF
+# Constraints and taps of the placed partition, and the top's constraints on
+# its synthesized netlist.
+early-piu_part: build/piu_part/3_1_place_gp.odb
+	signoff run signoff/piu_part.toml --early $< --out build/signoff/early_piu_part
+
+early-piu: build/piu/1_synth.v
+	signoff run signoff/piu.toml --early $< --out build/signoff/early_piu
+
+# The continuous-integration run: the project's tests, the bench under the
+# sign-off command, the partition through global placement with its checks,
+# and the early sign-off of both levels.
+ci: test ci-flow
+	$(MAKE) check-floorplan DESIGN=piu_part CHECK_STAGE=3_1_place_gp
+	$(MAKE) early-piu_part early-piu
+
+include tests/tests.mk

@@ -1,0 +1,40 @@
+# TOP NETLIST AFTER AN ECO
+# A partition ECO must leave the top's own netlist as it was: the same
+# instances of the same masters, on the same nets. The top takes no spare
+# cells for that reason. This compares the database in hand with the
+# netlist of a reference run, written by write_verilog.
+proc top_netlist_signature { } {
+  set lines {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        lappend pins "[[$iterm getMTerm] getName]=[$net getName]"
+      }
+    }
+    lappend lines "[$inst getName] [[$inst getMaster] getName] [lsort $pins]"
+  }
+  return [lsort $lines]
+}
+
+proc check_top_netlist_unchanged { reference_signature } {
+  require_files $reference_signature
+  set file [open $reference_signature]
+  set reference [split [string trim [read $file]] \n]
+  close $file
+  set current [top_netlist_signature]
+  set changed 0
+  foreach a $reference b $current {
+    if { $a != $b } {
+      incr changed
+      if { $changed <= 10 } {
+        puts "top netlist differs: $a | $b"
+      }
+    }
+  }
+  if { $changed > 0 } {
+    flow_fail "the top's own netlist changed in $changed places"
+  }
+  puts "top netlist unchanged: [llength $current] instances"
+}

@@ -1,0 +1,190 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set partitions [instances_of piu_part]
+set output_rams [instances_of fakeram_256x128]
+if { [llength $partitions] != 4 || [llength $output_rams] != 2 } {
+  flow_fail "expected four piu_part and two fakeram_256x128, found [llength $partitions] and [llength $output_rams]"
+}
+set partition_master [[lindex $partitions 0] getMaster]
+set partition_width [microns [$partition_master getWidth]]
+set partition_height [microns [$partition_master getHeight]]
+set ram_master [[lindex $output_rams 0] getMaster]
+set ram_width [microns [$ram_master getWidth]]
+set ram_height [microns [$ram_master getHeight]]
+set hold_buffer [$db findMaster BUFx2_ASAP7_75t_R]
+set macro_halo 1.08
+
+# OUTLINE
+# West to east: part0, channel, part1, centre column, part2, channel,
+# part3, with the partitions flush with the core's west and east edges.
+# The centre column holds the packer between the two output SRAMs, their
+# hold buffer bands and halos.
+set band_density 50
+set ram_band [expr { [signal_inputs $ram_master] * $hold_buffers_per_macro_input * [master_area $hold_buffer] \
+  / $ram_height / (1.0 - $band_density / 100.0) }]
+set centre_width [expr { 2 * ($ram_width + 2 * $macro_halo + $ram_band) + $packer_width }]
+set centre_width [expr { ceil($centre_width / 0.432) * 0.432 }]
+
+set core_x0 $core_margin_x
+set core_y0 $core_margin_y
+set core_width [expr { 4 * $partition_width + 2 * $partition_channel + $centre_width }]
+set core_height [expr { $south_band + $partition_height + $north_band }]
+set core_x1 [expr { $core_x0 + $core_width }]
+set core_y1 [expr { $core_y0 + $core_height }]
+set die_width [expr { $core_x1 + $core_margin_x }]
+set die_height [expr { $core_y1 + $core_margin_y }]
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# PARTITIONS
+# All four R0, so one abstract serves every copy.
+set partition_y [expr { $core_y0 + $south_band }]
+set x $core_x0
+foreach inst $partitions {
+  place_macro -macro_name [$inst getName] -orientation R0 -location [list $x $partition_y]
+  set x [expr { $x + $partition_width + $partition_channel }]
+  if { [$inst getName] == [[lindex $partitions 1] getName] } {
+    set centre_x0 [expr { $x - $partition_channel }]
+    set x [expr { $centre_x0 + $centre_width }]
+  }
+}
+
+# OUTPUT SRAMS
+# Pins facing each other across the packer, centred on the partition row.
+set ram_y [on_m4_track [expr { $partition_y + ($partition_height - $ram_height) / 2.0 }]]
+set centre_x1 [expr { $centre_x0 + $centre_width }]
+place_macro -macro_name [[lindex $output_rams 0] getName] -orientation MY \
+  -location [list [expr { $centre_x0 + $macro_halo }] $ram_y]
+place_macro -macro_name [[lindex $output_rams 1] getName] -orientation R0 \
+  -location [list [expr { $centre_x1 - $macro_halo - $ram_width }] $ram_y]
+
+foreach inst [macro_instances] {
+  $inst setPlacementStatus FIRM
+}
+
+# HOLD BUFFER ROOM
+set band_lines {}
+foreach inst $output_rams {
+  lappend band_lines [hold_band $inst $macro_halo $hold_buffers_per_macro_input $hold_buffer $band_density]
+}
+report_macros $reports_dir/floorplan_macros.rpt $band_lines
+
+report_to_file $reports_dir/floorplan_sizing.rpt {
+  puts "Strip outline"
+  puts [format "  partition            %9.3f x %.3f um" $partition_width $partition_height]
+  puts [format "  bands                %9.3f um north, %.3f um south" $north_band $south_band]
+  puts [format "  channels             %9.3f um" $partition_channel]
+  puts [format "  centre column        %9.3f um (SRAMs %.3f, halos %.3f, bands %.3f, packer %.3f)" \
+    $centre_width [expr { 2 * $ram_width }] [expr { 4 * $macro_halo }] [expr { 2 * $ram_band }] $packer_width]
+  puts [format "  core                 %9.3f x %.3f um" $core_width $core_height]
+  puts [format "  die                  %9.3f x %.3f um, %.2f:1" $die_width $die_height \
+    [expr { $die_width / $die_height }]]
+}
+
+# PINS
+# Ingress and clock at the north centre, above the ingress and row sum.
+# Egress and the top's own scan chains at the south centre, under the
+# packer. Each partition's scan pins straight below its own. The register
+# port on the west edge in the south band, which carries it to the centre.
+set centre [expr { ($centre_x0 + $centre_x1) / 2.0 }]
+set north_pins {}
+foreach port {in_valid in_ready in_side in_data clk rst_n} {
+  lappend north_pins {*}[port_names $port]
+}
+set_io_pin_constraint -region top:[expr { $centre - 40 }]-[expr { $centre + 40 }] -pin_names $north_pins -group -order
+
+set south_pins {}
+foreach port {out_valid out_ready out_last out_data scan_en scan_mode} {
+  lappend south_pins {*}[port_names $port]
+}
+foreach chain {32 33 34 35} {
+  lappend south_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set_io_pin_constraint -region bottom:[expr { $centre - 40 }]-[expr { $centre + 40 }] -pin_names $south_pins -group -order
+
+set scan_pin_count 0
+foreach inst $partitions {
+  set scan_x0 1e9
+  set scan_x1 -1e9
+  foreach mterm [$partition_master getMTerms] {
+    if { [string match scan_* [$mterm getName]] } {
+      set box [$mterm getBBox]
+      set scan_x0 [expr { min($scan_x0, [microns [$box xMin]]) }]
+      set scan_x1 [expr { max($scan_x1, [microns [$box xMax]]) }]
+    }
+  }
+  set origin [microns [lindex [$inst getLocation] 0]]
+  set chains {}
+  foreach iterm [$inst getITerms] {
+    if { [regexp {^scan_(in|out)\[[0-9]+\]$} [[$iterm getMTerm] getName]] } {
+      foreach bterm [[$iterm getNet] getBTerms] {
+        lappend chains [$bterm getName]
+      }
+    }
+  }
+  set chains [lsort -dictionary $chains]
+  incr scan_pin_count [llength $chains]
+  set_io_pin_constraint -region bottom:[expr { $origin + $scan_x0 - 4 }]-[expr { $origin + $scan_x1 + 4 }] \
+    -pin_names $chains -group -order
+}
+
+set west_pins {}
+foreach port {reg_clk reg_rst_n reg_req reg_we reg_addr reg_wdata reg_ack reg_rdata} {
+  lappend west_pins {*}[port_names $port]
+}
+set_io_pin_constraint -region left:[expr { $core_y0 + 0.5 }]-[expr { $partition_y - 0.5 }] -pin_names $west_pins
+
+set placed_pins [expr { [llength [concat $north_pins $south_pins $west_pins]] + $scan_pin_count }]
+if { $placed_pins != [llength [$block getBTerms]] } {
+  flow_fail "pin plan names $placed_pins of [llength [$block getBTerms]] ports"
+}
+place_pins -hor_layers $west_pin_layers -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks
+
+# TAPS
+# Rows under 14 um, in the channels and beside the SRAMs, would get no tap,
+# so they are not made at all.
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
+
+# SCAN FLOPS
+scan_replace_flops scan_en
+
+# POWER GRID
+# The top's own rows get the partition's rails and M5/M6 straps. An M7
+# layer of straps crosses the partitions' M6 supply pins, and an M8/M9 mesh
+# over the whole strip carries the current from the chip's bumps. The M9
+# straps are the strip's supply pins.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# V6 needs 45 nm between cuts where pdngen's arrays leave 34 nm, and a
+# 78 nm pitch gives 46. V8 arrays at pdngen's own pitch fail the GDS wire
+# check, which a 114 nm pitch passes.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name partitions -macro -cells piu_part -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen

@@ -1,0 +1,36 @@
+set sdc_file constraints/piu_part.sdc
+set macro_lefs [list \
+  $platform_dir/lef/fakeram7_64x256.lef \
+  $platform_dir/lef/fakeram_32x46.lef]
+set macro_views [list \
+  [platform_macro_view fakeram7_64x256] \
+  [platform_macro_view fakeram_32x46]]
+
+# LAYERS
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_signal_layer M6
+set supply_pin_layer M6
+set pin_layer M5
+
+# OUTLINE
+# The core's north edge lies on both the row and the M4 track grid (a
+# multiple of 2.16 um), so the row SRAMs can be flush with it and keep their
+# pins on track. A margin of one row keeps the outer rails inside the die.
+set core_margin_x 0.432                ;# 8 sites, 9 M5 tracks
+set core_margin_y 0.27
+set core_height 94.77                  ;# north edge at 95.04 = 44 x 2.16 um
+set target_utilization 0.54            ;# final, routed
+set place_density 0.62
+
+# GROWTH FROM SYNTHESIS TO ROUTING
+set repair_growth 0.12                 ;# timing and design repair
+set tree_growth 0.03                   ;# clock tree
+set hold_buffers_per_macro_input 5
+
+# SCAN
+set scan_domains {clk {0 1 2 3 4 5 6 7}}
+
+# PLACEMENT
+set spare_cells 1
+set utilization_band {0.50 0.58}       ;# floorplan check, final target inside it

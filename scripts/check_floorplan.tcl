@@ -1,0 +1,558 @@
+set design $::env(DESIGN)
+set stage $::env(CHECK_STAGE)
+set build_dir $::env(BUILD_DIR)
+set misses 0
+
+proc result { name ok figure } {
+  global misses
+  if { $ok } {
+    puts [format "CHECK %-28s PASS  %s" $name $figure]
+  } else {
+    puts [format "CHECK %-28s FAIL  %s" $name $figure]
+    incr misses
+  }
+}
+
+proc stop { message } {
+  puts "CHECK FAIL  $message"
+  exit 1
+}
+
+# INPUTS
+set odb $build_dir/$stage.odb
+set limits signoff/$design.limits.toml
+set chain_report $build_dir/reports/scan_chains.rpt
+foreach path [list $odb $limits flow/$design/setup.tcl flow/lib/scan.tcl] {
+  if { ![file exists $path] } {
+    stop "missing input $path"
+  }
+}
+if { ![regexp {^(2_floorplan|3_1_place_gp|3_place)$} $stage] } {
+  stop "no check is defined for stage $stage"
+}
+set stitched [expr { $stage != "2_floorplan" }]
+if { $stitched && ![file exists $chain_report] } {
+  stop "missing input $chain_report"
+}
+
+# Level settings, read as the flow reads them
+set FLOW_HOME $::env(FLOW_HOME)
+set platform_dir $FLOW_HOME/platforms/asap7
+proc platform_macro_view { master } {
+  return {}
+}
+source flow/$design/setup.tcl
+source flow/lib/scan.tcl
+read_db $odb
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+proc microns { dbu } {
+  return [ord::dbu_to_microns $dbu]
+}
+proc dbu { microns } {
+  return [ord::microns_to_dbu $microns]
+}
+proc area { box } {
+  return [expr { [microns [expr { [$box xMax] - [$box xMin] }]] * [microns [expr { [$box yMax] - [$box yMin] }]] }]
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend macros $inst
+  }
+}
+set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
+proc macros_of { pattern } {
+  global macros
+  set found {}
+  foreach inst $macros {
+    if { [string match $pattern [[$inst getMaster] getName]] } {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+# UTILIZATION
+# Cells, taps and macros over the core, as sign-off counts it. For the
+# partition the figure is also carried forward to the routed design with
+# the growth that the floorplan sized the core for: repair and tree before
+# placement repair, the tree alone after it, and the hold buffers.
+set cell_area 0.0
+set tap_area 0.0
+set macro_area 0.0
+set macro_inputs 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  if { [$master isBlock] } {
+    set macro_area [expr { $macro_area + [area $box] }]
+    foreach mterm [$master getMTerms] {
+      if { [$mterm getSigType] == "SIGNAL" && [$mterm getIoType] == "INPUT" && [$mterm getName] != "clk" } {
+        incr macro_inputs
+      }
+    }
+  } elseif { [string match TAPCELL* [$master getName]] } {
+    set tap_area [expr { $tap_area + [area $box] }]
+  } else {
+    set cell_area [expr { $cell_area + [area $box] }]
+  }
+}
+set core_area [area $core]
+set utilization [expr { ($cell_area + $tap_area + $macro_area) / $core_area }]
+lassign $utilization_band low high
+if { $design == "piu_part" } {
+  if { $stage == "3_place" } {
+    set growth [expr { 1.0 + $tree_growth }]
+  } else {
+    set growth [expr { 1.0 + $repair_growth + $tree_growth }]
+  }
+  set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set hold_area [expr { $macro_inputs * $hold_buffers_per_macro_input \
+    * [microns [$hold_master getWidth]] * [microns [$hold_master getHeight]] }]
+  set final [expr { ($cell_area * $growth + $hold_area + $tap_area + $macro_area) / $core_area }]
+  result utilization [expr { $final >= $low && $final <= $high }] \
+    [format "%.1f%% now, %.1f%% expected when routed, band %.0f-%.0f%%" \
+      [expr { 100 * $utilization }] [expr { 100 * $final }] [expr { 100 * $low }] [expr { 100 * $high }]]
+} else {
+  set free_area [expr { $core_area - $macro_area }]
+  set own [expr { ($cell_area + $tap_area) / $free_area }]
+  result utilization [expr { $own >= $low && $own <= $high }] \
+    [format "%.1f%% of the area outside the macros, band %.0f-%.0f%% (%.1f%% with the macros)" \
+      [expr { 100 * $own }] [expr { 100 * $low }] [expr { 100 * $high }] [expr { 100 * $utilization }]]
+}
+
+# MACRO ORIENTATION AND POSITION
+# SRAM pins lie on the master's west edge: MY turns them east, R0 keeps
+# them west. Each pair must face each other, and every partition is R0.
+proc pin_edge { inst } {
+  set box [$inst getBBox]
+  if { [$inst getOrient] == "MY" } {
+    return [list east [$box xMax]]
+  }
+  if { [$inst getOrient] == "R0" } {
+    return [list west [$box xMin]]
+  }
+  return [list [$inst getOrient] 0]
+}
+proc check_facing_pair { name pair } {
+  lassign $pair west east
+  lassign [pin_edge $west] west_side west_x
+  lassign [pin_edge $east] east_side east_x
+  set west_box [$west getBBox]
+  set east_box [$east getBBox]
+  set ok [expr { [$west getOrient] == "MY" && [$east getOrient] == "R0" && $west_side == "east" &&
+                 $east_side == "west" && [$west_box xMax] < [$east_box xMin] }]
+  result "orientation $name" $ok [format "%s %s (pins %s), %s %s (pins %s)" \
+    [$west getName] [$west getOrient] $west_side [$east getName] [$east getOrient] $east_side]
+}
+
+if { $design == "piu_part" } {
+  set row_rams [macros_of fakeram7_64x256]
+  set meta_rams [macros_of fakeram_32x46]
+  if { [llength $row_rams] != 2 || [llength $meta_rams] != 2 } {
+    stop "expected two row and two metadata SRAMs"
+  }
+  check_facing_pair "row SRAMs" $row_rams
+  check_facing_pair "metadata SRAMs" $meta_rams
+  set flush 1
+  foreach inst $row_rams {
+    set flush [expr { $flush && [[$inst getBBox] yMax] == [$core yMax] }]
+  }
+  set flush [expr { $flush && [[[lindex $row_rams 0] getBBox] xMin] == [$core xMin] &&
+                    [[[lindex $row_rams 1] getBBox] xMax] == [$core xMax] }]
+  result "row SRAMs flush north" $flush "north-west and north-east corners of the core"
+  set south 1
+  foreach inst $meta_rams {
+    set south [expr { $south && [microns [expr { [[$inst getBBox] yMin] - [$core yMin] }]] < 0.048 }]
+  }
+  result "metadata SRAMs south" $south "on the south edge of the core"
+} else {
+  set partitions [macros_of piu_part]
+  set output_rams [macros_of fakeram_256x128]
+  if { [llength $partitions] != 4 || [llength $output_rams] != 2 } {
+    stop "expected four partitions and two output SRAMs"
+  }
+  set all_r0 1
+  foreach inst $partitions {
+    set all_r0 [expr { $all_r0 && [$inst getOrient] == "R0" }]
+  }
+  result "orientation partitions" $all_r0 [join [lmap inst $partitions {format "%s %s" [$inst getName] [$inst getOrient]}] ", "]
+  check_facing_pair "output SRAMs" $output_rams
+  set gaps {}
+  set ok 1
+  foreach left [lrange $partitions 0 2] right [lrange $partitions 1 3] {
+    set gap [microns [expr { [[$right getBBox] xMin] - [[$left getBBox] xMax] }]]
+    lappend gaps [format %.3f $gap]
+    if { [$left getName] != [[lindex $partitions 1] getName] } {
+      set ok [expr { $ok && $gap > 0 && $gap <= 12.0 }]
+    }
+  }
+  result "partition channels" $ok "gaps $gaps um, channels at most 12 um"
+}
+
+# HALOS AND KEEP-OUTS
+# No row and no standard cell within the halo of a macro. Beside each SRAM
+# pin edge, the floorplan's band at half density while it steers placement,
+# and after that room left in it for the hold buffers.
+set halo [dbu 1.08]
+set halo_hits 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set x0 [expr { [$box xMin] - $halo + 1 }]
+  set y0 [expr { [$box yMin] - $halo + 1 }]
+  set x1 [expr { [$box xMax] + $halo - 1 }]
+  set y1 [expr { [$box yMax] + $halo - 1 }]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if { [$row_box xMin] < $x1 && [$row_box xMax] > $x0 && [$row_box yMin] < $y1 && [$row_box yMax] > $y0 } {
+      incr halo_hits
+    }
+  }
+}
+result halos [expr { $halo_hits == 0 }] "$halo_hits rows inside a 1.08 um halo of [llength $macros] macros"
+
+set band_lines {}
+set band_ok 1
+set srams [concat [macros_of fakeram*]]
+foreach inst $srams {
+  set box [$inst getBBox]
+  lassign [pin_edge $inst] side edge
+  set found 0
+  foreach blockage [$block getBlockages] {
+    set bbox [$blockage getBBox]
+    set touches [expr { $side == "east" ? abs([$bbox xMin] - [$box xMax] - $halo) <= 1 :
+                                         abs([$box xMin] - [$bbox xMax] - $halo) <= 1 }]
+    if { $touches && [$bbox yMin] == [$box yMin] && [$bbox yMax] == [$box yMax] } {
+      set found 1
+      lappend band_lines [format "%s %.1f um at %.0f%%" [$inst getName] [microns [expr { [$bbox xMax] - [$bbox xMin] }]] [$blockage getMaxDensity]]
+    }
+  }
+  if { !$stitched } {
+    set band_ok [expr { $band_ok && $found }]
+    continue
+  }
+  # After placement: cell density within 4 um of the pin edge, outside the halo
+  if { $side == "east" } {
+    set x0 [expr { [$box xMax] + $halo }]
+    set x1 [expr { $x0 + [dbu 4.0] }]
+  } else {
+    set x1 [expr { [$box xMin] - $halo }]
+    set x0 [expr { $x1 - [dbu 4.0] }]
+  }
+  set used 0.0
+  foreach cell [$block getInsts] {
+    if { [[$cell getMaster] isBlock] || ![$cell isPlaced] } {
+      continue
+    }
+    set cbox [$cell getBBox]
+    set dx [expr { min([$cbox xMax], $x1) - max([$cbox xMin], $x0) }]
+    set dy [expr { min([$cbox yMax], [$box yMax]) - max([$cbox yMin], [$box yMin]) }]
+    if { $dx > 0 && $dy > 0 } {
+      set used [expr { $used + [microns $dx] * [microns $dy] }]
+    }
+  }
+  set density [expr { $used / ([microns [expr { $x1 - $x0 }]] * [microns [expr { [$box yMax] - [$box yMin] }]]) }]
+  lappend band_lines [format "%s %.0f%% used beside its pins" [$inst getName] [expr { 100 * $density }]]
+  set band_ok [expr { $band_ok && $density <= 0.65 }]
+}
+if { $stitched } {
+  result "hold buffer room" $band_ok "[join $band_lines {; }] (at most 65%)"
+} else {
+  result "hold buffer bands" $band_ok "[join $band_lines {; }]"
+}
+
+# PIN SIDES
+proc pin_side { bterm } {
+  global die
+  set box [$bterm getBBox]
+  if { [$box yMax] == [$die yMax] } {
+    return north
+  }
+  if { [$box yMin] == [$die yMin] } {
+    return south
+  }
+  if { [$box xMin] == [$die xMin] } {
+    return west
+  }
+  if { [$box xMax] == [$die xMax] } {
+    return east
+  }
+  return inside
+}
+proc pin_group { name pattern side x0 x1 } {
+  global block
+  set count 0
+  set wrong {}
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getSigType] in {POWER GROUND} || ![regexp $pattern [$bterm getName]] } {
+      continue
+    }
+    incr count
+    set box [$bterm getBBox]
+    set x [microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+    if { [pin_side $bterm] != $side || ($side in {north south} && ($x < $x0 || $x > $x1)) } {
+      lappend wrong [$bterm getName]
+    }
+  }
+  set span [expr { $side in {north south} ? [format " between %.1f and %.1f um" $x0 $x1] : "" }]
+  result "pins $name" [expr { $count > 0 && [llength $wrong] == 0 }] \
+    [format "%d on the %s edge%s%s" $count $side $span \
+      [expr { [llength $wrong] ? ", misplaced: [lrange $wrong 0 5]" : "" }]]
+}
+
+if { $design == "piu_part" } {
+  set inner_west [microns [[[lindex $row_rams 0] getBBox] xMax]]
+  set inner_east [microns [[[lindex $row_rams 1] getBBox] xMin]]
+  pin_group "row write" {^row_} north $inner_west $inner_east
+  set inner_west [microns [[[lindex $meta_rams 0] getBBox] xMax]]
+  set inner_east [microns [[[lindex $meta_rams 1] getBBox] xMin]]
+  pin_group "results" {^res_} south $inner_west $inner_east
+  pin_group "clock and reset" {^(clk|rst_n)$} south $inner_west $inner_east
+  pin_group "scan" {^scan_} south $inner_west $inner_east
+} else {
+  set centre_west [microns [[[lindex $partitions 1] getBBox] xMax]]
+  set centre_east [microns [[[lindex $partitions 2] getBBox] xMin]]
+  pin_group ingress {^in_} north $centre_west $centre_east
+  pin_group "clock and reset" {^(clk|rst_n)$} north $centre_west $centre_east
+  pin_group egress {^out_} south $centre_west $centre_east
+  pin_group "register port" {^reg_} west 0 0
+  pin_group "top scan" {^scan_(en|mode|in\[3[2-5]\]|out\[3[2-5]\])$} south $centre_west $centre_east
+  foreach part {0 1 2 3} {
+    set box [[lindex $partitions $part] getBBox]
+    set first [expr { 8 * $part }]
+    pin_group "scan of part$part" "^scan_(in|out)\\\[([join [lmap k {0 1 2 3 4 5 6 7} {expr {$first + $k}}] |])\\\]\$" \
+      south [microns [$box xMin]] [microns [$box xMax]]
+  }
+}
+
+# ROUTING LAYERS
+# The flow's layer settings and every pin and wire against the
+# specification's top layers.
+set file [open $limits]
+set text [read $file]
+close $file
+if { ![regexp {top_layer\s*=\s*"(M[0-9])"} $text -> limit_layer] ||
+     ![regexp {top_supply_layer\s*=\s*"(M[0-9])"} $text -> limit_supply_layer] } {
+  stop "no top_layer or top_supply_layer in $limits"
+}
+set limit_level [[$tech findLayer $limit_layer] getRoutingLevel]
+regexp {M[0-9]$} $signal_layers flow_top
+result "flow signal layers" [expr { $flow_top == $limit_layer && $top_signal_layer == $limit_layer }] \
+  "signals $signal_layers, clock $clock_layers, limit $limit_layer"
+set high {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      set is_supply [expr { [$bterm getSigType] in {POWER GROUND} }]
+      if { (!$is_supply && [$layer getRoutingLevel] > $limit_level) ||
+           ($is_supply && [$layer getName] != $limit_supply_layer) } {
+        lappend high "[$bterm getName] [$layer getName]"
+      }
+    }
+  }
+}
+set wired 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} || [$net getWire] == "NULL" } {
+    continue
+  }
+  incr wired
+  foreach shape [[$net getWire] getShapes] {
+    set layer [$shape getTechLayer]
+    if { [$layer getType] == "ROUTING" && [$layer getRoutingLevel] > $limit_level } {
+      lappend high "[$net getName] [$layer getName]"
+      break
+    }
+  }
+}
+set supply_pins "supply pins on $limit_supply_layer"
+result "pin and wire layers" [expr { [llength $high] == 0 }] \
+  "signal pins up to $limit_layer, $supply_pins, $wired routed nets[expr { [llength $high] ? ", over: [lrange $high 0 5]" : "" }]"
+if { $design == "piu" } {
+  set top_grid 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+          if { [$shape isVia] } {
+            continue
+          }
+          set top_grid [expr { max($top_grid, [[$shape getTechLayer] getRoutingLevel]) }]
+        }
+      }
+    }
+  }
+  result "supply grid layers" [expr { $top_grid == [[$tech findLayer $limit_supply_layer] getRoutingLevel] }] \
+    "grid reaches M$top_grid, limit $limit_supply_layer"
+}
+
+# SCAN
+# Every flop but a synchronizer stage is a scan flop. After global placement
+# each chain is traced in the netlist from its input port, through buffers
+# and inverters, from flop to flop by SI to its output port, and the chain
+# report must agree. Spare flops (spare_*) are on no chain by design.
+set scan_flops {}
+set plain {}
+set synchronizers 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [string match spare_* [$inst getName]] } {
+    continue
+  }
+  if { [string match SDFH* $master] } {
+    lappend scan_flops $inst
+  } elseif { [regexp {^(DFF|DHL|DLL|SDF)} $master] } {
+    if { [scan_is_synchronizer $inst] } {
+      incr synchronizers
+    } else {
+      lappend plain [$inst getName]
+    }
+  }
+}
+result "scan flops" [expr { [llength $plain] == 0 && [llength $scan_flops] > 0 }] \
+  "[llength $scan_flops] scan flops, $synchronizers synchronizer stages, [llength $plain] other flops[expr { [llength $plain] ? ": [lrange $plain 0 5]" : "" }]"
+
+# Loads reached from a net through buffers and inverters
+proc chain_loads { net depth } {
+  set loads {}
+  if { $depth > 16 } {
+    return $loads
+  }
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] == "OUTPUT" } {
+      lappend loads [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if { [string match SDFH* $master] && $pin == "SI" } {
+      lappend loads [list flop $inst]
+    } elseif { [regexp {^(BUF|INV|HB)} $master] } {
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          lappend loads {*}[chain_loads [$output getNet] [expr { $depth + 1 }]]
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+set chains {}
+dict for {clock indices} $scan_domains {
+  lappend chains {*}$indices
+}
+if { !$stitched } {
+  set open 0
+  foreach inst $scan_flops {
+    if { [[$inst findITerm SI] getNet] != "NULL" } {
+      incr open
+    }
+  }
+  result "scan chains" [expr { $open == 0 }] \
+    "[llength $chains] chains planned, stitched after global placement; $open flops already wired on SI"
+} else {
+  set report_lengths [dict create]
+  set file [open $chain_report]
+  foreach line [split [read $file] \n] {
+    set fields [split $line \t]
+    if { [string is integer -strict [lindex $fields 0]] } {
+      dict set report_lengths [lindex $fields 0] [lindex $fields 4]
+    }
+  }
+  close $file
+
+  set on_chain [dict create]
+  set traced {}
+  set chain_ok 1
+  foreach chain $chains {
+    set start [$block findBTerm "scan_in\[$chain\]"]
+    set net [$start getNet]
+    set length 0
+    set end ""
+    while { $net != "NULL" } {
+      set loads [chain_loads $net 0]
+      set flops [lsearch -all -inline -index 0 $loads flop]
+      set ports [lsearch -all -inline -index 0 $loads port]
+      if { [llength $flops] == 1 } {
+        set inst [lindex $flops 0 1]
+        if { [dict exists $on_chain [$inst getName]] } {
+          set end "loop at [$inst getName]"
+          break
+        }
+        dict set on_chain [$inst getName] $chain
+        incr length
+        set net [[$inst findITerm QN] getNet]
+      } elseif { [llength $flops] == 0 && [llength $ports] > 0 } {
+        set end [lindex $ports 0 1]
+        break
+      } else {
+        set end "[llength $flops] next flops"
+        break
+      }
+    }
+    set reported [expr { [dict exists $report_lengths $chain] ? [dict get $report_lengths $chain] : "none" }]
+    set ok [expr { $end == "scan_out\[$chain\]" && $reported == $length }]
+    set chain_ok [expr { $chain_ok && $ok }]
+    lappend traced "$chain:$length[expr { $ok ? "" : " (ends at $end, report $reported)" }]"
+  }
+  set missing [expr { [llength $scan_flops] - [dict size $on_chain] }]
+  set lengths [lmap item $traced {lindex [split $item :] 1}]
+  result "scan chains" [expr { $chain_ok && [dict size $report_lengths] == [llength $chains] }] \
+    "[llength $chains] chains traced, lengths [join $traced { }]"
+  result "scan flops on chains" [expr { $missing == 0 }] \
+    "[dict size $on_chain] of [llength $scan_flops] scan flops on a chain"
+}
+
+# PARTITION SCAN PORTS AT THE TOP
+if { $design == "piu" } {
+  set joined 0
+  set expected 0
+  foreach inst $partitions part {0 1 2 3} {
+    foreach k {0 1 2 3 4 5 6 7} {
+      set chain [expr { 8 * $part + $k }]
+      incr expected 2
+      set in_net [[$inst findITerm "scan_in\[$k\]"] getNet]
+      set reach 0
+      set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+      for { set hop 0 } { $hop < 8 && $net != "NULL" } { incr hop } {
+        if { $net == $in_net } {
+          set reach 1
+          break
+        }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+          set master [[[$iterm getInst] getMaster] getName]
+          if { [$iterm isInputSignal] && [regexp {^(BUF|INV)} $master] } {
+            set next [[[$iterm getInst] findITerm Y] getNet]
+          }
+        }
+        set net $next
+      }
+      incr joined $reach
+      set out_net [[$inst findITerm "scan_out\[$k\]"] getNet]
+      foreach load [chain_loads $out_net 0] {
+        if { $load == [list port "scan_out\[$chain\]"] } {
+          incr joined
+        }
+      }
+    }
+  }
+  result "partition chains" [expr { $joined == $expected }] "$joined of $expected partition scan pins joined to their ports"
+}
+
+if { $misses > 0 } {
+  puts "CHECK $design $stage: $misses checks failed"
+  exit 1
+}
+puts "CHECK $design $stage: every check passed"
