@@ -83,7 +83,7 @@
   "macros": ["fakeram7_64x256", "fakeram_32x46", "fakeram_256x128", "piu_part"],
   "platform": "asap7",
   "flow": {
-    "config": "flow/piu/config.mk",
+    "config": "flow/piu/setup.tcl",
     "sdc": ["constraints/piu.sdc"]
   },
   "goal": {

@@ -75,7 +75,7 @@
   "macros": ["fakeram7_64x256", "fakeram_32x46"],
   "platform": "asap7",
   "flow": {
-    "config": "flow/piu_part/config.mk",
+    "config": "flow/piu_part/setup.tcl",
     "sdc": ["constraints/piu_part.sdc"]
   },
   "goal": {

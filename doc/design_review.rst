@@ -147,5 +147,6 @@ the test or run that covers it. Bench runs are named by their plusargs
      - Each domain has two chains: an asynchronously asserted one that gates
        only ``in_ready``, ``out_valid`` or ``reg_ack``, and a plain
        synchronizer of the raw reset for every synchronous reset flop.
-     - Structure, by the clock-domain crossing check on the final netlist
-       (not run yet)
+     - The sign-off command's crossing check on the placed top: the raw
+       resets reach only the reset chains' first stages (run record
+       "Reset and crossing structure")

@@ -234,7 +234,7 @@ and the 36 chains shift one bit a cycle from ``scan_in[k]`` to
 ``p`` has chains ``8p`` to ``8p+7``), chains 32 to 34 in the top on ``clk``
 and chain 35 in the top on ``reg_clk``. The reset synchronizers are bypassed
 while ``scan_mode`` is 1. Every flip-flop is on a chain except the
-synchronizer stages.
+synchronizer stages and the unused spare flip-flops kept for changes.
 
 Partition ports
 ---------------

@@ -150,3 +150,87 @@ to M7 and its supplies on an M8/M9 mesh joined to the partitions' M6 pins.
 The specification's 3% static IR drop is shared out as 1% inside a partition
 and 2% at the top, since the drops add. Macro power is taken as 3.0 mW for a
 64x256, 0.5 mW for a 32x46 and 4.0 mW for a 256x128.
+
+Sizes
+~~~~~
+
+The plan's first sizes came from an estimate of 0.13 um2 a cell and 26,000
+cells a partition. The first synthesis (see the run record of that name) gave
+47,628 cells and 5,920 um2 for the partition at 16 lanes and 19,683 cells and
+2,703 um2 for the top's own logic, so the sizes below are derived from those
+figures. ``LANES`` stays at 16, the smallest the specification accepts.
+
+The partition's core is sized for 54% utilization on the final routed
+database, with utilization counted as cells, taps and macros over the core.
+
+=====================================  ===========
+Item                                   Area (um2)
+=====================================  ===========
+Standard cells after synthesis         5,890
+Scan flop swap (5,326 flops)           388
+Repair and clock tree (12% and 3%)     942
+Hold buffers at 634 macro inputs       231
+Taps                                   126
+Macros (two 64x256, two 32x46)         3,248
+Expected final area                    10,825
+Core at 54%                            20,047
+=====================================  ===========
+
+The strip is 5:1. Its height is the partition's die plus a 14 um north band
+for the row bus and a 7 um south band for the result streams, the register
+port and the scan wires. With the partition's core 127.17 um high (its north
+edge on the 2.16 um grid that keeps the row SRAMs flush and their pins on
+track), the partition is about 158 um wide, the strip about 149 um high and
+744 um long, and the centre column takes what four partitions and two 8 um
+channels leave, about 90 um. The flow derives these figures and prints them
+in each level's floorplan sizing report.
+
+Port budgets of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port is registered next to its pin inside the partition, and
+the top drives or takes it from a band register placed beside the pins. So
+a path across the boundary is a register, a short wire and a register, and
+one budget set holds in all four placements.
+
+* A cycle less the 27 ps setup uncertainty leaves 861.9 ps.
+* Inside, a pin-to-register or register-to-pin path (port buffer, short
+  wire, scan flop setup or clock-to-output, up to 30 ps of skew at the port
+  registers) needs about 100 to 140 ps at SS.
+* Outside, the band register's clock-to-output (50 to 80 ps), a short wire
+  and buffer (30 to 60 ps) and about 40 ps of skew between the levels need
+  about 130 to 180 ps.
+* The outside gets 500 ps each way (input and output delay, maximum 500 ps
+  and minimum 0), which leaves 362 ps inside, about twice what either side
+  needs.
+
+In shift every port has 4 ns each way, as at the top. Hold across the
+boundary is checked by flat timing.
+
+Scan
+~~~~
+
+Every flip-flop but the synchronizer stages is swapped for a scan flip-flop
+after the floorplan and stitched by location after global placement, one
+clock domain a chain. A partition has 8 chains of about 666 flops. The top
+has 3 chains on ``clk`` and 1 on ``reg_clk``. ASAP7's scan flip-flop has only
+an inverted output, so every chain inverts. No chain ends on a synchronizer's
+first stage. The spare flip-flops for the ECO are left off the chains until
+an ECO uses them.
+
+Clock trees
+~~~~~~~~~~~
+
+Each partition builds its own tree from ``clk``, with the clock gates as tree
+nodes. The SRAM clock pins are taken off the net before the tree is built and
+joined to the nearest leaf of the register tree afterwards, so the macros are
+clocked with the flops that read them. The top's tree drives the four
+partition clock pins and its own flops, balanced against the partition's
+latency from its timing view.
+
+ECO readiness
+~~~~~~~~~~~~~
+
+``piu_requant`` keeps its hierarchy through synthesis and placement. About
+0.5% of the partition's cells are spare gates and flops, in clusters beside
+the requantizer and spread over the core after global placement.

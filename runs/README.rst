@@ -1,0 +1,62 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at SS
+(0.63 V, 100 C) with the 27 ps setup uncertainty and a 5% derate. Hold is
+not timed before the clock tree. DRC is not run before routing, so that
+column is empty until then. Area is the standard-cell area of the level's
+own cells, macros and partitions aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-1
+     - piu_part
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 5,919.7
+     - `First synthesis <synthesis.rst>`_
+   * - synth-1
+     - piu
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2,702.5
+     - `First synthesis <synthesis.rst>`_
+   * - place-1
+     - piu_part
+     - placement (212.5 x 95.3 um)
+     - +80.3
+     - 0
+     - not timed
+     - 0
+     - not run
+     - 6,462.6
+     - `First placement <first_placement.rst>`_
+   * - place-1
+     - piu
+     - placement (931.8 x 116.9 um, 7.97:1)
+     - +8.0
+     - 0
+     - not timed
+     - 7,811
+     - not run
+     - 3,384.7
+     - `First placement <first_placement.rst>`_
