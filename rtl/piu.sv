@@ -80,7 +80,7 @@ module piu (
   logic        transfer_request;
   logic [31:0] transfer_scale;
   logic [1:0]  transfer_clear;
-  logic        register_current;
+  logic        transfer_current;
   logic        core_ack;
   logic        core_valid;
   logic        core_frame;
@@ -106,7 +106,7 @@ module piu (
     .transfer_request (transfer_request),
     .transfer_scale   (transfer_scale),
     .transfer_clear   (transfer_clear),
-    .register_current (register_current),
+    .transfer_current (transfer_current),
     .core_ack         (core_ack),
     .core_valid       (core_valid),
     .core_frame       (core_frame),
@@ -120,7 +120,7 @@ module piu (
     .transfer_request (transfer_request),
     .transfer_scale   (transfer_scale),
     .transfer_clear   (transfer_clear),
-    .register_current (register_current),
+    .transfer_current (transfer_current),
     .core_ack         (core_ack),
     .core_valid       (core_valid),
     .core_frame       (core_frame),

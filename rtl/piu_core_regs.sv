@@ -8,7 +8,7 @@ module piu_core_regs (
   input  logic        transfer_request,
   input  logic [31:0] transfer_scale,
   input  logic [1:0]  transfer_clear,
-  input  logic        register_current,
+  input  logic        transfer_current,
   output logic        core_ack,
   output logic        core_valid,
   output logic        core_frame,
@@ -34,7 +34,7 @@ module piu_core_regs (
 
   piu_sync u_current_sync (
     .clk (clk),
-    .d   (register_current),
+    .d   (transfer_current),
     .q   (scale_current)
   );
 

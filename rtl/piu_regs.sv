@@ -19,7 +19,7 @@ module piu_regs #(
   output logic        transfer_request,
   output logic [31:0] transfer_scale,       // held while transfer_request is high
   output logic [1:0]  transfer_clear,
-  output logic        register_current,
+  output logic        transfer_current,     // core copy matches the register
   input  logic        core_ack,
   input  logic        core_valid,
   input  logic        core_frame,
@@ -68,6 +68,7 @@ module piu_regs #(
   logic        status_write;
   logic [1:0]  clear_request;
   logic [31:0] read_value;
+  logic        register_current;
 
   assign reg_ack = ack_q & reset_gate_n;
   assign complete = reg_req & ack_q;
@@ -173,5 +174,11 @@ module piu_regs #(
       register_current <= idle && !start && !scale_change && clear_request == 2'b00;
     end
   end
+
+  // The logic above runs on for two edges after reg_rst_n falls, and a
+  // transfer that finishes then would report the old SCALE as current. The
+  // core must see PENDING from the assertion, so the reset gate clears the
+  // crossing at once, as it does reg_ack.
+  assign transfer_current = register_current & reset_gate_n;
 
 endmodule

@@ -50,6 +50,12 @@ model = ["models/fakeram7_64x256.sv"]
 name = "fakeram_32x46"
 model = ["models/fakeram_32x46.sv"]
 
+# The partition is tested where it stands, in the top's bench, so the top's
+# output SRAM needs its model here too.
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
