@@ -105,16 +105,19 @@ the test or run that covers it. Bench runs are named by their plusargs
    * - R12
      - A 5 um south band has about 137 tracks for about 150 wires.
      - medium
-     - South band 7 um, scan pins on the south edge beside their chains.
-     - Global route of the top with no overflow in the bands (not run yet)
+     - South band 7 um, scan pins on the south edge beside their chains. The
+       north band is 17.28 um, because at 14 um the shared row bus
+       overflowed over the inner partitions' band registers.
+     - Global route of the top after placement: no horizontal overflow, 224
+       vertical left on one net (run record "Placement on the 5:1 strip")
    * - R13
      - Hold buffers on the 634 macro inputs, taps, the tree and repair push a
        core sized from synthesized area above 54%.
      - medium
      - The core is sized for the final routed utilization, with the growth
        derived in the plan.
-     - The floorplan check on the final partition database (placement only
-       so far)
+     - The floorplan check on the placed partition (48.5% at placement,
+       sized for 54% routed); the final routed figure is not measured yet
    * - S1
      - A core reset alone with ``SCALE`` unchanged: the register side sees
        no difference and starts no transfer, so the core's valid bit stays

@@ -175,12 +175,12 @@ The core holds its own copy of ``SCALE``. The register side sends it across
 on a request and acknowledge handshake whenever the register differs from the
 value last acknowledged, whenever a clear is requested, after a register
 reset, and whenever the core reports that it holds no valid copy (after a core
-reset). ``PENDING`` is 1 from the edge that completes the write, or from a
-reset, until such a transfer has finished and the copy matches the register.
-It also reads 1 after a core reset, from at most 3 ``reg_clk`` cycles after
-``rst_n`` falls until the transfer after the release has finished, because
-the core then holds no valid copy. While the core sees ``PENDING`` as 1 (up to 3 ``clk`` cycles late),
-``in_ready`` is low. So:
+reset). ``PENDING`` is 1 from the edge that completes the write, or from the
+assertion of ``reg_rst_n``, until such a transfer has finished and the copy
+matches the register. It also reads 1 after a core reset, from at most 3
+``reg_clk`` cycles after ``rst_n`` falls until the transfer after the release
+has finished, because the core then holds no valid copy. While the core sees
+``PENDING`` as 1 (up to 3 ``clk`` cycles late), ``in_ready`` is low. So:
 
 * a sample whose first beat is accepted before the write's edge uses the old
   scale
@@ -211,8 +211,9 @@ Reset            Minimum length      Effect
 ``reg_rst_n``    4 ``reg_clk``       Returns ``SCALE`` and ``STATUS.PENDING`` handling to
                  cycles              their reset values and starts a transfer of the
                                      reset ``SCALE``. Samples in flight keep their scale
-                                     and finish. ``in_ready`` is low until the transfer
-                                     has finished.
+                                     and finish. ``in_ready`` is low from at most 3
+                                     ``clk`` cycles after the assertion until the
+                                     transfer has finished.
 both             both lengths        As both together. The first transfer after the
                                      later release loads the register's value.
 ===============  ==================  ===================================================

@@ -131,7 +131,7 @@ Floorplan
 
 The strip is 5:1, its height set by the neighbours. The four partitions sit
 in a row, with the output packer, its SRAMs and the register file in a
-centre column. A 14 um north band carries the 256-bit row bus east and west
+centre column. A 17.28 um north band carries the 256-bit row bus east and west
 from the ingress under the ``in_*`` pins, and a 7 um south band carries the
 result streams, the register port and the scan wires.
 
@@ -176,14 +176,33 @@ Expected final area                    10,825
 Core at 54%                            20,047
 =====================================  ===========
 
-The strip is 5:1. Its height is the partition's die plus a 14 um north band
-for the row bus and a 7 um south band for the result streams, the register
-port and the scan wires. With the partition's core 127.17 um high (its north
-edge on the 2.16 um grid that keeps the row SRAMs flush and their pins on
-track), the partition is about 158 um wide, the strip about 149 um high and
-744 um long, and the centre column takes what four partitions and two 8 um
-channels leave, about 90 um. The flow derives these figures and prints them
-in each level's floorplan sizing report.
+The strip is 5:1. Its height is the partition's die plus a north band for
+the row bus and a 7 um south band for the result streams, the register port
+and the scan wires. The partition's core is 127.17 um high (its north edge
+on the 2.16 um grid that keeps the row SRAMs flush and their pins on track),
+so it is 158.1 um wide.
+
+The north band is 17.28 um, not the first plan's 14 um. The row bus is one
+shared bus tapped by four band registers, and over the row-pin windows of
+part1 and part2 it passes the inner partitions' own band registers. At 14 um
+the global route overflowed there on M2, M4 and M6 (run record "Placement on
+the 5:1 strip"), and at 17.28 um the horizontal overflow is gone.
+
+===========================  ======================
+Item                         Size (um)
+===========================  ======================
+Partition die                158.976 x 127.710
+Strip height                 152.550 (7.02 south band, 127.71 partition, 17.28 north band, two 0.27 margins)
+Strip length for 5:1         762.750
+Channels                     8.208
+Centre column                109.728 (two SRAMs 33.44, halos 4.32, hold bands 2.40, packer 69.57)
+Die                          762.912 x 152.550, 5.001:1
+===========================  ======================
+
+The flow derives these figures and prints them in each level's floorplan
+sizing report. The register file sits beside its ``reg_*`` pins on the west
+edge, and its scale transfer and handshake wires run to the centre in the
+south band.
 
 Port budgets of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -60,3 +60,43 @@ own cells, macros and partitions aside.
      - not run
      - 3,384.7
      - `First placement <first_placement.rst>`_
+   * - place-2
+     - piu_part
+     - placement (158.976 x 127.710 um)
+     - +85.5
+     - 0
+     - not timed
+     - 0
+     - not run
+     - 6,433.6
+     - `Placement on the 5:1 strip <placement_5to1.rst>`_
+   * - place-2
+     - piu
+     - placement (746.496 x 149.310 um, 5.00:1)
+     - +71.6
+     - 0
+     - not timed
+     - 7,865
+     - not run
+     - 3,391.2
+     - `Placement on the 5:1 strip <placement_5to1.rst>`_
+   * - place-3
+     - piu
+     - placement (762.912 x 152.550 um, 5.00:1)
+     - +86.2
+     - 0
+     - not timed
+     - 224
+     - not run
+     - 3,344.3
+     - `Placement on the 5:1 strip <placement_5to1.rst>`_
+   * - crossing-1
+     - piu
+     - structure and crossings on the placed top
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Reset and crossing structure <crossings.rst>`_

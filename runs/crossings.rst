@@ -1,8 +1,8 @@
 Reset and crossing structure
 ============================
 
-The top's placed database (5:1 floorplan, scan stitched) was judged by the
-sign-off command's structure and crossing checks alone::
+The top's placed database of place-2 (5:1 floorplan, scan stitched) was
+judged by the sign-off command's structure and crossing checks alone::
 
    signoff run signoff/piu.toml --only structure,crossings -D build=<copy of the placed database>
 
@@ -32,3 +32,20 @@ synchronized request. The shift-mode entry for the resets (scheme other) is
 taken on its reason and is not verified, and the stability of the held data
 is left to the bench. This ran on a placed database, not a routed one, so it
 stands until the full sign-off run.
+
+After the register side's current bit was gated by its reset gate (so that
+the core sees PENDING from the assertion of ``reg_rst_n``), the crossing
+check was run again on the new top netlist, synthesized and linked into a
+database without placement. It first failed on the new path:
+
+.. code-block:: text
+
+   fail unlisted/func: 1 crossings with no [[crossing]] entry: u_reg_reset.chain[1]_reg (reg_clk)
+        to u_core_regs.u_current_sync.meta_reg (clk)
+
+The configuration now names the reset gate in the synchronizer's
+``gated_by`` and lists the gate's own crossing, and the check passes:
+
+.. code-block:: text
+
+   PASS  crossings    9 of 9 items passed, 26 s

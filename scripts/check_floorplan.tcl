@@ -192,6 +192,11 @@ if { $design == "piu_part" } {
     }
   }
   result "partition channels" $ok "gaps $gaps um, channels at most 12 um"
+
+  set ratio [expr { double([$die dx]) / [$die dy] }]
+  result "strip outline" [expr { abs($ratio / $aspect_ratio - 1.0) <= 0.01 }] \
+    [format "die %.3f x %.3f um, %.3f:1, %.0f:1 within 1%%" \
+      [microns [$die dx]] [microns [$die dy]] $ratio $aspect_ratio]
 }
 
 # HALOS AND KEEP-OUTS

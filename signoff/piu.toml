@@ -63,8 +63,15 @@ reason = "test mode bypasses the reset synchronizers, so the tester drives both 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["transfer_request_reg", "register_current_reg", "core_ack_reg", "core_valid_reg", "core_frame_reg", "core_special_reg"]
+from = ["transfer_request_reg", "u_regs.register_current_reg", "core_ack_reg", "core_valid_reg", "core_frame_reg", "core_special_reg"]
 reason = "the scale handshake's request and acknowledge and the level status bits, each through a two-flop synchronizer"
+gated_by = ["u_reg_reset.chain[1]_reg"]    # the register side's current bit is cleared by its reset gate from the assertion of reg_rst_n
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reg_reset.chain[1]_reg"]
+modes = ["func"]
+reason = "the register side's reset gate clears the current bit from the assertion of reg_rst_n, so the core sees PENDING at once; it reaches the core only through the current bit's two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

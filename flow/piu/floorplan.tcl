@@ -17,22 +17,30 @@ set macro_halo 1.08
 # OUTLINE
 # West to east: part0, channel, part1, centre column, part2, channel,
 # part3, with the partitions flush with the core's west and east edges.
-# The centre column holds the packer between the two output SRAMs, their
-# hold buffer bands and halos.
+# The strip is 5:1 and its height is fixed by the partition and the bands,
+# so the centre column takes the width left over, rounded to 0.432 um steps.
+# It holds the packer between the two output SRAMs, their hold buffer bands
+# and halos, and the ingress north of them.
 set band_density 50
 set ram_band [expr { [signal_inputs $ram_master] * $hold_buffers_per_macro_input * [master_area $hold_buffer] \
   / $ram_height / (1.0 - $band_density / 100.0) }]
-set centre_width [expr { 2 * ($ram_width + 2 * $macro_halo + $ram_band) + $packer_width }]
-set centre_width [expr { ceil($centre_width / 0.432) * 0.432 }]
+set core_height [expr { $south_band + $partition_height + $north_band }]
+set die_height [expr { $core_height + 2 * $core_margin_y }]
+set target_width [expr { $aspect_ratio * $die_height }]
+set centre_width [expr { $target_width - 2 * $core_margin_x - 4 * $partition_width - 2 * $partition_channel }]
+set centre_width [expr { round($centre_width / 0.432) * 0.432 }]
+set packer_width [expr { $centre_width - 2 * ($ram_width + 2 * $macro_halo + $ram_band) }]
+if { $packer_width < $min_packer_width } {
+  flow_fail [format "centre column of %.3f um leaves %.3f um for the packer, under %.3f um" \
+    $centre_width $packer_width $min_packer_width]
+}
 
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y
 set core_width [expr { 4 * $partition_width + 2 * $partition_channel + $centre_width }]
-set core_height [expr { $south_band + $partition_height + $north_band }]
 set core_x1 [expr { $core_x0 + $core_width }]
 set core_y1 [expr { $core_y0 + $core_height }]
 set die_width [expr { $core_x1 + $core_margin_x }]
-set die_height [expr { $core_y1 + $core_margin_y }]
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
@@ -71,15 +79,30 @@ foreach inst $output_rams {
 }
 report_macros $reports_dir/floorplan_macros.rpt $band_lines
 
+# SIDE BANDS
+# The bands outside the centre column are held to a low density during
+# global placement. They need room only for the band registers, the
+# register port and repeaters, and logic spread along them (the ingress,
+# the register block) would join the north and south bands across a
+# partition, where only M7 is free and runs north-south.
+set partition_y1 [expr { $partition_y + $partition_height }]
+foreach {x0 x1} [list $core_x0 $centre_x0 $centre_x1 $core_x1] {
+  create_blockage -region [list $x0 $core_y0 $x1 $partition_y] -max_density $side_band_density
+  create_blockage -region [list $x0 $partition_y1 $x1 $core_y1] -max_density $side_band_density
+}
+
 report_to_file $reports_dir/floorplan_sizing.rpt {
   puts "Strip outline"
-  puts [format "  partition            %9.3f x %.3f um" $partition_width $partition_height]
-  puts [format "  bands                %9.3f um north, %.3f um south" $north_band $south_band]
-  puts [format "  channels             %9.3f um" $partition_channel]
-  puts [format "  centre column        %9.3f um (SRAMs %.3f, halos %.3f, bands %.3f, packer %.3f)" \
-    $centre_width [expr { 2 * $ram_width }] [expr { 4 * $macro_halo }] [expr { 2 * $ram_band }] $packer_width]
+  puts [format "  partition die        %9.3f x %.3f um" $partition_width $partition_height]
+  puts [format "  height               %9.3f um = %.3f south band + %.3f partition + %.3f north band + 2 x %.3f margin" \
+    $die_height $south_band $partition_height $north_band $core_margin_y]
+  puts [format "  width for %.0f:1        %9.3f um = %.1f x %.3f um" $aspect_ratio $target_width $aspect_ratio $die_height]
+  puts [format "  centre column        %9.3f um = %.3f - 4 x %.3f partitions - 2 x %.3f channels - 2 x %.3f margin, in 0.432 um steps" \
+    $centre_width $target_width $partition_width $partition_channel $core_margin_x]
+  puts [format "  centre contents      %9.3f um SRAMs, %.3f halos, %.3f hold bands, %.3f packer" \
+    [expr { 2 * $ram_width }] [expr { 4 * $macro_halo }] [expr { 2 * $ram_band }] $packer_width]
   puts [format "  core                 %9.3f x %.3f um" $core_width $core_height]
-  puts [format "  die                  %9.3f x %.3f um, %.2f:1" $die_width $die_height \
+  puts [format "  die                  %9.3f x %.3f um, %.3f:1" $die_width $die_height \
     [expr { $die_width / $die_height }]]
 }
 

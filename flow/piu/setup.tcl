@@ -18,16 +18,21 @@ set pin_layer M5
 set west_pin_layers {M4 M6}
 
 # OUTLINE
-# The strip's height is the partition's plus the two bands. A channel of
-# 8.208 um (19 steps of 0.432 um) keeps every partition origin on both the
-# site and the M5 track grid.
+# The strip's height is the partition's plus the two bands, and its width
+# five times that. A channel of 8.208 um (19 steps of 0.432 um) keeps every
+# partition origin on both the site and the M5 track grid. The north band
+# is 64 rows, not 52: at 52 the global route overflowed on M2 and M4 above
+# part1 and part2, where the row bus to the outer partitions passes over
+# the inner partitions' band registers.
 set core_margin_x 0.432
 set core_margin_y 0.27
-set north_band 14.04                   ;# 52 rows: the 256-bit row bus
+set north_band 17.28                   ;# 64 rows: the row bus and the band registers
 set south_band 7.02                    ;# 26 rows: results, register port, scan
 set partition_channel 8.208
-set packer_width 24.192                ;# between the output SRAMs' bands
+set aspect_ratio 5.0
+set min_packer_width 24.192            ;# between the output SRAMs' bands
 set place_density 0.45
+set side_band_density 30               ;# bands outside the centre column, global placement only
 
 # GROWTH FROM SYNTHESIS TO ROUTING
 set hold_buffers_per_macro_input 5

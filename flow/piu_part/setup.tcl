@@ -19,7 +19,7 @@ set pin_layer M5
 # pins on track. A margin of one row keeps the outer rails inside the die.
 set core_margin_x 0.432                ;# 8 sites, 9 M5 tracks
 set core_margin_y 0.27
-set core_height 94.77                  ;# north edge at 95.04 = 44 x 2.16 um
+set core_height 127.17                 ;# north edge at 127.44 = 59 x 2.16 um
 set target_utilization 0.54            ;# final, routed
 set place_density 0.62
 

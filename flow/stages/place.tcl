@@ -10,6 +10,7 @@ set_parasitic_model
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
+
 estimate_parasitics -placement
 
 # DESIGN REPAIR
@@ -46,3 +47,14 @@ write_stage 3_place
 # REPORTS
 source flow/lib/reports.tcl
 report_placement $reports_dir
+
+# SMALL PICTURE
+# The full picture of a partition runs to over a megabyte, and the top's
+# cells are too small to be drawn at all, so a placement density map
+# without the cells is kept beside it for the repository.
+file delete -force $reports_dir/place_small.png
+save_image -width 1200 -display_option {Nets/* false} -display_option {{Instances/StdCells/*} false} \
+  -display_option {{Heat Maps/Placement Density} true} $reports_dir/place_small.png
+if { ![file exists $reports_dir/place_small.png] } {
+  flow_fail "no picture written to $reports_dir/place_small.png"
+}

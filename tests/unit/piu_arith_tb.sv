@@ -165,6 +165,7 @@ module piu_arith_tb;
   int seen_requant [];
   bit vector_failed [];
   int errors_printed;
+  int stray;                              // outputs with no vector behind them
   int issue_index;
   int index;
 
@@ -193,6 +194,7 @@ module piu_arith_tb;
       if (!known_tag(correct_out_tag)) begin
         $display("MISMATCH piu_correct gave an unknown tag %h", correct_out_tag);
         errors_printed++;
+        stray++;
       end else begin
         index = int'(correct_out_tag);
         seen_correct[index]++;
@@ -211,6 +213,7 @@ module piu_arith_tb;
       if (!known_tag(fma_tag)) begin
         $display("MISMATCH piu_fma gave an unknown tag %h", fma_tag);
         errors_printed++;
+        stray++;
       end else begin
         index = int'(fma_tag);
         seen_fma[index]++;
@@ -227,6 +230,7 @@ module piu_arith_tb;
       if (!known_tag(requant_tag)) begin
         $display("MISMATCH piu_requant gave an unknown tag %h", requant_tag);
         errors_printed++;
+        stray++;
       end else begin
         index = int'(requant_tag);
         seen_requant[index]++;
@@ -350,6 +354,8 @@ module piu_arith_tb;
         else
           passed++;
       end
+      failed += stray;
+      stray = 0;
       $display("mode %0d (a pair every %0d cycles): %0d vectors, %0d failed so far", mode, gap, vector_count, failed);
     end
 

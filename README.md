@@ -11,11 +11,14 @@ the register port and four copies of the partition `piu_part`, each with two
 the floating-point correction, fused multiply-add and requantization stages.
 The target is ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
-![Placed partition](runs/piu_part_place.png)
+![Placement density of the partition, row SRAMs at the north corners](runs/piu_part_place.png)
 
 The design is **not signed off**. The RTL, testbench, constraints and the
-flow through placement exist at full size at both levels. Clock trees,
-routing, GDS, sign-off and the requantization ECO are not done yet.
+flow through placement exist at full size at both levels, and every bench
+run passes. Clock trees, routing, GDS, sign-off and the requantization ECO
+are not done yet. The top's global route after placement still overflows by
+224 on one net, and mutants are below the bar (23 of 30 caught). The open
+items are in `signoff/pending` and the [run records](runs/README.rst).
 
 ## Targets
 
@@ -23,18 +26,18 @@ routing, GDS, sign-off and the requantization ECO are not done yet.
 | --- | --- | --- |
 | Four samples per 1,420 cycles at F = 27 | 1,404 for int8, int4 and mixed rows | bench `test=workload_int8`, `_int4`, `_mixed` under `signoff run --only bench` |
 | At most 21 cycles from issue to the output buffer | 19, the same for every pair | `make test-depth` |
-| Core clock 1.125 GHz at SS | partition WNS +85.5 ps, top see runs | `make place`, placement parasitics, ideal clocks ([record](runs/placement_5to1.rst)) |
+| Core clock 1.125 GHz at SS | WNS +85.5 ps partition, +86.2 ps top, TNS 0 | `make place`, placement parasitics, ideal clocks, place-2 and place-3 ([record](runs/placement_5to1.rst)) |
 | Hold at FF | not run | |
 | Register clock 100 MHz, asynchronous | crossings bounded in the SDC, early sign-off passes | `make early-piu` |
 | Modes `func` and `shift`, full scan, clock gating | SDC for both modes; 8 chains in the partition, 4 at the top, every non-synchronizer flop on a chain; clock gates on every wide register bank | `make check-floorplan` |
 | Port budgets 350/320 ps, 4 ns on the register port | in the SDC, early sign-off passes | `make early-piu` |
-| Outline 5:1 | 746.5 x 149.3 um, 5.00:1 | `make floorplan DESIGN=piu` |
-| Partition utilization 54% (final) | 48.5% at placement, sized for 54% routed | `make place DESIGN=piu_part` |
+| Outline 5:1 | 762.9 x 152.6 um, 5.00:1; partition 159.0 x 127.7 um | `make floorplan`, place-3 |
+| Partition utilization 54% (final) | 48.5% at placement, sized for 54% routed; routed figure not measured | place-2 |
 | Channels at most 12 um | 8.2 um | `make floorplan DESIGN=piu` |
 | Partitions to M6, top to M7, M8/M9 power | set in the flow and checked on the placed databases | `make check-floorplan` |
 | Static IR drop 3% (1% partition, 2% top) | not run | |
-| SLVT at most 35% of cells | 24.9% partition, 7.2% top, after placement | `make place` |
-| Partition 26,000 cells, top 15,000, unique 41,000 | 47,628, 19,683 and 67,311 after synthesis | `make synth` ([record](runs/synthesis.rst)) |
+| SLVT at most 35% of cells | 24.9% partition, 7.8% top, after placement | place-2, place-3 |
+| Partition 26,000 cells, top 15,000, unique 41,000 | after synthesis 47,628 (synth-1) and 19,328 (the synthesis of place-3), 66,956 unique; placed 48,204 and 21,201, 214,017 in the strip | [synthesis](runs/synthesis.rst), [placement](runs/placement_5to1.rst) |
 | Sign-off at both levels, flat timing | not run | |
 | ECO (round half to even, saturation at -127) | not started | |
 
