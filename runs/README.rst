@@ -100,3 +100,13 @@ own cells, macros and partitions aside.
      - 
      - 
      - `Reset and crossing structure <crossings.rst>`_
+   * - mutants-2
+     - piu
+     - mutants, 24 of 30 caught (bar 26), control group passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Mutants <mutants.rst>`_

@@ -94,3 +94,12 @@ reason = "scan flops replace the plain flops after the floorplan and are stitche
 # POWER
 [power]
 workload = "test=workload_int8"
+
+# EXTRA BENCH
+# Test mode bypasses the reset synchronizers, which the main bench never
+# enters, so a bench of its own holds the handshake outputs low from a reset
+# asserted in test mode.
+[[extra_bench]]
+top = "piu_scan_reset_tb"
+files = ["tb/piu_scan_reset_tb.sv"]
+plusargs = ["+test=scan_reset"]

@@ -17,7 +17,7 @@ The design is **not signed off**. The RTL, testbench, constraints and the
 flow through placement exist at full size at both levels, and every bench
 run passes. Clock trees, routing, GDS, sign-off and the requantization ECO
 are not done yet. The top's global route after placement still overflows by
-224 on one net, and mutants are below the bar (23 of 30 caught). The open
+224 on one net, and mutants are below the bar (24 of 30 caught, bar 26). The open
 items are in `signoff/pending` and the [run records](runs/README.rst).
 
 ## Targets
