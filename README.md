@@ -62,6 +62,8 @@ the bench and mutants under `signoff run --only lock,design,bench[,mutants]`,
 the partition through global placement with its constraint, macro and supply
 checks and the floorplan check, and `signoff run --early` at both levels.
 Items that fail and are known stand in `signoff/pending` with their figures.
+From a fresh clone with an empty `HOME` it took 20 minutes on this machine,
+a third of it the mutants.
 
 The flow, a level at a time (`DESIGN=piu_part` or `piu`, `NUM_THREADS=4` by
 default):
