@@ -27,7 +27,7 @@ def expect(condition, message):
         raise AssertionError(message)
 
 
-# SHARED ROUTINES
+# VALUE ROUTINES
 
 def value32(bits):
     return model.from_fp32(bits)

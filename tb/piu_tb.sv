@@ -1185,16 +1185,21 @@ module piu_tb;
 
     // ROW SCALES IN EVERY PARTITION
     // SCALE = 2**20 brings FP16 subnormal row scales into the byte range.
-    // The probes follow each other without a pause, four to a partition.
+    // Probes of one kind go in runs of four consecutive samples, so that
+    // each kind reaches every partition.
     write_scale(SCALE_SUBNORMAL_ROWS);
-    for (int i = 0; i < 32; i++) begin
-      send_sample(build_probe(SCALE_SUBNORMAL_ROWS, random_subnormal(), FP16_ONE, 8));
-      send_sample(build_probe(SCALE_SUBNORMAL_ROWS, FP16_ONE, random_subnormal(), 8));
+    for (int i = 0; i < 8; i++) begin
+      repeat (4)
+        send_sample(build_probe(SCALE_SUBNORMAL_ROWS, random_subnormal(), FP16_ONE, 8));
+      repeat (4)
+        send_sample(build_probe(SCALE_SUBNORMAL_ROWS, FP16_ONE, random_subnormal(), 8));
     end
     write_scale(SCALE_RESET);
-    for (int i = 0; i < 32; i++) begin
-      send_sample(build_probe(SCALE_RESET, random_normal(), FP16_ONE));
-      send_sample(build_probe(SCALE_RESET, FP16_ONE, random_normal()));
+    for (int i = 0; i < 8; i++) begin
+      repeat (4)
+        send_sample(build_probe(SCALE_RESET, random_normal(), FP16_ONE));
+      repeat (4)
+        send_sample(build_probe(SCALE_RESET, FP16_ONE, random_normal()));
     end
     drain();
     check_status(2'b00, "SPECIAL after finite row scales");
