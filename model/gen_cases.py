@@ -674,6 +674,16 @@ def special_set():
                    for row in rows(6)]
     cases.sample(sample_rows, calibrated_scale([sample_rows]))
 
+    # MANY PAIRS IN THE MIDDLE OF THE BYTE RANGE
+    # A low-order error in a correction term changes a byte only when the
+    # pair value lies near a rounding boundary, so these samples spread many
+    # pairs over the unsaturated range: subnormal row scales of every shift,
+    # and biases as large as the scales.
+    sample_rows = [row._replace(scale=random_subnormal16(rng) & 0x3FF) for row in rows(12, 'int8')]
+    cases.sample(sample_rows, calibrated_scale([sample_rows], level=60))
+    sample_rows = [row._replace(bias=random_fp16(rng, -8, -5)) for row in rows(12, 'int8')]
+    cases.sample(sample_rows, calibrated_scale([sample_rows], level=60))
+
     # INFINITE AND NAN ROW SCALES AND BIASES
     for changes in ([(2, 'scale', 0x7C00)], [(3, 'bias', 0x7E00)],
                     [(0, 'scale', 0xFC00), (1, 'bias', 0x7C00)], [(1, 'bias', 0xFC00), (4, 'scale', 0x7C01)]):
