@@ -35,7 +35,11 @@ The six survivors left:
 The first five datapath ones change low-order bits of a binary32 value,
 which the int8 byte shows only when the pair value lies close to a rounding
 boundary, or for a subnormal row scale of one particular leading-zero count.
-The test sets need samples built for that (pair values near ties, every
-subnormal shift), which are not written yet. The arithmetic unit test, which
+Two samples added to the special set for this (subnormal row scales of
+random shift, and biases as large as the scales, with the pair values spread
+over the unsaturated range) did not catch any of them in a third run (24 of
+30, 322 s on 10 cores). Samples built for each survivor (pair values placed
+near a rounding tie, each subnormal shift in every partition) are not
+written yet. The arithmetic unit test, which
 compares every binary32 step on 3,071 vectors, is not a bench of the top and
 does not count here. The miss stands in ``signoff/pending``.
