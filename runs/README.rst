@@ -110,3 +110,13 @@ own cells, macros and partitions aside.
      - 
      - 
      - `Mutants <mutants.rst>`_
+   * - mutants-4
+     - piu
+     - mutants, 26 of 30 caught (bar 26), control group passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Mutants <mutants.rst>`_

@@ -33,7 +33,7 @@ module piu_tb;
   localparam logic [31:0] SCALE_TWO = 32'h4000_0000;
   localparam logic [31:0] SCALE_HUGE = 32'h7F00_0000;      // 2**127
   localparam logic [31:0] SCALE_NAN = 32'h7FC0_0000;
-  localparam logic [31:0] SCALE_SUBNORMAL_ROWS = 32'h4980_0000;   // 2**20
+  localparam logic [31:0] SCALE_SUBNORMAL_ROWS = 32'h4A00_0000;   // 2**21
   localparam logic [15:0] FP16_ONE = 16'h3C00;
   localparam logic [15:0] FP16_INFINITY = 16'h7C00;
 
@@ -393,27 +393,71 @@ module piu_tb;
       significand = -significand;
   endfunction
 
-  // Byte of a pair with zero biases, SCALE = 2**k and one of the two row
-  // scales a power of two. Every step is then exact, so y = SCALE*sa*sb*D.
+  // An integer rounded to a 24-bit significand, to nearest with ties to even.
+  function automatic longint round_significand(longint value);
+    longint magnitude;
+    longint kept;
+    longint dropped;
+    longint halfway;
+    int width;
+    int shift;
+
+    magnitude = value < 0 ? -value : value;
+    width = 0;
+    while (width < 63 && (magnitude >>> width) != 0)
+      width++;
+    if (width <= 24)
+      return value;
+    shift = width - 24;
+    kept = magnitude >>> shift;
+    dropped = magnitude & ((longint'(1) <<< shift) - 1);
+    halfway = longint'(1) <<< (shift - 1);
+    if (dropped > halfway || (dropped == halfway && kept % 2 != 0))
+      kept++;
+    magnitude = kept <<< shift;
+    return value < 0 ? -magnitude : magnitude;
+  endfunction
+
+  // Byte of a pair with SCALE = 2**k and the anchor's bias zero. With a zero
+  // dense-row bias and one row scale a power of two every step is exact, so
+  // y = SCALE*sa*sb*D. With a dense-row bias b, both row scales are 1.0 and
+  // the anchor's row sum is 1, so C = SCALE*b exactly and y = SCALE*(D + b)
+  // rounded once.
   function automatic logic [7:0] probe_byte(logic [31:0] scale, logic [15:0] anchor_scale, logic [15:0] dense_scale,
-                                            int product);
+                                            logic [15:0] dense_bias, int product);
     longint anchor_significand;
     longint dense_significand;
+    longint bias_significand;
     longint value;
     longint half;
     longint rest;
     int anchor_exponent;
     int dense_exponent;
+    int bias_exponent;
     int exponent;
     int lowest;
 
     lowest = changed_rounding ? -127 : -128;
-    if (scale[30:23] == 8'hFF || anchor_scale[14:10] == 5'h1F || dense_scale[14:10] == 5'h1F)
+    if (scale[30:23] == 8'hFF || anchor_scale[14:10] == 5'h1F || dense_scale[14:10] == 5'h1F
+        || dense_bias[14:10] == 5'h1F)
       return 8'h00;
-    split_half(anchor_scale, anchor_significand, anchor_exponent);
-    split_half(dense_scale, dense_significand, dense_exponent);
-    value = anchor_significand * dense_significand * longint'(product);
-    exponent = anchor_exponent + dense_exponent + int'(scale[30:23]) - 127;
+    if (dense_bias[14:0] == 15'd0) begin
+      split_half(anchor_scale, anchor_significand, anchor_exponent);
+      split_half(dense_scale, dense_significand, dense_exponent);
+      value = anchor_significand * dense_significand * longint'(product);
+      exponent = anchor_exponent + dense_exponent;
+    end else begin
+      split_half(dense_bias, bias_significand, bias_exponent);
+      if (bias_exponent >= 0) begin
+        value = longint'(product) + (bias_significand <<< bias_exponent);
+        exponent = 0;
+      end else begin
+        value = (longint'(product) <<< -bias_exponent) + bias_significand;
+        exponent = bias_exponent;
+      end
+      value = round_significand(value);
+    end
+    exponent += int'(scale[30:23]) - 127;
     if (value == 0)
       return 8'h00;
 
@@ -423,7 +467,7 @@ module piu_tb;
         value = value > 0 ? 1000 : -1000;
       else
         value = value <<< exponent;
-    end else if (exponent < -40)
+    end else if (exponent < -60)
       value = 0;
     else begin
       half = longint'(1) <<< (-exponent - 1);
@@ -448,21 +492,22 @@ module piu_tb;
     end
   endfunction
 
-  function automatic void append_dense_beats(logic [7:0] dense [64], bit last, logic [15:0] scale = FP16_ONE);
+  function automatic void append_dense_beats(logic [7:0] dense [64], bit last, logic [15:0] scale = FP16_ONE,
+                                             logic [15:0] bias = 16'h0000);
     logic [255:0] first_half;
     logic [255:0] second_half;
     for (int e = 0; e < 32; e++) begin
       first_half[8 * e +: 8] = dense[e];
       second_half[8 * e +: 8] = dense[32 + e];
     end
-    append_beat(side_of(0, 1'b0, last, 1'b0, scale, 16'h0000), first_half);
+    append_beat(side_of(0, 1'b0, last, 1'b0, scale, bias), first_half);
     append_beat({1'b1, 2'(next_random()), 5'd0, 32'(next_random())}, second_half);
   endfunction
 
   // Two rows: a random int8 dense row, and an anchor row of int8 or int4
   // format with a single element of 1, so D is one element of the dense row.
   function automatic int build_probe(logic [31:0] scale, logic [15:0] anchor_scale, logic [15:0] dense_scale = FP16_ONE,
-                                     int largest = 60);
+                                     int largest = 60, logic [15:0] dense_bias = 16'h0000);
     int sample;
     int position;
     int product;
@@ -476,13 +521,15 @@ module piu_tb;
       dense[e] = 8'(next_random());
     position = random_range(0, 63);
     product = random_range(largest < 5 ? 1 : 5, largest);
+    if (dense_bias[14:0] != 15'd0)
+      product |= 1;
     if (next_random() % 2 == 1)
       product = -product;
     dense[position] = 8'(product);
     anchor_int4 = next_random() % 2 == 1;
 
     // ROWS
-    append_dense_beats(dense, 1'b0, dense_scale);
+    append_dense_beats(dense, 1'b0, dense_scale, dense_bias);
     if (anchor_int4) begin
       data = '0;
       data[4 * position +: 4] = 4'd1;
@@ -501,7 +548,7 @@ module piu_tb;
     // VECTOR
     append_dense_words(dense);
     word = '0;
-    word[7:0] = probe_byte(scale, anchor_scale, dense_scale, product);
+    word[7:0] = probe_byte(scale, anchor_scale, dense_scale, dense_bias, product);
     append_word(1'b1, word);
     close_sample_entry(sample);
     return sample;
@@ -1184,15 +1231,16 @@ module piu_tb;
     check_status(2'b00, "SPECIAL cleared after an infinite row scale");
 
     // ROW SCALES IN EVERY PARTITION
-    // SCALE = 2**20 brings FP16 subnormal row scales into the byte range.
-    // Probes of one kind go in runs of four consecutive samples, so that
-    // each kind reaches every partition.
+    // SCALE = 2**21 and D = 1 or -1 put a subnormal row scale of m * 2**-24
+    // at m/8, mostly short of saturation, so that a wrong low-order bit of
+    // its conversion shows in the byte. Probes of one kind go in runs of four
+    // consecutive samples, so that each kind reaches every partition.
     write_scale(SCALE_SUBNORMAL_ROWS);
     for (int i = 0; i < 8; i++) begin
       repeat (4)
-        send_sample(build_probe(SCALE_SUBNORMAL_ROWS, random_subnormal(), FP16_ONE, 8));
+        send_sample(build_probe(SCALE_SUBNORMAL_ROWS, random_subnormal(), FP16_ONE, 1));
       repeat (4)
-        send_sample(build_probe(SCALE_SUBNORMAL_ROWS, FP16_ONE, random_subnormal(), 8));
+        send_sample(build_probe(SCALE_SUBNORMAL_ROWS, FP16_ONE, random_subnormal(), 1));
     end
     write_scale(SCALE_RESET);
     for (int i = 0; i < 8; i++) begin
@@ -1201,6 +1249,14 @@ module piu_tb;
       repeat (4)
         send_sample(build_probe(SCALE_RESET, FP16_ONE, random_normal()));
     end
+
+    // ROUNDING OF THE FUSED MULTIPLY-ADD
+    // SCALE = 0.5 and an odd D put 0.5*D on a requantization tie, and a
+    // small dense-row bias b then decides on which side of it y is rounded.
+    write_scale(SCALE_HALF);
+    for (int i = 0; i < 16; i++)
+      repeat (4)
+        send_sample(build_probe(SCALE_HALF, FP16_ONE, FP16_ONE, 60, {1'(next_random()), 5'd0, 10'(random_range(1, 127))}));
     drain();
     check_status(2'b00, "SPECIAL after finite row scales");
 
