@@ -18,7 +18,7 @@ flow through placement exist at full size at both levels, and every bench
 run passes. Clock trees, routing, GDS, sign-off and the requantization ECO
 are not done yet. The top's global route after placement still overflows by
 224 on one net. Mutants pass the bar (26 of 30 caught). The open
-items are in `signoff/pending` and the [run records](runs/README.rst).
+items are in the [run records](runs/README.rst).
 
 ## Targets
 
@@ -61,8 +61,8 @@ It runs the model's self-checks, the arithmetic, partition and depth tests,
 the bench and mutants under `signoff run --only lock,design,bench[,mutants]`,
 the partition through global placement with its constraint, macro and supply
 checks and the floorplan check, and `signoff run --early` at both levels.
-Items that fail and are known stand in `signoff/pending` with their figures
-(none at present).
+Items that fail and are known stand in `signoff/pending` with their figures;
+none does at present, so the file is absent.
 From a fresh clone with an empty `HOME` it took 20 minutes on this machine,
 a third of it the mutants.
 
