@@ -662,6 +662,93 @@ def scales_set():
     return cases
 
 
+def spread_sum(rng, total, count):
+    """count int8 elements that add up to total."""
+    base, extra = divmod(total, count)
+    elements = [base + (1 if index < extra else 0) for index in range(count)]
+    for _ in range(4 * count):
+        first, second = rng.randrange(count), rng.randrange(count)
+        step = rng.randint(1, 40)
+        if first != second and elements[first] + step <= 127 and elements[second] - step >= -128:
+            elements[first] += step
+            elements[second] -= step
+    return elements
+
+
+def binade(value):
+    return model.to_fp32(value) >> 23 & 0xFF
+
+
+def cancelling_sample(rng, scale_exponent, negative):
+    """Rows whose w1 and w2 lie in one binade and differ by two of its ulps.
+
+    The anchor (row 1) fills elements 0 to 31 and the dense row elements 32
+    to 63, so D = 0 and y = C = +-SCALE. Both biases are +-1.0 and the row
+    scales are integers, so u = sa*Ra + 64*ba and v = sb*Rb are exact and
+    |u| - |v| = 1 with both in [2**22, 2**23).
+    """
+    while True:
+        dense_scale = rng.randint(1025, 2047)
+        dense_sum = -rng.randint(2049, 4096)
+        v = dense_scale * dense_sum
+        if not 1 << 22 < -v < (1 << 23) - 2:
+            continue
+        target = -v + 1 - 64
+        divisors = [number for number in range(max(1025, -(-target // 4064)), 2048) if target % number == 0]
+        if divisors:
+            break
+    anchor_scale = rng.choice(divisors)
+    anchor_sum = target // anchor_scale
+    anchor_bias = FP16_ONE
+    if negative:
+        anchor_sum, anchor_bias = -anchor_sum, 0xBC00
+    dense = model.Row([0] * 32 + spread_sum(rng, dense_sum, 32), fp16_exact(0, dense_scale, 0), FP16_ONE, 0)
+    anchor = model.Row(spread_sum(rng, anchor_sum, 32) + [0] * 32, fp16_exact(0, anchor_scale, 0), anchor_bias, 0)
+    scale = fp32(0, scale_exponent, 0)
+
+    values = [model.from_fp16(bits) for bits in (anchor.scale, anchor.bias, dense.scale, dense.bias)]
+    _, la, ma = model.anchor_terms(model.from_fp32(scale), values[0], values[1], anchor_sum)
+    w1 = model.mul(values[3], la)
+    w2 = model.mul(ma, model.mul(values[2], model.from_int(dense_sum)))
+    result = model.pair(scale, anchor.scale, anchor.bias, anchor_sum, dense.scale, dense.bias, dense_sum, 0)
+    if binade(w1) != binade(w2) or model.to_fp32(result.c) != fp32(int(negative), scale_exponent, 0):
+        raise RuntimeError('correction terms do not cancel to SCALE')
+    return [dense, anchor], scale
+
+
+def anchor_tie_sample(rng, scale_odd, scale_exponent, exact):
+    """Rows whose La = SCALE*sa*Ra is exact, or halfway with an even lower neighbour.
+
+    The dense row (row 0) is all -1 with scale and bias 1.0, and the anchor's
+    bias is zero, so D = -Ra, C = La and P*D = -SCALE*sa*Ra exactly. y is
+    then 0, or the rounding error of La, which is 2**z in magnitude with z
+    from -1 to 5 and changes sign if a wrong sticky bit rounds La up.
+    """
+    scale = fp32_of_fraction(Fraction(scale_odd) * Fraction(2) ** scale_exponent)
+    while True:
+        anchor_odd = rng.randrange(257, 2048, 2)
+        anchor_sum = rng.randrange(1, 8128, 2) * rng.choice((1, -1))
+        product = scale_odd * anchor_odd * abs(anchor_sum)
+        if exact:
+            exponent = rng.randint(-10, 0)
+            found = product.bit_length() <= 24
+        else:
+            exponent = rng.randint(-1, 5) - scale_exponent
+            found = product.bit_length() == 25 and product % 4 == 1
+        anchor_scale = fp16_exact(0, anchor_odd, exponent)
+        if found and anchor_scale is not None and (scale_odd * anchor_odd).bit_length() <= 24:
+            break
+    dense = model.Row([-1] * 64, FP16_ONE, FP16_ONE, 0)
+    anchor = model.Row(spread_sum(rng, anchor_sum, 64), anchor_scale, 0, 0)
+
+    result = model.pair(scale, anchor.scale, 0, anchor_sum, FP16_ONE, FP16_ONE, -64, -anchor_sum)
+    error = to_fraction(result.y)
+    half = Fraction(2) ** (exponent + scale_exponent)
+    if error != (0 if exact else -half if anchor_sum > 0 else half):
+        raise RuntimeError('y is not the rounding error of La')
+    return [dense, anchor], scale
+
+
 def special_set():
     cases = CaseSet('special', 0x5BEC)
     rng = cases.rng
@@ -724,6 +811,21 @@ def special_set():
             elements = [rng.randint(-bound, bound) for _ in range(64)]
             sample_rows.append(random_row(rng, int4, elements, scale=FP16_ONE, bias=0))
         cases.sample(sample_rows, scale)
+
+    # CANCELLING CORRECTION TERMS
+    # C is two ulps of w1, so a wrong zero test of the sum gives 0 for C.
+    for scale_exponent in (0, 3):
+        for negative in (0, 1, 0):
+            cases.sample(*cancelling_sample(rng, scale_exponent, negative))
+
+    # ANCHOR TERM ON A TIE
+    # A wrong low-order bit of SCALE*u rounds La up from a tie, which moves y
+    # by one ulp of La. The last group cancels y to an exact zero.
+    for scale_odd, scale_exponent in ((91, -4), (423, -7), (47, -3)):
+        for _ in range(4):
+            cases.sample(*anchor_tie_sample(rng, scale_odd, scale_exponent, exact=False))
+    for _ in range(2):
+        cases.sample(*anchor_tie_sample(rng, 91, -4, exact=True))
     return cases
 
 

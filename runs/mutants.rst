@@ -65,3 +65,92 @@ negation, the adder's zero test, the CSA tree bit (all low-order effects of
 the correction terms) and the ``started_q`` reset value, which the scale
 transfer masks because it always takes longer than the four-cycle start-up
 delay.
+
+Fifth run
+---------
+
+We read each of the four survivors in the mutated netlist of the fourth run
+and answered two of them with samples from the model, appended to the
+special set (``model/gen_cases.py``, which regenerates every file of
+``tests/cases/`` byte for byte). The ``special`` run sends the set four times
+with a single-row sample between passes, so every sample runs once in each
+partition. The set now holds 40 samples.
+
+* ``piu_fp_add.sv:138`` (``u_part1.u_correct.u_c``). The zero test of the
+  sum misses only the sum ``0x10``, that is two ulps of the larger operand
+  after a cancellation. Six samples make ``w1`` and ``w2`` lie in one binade
+  and differ by exactly two ulps: integer row scales, biases of +-1.0, the
+  anchor on elements 0 to 31 and the dense row on 32 to 63, so ``D = 0``
+  and ``y = C = +-SCALE`` with ``SCALE`` = 1.0 or 8.0. The mutant gives
+  ``C = 0`` and a zero byte.
+* ``piu_fp_csa.sv:41`` (``u_part0.u_correct.u_la``). A carry bit forced to 1
+  adds a low-order bit to the product ``SCALE*u``, which changes ``La`` only
+  when the exact product is a tie. Twelve samples make ``SCALE*sa*Ra`` a tie
+  whose lower neighbour is even (three values of ``SCALE``), with a dense
+  row of -1 so that ``D = -Ra``, ``C = La`` and ``y`` is the rounding error
+  of ``La``, of 2**z with z from -1 to 5. The mutant rounds ``La`` up and
+  flips the sign of ``y``. Two more samples make the product exact, so that
+  ``y`` cancels to an exact zero (this also covers the exact-zero branch of
+  ``piu_fma``).
+
+Before the signoff run, we checked the new samples on the bench built over
+the fourth run's mutated netlist (``+signoff_mutant=N``, run ``special``):
+
+.. code-block:: text
+
+   no mutant   BENCH PASS, 1835 words in 359 vectors, 19462 clk cycles
+   13          MISMATCH sample 21 word 4: expected ...ff, got ...00   BENCH FAIL
+   29          MISMATCH sample 28 word 4: expected ...08, got ...f8   BENCH FAIL
+   8           BENCH PASS
+
+``signoff run signoff/piu.toml --only lock,design,bench,coverage,mutants``
+draws the same 50 mutants and now catches 28 of 30 over all modules (93.3%,
+bar 85%) and 20 of 20 in control logic, both survivors 13 and 29 by
+``test=special``. The bench passes at both levels (15 of 15 items at the
+top, 14 of 14 at the partition). The whole run took 228 s, the mutants
+225 s of it.
+
+========================  ==========  ==========
+Draw                      Fourth run  Fifth run
+========================  ==========  ==========
+all modules (bar 26)      26 of 30    28 of 30
+control logic (bar 14)    20 of 20    20 of 20
+========================  ==========  ==========
+
+Two survivors are left, and no test can catch either of them under the
+specified clocks:
+
+* ``piu_fp_booth.sv:54`` (``u_part2.u_correct.u_w2``). The net named
+  ``booth_digit[6].triple[2]`` is bit 13 of the multiplier, which is also
+  ``triple[0]`` of digit 7. The mutated operand is the one in digit 7's
+  negate term, so the mutant sets ``negate[7] = triple[2]`` and differs only
+  for the triple 111, a digit of zero. The row of a negated zero is then
+  ``(2**25 - 1) << 14`` instead of ``2**25 << 14``, and the negate bit adds
+  ``1 << 14`` to row 8, so the sum of the partial products modulo 2**48 is
+  the same for every input. The two carry-save rows that are registered
+  differ, but their sum, the product, does not. The mutant is equivalent.
+* ``piu.sv:72`` (``started_q``). A reset value of ``0100`` raises
+  ``partitions_up`` one cycle after the core reset releases instead of four.
+  ``in_ready`` also needs the core's valid bit, which the core reset clears
+  and only a new capture sets, and the synchronized current bit, which the
+  register side raises only after the handshake has closed. With ``clk``
+  running, both cannot be high within three cycles of the release. We
+  checked this with a PDR proof (SymbiYosys, ``abc pdr``) of the register
+  side, the core side, both reset synchronizers and both versions of
+  ``started_q``, asserting that ``core_valid & scale_current`` never meets
+  a difference in ``started_q[3]``. It passes with ``clk`` toggling every
+  step and ``reg_clk`` at any rate up to ``clk``'s, with both resets held for
+  their minimum lengths, and also with ``scan_mode`` and ``scan_en`` free.
+  It fails when ``clk`` may stop: with ``clk`` held for several ``reg_clk``
+  cycles the handshake closes while the core still sees a stale request,
+  which it captures in the first cycle after the release. The same
+  environment with the assertion weakened to ``core_valid & scale_current &
+  started_q[3]`` fails, as it must, so the assumptions are not vacuous. The
+  specification gives ``clk`` as the 1.125 GHz core clock and describes no
+  stopped clock, so we list this mutant as equivalent under the specified
+  clocks, not as caught. The proof and its environment are scratch files
+  outside the repository, so it cannot be repeated from here.
+
+With ``+changed`` (the requantization change) the six tie samples with
+z = -1 give a zero byte either way, so they no longer tell the CSA mutant
+apart. The other six still do. No mutant run was made with ``+changed``.

@@ -103,3 +103,9 @@ workload = "test=workload_int8"
 top = "piu_scan_reset_tb"
 files = ["tb/piu_scan_reset_tb.sv"]
 plusargs = ["+test=scan_reset"]
+
+# COVERAGE
+[[coverage.exclude]]
+module = "piu_pair_seq"
+text = ["if (row_done && queue_count == 2'd1 + 2'(pop))"]
+reason = "unreachable from the top's ingress: a ready sample waits at the head only while the partition's other buffer is still busy, so no further sample can be written behind it"

@@ -72,3 +72,9 @@ reason = "scan flops replace the plain flops after the floorplan and are stitche
 # POWER
 [power]
 workload = "test=workload_int8"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "piu_pair_seq"
+text = ["if (row_done && queue_count == 2'd1 + 2'(pop))"]
+reason = "unreachable from the top's ingress: a ready sample waits at the head only while the partition's other buffer is still busy, so no further sample can be written behind it"

@@ -32,9 +32,9 @@ test-depth:
 	$(VERILATOR) --top-module piu_depth_tb -Mdir $(TEST_DIR)/depth $(CELL_MODELS) $(MACRO_MODELS) $(TOP_RTL) tb/piu_port_monitor.sv tb/piu_tb.sv tests/depth/piu_depth_tb.sv
 	scripts/expect_pass.sh $(TEST_DIR)/depth/Vpiu_depth_tb +verilator+quiet
 
-# The sign-off command judges the bench. Each level gets its own output
-# folder, since a run empties its folder. Mutants are drawn at the top,
-# whose RTL holds every module of both levels.
+# The sign-off command judges the bench and its line and branch coverage.
+# Each level gets its own output folder, since a run empties its folder.
+# Mutants are drawn at the top, whose RTL holds every module of both levels.
 test-bench:
-	signoff run signoff/piu_part.toml --only lock,design,bench --out build/signoff/bench_piu_part
-	signoff run signoff/piu.toml --only lock,design,bench,mutants --out build/signoff/bench_piu
+	signoff run signoff/piu_part.toml --only lock,design,bench,coverage --out build/signoff/bench_piu_part
+	signoff run signoff/piu.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench_piu
