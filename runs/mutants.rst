@@ -148,9 +148,101 @@ specified clocks:
   started_q[3]`` fails, as it must, so the assumptions are not vacuous. The
   specification gives ``clk`` as the 1.125 GHz core clock and describes no
   stopped clock, so we list this mutant as equivalent under the specified
-  clocks, not as caught. The proof and its environment are scratch files
-  outside the repository, so it cannot be repeated from here.
+  clocks, not as caught. The proof is repeated by ``make test-formal`` (see
+  the formal test of the started flag below).
 
 With ``+changed`` (the requantization change) the six tie samples with
 z = -1 give a zero byte either way, so they no longer tell the CSA mutant
 apart. The other six still do. No mutant run was made with ``+changed``.
+
+Formal test of the started flag
+-------------------------------
+
+The ``started_q`` survivor (``piu.sv:72``) is equivalent to the design under
+the specified clocks, and the formal test of the started flag now repeats
+the proof with ``make test-formal``. The mutant is not caught: no bench can
+tell it apart while ``clk`` runs, and the mutant check still counts it as a
+survivor.
+
+The test reads ``piu.sv`` itself. The ingress, the packer, the bands and the
+partitions are black boxes whose outputs are left free, while the reset
+synchronizers, ``piu_regs``, ``piu_core_regs``, the clock gates and
+``started_q`` are the RTL as written. A property module bound into ``piu``
+runs the mutant's register (reset value ``0100``) beside ``started_q`` and
+asserts that bit 3 of the two agrees whenever ``core_valid`` and
+``scale_current`` are both high, from the first edge at which the core reset
+has acted. In the ingress, ``partitions_up`` reaches only ``in_ready`` and
+``accept``, and both AND it with those two bits, so the mutant then changes
+no output. That last step was read in the RTL and is not part of the proof.
+
+The environment has four named assumptions:
+
+* ``power_on_reset``: both resets are low in the first step, because flops
+  power up unknown.
+* ``clk_runs``: ``clk`` toggles in every step, as the free-running core
+  clock.
+* ``rst_length`` and ``reg_rst_length``: a reset is released only after 16
+  rising edges of ``clk`` or 4 of ``reg_clk``.
+
+Every other input is free: ``reg_clk``, which may therefore run at any rate
+up to ``clk``'s or stop, the scan pins, the register port, and the assertion
+of either reset at any time. Flops start from unknown values. This is wider
+than the environment of the fifth run, which fixed a minimum ``reg_clk`` half
+period and started from zeros. Every task uses ``abc pdr``, which returns
+either a proof for all depths or a counterexample. No wide sum is involved,
+and a counterexample is replayed into its trace with z3 (``aigsmt z3``), so
+no task uses Yices.
+
+The two other tasks show that the harness is not vacuous and what a stopped
+clock does. Both also hold the scan pins at rest, so that their
+counterexamples show normal operation. Since that only narrows the
+environment, the weakened task's failure holds for the proof's environment
+too.
+
+============  =====================================  =======  ========  ========
+Task          Assertion and environment              Verdict  Steps     Time
+============  =====================================  =======  ========  ========
+``proof``     bit 3 agrees, as above                 PASS     --        1 to 2 s
+``weakened``  ``core_valid``, ``scale_current`` and  FAIL     111-211   4 to 11 s
+              ``started_q[3]`` never high together
+``stopped``   bit 3 agrees, ``clk_runs`` removed     FAIL     49-88     4 to 8 s
+============  =====================================  =======  ========  ========
+
+The figures are the ranges over five runs of ``make test-formal``, the last
+with ``HOME`` empty. The steps are those of the failed assertion, and they
+vary from run to run because ``abc pdr`` retries on internal time limits. The
+whole target took 11.5 to 20.6 s of wall clock. It passes only on these three
+verdicts, each counterexample naming its expected assertion. An UNKNOWN, a
+timeout (120 s a task), an error or a missing ``sby`` fails it.
+
+In the weakened trace that we read (115 steps) both resets release, a
+transfer completes and the start-up delay passes, so ``in_ready`` could
+rise. We read two of the stopped traces (49 and 83 steps), which show the
+same sequence. The register
+side drops its request on a stale acknowledge, one that the core gave before
+its reset took effect, and raises ``transfer_current``. ``clk`` is held low
+for one or two cycles just before the core reset releases, so the core's
+request synchronizer has not seen the request fall. The core captures the
+request in the first cycle after the release, with ``scale_current`` already
+high, while ``started_q`` is ``0001`` and the mutant's register ``1001``, so
+``in_ready`` would differ. The specification gives ``clk`` as the 1.125 GHz
+core clock and describes no stopped clock, so the mutant is listed as
+equivalent under the specified clocks.
+
+We ran the target once on each of four bad inputs, each a temporary change
+that was then undone:
+
+.. code-block:: text
+
+   clk_runs deleted              FORMAL proof: expected PASS, got 'FAIL' with exit code 2
+                                 (same_ready failed at step 41, scan pins free)
+   weakened assertion always     FORMAL weakened: expected FAIL, got 'PASS' with exit code 0
+   true
+   timeout 1 s                   FORMAL weakened: expected FAIL, got 'TIMEOUT' with exit code 8
+   sby not on the path           FORMAL proof: expected PASS, got 'no verdict' with exit code 127
+
+Not checked: the synchronizers are modelled as ideal flops on a grid of half
+``clk`` periods, so a metastable stage that settles either way is not
+modelled. The free ``reg_clk`` phase covers some of that uncertainty, not all
+of it. The mutant's register is written in the property module from the
+survivor's description and is not taken from the mutated netlist.

@@ -10,9 +10,9 @@ TOP_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design
 PART_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/piu_part.json'))['files']))")
 FP_RTL := rtl/piu_pkg.sv rtl/piu_clock_gate.sv $(wildcard rtl/piu_fp_*.sv) rtl/piu_correct.sv rtl/piu_fma.sv rtl/piu_requant.sv
 
-.PHONY: test test-model test-arith test-part test-depth test-bench
+.PHONY: test test-model test-arith test-part test-depth test-formal test-bench
 
-test: test-model test-arith test-part test-depth test-bench
+test: test-model test-arith test-part test-depth test-formal test-bench
 
 test-model:
 	python3 model/test_model.py
