@@ -1,6 +1,6 @@
 DESIGN ?= piu_part
 NUM_THREADS ?= 4
-ABSTRACT_SOURCE ?= 3_place
+ABSTRACT_SOURCE ?= 6_final
 CHECK_STAGE ?= 3_place
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -35,7 +35,13 @@ LIBRARY := flow/lib/setup.tcl flow/lib/checks.tcl
 PARTITION_VIEWS := build/piu_part/piu_part.lef $(foreach corner,$(CORNERS),build/piu_part/piu_part_$(corner).lib)
 
 level_inputs_piu_part :=
-level_inputs_piu := $(PARTITION_VIEWS)
+level_inputs_piu := $(PARTITION_VIEWS) build/piu_part/reports/clock_latency.rpt
+final_inputs_piu := build/piu_part/reports/power_total.rpt
+gds_inputs_piu := build/piu_part/6_final.gds
+gds_lefs_piu_part := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_64x256.lef fakeram_32x46.lef)
+gds_lefs_piu := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef build/piu_part/piu_part.lef
+
+build/piu_part/reports/power_total.rpt build/piu_part/reports/clock_latency.rpt: build/piu_part/6_final.odb
 
 # LEVEL RULES
 define level_rules
@@ -68,6 +74,41 @@ build/$(1)/stamps/place: build/$(1)/3_1_place_gp.odb $(LIBRARY) flow/lib/reports
 
 build/$(1)/3_place.odb: build/$(1)/stamps/place
 	DESIGN=$(1) BUILD_DIR=build/$(1) $(OPENROAD) flow/stages/place.tcl 2>&1 | tee build/$(1)/logs/3_place.log
+
+build/$(1)/stamps/cts: build/$(1)/3_place.odb $(LIBRARY) flow/lib/reports.tcl flow/lib/timing.tcl flow/stages/cts.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).sdc $$(level_inputs_$(1)) FORCE
+	$$(stamp)
+
+build/$(1)/4_cts.odb: build/$(1)/stamps/cts
+	DESIGN=$(1) BUILD_DIR=build/$(1) $(OPENROAD) flow/stages/cts.tcl 2>&1 | tee build/$(1)/logs/4_cts.log
+
+build/$(1)/stamps/global_route: build/$(1)/4_cts.odb $(LIBRARY) flow/lib/reports.tcl flow/lib/timing.tcl \
+    flow/stages/global_route.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).sdc $$(level_inputs_$(1)) FORCE
+	$$(stamp)
+
+build/$(1)/5_1_grt.odb: build/$(1)/stamps/global_route
+	DESIGN=$(1) BUILD_DIR=build/$(1) $(OPENROAD) flow/stages/global_route.tcl 2>&1 | tee build/$(1)/logs/5_1_grt.log
+
+build/$(1)/stamps/detail_route: build/$(1)/5_1_grt.odb flow/lib/setup.tcl flow/stages/detail_route.tcl \
+    flow/$(1)/setup.tcl $$(level_inputs_$(1)) FORCE
+	$$(stamp)
+
+build/$(1)/5_2_route.odb: build/$(1)/stamps/detail_route
+	DESIGN=$(1) BUILD_DIR=build/$(1) $(OPENROAD) flow/stages/detail_route.tcl 2>&1 | tee build/$(1)/logs/5_2_route.log
+
+build/$(1)/stamps/final: build/$(1)/5_2_route.odb $(LIBRARY) flow/lib/reports.tcl flow/lib/timing.tcl \
+    flow/stages/final.tcl flow/$(1)/setup.tcl flow/$(1)/power.tcl constraints/$(1).sdc $$(level_inputs_$(1)) \
+    $$(final_inputs_$(1)) FORCE
+	$$(stamp)
+
+build/$(1)/6_final.odb: build/$(1)/stamps/final
+	DESIGN=$(1) BUILD_DIR=build/$(1) $(OPENROAD) flow/stages/final.tcl 2>&1 | tee build/$(1)/logs/6_final.log
+
+build/$(1)/6_final.def build/$(1)/6_final.v: build/$(1)/6_final.odb
+
+build/$(1)/6_final.gds: build/$(1)/6_final.odb scripts/stream_gds.sh $$(gds_inputs_$(1))
+	MACRO_LEFS="$$(gds_lefs_$(1))" scripts/stream_gds.sh $(1) build/$(1) $$(gds_inputs_$(1)) \
+	  2>&1 | tee build/$(1)/logs/6_gds.log
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
@@ -87,12 +128,17 @@ build/piu_part/piu_part_%.lib: build/piu_part/stamps/abstract
 	  $(OPENROAD) flow/stages/abstract.tcl 2>&1 | tee build/piu_part/logs/abstract_$*.log
 
 # TARGETS
-.PHONY: synth floorplan global-place place abstract ci-flow check-floorplan early-piu_part early-piu ci FORCE
+.PHONY: synth floorplan global-place place cts global-route route final gds abstract ci-flow check-floorplan early-piu_part early-piu ci FORCE
 
 synth: build/$(DESIGN)/1_synth.v
 floorplan: build/$(DESIGN)/2_floorplan.odb
 global-place: build/$(DESIGN)/3_1_place_gp.odb
 place: build/$(DESIGN)/3_place.odb
+cts: build/$(DESIGN)/4_cts.odb
+global-route: build/$(DESIGN)/5_1_grt.odb
+route: build/$(DESIGN)/5_2_route.odb
+final: build/$(DESIGN)/6_final.odb
+gds: build/$(DESIGN)/6_final.gds
 abstract: $(PARTITION_VIEWS)
 
 # The flow through global placement of the partition, held to its
@@ -121,4 +167,36 @@ ci: test ci-flow
 	$(MAKE) check-floorplan DESIGN=piu_part CHECK_STAGE=3_1_place_gp
 	$(MAKE) early-piu_part early-piu
 
+# SIGN-OFF
+# Both levels from the committed files to GDS, the sign-off command on each,
+# and the project's own checks of the final layout. It runs for hours and
+# stays out of CI. With -k every check runs past a failing one. RECORD=1
+# renews runs/signoff.csv from the full runs.
+SIGNOFF_FLAGS := $(if $(RECORD),--record,)
+OWN_CHECKS := check-final-piu_part check-final-piu check-slvt-piu_part check-slvt-piu \
+  check-scan-piu_part check-scan-piu check-xprop flat-timing test-depth
+
+.PHONY: signoff signoff-piu_part signoff-piu own-checks check-final-piu_part check-final-piu
+
+signoff: signoff-piu_part signoff-piu own-checks
+
+signoff-piu_part: build/piu_part/6_final.gds
+	signoff run signoff/piu_part.toml --out build/signoff/piu_part $(SIGNOFF_FLAGS)
+
+# The top's run reads the partition's verdict, so the partition goes first.
+signoff-piu: build/piu/6_final.gds signoff-piu_part
+	signoff run signoff/piu.toml --out build/signoff/piu $(SIGNOFF_FLAGS)
+
+own-checks: $(OWN_CHECKS)
+
+define final_check_rule
+check-final-$(1): build/$(1)/6_final.odb
+	DESIGN=$(1) BUILD_DIR=build/$(1) CHECK_STAGE=6_final \
+	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee build/$(1)/logs/check_floorplan_6_final.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call final_check_rule,$(level))))
+
 include tests/tests.mk
+include tests/signoff.mk
+include tests/flat.mk
+include tests/formal.mk

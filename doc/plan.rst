@@ -242,10 +242,22 @@ Clock trees
 
 Each partition builds its own tree from ``clk``, with the clock gates as tree
 nodes. The SRAM clock pins are taken off the net before the tree is built and
-joined to the nearest leaf of the register tree afterwards, so the macros are
-clocked with the flops that read them. The top's tree drives the four
-partition clock pins and its own flops, balanced against the partition's
-latency from its timing view.
+joined afterwards to the nearest leaf of the ungated register tree, so the
+macros are clocked with the flops that read them and never through a clock
+gate. The registers on the partition's port paths must see the clock within
+5% of the period (44 ps) of their mean at every corner. The tree builder
+does not know that set, so after the tree is built each port register on the
+ungated tree that lies more than 25 ps from the mean is moved to the nearby
+leaf whose arrival is nearest the mean.
+
+The top's tree drives its own flops, and the output SRAMs hang on its leaves
+as in the partition. The four partition clock pins get a balanced branch of
+their own from the clock port. The partition's flops see the edge one
+partition latency (the mean arrival at its flops, written by the partition's
+final stage) after the pin, so the pins must see it that much before the
+top's flops. Delay buffers go ahead of the branch or ahead of the top's tree
+root, whichever side is early, and each pin must then lie within 30 ps of
+its target.
 
 ECO readiness
 ~~~~~~~~~~~~~

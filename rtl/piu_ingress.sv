@@ -417,8 +417,15 @@ module piu_ingress (
   end
 
   // CHECKS
+  // The checks start after the first core reset, so that the random state
+  // of a gate-level start is never judged. reset_seen feeds only them.
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_n && reset_seen) begin
       for (int partition = 0; partition < 4; partition++)
         assert (!(row_free[partition] && credit_q[partition] == 2'd2));
       assert (!(vector_freed && outstanding_q == 4'd0));

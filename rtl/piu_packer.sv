@@ -524,8 +524,15 @@ module piu_packer (
   assign out_last = out_last_q;
 
   // CHECKS
+  // The checks start after the first core reset, so that the random state
+  // of a gate-level start is never judged. reset_seen feeds only them.
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_n && reset_seen) begin
       for (int partition = 0; partition < 4; partition++) begin
         assert (!(byte_valid_q[partition] && stage_waiting_q[partition] && !stage_grant[partition]));
         assert (!(byte_valid_q[partition] && !region_closed_q[byte_slot[partition]]));

@@ -27,7 +27,7 @@ foreach path [list $odb $limits flow/$design/setup.tcl flow/lib/scan.tcl] {
     stop "missing input $path"
   }
 }
-if { ![regexp {^(2_floorplan|3_1_place_gp|3_place)$} $stage] } {
+if { ![regexp {^(2_floorplan|3_1_place_gp|3_place|4_cts|5_1_grt|5_2_route|6_final)$} $stage] } {
   stop "no check is defined for stage $stage"
 }
 set stitched [expr { $stage != "2_floorplan" }]
@@ -97,6 +97,8 @@ foreach inst [$block getInsts] {
     }
   } elseif { [string match TAPCELL* [$master getName]] } {
     set tap_area [expr { $tap_area + [area $box] }]
+  } elseif { [regexp {^(FILLER|DECAP)} [$master getName]] } {
+    continue
   } else {
     set cell_area [expr { $cell_area + [area $box] }]
   }
@@ -105,14 +107,17 @@ set core_area [area $core]
 set utilization [expr { ($cell_area + $tap_area + $macro_area) / $core_area }]
 lassign $utilization_band low high
 if { $design == "piu_part" } {
-  if { $stage == "3_place" } {
-    set growth [expr { 1.0 + $tree_growth }]
-  } else {
-    set growth [expr { 1.0 + $repair_growth + $tree_growth }]
-  }
   set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   set hold_area [expr { $macro_inputs * $hold_buffers_per_macro_input \
     * [microns [$hold_master getWidth]] * [microns [$hold_master getHeight]] }]
+  if { $stage == "3_place" } {
+    set growth [expr { 1.0 + $tree_growth }]
+  } elseif { [regexp {^[456]_} $stage] } {
+    set growth 1.0
+    set hold_area 0.0
+  } else {
+    set growth [expr { 1.0 + $repair_growth + $tree_growth }]
+  }
   set final [expr { ($cell_area * $growth + $hold_area + $tap_area + $macro_area) / $core_area }]
   result utilization [expr { $final >= $low && $final <= $high }] \
     [format "%.1f%% now, %.1f%% expected when routed, band %.0f-%.0f%%" \
@@ -250,7 +255,7 @@ foreach inst $srams {
   }
   set used 0.0
   foreach cell [$block getInsts] {
-    if { [[$cell getMaster] isBlock] || ![$cell isPlaced] } {
+    if { [[$cell getMaster] isBlock] || ![$cell isPlaced] || [regexp {^(FILLER|DECAP)} [[$cell getMaster] getName]] } {
       continue
     }
     set cbox [$cell getBBox]

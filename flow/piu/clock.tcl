@@ -6,6 +6,13 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12
 set clock_root_buffer BUFx12_ASAP7_75t_R
 source flow/piu_part/clock.tcl
 
+# HOLD REPAIR
+# Every input port of the top is timed for hold from the mean register
+# arrival, and the port registers behind clock gates lie up to 130 ps
+# later, so hold repair needs far more buffers than the repairer's default
+# of 20% of the instances.
+set hold_repair_options {-max_buffer_percent 60}
+
 # PARTITION LATENCY
 # Each partition clocks its flops one tree latency after its clock pin. The
 # partition flow measures that latency on its own tree and writes it beside
@@ -25,9 +32,11 @@ proc partition_latency { } {
 }
 
 # The partition pins leave clk before the tree is built, as the SRAM pins
-# do, and get a branch of their own from the clock port. The arrival at the
-# pins is then held to the target within 30 ps, the port skew that sign-off
-# allows on this kit.
+# do, and get a balanced branch of their own from the clock port. Delay
+# buffers then go either ahead of that branch or between the port and the
+# top's tree root, whichever side is early, until the pins see the edge one
+# partition latency before the top's flops. Each pin must then lie within
+# 30 ps of that target, the port skew that sign-off allows on this kit.
 proc detach_partition_clocks { } {
   set detached {}
   foreach inst [instances_of piu_part] {
@@ -39,32 +48,132 @@ proc detach_partition_clocks { } {
   return $detached
 }
 
-proc attach_partition_clocks { detached latency } {
+# The branch is an H-tree drawn by hand: the four pins lie on one line, two
+# either side of the centre, so a trunk from the port to the centre of that
+# line and two equal arms with the same buffers at mirrored places give
+# each pin the same delay. The tree builder stops on a net of four macro
+# pins 760 um across (CTS-0065).
+proc clock_buffer_at { name x y input_net } {
   set block [ord::get_db_block]
-  set clock_port_net [[$block findBTerm clk] getNet]
-  set flop_arrival [mean_flop_clock_arrival clk]
-  set target [expr { $flop_arrival - $latency }]
-  puts [format "top flops at %.1f ps, partition latency %.1f ps, partition pins wanted at %.1f ps" \
-    $flop_arrival $latency $target]
-  if { $target < 0 } {
-    flow_fail "the partition latency exceeds the top's own insertion delay; delay the top's root first"
-  }
-  set branch [odb::dbNet_create $block partition_clock]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] partition_clock_root]
-  [$buffer findITerm A] connect $clock_port_net
-  [$buffer findITerm Y] connect $branch
-  foreach item $detached {
-    [[lindex $item 0] findITerm clk] connect $branch
-  }
-  repair_clock_nets
-  estimate_parasitics -placement
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] $name]
+  $buffer setLocation [dbu $x] [dbu $y]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  return $net
+}
 
+proc clock_run { name net x0 y0 x1 y1 count } {
+  for { set i 1 } { $i <= $count } { incr i } {
+    set fraction [expr { double($i) / $count }]
+    set net [clock_buffer_at ${name}_$i [expr { $x0 + ($x1 - $x0) * $fraction }] \
+      [expr { $y0 + ($y1 - $y0) * $fraction }] $net]
+  }
+  return $net
+}
+
+proc build_partition_branch { detached } {
+  set block [ord::get_db_block]
+  set pins {}
   foreach item $detached {
-    set pin [get_pins "[[lindex $item 0] getName]/clk"]
-    set arrival [get_property $pin arrival_max_rise]
-    puts [format "%s clock pin at %.1f ps" [[lindex $item 0] getName] $arrival]
+    set box [[[lindex $item 0] findITerm clk] getBBox]
+    lappend pins [list [lindex $item 0] [microns [$box xMin]] [microns [$box yMin]]]
+  }
+  set pins [lsort -real -index 1 $pins]
+  set y [expr { [lindex $pins 0 2] - 3.0 }]
+  set left_x [expr { ([lindex $pins 0 1] + [lindex $pins 1 1]) / 2.0 }]
+  set right_x [expr { ([lindex $pins 2 1] + [lindex $pins 3 1]) / 2.0 }]
+  set centre_x [expr { ($left_x + $right_x) / 2.0 }]
+
+  set port_box [[$block findBTerm clk] getBBox]
+  set port_x [microns [$port_box xMin]]
+  set port_y [expr { [microns [$port_box yMin]] - 3.0 }]
+  set root [clock_buffer_at partition_clock_root $port_x $port_y [[$block findBTerm clk] getNet]]
+  set centre [clock_run partition_clock_trunk $root $port_x $port_y $centre_x $y 2]
+  set left [clock_run partition_clock_west $centre $centre_x $y $left_x $y 2]
+  set right [clock_run partition_clock_east $centre $centre_x $y $right_x $y 2]
+  foreach item [lrange $pins 0 1] {
+    [[lindex $item 0] findITerm clk] connect $left
+  }
+  foreach item [lrange $pins 2 3] {
+    [[lindex $item 0] findITerm clk] connect $right
+  }
+  $root rename partition_clock
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+proc mean_partition_pin_arrival { } {
+  set total 0.0
+  set count 0
+  foreach inst [instances_of piu_part] {
+    set arrival [get_property [get_pins "[$inst getName]/clk"] arrival_max_rise]
+    set total [expr { $total + $arrival }]
+    incr count
+  }
+  return [expr { $total / $count }]
+}
+
+# A delay buffer takes over every load of a net but the one named, and is
+# placed beside the net's driver.
+proc insert_delay { net keep_inst name } {
+  set block [ord::get_db_block]
+  set new_net [odb::dbNet_create $block $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+  set location {}
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getMTerm] getIoType] == "OUTPUT" } {
+      set location [[$iterm getInst] getLocation]
+    }
+  }
+  if { $location == {} } {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    set location [list [$box xMin] [expr { [$box yMin] - [dbu 6.0] }]]
+  }
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getMTerm] getIoType] == "INPUT" && [[$iterm getInst] getName] ne $keep_inst } {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  global_connect
+}
+
+proc balance_partition_clocks { latency } {
+  set block [ord::get_db_block]
+  set index 0
+  while { 1 } {
+    detailed_placement
+    estimate_parasitics -placement
+    set flop_arrival [mean_flop_clock_arrival clk]
+    set pin_arrival [mean_partition_pin_arrival]
+    set target [expr { $flop_arrival - $latency }]
+    puts [format "top flops at %.1f ps, partition latency %.1f ps, pins at %.1f ps, wanted at %.1f ps" \
+      $flop_arrival $latency $pin_arrival $target]
+    if { abs($pin_arrival - $target) <= 12.0 } {
+      break
+    }
+    if { $index >= 40 } {
+      flow_fail "the partition pins are still off their target after 40 delay buffers"
+    }
+    if { $pin_arrival < $target } {
+      insert_delay [$block findNet partition_clock] "" partition_clock_delay_$index
+    } else {
+      insert_delay [[$block findBTerm clk] getNet] partition_clock_root clock_root_delay_$index
+    }
+    incr index
+  }
+  foreach inst [instances_of piu_part] {
+    set arrival [get_property [get_pins "[$inst getName]/clk"] arrival_max_rise]
+    puts [format "%s clock pin at %.1f ps" [$inst getName] $arrival]
     if { abs($arrival - $target) > 30.0 } {
-      flow_fail [format "%s clock pin %.1f ps from its target" [[lindex $item 0] getName] [expr { $arrival - $target }]]
+      flow_fail [format "%s clock pin %.1f ps from its target" [$inst getName] [expr { $arrival - $target }]]
     }
   }
 }
@@ -72,17 +181,209 @@ proc attach_partition_clocks { detached latency } {
 proc mean_flop_clock_arrival { clock } {
   set total 0.0
   set count 0
-  foreach pin [get_pins -hierarchical */CLK] {
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
-    if { $arrival != "" && [string is double $arrival] } {
-      set total [expr { $total + $arrival }]
-      incr count
+    if { $arrival == "" || ![string is double $arrival] } {
+      flow_fail "clock pin [get_full_name $pin] has no arrival"
     }
+    set total [expr { $total + $arrival }]
+    incr count
   }
   if { $count == 0 } {
-    flow_fail "no flop clock pin has an arrival on $clock"
+    flow_fail "no flop clock pin on $clock"
   }
   return [expr { $total / $count }]
+}
+
+# OUTPUT SRAM CLOCKS
+# The packer's write data comes from flops behind clock gates, which see the
+# edge well before the ungated leaves near the SRAMs. Each SRAM therefore
+# joins the ungated leaf within 80 um whose arrival is nearest the mean
+# arrival of the flops that drive its inputs, not simply the nearest leaf.
+proc sram_driver_registers { inst } {
+  set registers [dict create]
+  set seen [dict create]
+  set pending {}
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getIoType] == "INPUT" && [$iterm getNet] != "NULL" &&
+         [[$iterm getMTerm] getName] != "clk" && [[$iterm getNet] getSigType] ni {POWER GROUND} } {
+      lappend pending [$iterm getNet]
+    }
+  }
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if { [dict exists $seen [$net getId]] } {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if { [[$iterm getMTerm] getIoType] != "OUTPUT" } {
+        continue
+      }
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      if { [regexp {^(SDF|DFF)} $master] } {
+        dict set registers [$driver getName] 1
+      } elseif { ![[$driver getMaster] isBlock] && ![string match ICG* $master] } {
+        foreach input [$driver getITerms] {
+          if { [[$input getMTerm] getIoType] == "INPUT" && [$input getNet] != "NULL" &&
+               [[$input getNet] getSigType] ni {POWER GROUND} } {
+            lappend pending [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+proc attach_sram_clocks_by_arrival { detached } {
+  estimate_parasitics -placement
+  foreach item $detached {
+    lassign $item inst root_net
+    set total 0.0
+    set registers [sram_driver_registers $inst]
+    foreach name $registers {
+      set total [expr { $total + [get_property [get_pins $name/CLK] arrival_max_rise] }]
+    }
+    set wanted [expr { $total / max(1, [llength $registers]) }]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_error 0
+    foreach leaf [clock_leaf_buffers $root_net] {
+      lassign [$leaf getLocation] lx ly
+      if { abs($lx - $x) + abs($ly - $y) > [dbu 80.0] } {
+        continue
+      }
+      set error [expr { abs([get_property [get_pins [$leaf getName]/Y] arrival_max_rise] - $wanted) }]
+      if { $best == "" || $error < $best_error } {
+        set best $leaf
+        set best_error $error
+      }
+    }
+    if { $best == "" } {
+      flow_fail "no ungated leaf within 80 um of [$inst getName]"
+    }
+    [$inst findITerm clk] connect [[$best findITerm Y] getNet]
+    puts [format "clock of %s joined to leaf %s, %.1f ps from the mean of its %d driving flops" \
+      [$inst getName] [$best getName] $best_error [llength $registers]]
+  }
+}
+
+# TOP PORT REGISTERS
+# The top's port registers sit mostly behind clock gates, whose branches the
+# tree builder balances only coarsely against the free ones (over 100 ps
+# apart here). Each gate whose port registers lie on average more than
+# 20 ps from the mean of all port registers on clk takes its clock from
+# the tree buffer within 150 um whose arrival puts them nearest the mean.
+proc clock_gate_above { net } {
+  while { 1 } {
+    if { $net == "NULL" } {
+      return ""
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [[$iterm getMTerm] getIoType] == "OUTPUT" } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" } {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match ICG* $master] } {
+      return $driver
+    }
+    if { ![string match BUF* $master] } {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc tree_buffers { root_net } {
+  set buffers {}
+  set pending [list $root_net]
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [[$iterm getMTerm] getIoType] == "INPUT" && [string match BUF* [[$inst getMaster] getName]] &&
+           [[$inst findITerm Y] getNet] != "NULL" } {
+        lappend buffers $inst
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $buffers
+}
+
+proc balance_top_port_registers { root_net } {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set clk_pins [dict create]
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    dict set clk_pins [string map {\\ {}} [get_full_name $pin]] 1
+  }
+  set registers {}
+  foreach name [port_registers] {
+    if { [dict exists $clk_pins [string map {\\ {}} $name/CLK]] } {
+      lappend registers $name
+    }
+  }
+  set total 0.0
+  set groups [dict create]
+  foreach name $registers {
+    set arrival [clock_arrival $name/CLK]
+    set total [expr { $total + $arrival }]
+    set gate [clock_gate_above [[[$block findInst $name] findITerm CLK] getNet]]
+    if { $gate != "" } {
+      dict lappend groups [$gate getName] $arrival
+    }
+  }
+  set mean [expr { $total / [llength $registers] }]
+
+  set candidates {}
+  foreach buffer [tree_buffers $root_net] {
+    lappend candidates [list $buffer [clock_arrival [$buffer getName]/Y]]
+  }
+  set moved 0
+  dict for {gate_name arrivals} $groups {
+    set group_mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+    set deviation [expr { $group_mean - $mean }]
+    if { abs($deviation) <= 20.0 } {
+      continue
+    }
+    set gate [$block findInst $gate_name]
+    set wanted [expr { [clock_arrival $gate_name/CLK] - $deviation }]
+    lassign [$gate getLocation] x y
+    set best ""
+    set best_error 0
+    foreach item $candidates {
+      lassign $item buffer arrival
+      lassign [$buffer getLocation] bx by
+      if { abs($bx - $x) + abs($by - $y) > [dbu 150.0] } {
+        continue
+      }
+      set error [expr { abs($arrival - $wanted) }]
+      if { $best == "" || $error < $best_error } {
+        set best $buffer
+        set best_error $error
+      }
+    }
+    if { $best != "" && $best_error < abs($deviation) } {
+      set iterm [$gate findITerm CLK]
+      $iterm disconnect
+      $iterm connect [[$best findITerm Y] getNet]
+      incr moved
+      puts [format "clock gate %s: port registers %.1f ps from the mean, clock taken from %s" \
+        $gate_name $deviation [$best getName]]
+    }
+  }
+  puts [format "top port registers on clk: %d, mean arrival %.1f ps, %d clock gates moved" \
+    [llength $registers] $mean $moved]
 }
 
 proc build_clock_tree { } {
@@ -93,6 +394,11 @@ proc build_clock_tree { } {
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -repair_clock_nets
   set_propagated_clock [all_clocks]
-  attach_sram_clocks $srams
-  attach_partition_clocks $partitions $latency
+  attach_sram_clocks_by_arrival $srams
+  set root_net [[[ord::get_db_block] findBTerm clk] getNet]
+  balance_top_port_registers $root_net
+  estimate_parasitics -placement
+  repair_clock_nets
+  build_partition_branch $partitions
+  balance_partition_clocks $latency
 }

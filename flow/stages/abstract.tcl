@@ -33,6 +33,9 @@ proc set_driving_cell { args } {
   }
   sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
 }
+if { [string match 6_* $source_stage] } {
+  set ::clock_tree_built 1
+}
 read_constraints $sdc_file
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
@@ -40,6 +43,8 @@ rename sdc_set_driving_cell set_driving_cell
 set_parasitic_model
 if { [string match 3_* $source_stage] } {
   estimate_parasitics -placement
+} elseif { $source_stage == "6_final" } {
+  read_spef $build_dir/6_final_$view.spef
 } else {
   flow_fail "abstract from $source_stage: parasitics for this stage are not set up"
 }

@@ -1,0 +1,58 @@
+# CLOCK TREE
+# Mean arrival of the clock at the flops, the figure that the top balances
+# its partition pins against. Clock gate inputs are not flops and are left
+# out.
+proc mean_register_clock_arrival { } {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if { [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]] } {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival == "" || ![string is double $arrival] } {
+      flow_fail "clock pin [get_full_name $pin] has no arrival"
+    }
+    set total [expr { $total + $arrival }]
+    incr count
+  }
+  if { $count == 0 } {
+    flow_fail "no flop clock pin found"
+  }
+  return [list [expr { $total / $count }] $count]
+}
+
+proc report_timing_corners { path title corners } {
+  report_to_file $path {
+    puts $title
+    puts ""
+    puts "All loaded corners ([join $corners {, }])"
+    report_worst_slack -max -digits 1
+    report_tns -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
+    foreach corner $corners {
+      puts ""
+      puts "Corner $corner, worst setup and hold endpoints"
+      report_checks -path_delay max -scenes $corner -group_path_count 5 -endpoint_path_count 1 -format end
+      report_checks -path_delay min -scenes $corner -group_path_count 5 -endpoint_path_count 1 -format end
+      report_clock_skew -setup -scenes $corner -digits 1
+      report_clock_skew -hold -scenes $corner -digits 1
+    }
+    puts ""
+    puts "Worst setup paths"
+    report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 1
+    puts ""
+    puts "Worst hold paths"
+    report_checks -path_delay min -group_path_count 2 -fields {slew cap fanout} -digits 1
+  }
+}
+
+proc report_clock_stage { directory } {
+  lassign [mean_register_clock_arrival] latency count
+  report_to_file $directory/clock_latency.rpt {
+    puts [format "mean latency %.1f ps over %d flops, slowest loaded corner" $latency $count]
+  }
+  report_timing_corners $directory/cts_timing.rpt "After the clock tree and repair, placement parasitics" {ss ff}
+  report_area $directory/cts_area.rpt
+}
