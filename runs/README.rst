@@ -120,3 +120,23 @@ own cells, macros and partitions aside.
      - 
      - 
      - `Mutants <mutants.rst>`_
+   * - route-1
+     - piu_part
+     - GDS; sign-off FAIL (SRAM clocks on gated branches)
+     - +28.3
+     - 0
+     - -7.0
+     - 0
+     - 0 markers
+     - 16,535.6 with fill
+     - `Partition routing <partition_route.rst>`_
+   * - route-2
+     - piu_part
+     - GDS; sign-off FAIL on rtl, ir, slack, clocks
+     - +26.0
+     - 0
+     - -0.03
+     - 0
+     - 0 markers
+     - 7,225.5
+     - `Partition routing <partition_route.rst>`_

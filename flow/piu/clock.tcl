@@ -1,7 +1,10 @@
 # CLOCK TREES
 # clk drives the top's own flops, the output SRAMs and the four partition
 # clock pins. reg_clk drives the register file alone. Both trees are built
-# from BUFx12 roots with BUFx4 to BUFx12 below, clock wires on M5.
+# from BUFx12 roots with BUFx4 to BUFx12 below, clock wires on M5. The tree
+# builder is not told about the partitions as obstructions: routed around
+# them, the tree spread its flops' arrivals from 750 to 1,045 ps at SS;
+# built straight and then legalized, from 650 to 880 ps.
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 source flow/piu_part/clock.tcl
@@ -392,7 +395,7 @@ proc build_clock_tree { } {
   set srams [detach_sram_clocks]
   set partitions [detach_partition_clocks]
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -no_obstruction_aware -repair_clock_nets
   set_propagated_clock [all_clocks]
   attach_sram_clocks_by_arrival $srams
   set root_net [[[ord::get_db_block] findBTerm clk] getNet]
