@@ -494,8 +494,15 @@ module piu_pair_seq
   end
 
   // PROTOCOL AND SCHEDULE ASSERTIONS
+  // The checks start after the first reset, so that the random state of a
+  // gate-level start is never judged. reset_seen feeds only them.
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (3'(stream_low) + 3'(stream_high) + 3'(refill_low) + 3'(refill_high) <= 3'd1)
         else $error("piu_pair_seq: two row reads in one cycle");
       assert (!(stage_valid[0] && stage_valid[1]))

@@ -344,8 +344,15 @@ module piu_part
     end
   end
 
+  // The checks start after the first reset, so that the random state of a
+  // gate-level start is never judged. reset_seen feeds only them.
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_n && reset_seen) begin
       assert (correct_valid == d_valid)
         else $error("piu_part: P and C not aligned with D");
       assert (res_valid == issue_history[RESULT_OUT-1])
