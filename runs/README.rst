@@ -140,3 +140,23 @@ own cells, macros and partitions aside.
      - 0 markers
      - 7,225.5
      - `Partition routing <partition_route.rst>`_
+   * - top-route-1
+     - piu
+     - GDS; sign-off FAIL on slack, electrical, clocks, ir
+     - -122.0
+     - -1,426.5
+     - -88.9
+     - 0
+     - 0 markers
+     - 4,666.7
+     - `Top routing <top_route.rst>`_
+   * - flat-1
+     - piu with four partitions
+     - flat timing, func and shift at SS, TT, FF
+     - -109.9
+     - -216.0
+     - -103.6
+     - 
+     - 
+     - 
+     - `Top routing <top_route.rst>`_

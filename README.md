@@ -13,42 +13,57 @@ The target is ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
 ![Placement density of the partition, row SRAMs at the north corners](runs/piu_part_place.png)
 
-The design is **not signed off**. The RTL, testbench, constraints and the
-flow through placement exist at full size at both levels, and every bench
-run passes. Clock trees, routing, GDS, sign-off and the requantization ECO
-are not done yet. The top's global route after placement still overflows by
-224 on one net. Mutants pass the bar (26 of 30 caught). The open
-items are in the [run records](runs/README.rst).
+The design is **not signed off**. Both levels have been built through clock
+trees, routing, extraction and GDS, and the sign-off command has judged the
+partition in full: it fails on IR drop, port register skew, clock slew, one
+hold miss of 0.026 ps and a register naming mismatch in its RTL comparison,
+all listed in `signoff/pending` with their figures. The top has been judged too: it fails on setup at two clock-gate enables (-116 ps), hold at its input ports (-81 ps at FF), port register skew, slew on long band nets, clock slew and IR drop at one row beside a partition. The
+requantization ECO is not started. The runs and open items are in the
+[run records](runs/README.rst).
 
 ## Targets
 
-| Target (specification) | Measured | Run |
-| --- | --- | --- |
-| Four samples per 1,420 cycles at F = 27 | 1,404 for int8, int4 and mixed rows | bench `test=workload_int8`, `_int4`, `_mixed` under `signoff run --only bench` |
-| At most 21 cycles from issue to the output buffer | 19, the same for every pair | `make test-depth` |
-| Core clock 1.125 GHz at SS | WNS +85.5 ps partition, +86.2 ps top, TNS 0 | `make place`, placement parasitics, ideal clocks, place-2 and place-3 ([record](runs/placement_5to1.rst)) |
-| Hold at FF | not run | |
-| Register clock 100 MHz, asynchronous | crossings bounded in the SDC, early sign-off passes | `make early-piu` |
-| Modes `func` and `shift`, full scan, clock gating | SDC for both modes; 8 chains in the partition, 4 at the top, every non-synchronizer flop on a chain; clock gates on every wide register bank | `make check-floorplan` |
-| Port budgets 350/320 ps, 4 ns on the register port | in the SDC, early sign-off passes | `make early-piu` |
-| Outline 5:1 | 762.9 x 152.6 um, 5.00:1; partition 159.0 x 127.7 um | `make floorplan`, place-3 |
-| Partition utilization 54% (final) | 48.5% at placement, sized for 54% routed; routed figure not measured | place-2 |
-| Channels at most 12 um | 8.2 um | `make floorplan DESIGN=piu` |
-| Partitions to M6, top to M7, M8/M9 power | set in the flow and checked on the placed databases | `make check-floorplan` |
-| Static IR drop 3% (1% partition, 2% top) | not run | |
-| SLVT at most 35% of cells | 24.9% partition, 7.8% top, after placement | place-2, place-3 |
-| Partition 26,000 cells, top 15,000, unique 41,000 | after synthesis 47,628 (synth-1) and 19,328 (the synthesis of place-3), 66,956 unique; placed 48,204 and 21,201, 214,017 in the strip | [synthesis](runs/synthesis.rst), [placement](runs/placement_5to1.rst) |
-| Sign-off at both levels, flat timing | not run | |
-| ECO (round half to even, saturation at -127) | not started | |
+| Target (specification) | Measured | Met | Run |
+| --- | --- | --- | --- |
+| Four samples per 1,420 cycles at F = 27 | 1,404 for int8, int4 and mixed rows | met | bench `test=workload_int8`, `_int4`, `_mixed` under `signoff run --only bench` |
+| At most 21 cycles from issue to the output buffer | 19, the same for every pair | met | `make test-depth` |
+| Core clock 1.125 GHz at SS, partition | setup WNS +26.0 ps on the routed, extracted layout; sign-off +25.99 ps | met | route-2 ([record](runs/partition_route.rst)), `signoff run signoff/piu_part.toml` |
+| Hold at FF, partition | -0.026 ps at one SRAM input | missed | route-2 sign-off |
+| Core clock and hold, top | setup -116.2 ps at SS (two clock-gate enables), hold -80.7 ps at FF on 839 endpoints | missed | top-route-1 ([record](runs/top_route.rst)) |
+| Flat timing across both levels | setup -109.9 ps (func, SS), hold -103.6 ps (func, FF) | missed | `make flat-timing` on route-2 and top-route-1 |
+| Register clock 100 MHz, asynchronous | crossings bounded in the SDC; sign-off `crossings` passes on the partition | met | early sign-off, route-2 |
+| Modes `func` and `shift`, full scan, clock gating | 8 chains in the partition, 4 at the top; shift simulated through every chain on the placed netlists (8 and 36 pass) | met on the final partition netlist (8 pass); top final netlist TOP_SCAN | `make check-scan-piu_part`, `check-scan-piu` |
+| Port budgets 350/320 ps, 4 ns on the register port | in the SDC; port register skew 85.5 ps at the partition and 185.7 ps at the top, at SS, against 44.4 | missed (skew) | route-2 and top-route-1 sign-off `clocks` |
+| Clock slew at most 60 ps at TT | 96.9 ps on 25 of 5,349 partition clock pins, 84.5 ps on 20 of 4,941 at the top | missed | route-2 and top-route-1 sign-off `clocks` |
+| Outline 5:1 | strip 762.912 x 152.550 um (5.00:1); partition die 158.976 x 127.710 um, core 158.112 x 127.170 um | met | `make floorplan`, route-2 |
+| Partition utilization 54% (final) | 52.4% of the core (cells, taps and macros, fill excluded) | within the 50 to 58% band | route-2, `make check-final-piu_part` |
+| Channels at most 12 um | 8.2 um | met | `make floorplan DESIGN=piu` |
+| Partitions to M6, top to M7, M8/M9 power | partition routed on M2 to M6, top on M2 to M7, sign-off `routing` passes at both levels | met | route-2, top-route-1 |
+| Static IR drop 3% (1% partition, 2% top) | partition 1.20% VDD, 1.17% VSS at the sign-off workload; top 24.96% VDD and 6.73% VSS, at one row beside part1 | missed | route-2 and top-route-1 sign-off `ir` |
+| SLVT at most 35% of cells | 21.3% partition, 5.7% top (own cells) | met | route-2, `make check-slvt-*` |
+| DRC and LVS | partition: no marker beyond the stock blocks' rule classes, LVS passes (SRAMs as black boxes); top: LVS passes, DRC TOP_DRC | met (partition) | route-2 and top-route-1 sign-off |
+| Partition 26,000 cells, top 15,000 | 47,628 and 19,328 after synthesis; routed partition 57,108 | planned sizes corrected | [synthesis](runs/synthesis.rst), route-2 |
+| Coverage 90% of lines and branches | 100% of counted points at both levels, one exclusion | met | [coverage](runs/coverage.rst) |
+| Mutants 26 of 30 | 28 of 30 and the whole control draw; the two survivors argued equivalent, one proved | met | [mutants](runs/mutants.rst) |
+| ECO (round half to even, saturation at -127) | not started | open | |
 
-The runs and their records are in [runs/](runs/README.rst).
+## RTL freeze
+
+The RTL is frozen at commit daf8e1a. The first full pass called for no
+change to the logic: its last RTL changes only hold the assertions of the
+ingress, packer, partition and pair sequencer until the first reset, so
+that gate-level runs from a random start are not judged before it. Later
+RTL changes need a reason from a report, a review finding or a failing
+test, given in their commit.
 
 ## Tools
 
 The project needs these tools on the path: `signoff` (the sign-off command,
-which judges every level), `yosys` (with `read_slang`), `openroad`, `sta`,
-`verilator`, `iverilog`, `python3` and `make`, and the ASAP7 platform of
-OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. Only SIGNOFF PASS from
+which judges every level), `yosys` (with `read_slang`) and `yosys-abc`,
+`sby` and `z3`, `openroad`, `sta`, `verilator`, `iverilog`, `klayout`,
+`python3` and `make`, and the ASAP7 platform of OpenROAD-flow-scripts at
+`$FLOW_HOME/platforms/asap7`, whose GDS stream script and KLayout
+technology the flow uses where they lie. Only SIGNOFF PASS from
 `signoff run` counts as signed off.
 
 ## Use
@@ -58,24 +73,35 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's self-checks, the arithmetic, partition and depth tests,
-the bench and mutants under `signoff run --only lock,design,bench[,mutants]`,
-the partition through global placement with its constraint, macro and supply
-checks and the floorplan check, and `signoff run --early` at both levels.
-Items that fail and are known stand in `signoff/pending` with their figures;
-none does at present, so the file is absent.
-From a fresh clone with an empty `HOME` it took 20 minutes on this machine,
-a third of it the mutants.
+the formal test of the started flag, the bench with coverage (and mutants
+at the top) under `signoff run --only lock,design,bench,coverage[,mutants]`,
+the partition through global placement with its constraint, macro and
+supply checks and the floorplan check, and `signoff run --early` at both
+levels. From a fresh clone with an empty `HOME` it took about 20 minutes on
+this machine before coverage joined it.
 
-The flow, a level at a time (`DESIGN=piu_part` or `piu`, `NUM_THREADS=4` by
-default):
+The flow, a level at a time (`DESIGN=piu_part` or `piu`). The recorded runs
+used `NUM_THREADS=8` for the partition's stages and for the top's placement,
+and 10 for the top's later stages; a run repeats exactly only at the same
+count.
 
-    make synth DESIGN=piu_part
-    make place DESIGN=piu_part
+    make gds DESIGN=piu_part NUM_THREADS=8
     make abstract
-    make place DESIGN=piu
+    make gds DESIGN=piu NUM_THREADS=10
 
-Each stage saves its database under `build/<level>/` and reruns only when the
-content of its inputs changes.
+The stages are `synth`, `floorplan`, `global-place`, `place`, `cts`,
+`global-route`, `route`, `final` and `gds`. Each saves its database under
+`build/<level>/` and reruns only when the content of its inputs changes.
+The partition's abstract (LEF, and Liberty for SS, TT and FF, each written
+in a session of its own) comes from its final database.
+
+Sign-off of both levels, with the project's own checks of the final layout
+(floorplan and utilization, SLVT share, scan shift through every chain,
+four-state reset, flat timing, depth), takes hours and stays out of CI:
+
+    make -k signoff
+
+Items that fail and are known stand in `signoff/pending` with their figures.
 
 ## Contents
 
