@@ -11,7 +11,9 @@ the register port and four copies of the partition `piu_part`, each with two
 the floating-point correction, fused multiply-add and requantization stages.
 The target is ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
-![Placement density of the partition, row SRAMs at the north corners](runs/piu_part_place.png)
+![The routed partition: standard cells, the row SRAMs at the north corners and the metadata SRAMs on the south edge](runs/piu_part_final.png)
+
+![The strip: four partitions and the two output SRAMs in the centre column](runs/piu_final.png)
 
 The design is **not signed off**. Both levels have been built through clock
 trees, routing, extraction and GDS, and the sign-off command has judged the
