@@ -50,8 +50,9 @@ proc read_physical_views { extra_lefs } {
 }
 
 # TIMING VIEWS
-# The file dates follow the platform's own lists; SIMPLE FF has a second,
-# later release that the other corners lack, so it is not picked up.
+# The file dates follow the platform's own lists. The platform's RVT SIMPLE
+# FF file of that date is a link to its later release, so that view is the
+# later one, whose half adder lacks two arcs of the slow view (STA-1111).
 proc standard_cell_libraries { corner } {
   global platform_lib_dir vt_tags
   set tag [string toupper $corner]
