@@ -105,7 +105,8 @@ Sign-off
 
    PASS  lock, size, placement, structure, crossings, equiv, grid, design,
          parasitics, corners, macros, bench, coverage, exceptions, power,
-         sdc, rtl, routing, mutants, lvs
+         sdc, rtl, routing, mutants, lvs, drc (on 247 of the die's 1,232
+         windows, which the deck draws), goals
    FAIL  slack       setup/func/SS -116.2 ps at the head gate's enable (2
                      endpoints); output_setup -0.7 ps at in_ready; hold
                      -80.7 ps at FF (839 endpoints), -53.9 ps at TT, -8.6 ps
@@ -118,6 +119,7 @@ Sign-off
                      above part1 (239.1, 136.1 um), VSS 6.73% (bar 2%)
    FAIL  gatesim     every run stopped at time 0 on an assertion of the
                      partition's RTL, judged before the reset had acted
+   FAIL  levels      the partition's own run fails
 
 The IR figure comes from one row. The rows of the north band that touch a
 partition's edge get their rails fed only from the band's far straps, and
@@ -141,6 +143,17 @@ partition copy with its own), one session for each mode and corner:
    shift  ss        5041.44       9.15           0.00           0.00          0          0  pass
    shift  tt        5303.99       2.08           0.00           0.00          0          0  pass
    shift  ff        5450.29     -24.79           0.00         -60.55          0         11  fail
+
+Own checks
+----------
+
+On the final netlists of route-2 and top-route-1: scan shift through every
+chain passes at both levels (8 of 8 and 36 of 36, ``make check-scan-piu_part
+check-scan-piu``), the four-state reset check of the top passes (8 of 8,
+``make check-xprop``), the SLVT share is 21.3% and 5.7% (``make
+check-slvt-piu_part check-slvt-piu``), and the floorplan check passes at
+both levels on the final databases (utilization 52.4% of the partition's
+core, strip 5.001:1, channels 8.208 um).
 
 What is open
 ------------

@@ -34,7 +34,7 @@ requantization ECO is not started. The runs and open items are in the
 | Core clock and hold, top | setup -116.2 ps at SS (two clock-gate enables), hold -80.7 ps at FF on 839 endpoints | missed | top-route-1 ([record](runs/top_route.rst)) |
 | Flat timing across both levels | setup -109.9 ps (func, SS), hold -103.6 ps (func, FF) | missed | `make flat-timing` on route-2 and top-route-1 |
 | Register clock 100 MHz, asynchronous | crossings bounded in the SDC; sign-off `crossings` passes on the partition | met | early sign-off, route-2 |
-| Modes `func` and `shift`, full scan, clock gating | 8 chains in the partition, 4 at the top; shift simulated through every chain on the placed netlists (8 and 36 pass) | met on the final partition netlist (8 pass); top final netlist TOP_SCAN | `make check-scan-piu_part`, `check-scan-piu` |
+| Modes `func` and `shift`, full scan, clock gating | 8 chains in the partition, 4 at the top; shift simulated through every chain of the final netlists, 8 of 8 in the partition and 36 of 36 at the top | met | `make check-scan-piu_part`, `check-scan-piu` on route-2 and top-route-1 |
 | Port budgets 350/320 ps, 4 ns on the register port | in the SDC; port register skew 85.5 ps at the partition and 185.7 ps at the top, at SS, against 44.4 | missed (skew) | route-2 and top-route-1 sign-off `clocks` |
 | Clock slew at most 60 ps at TT | 96.9 ps on 25 of 5,349 partition clock pins, 84.5 ps on 20 of 4,941 at the top | missed | route-2 and top-route-1 sign-off `clocks` |
 | Outline 5:1 | strip 762.912 x 152.550 um (5.00:1); partition die 158.976 x 127.710 um, core 158.112 x 127.170 um | met | `make floorplan`, route-2 |
@@ -43,7 +43,7 @@ requantization ECO is not started. The runs and open items are in the
 | Partitions to M6, top to M7, M8/M9 power | partition routed on M2 to M6, top on M2 to M7, sign-off `routing` passes at both levels | met | route-2, top-route-1 |
 | Static IR drop 3% (1% partition, 2% top) | partition 1.20% VDD, 1.17% VSS at the sign-off workload; top 24.96% VDD and 6.73% VSS, at one row beside part1 | missed | route-2 and top-route-1 sign-off `ir` |
 | SLVT at most 35% of cells | 21.3% partition, 5.7% top (own cells) | met | route-2, `make check-slvt-*` |
-| DRC and LVS | partition: no marker beyond the stock blocks' rule classes, LVS passes (SRAMs as black boxes); top: LVS passes, DRC TOP_DRC | met (partition) | route-2 and top-route-1 sign-off |
+| DRC and LVS | partition: no marker beyond the 13 rule classes that stock blocks break too, on the 42 of 208 windows that the deck drew, LVS passes (SRAMs as black boxes); top: LVS passes, DRC passes on the 247 of 1,232 windows that the deck drew | met on the sampled windows | route-2 and top-route-1 sign-off |
 | Partition 26,000 cells, top 15,000 | 47,628 and 19,328 after synthesis; routed partition 57,108 | planned sizes corrected | [synthesis](runs/synthesis.rst), route-2 |
 | Coverage 90% of lines and branches | 100% of counted points at both levels, one exclusion | met | [coverage](runs/coverage.rst) |
 | Mutants 26 of 30 | 28 of 30 and the whole control draw; the two survivors argued equivalent, one proved | met | [mutants](runs/mutants.rst) |
