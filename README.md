@@ -16,12 +16,15 @@ The target is ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 ![The strip: four partitions and the two output SRAMs in the centre column](runs/piu_final.png)
 
 The design is **not signed off**. Both levels have been built through clock
-trees, routing, extraction and GDS, and the sign-off command has judged the
-partition in full: it fails on IR drop, port register skew, clock slew, one
-hold miss of 0.026 ps and a register naming mismatch in its RTL comparison,
-all listed in `signoff/pending` with their figures. The top has been judged too: it fails on setup at two clock-gate enables (-116 ps), hold at its input ports (-81 ps at FF), port register skew, slew on long band nets, clock slew and IR drop at one row beside a partition. The
-requantization ECO is not started. The runs and open items are in the
-[run records](runs/README.rst).
+trees, routing, extraction and GDS, timed flat, and judged in full by the
+sign-off command. The partition fails on IR drop, port register skew, clock
+slew, one hold miss of 0.026 ps and a register naming mismatch in its RTL
+comparison. The top fails on setup at two clock-gate enables (-116 ps),
+hold at its input ports (-81 ps at FF), port register skew, slew on long
+band nets, clock slew and IR drop at one row beside a partition. Each miss
+stands in `signoff/pending` with its figure. `make signoff` has not yet run
+from a clean checkout, and the requantization ECO is not started. The runs
+and open items are in the [run records](runs/README.rst).
 
 ## Targets
 
