@@ -116,4 +116,13 @@ What is open
   lane 8. Mapping the arrays word by word right after the front end keeps
   the RTL names (``memory_collect; memory_map`` ahead of ``synth``); it has
   been tried on the partition's synthesis only (47,544 cells, SLVT 34.1% at
-  synthesis) and is not in the flow yet.
+  synthesis) and is not in the flow yet. A second run of the check on
+  route-2 (after the assertion change below) also left 589 registers of the
+  correction and fused multiply-add pipelines unmatched (``product_2``,
+  ``sum_2``, ``sum_rows`` and others), where the first run had left 44
+  unmatched and 341 undecided. Those are not explained yet; the check's
+  random runs settle the undecided ones, so the split moves between runs.
+
+The second sign-off run of route-2, after the partition's assertions were
+made to wait for the first reset, gives the same failures, all on the
+pending list, so its verdict is SIGNOFF OPEN.
