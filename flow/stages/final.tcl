@@ -21,6 +21,18 @@ foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNe
   }
 }
 
+# A net named like a cell is written as one Verilog identifier for both,
+# which no reader accepts, so the net takes a suffix.
+set cell_names [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set cell_names [$inst getName] 1
+}
+foreach net [[ord::get_db_block] getNets] {
+  if { [dict exists $cell_names [$net getName]] } {
+    $net rename [$net getName]_net
+  }
+}
+
 # AREA BEFORE FILL
 source flow/lib/reports.tcl
 report_area $reports_dir/final_area.rpt
