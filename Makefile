@@ -178,14 +178,23 @@ OWN_CHECKS := check-final-piu_part check-final-piu check-slvt-piu_part check-slv
 
 .PHONY: signoff signoff-piu_part signoff-piu own-checks check-final-piu_part check-final-piu
 
+# Each level's exit status is kept in build/signoff/LEVEL.rc, so that the
+# top is judged even when the partition is not PASS; the target fails at the
+# end unless both levels and every own check passed.
 signoff: signoff-piu_part signoff-piu own-checks
+	@for level in $(LEVELS); do \
+	  rc=$$(cat build/signoff/$$level.rc 2>/dev/null || echo missing); \
+	  echo "signoff $$level: exit status $$rc"; test "$$rc" = 0 || failed=1; \
+	done; test -z "$$failed"
 
 signoff-piu_part: build/piu_part/6_final.gds
-	signoff run signoff/piu_part.toml --out build/signoff/piu_part $(SIGNOFF_FLAGS)
+	@mkdir -p build/signoff; rm -f build/signoff/piu_part.rc
+	signoff run signoff/piu_part.toml --out build/signoff/piu_part $(SIGNOFF_FLAGS); echo $$? > build/signoff/piu_part.rc
 
 # The top's run reads the partition's verdict, so the partition goes first.
 signoff-piu: build/piu/6_final.gds signoff-piu_part
-	signoff run signoff/piu.toml --out build/signoff/piu $(SIGNOFF_FLAGS)
+	@mkdir -p build/signoff; rm -f build/signoff/piu.rc
+	signoff run signoff/piu.toml --out build/signoff/piu $(SIGNOFF_FLAGS); echo $$? > build/signoff/piu.rc
 
 own-checks: $(OWN_CHECKS)
 

@@ -104,7 +104,7 @@ Sign-off of both levels, with the project's own checks of the final layout
 (floorplan and utilization, SLVT share, scan shift through every chain,
 four-state reset, flat timing, depth), takes hours and stays out of CI:
 
-    make -k signoff
+    make -k signoff NUM_THREADS=8
 
 Items that fail and are known stand in `signoff/pending` with their figures.
 
