@@ -58,6 +58,13 @@ if {$design eq "piu"} {
   }
 }
 
+# MEMORIES
+# Arrays are mapped to flops word by word here. Generic synthesis would
+# otherwise merge the write ports of an array such as product and widen its
+# words, and the flops of one element would take another element's name.
+yosys memory_collect
+yosys memory_map
+
 # HIERARCHY
 # piu_requant stays a module, because the requantization ECO edits it on the
 # routed database. piu_sync and piu_reset_sync stay modules too, so that the
@@ -86,8 +93,43 @@ if {$design eq "piu_part"} {
 # Adders become Kogge-Stone carry trees and multipliers Booth arrays, both
 # mapped by ABC. The platform's full-adder map is left out, because its FAx1
 # ripple chains are slower on ASAP7.
+#
+# These are the steps of synth up to its check, with -keepdc on every
+# optimization, so that no register is removed for a constant input or
+# merged with an equal one. Such a register has no reset and holds any value
+# until its first load, so without it the registers that it feeds could not
+# be compared with the RTL.
 set lookahead $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-yosys synth -top $design -booth -noabc -extra-map $lookahead -run :check
+yosys hierarchy -check -top $design
+yosys proc
+yosys check
+yosys opt_expr -keepdc
+yosys opt_clean
+yosys check
+yosys opt -nodffe -nosdff -keepdc
+
+yosys fsm
+yosys opt -keepdc
+
+yosys wreduce -keepdc
+yosys peepopt
+yosys opt_clean
+yosys booth
+yosys alumacc
+yosys share
+yosys opt -keepdc
+
+yosys memory -nomap
+yosys opt_clean
+
+# Bit level
+yosys opt -fast -full -keepdc
+yosys memory_map
+yosys opt -full -keepdc
+yosys techmap -map +/techmap.v -map $lookahead
+yosys opt -fast -keepdc
+yosys hierarchy -check
+yosys check
 
 # FLATTENING
 # Modules are optimized one by one and flattened only as gates, with no
@@ -95,8 +137,8 @@ yosys synth -top $design -booth -noabc -extra-map $lookahead -run :check
 # valid chains of the lanes and of the correction pipeline, then stay apart
 # and near their own loads.
 yosys flatten
-yosys opt_expr
-yosys opt_dff
+yosys opt_expr -keepdc
+yosys opt_dff -keepdc
 yosys opt_clean -purge
 
 # STORAGE RULES
