@@ -44,6 +44,12 @@ if {$mode eq "func"} {
   # test mode on, which bypasses the reset synchronizers.
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports scan_mode]
+  # With its test pin high, a clock gate's latch takes 1 in every low
+  # phase whatever the enable carries (the cell's state table, checked by
+  # make test-clock-gates), so the enable's hold check in shift guards
+  # nothing. Left in, its repair put delay cells on the in_valid enable
+  # paths, which then missed func setup by 404 ps at SS.
+  set_false_path -hold -to [get_pins -hierarchical */ENA]
 }
 
 # DRIVERS AND LOADS
@@ -118,9 +124,11 @@ set_output_delay {*}$register -min 0 $register_out
 
 # Scan
 # Chain 35 runs on reg_clk and the others on clk. In func the chains are
-# idle, and half a core period each way keeps their pins constrained.
+# idle, and a quarter of a core period each way keeps their pins
+# constrained. It leaves room for the delay cells that shift-mode hold puts
+# between the scan inputs and the partitions (an HB4 takes 103 ps at SS).
 if {$mode eq "func"} {
-  set budget [expr {$core_period / 2}]
+  set budget [expr {$core_period / 4}]
 } else {
   set budget 4000
 }

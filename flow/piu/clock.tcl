@@ -1,20 +1,29 @@
 # CLOCK TREES
 # clk drives the top's own flops, the output SRAMs and the four partition
 # clock pins. reg_clk drives the register file alone. Both trees are built
-# from BUFx12 roots with BUFx4 to BUFx12 below, clock wires on M5. The tree
-# builder is not told about the partitions as obstructions: routed around
-# them, the tree spread its flops' arrivals from 750 to 1,045 ps at SS;
-# built straight and then legalized, from 650 to 880 ps.
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set clock_root_buffer BUFx12_ASAP7_75t_R
+# from SLVT buffers, BUFx16f at the root and BUFx8 to BUFx16f below, clock
+# wires on M5. In RVT the same tree reached the flops at 755 ps at SS
+# before any delay was added; in SLVT, at 512 ps. The tree builder is not
+# told about the partitions as obstructions: routed around them, the tree
+# spread its flops' arrivals from 750 to 1,045 ps at SS; built straight and
+# then legalized, from 650 to 880 ps.
 source flow/piu_part/clock.tcl
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
 
 # HOLD REPAIR
 # Every input port of the top is timed for hold from the mean register
-# arrival, and the port registers behind clock gates lie up to 130 ps
-# later, so hold repair needs far more buffers than the repairer's default
-# of 20% of the instances.
+# arrival, so each of the 256 in_data bits needs delay ahead of both its
+# skid and head registers, and the SRAM inputs need about 50 ps more. The
+# repairer's default limit of 20% of the instances is lifted so that such
+# a run completes.
 set hold_repair_options {-max_buffer_percent 60}
+
+# The platform bars every fractional-drive cell, which takes the delay
+# cells (HB) from hold repair. In RVT they give three to four times the
+# delay of a BUFx2 for the same area: at the top's clock tree stage, hold
+# repair took 2,217 of them where it had taken 8,221 buffers.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # PARTITION LATENCY
 # Each partition clocks its flops one tree latency after its clock pin. The
@@ -58,7 +67,7 @@ proc detach_partition_clocks { } {
 # pins 760 um across (CTS-0065).
 proc clock_buffer_at { name x y input_net } {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] $name]
   $buffer setLocation [dbu $x] [dbu $y]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block $name]
@@ -93,9 +102,9 @@ proc build_partition_branch { detached } {
   set port_x [microns [$port_box xMin]]
   set port_y [expr { [microns [$port_box yMin]] - 3.0 }]
   set root [clock_buffer_at partition_clock_root $port_x $port_y [[$block findBTerm clk] getNet]]
-  set centre [clock_run partition_clock_trunk $root $port_x $port_y $centre_x $y 2]
-  set left [clock_run partition_clock_west $centre $centre_x $y $left_x $y 2]
-  set right [clock_run partition_clock_east $centre $centre_x $y $right_x $y 2]
+  set centre [clock_run partition_clock_trunk $root $port_x $port_y $centre_x $y 3]
+  set left [clock_run partition_clock_west $centre $centre_x $y $left_x $y 3]
+  set right [clock_run partition_clock_east $centre $centre_x $y $right_x $y 3]
   foreach item [lrange $pins 0 1] {
     [[lindex $item 0] findITerm clk] connect $left
   }
@@ -274,12 +283,113 @@ proc attach_sram_clocks_by_arrival { detached } {
   }
 }
 
-# TOP PORT REGISTERS
-# The top's port registers sit mostly behind clock gates, whose branches the
-# tree builder balances only coarsely against the free ones (over 100 ps
-# apart here). Each gate whose port registers lie on average more than
-# 20 ps from the mean of all port registers on clk takes its clock from
-# the tree buffer within 150 um whose arrival puts them nearest the mean.
+# CLOCK GATES
+# The ingress gates take their enables from in_valid, which arrives 350 ps
+# after the mean clock edge, so a gate must see the clock late and its
+# flops soon after. The gates are therefore the strong SLVT cell, whose
+# setup time is half that of ICGx1 in RVT, and a gate with flops spread
+# over the band is split into copies by location, each with a shallow
+# branch of its own. One gate over 328 flops had 175 ps from its clock pin
+# to its flops; six copies, 60 to 75 ps.
+set clock_gate_master ICGx4_ASAP7_75t_SL
+set clock_gate_copies {
+  u_ingress.u_head_gate.u_icg 6
+  u_ingress.u_skid_gate.u_icg 6
+  u_ingress.u_word_gate.u_icg 2
+  u_packer.u_dense_gate.u_icg 3
+}
+
+proc sink_clusters { sinks count } {
+  set sorted [lsort -integer -index 1 $sinks]
+  set centres {}
+  for { set k 0 } { $k < $count } { incr k } {
+    set item [lindex $sorted [expr { int(($k + 0.5) * [llength $sorted] / $count) }]]
+    lappend centres [lrange $item 1 2]
+  }
+  for { set round 0 } { $round < 20 } { incr round } {
+    set groups [lrepeat $count {}]
+    foreach item $sinks {
+      lassign $item - x y
+      set best 0
+      set best_distance 1e18
+      for { set k 0 } { $k < $count } { incr k } {
+        lassign [lindex $centres $k] cx cy
+        set distance [expr { ($x - $cx) ** 2 + ($y - $cy) ** 2 }]
+        if { $distance < $best_distance } {
+          set best $k
+          set best_distance $distance
+        }
+      }
+      lset groups $best [concat [lindex $groups $best] [list $item]]
+    }
+    set centres {}
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach item $group {
+        incr sum_x [lindex $item 1]
+        incr sum_y [lindex $item 2]
+      }
+      set size [expr { max(1, [llength $group]) }]
+      lappend centres [list [expr { $sum_x / $size }] [expr { $sum_y / $size }]]
+    }
+  }
+  return [list $groups $centres]
+}
+
+proc copy_clock_gate { gate_name count } {
+  set block [ord::get_db_block]
+  set gate [$block findInst $gate_name]
+  if { $gate == "NULL" } {
+    flow_fail "no clock gate $gate_name"
+  }
+  set sinks {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+    }
+  }
+  lassign [sink_clusters $sinks $count] groups centres
+  $gate setLocation {*}[lindex $centres 0]
+  for { set k 1 } { $k < $count } { incr k } {
+    set name ${gate_name}_copy$k
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    $copy setLocation {*}[lindex $centres $k]
+    $copy setPlacementStatus PLACED
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block ${name}_gclk]
+    [$copy findITerm GCLK] connect $net
+    foreach item [lindex $groups $k] {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  puts "clock gate $gate_name split into $count copies"
+}
+
+proc prepare_clock_gates { } {
+  global clock_gate_master clock_gate_copies
+  set master [[ord::get_db] findMaster $clock_gate_master]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      $inst swapMaster $master
+    }
+  }
+  foreach {gate_name count} $clock_gate_copies {
+    copy_clock_gate $gate_name $count
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# The tree builder puts the flops behind some gates up to 95 ps after the
+# mean of the top's flops. Each gate whose flops lie on average more than
+# 20 ps from that mean takes its clock from the tree buffer within 150 um
+# whose arrival puts them nearest it.
 proc clock_gate_above { net } {
   while { 1 } {
     if { $net == "NULL" } {
@@ -323,30 +433,26 @@ proc tree_buffers { root_net } {
   return $buffers
 }
 
-proc balance_top_port_registers { root_net } {
+proc balance_clock_gates { root_net } {
   set block [ord::get_db_block]
   estimate_parasitics -placement
-  set clk_pins [dict create]
-  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-    dict set clk_pins [string map {\\ {}} [get_full_name $pin]] 1
-  }
-  set registers {}
-  foreach name [port_registers] {
-    if { [dict exists $clk_pins [string map {\\ {}} $name/CLK]] } {
-      lappend registers $name
-    }
-  }
   set total 0.0
+  set count 0
   set groups [dict create]
-  foreach name $registers {
-    set arrival [clock_arrival $name/CLK]
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set arrival [clock_arrival [get_full_name $pin]]
     set total [expr { $total + $arrival }]
-    set gate [clock_gate_above [[[$block findInst $name] findITerm CLK] getNet]]
+    incr count
+    set gate [clock_gate_above [[$inst findITerm CLK] getNet]]
     if { $gate != "" } {
       dict lappend groups [$gate getName] $arrival
     }
   }
-  set mean [expr { $total / [llength $registers] }]
+  set mean [expr { $total / $count }]
 
   set candidates {}
   foreach buffer [tree_buffers $root_net] {
@@ -381,17 +487,17 @@ proc balance_top_port_registers { root_net } {
       $iterm disconnect
       $iterm connect [[$best findITerm Y] getNet]
       incr moved
-      puts [format "clock gate %s: port registers %.1f ps from the mean, clock taken from %s" \
+      puts [format "clock gate %s: flops %.1f ps from the mean, clock taken from %s" \
         $gate_name $deviation [$best getName]]
     }
   }
-  puts [format "top port registers on clk: %d, mean arrival %.1f ps, %d clock gates moved" \
-    [llength $registers] $mean $moved]
+  puts [format "top flops on clk: %d, mean arrival %.1f ps, %d clock gates moved" $count $mean $moved]
 }
 
 proc build_clock_tree { } {
   global clock_buffers clock_root_buffer
   set latency [partition_latency]
+  prepare_clock_gates
   set srams [detach_sram_clocks]
   set partitions [detach_partition_clocks]
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
@@ -399,7 +505,7 @@ proc build_clock_tree { } {
   set_propagated_clock [all_clocks]
   attach_sram_clocks_by_arrival $srams
   set root_net [[[ord::get_db_block] findBTerm clk] getNet]
-  balance_top_port_registers $root_net
+  balance_clock_gates $root_net
   estimate_parasitics -placement
   repair_clock_nets
   build_partition_branch $partitions

@@ -10,6 +10,9 @@ set ::clock_tree_built 1
 read_constraints $sdc_file
 set_parasitic_model
 set_dont_use $dont_use_cells
+if { [info exists hold_delay_cells] } {
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 
@@ -27,7 +30,10 @@ report_to_file $reports_dir/global_route_before_repair.rpt {
 # Repair is incremental, so only the nets whose cells moved or changed are
 # routed again.
 global_route -start_incremental
-repair_design -verbose
+# Long nets came out of extraction with up to 40% more slew than their
+# global-route estimate (454 ps at SS against the 320 ps limit on band nets
+# of the top), so design repair keeps a margin.
+repair_design -slew_margin 30 -cap_margin 20 -verbose
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options -verbose
 set ::SIGNOFF_MODE shift
