@@ -441,7 +441,7 @@ def committed_files_are_well_formed():
 @test
 def regeneration():
     fresh = gen_cases.all_files()
-    committed = sorted(name for name in os.listdir(CASES) if name != 'README.rst')
+    committed = sorted(name for name in os.listdir(CASES) if name.endswith('.hex'))
     expect(committed == sorted(fresh), 'files differ: %s' % sorted(set(committed) ^ set(fresh)))
     for name, lines in sorted(fresh.items()):
         with open(os.path.join(CASES, name), newline='') as handle:

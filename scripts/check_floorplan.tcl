@@ -372,12 +372,23 @@ foreach net [$block getNets] {
     continue
   }
   incr wired
-  foreach shape [[$net getWire] getShapes] {
-    set layer [$shape getTechLayer]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set segments 0
+  while { [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+    if { $opcode ni [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                       $odb::dbWireDecoder_VWIRE] } {
+      continue
+    }
+    incr segments
+    set layer [$decoder getLayer]
     if { [$layer getType] == "ROUTING" && [$layer getRoutingLevel] > $limit_level } {
       lappend high "[$net getName] [$layer getName]"
       break
     }
+  }
+  if { $segments == 0 } {
+    stop "net [$net getName] has a wire with no path"
   }
 }
 set supply_pins "supply pins on $limit_supply_layer"

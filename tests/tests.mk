@@ -10,12 +10,20 @@ TOP_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design
 PART_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/piu_part.json'))['files']))")
 FP_RTL := rtl/piu_pkg.sv rtl/piu_clock_gate.sv $(wildcard rtl/piu_fp_*.sv) rtl/piu_correct.sv rtl/piu_fma.sv rtl/piu_requant.sv
 
-.PHONY: test test-model test-arith test-part test-depth test-formal test-bench
+.PHONY: test test-model test-arith test-part test-depth test-formal test-bench test-clock-gates
 
-test: test-model test-arith test-part test-depth test-formal test-bench
+test: test-model test-arith test-part test-depth test-formal test-clock-gates test-bench
 
 test-model:
 	python3 model/test_model.py
+
+# The shift-mode SDC drops the hold check of every clock gate enable, which
+# holds only if each gate cell passes the clock with its test pin high.
+CLOCK_GATE_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_*_nldm_220123.lib*)
+test-clock-gates:
+	test -n "$(CLOCK_GATE_LIBS)"
+	python3 tests/gates/clock_gate_table.py $(CLOCK_GATE_LIBS)
+	! python3 tests/gates/clock_gate_table.py tests/cases/clock_gate_bad.lib
 
 test-arith:
 	rm -rf $(TEST_DIR)/arith && mkdir -p $(TEST_DIR)/arith
