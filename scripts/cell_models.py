@@ -6,7 +6,7 @@ import sys
 import tempfile
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(R|L|SL)$")
-OWN_MODELS = {"ICGx1_ASAP7_75t_R"}    # read_liberty skips the clock gate's latch
+OWN_MODELS = {"ICGx1_ASAP7_75t_R", "ICGx4_ASAP7_75t_SL"}    # read_liberty skips the clock gate's latch
 LIBRARIES = [
     "asap7sc7p5t_SIMPLE_{vt}_TT_nldm_211120.lib.gz",
     "asap7sc7p5t_AO_{vt}_TT_nldm_211120.lib.gz",

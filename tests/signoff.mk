@@ -13,7 +13,7 @@ TOP_ODB ?= build/piu/6_final.odb
 SLVT_LIMIT ?= 35
 SIM_TIMEOUT ?= 7200
 
-CHECK_MODELS := tests/models/ICGx1_ASAP7_75t_R.sv models/fakeram7_64x256.sv models/fakeram_32x46.sv models/fakeram_256x128.sv
+CHECK_MODELS := tests/models/ICGx1_ASAP7_75t_R.sv tests/models/ICGx4_ASAP7_75t_SL.sv models/fakeram7_64x256.sv models/fakeram_32x46.sv models/fakeram_256x128.sv
 IVERILOG := iverilog -g2012
 CHECK_OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
 
