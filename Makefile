@@ -196,7 +196,11 @@ signoff-piu: build/piu/6_final.gds signoff-piu_part
 	@mkdir -p build/signoff; rm -f build/signoff/piu.rc
 	signoff run signoff/piu.toml --out build/signoff/piu $(SIGNOFF_FLAGS); echo $$? > build/signoff/piu.rc
 
-own-checks: $(OWN_CHECKS)
+# The own checks take their inputs by name, so that they can be pointed at
+# other netlists, and have no file prerequisites. Run from here, they wait
+# for both levels' final layouts, which a parallel make would otherwise not.
+own-checks: build/piu_part/6_final.gds build/piu/6_final.gds
+	$(MAKE) -k $(OWN_CHECKS)
 
 define final_check_rule
 check-final-$(1): build/$(1)/6_final.odb

@@ -104,7 +104,11 @@ Sign-off of both levels, with the project's own checks of the final layout
 (floorplan and utilization, SLVT share, scan shift through every chain,
 four-state reset, flat timing, depth), takes hours and stays out of CI:
 
-    make -k signoff NUM_THREADS=8
+    make -k -j3 signoff NUM_THREADS=8
+
+With three jobs, the partition's sign-off runs beside the top's build. A
+detailed route of either level takes up to 18 GB at 8 threads, so nothing
+else that routes should share a 47 GB machine with it.
 
 Items that fail and are known stand in `signoff/pending` with their figures.
 
