@@ -11,6 +11,13 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 
+# TIE CELLS
+# Registers that synthesis keeps although their input is constant share one
+# tie cell per level, whose net then crossed the partition (728 ps of slew
+# at SS in clean-2). Each load gets a tie cell of its own beside it.
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+
 estimate_parasitics -placement
 
 # DESIGN REPAIR
