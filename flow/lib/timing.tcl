@@ -22,6 +22,31 @@ proc mean_register_clock_arrival { } {
   return [list [expr { $total / $count }] $count]
 }
 
+# SHIFT-MODE HOLD REPAIR
+# Shift runs at 10 ns, so its hold repair sees no setup limit and puts delay
+# cells on paths that func needs fast (two HB4 cells, 257 ps at SS, on the
+# out_ready path to a packer clock gate in clean-2). The nets of func paths
+# within the margin are kept from it.
+proc func_critical_nets { margin } {
+  set nets [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000000 \
+                  -endpoint_path_count 1] {
+    if { [catch { get_property $path points } points] } {
+      continue
+    }
+    foreach point $points {
+      if { [catch { get_property $point pin } pin] } {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if { $net != "" && $net != "NULL" } {
+        dict set nets [get_full_name $net] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
 proc report_timing_corners { path title corners } {
   report_to_file $path {
     puts $title

@@ -2,6 +2,7 @@ source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 source flow/$design/setup.tcl
 source flow/$design/clock.tcl
+source flow/lib/timing.tcl
 
 read_physical_views $macro_lefs
 read_timing_views {ss ff} $macro_views
@@ -56,10 +57,13 @@ estimate_parasitics -placement
 # Hold is repaired in func, and then in shift, where the scan inputs take
 # the flops' data. The SDC of each mode is read in turn.
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options -verbose
+set protected [func_critical_nets 150]
 set ::SIGNOFF_MODE shift
 read_constraints $sdc_file
 estimate_parasitics -placement
+set_dont_touch $protected
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options -verbose
+unset_dont_touch $protected
 set ::SIGNOFF_MODE func
 read_constraints $sdc_file
 detailed_placement

@@ -2,6 +2,7 @@ source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 source flow/$design/setup.tcl
 source flow/$design/clock.tcl
+source flow/lib/timing.tcl
 
 read_physical_views $macro_lefs
 read_timing_views {ss ff} $macro_views
@@ -36,10 +37,13 @@ global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 20 -verbose
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options -verbose
+set protected [func_critical_nets 150]
 set ::SIGNOFF_MODE shift
 read_constraints $sdc_file
 estimate_parasitics -global_routing
+set_dont_touch $protected
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options -verbose
+unset_dont_touch $protected
 set ::SIGNOFF_MODE func
 read_constraints $sdc_file
 detailed_placement
