@@ -121,6 +121,18 @@ The last row went on through global route with repair (global-route
 parasitics): setup -8.2 ps at ``in_ready`` (SS), enables +27 ps, hold
 -23.4 ps at FF, 338 + 14 hold cells added.
 
+On the clean checkout
+---------------------
+
+Clean-2 built this tree on its own partition and top netlists (after the
+synthesis change that keeps registers named). There the clock tree stage
+ended at -141.2 ps setup, at the enable of a packer queue gate: shift-mode
+hold repair, which sees a 10 ns period and so no setup limit, had put two
+HB4 cells (257 ps at SS) on the ``out_ready`` input that feeds it. The
+shift pass now leaves alone the nets of every func path within 150 ps of
+failing (2,926 nets). On clean-2's placed top the same stage then ends at
++3.0 ps setup and +3.0 ps hold (SS and FF, placement parasitics).
+
 Weaknesses
 ----------
 

@@ -40,13 +40,15 @@ name = "fakeram_32x46"
 model = ["models/fakeram_32x46.sv"]
 
 # PORT BUDGETS
-# The scan chains are idle in func, and their pins take half a core period
-# each way so that every endpoint stays constrained.
+# The scan chains are idle in func, and their pins take a quarter of a core
+# period each way so that every endpoint stays constrained. Half a period
+# left no room for the delay cell that shift-mode hold puts between each
+# scan input and its partition (103 ps at SS).
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.4444]
-output_ns = [0.0, 0.4444]
+input_ns = [0.0, 0.2222]
+output_ns = [0.0, 0.2222]
 
 # CROSSINGS
 [[crossing]]

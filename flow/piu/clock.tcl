@@ -381,6 +381,13 @@ proc prepare_clock_gates { } {
   foreach {gate_name count} $clock_gate_copies {
     copy_clock_gate $gate_name $count
   }
+
+  # The copies stretch the enable and test-enable nets across the band (a
+  # test enable reached 1.03 ns of slew in clean-2), so design repair runs
+  # again, with the test inputs' case analysis lifted as in placement.
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
   global_connect
   detailed_placement
   estimate_parasitics -placement
