@@ -33,3 +33,81 @@ present for the ``rtl`` check, the second version of the top's clock tree
 with HB hold cells (`Top clock tree, second version <top_clock.rst>`_), the
 floorplan check's wire decoder, and a clock gate model for the own
 simulations.
+
+Clean-2 (commit ea663a5)
+------------------------
+
+Both levels went from committed files through GDS, and the sign-off command
+judged each in full, both modes. The first attempt was killed by the
+kernel's out-of-memory killer in the partition's detailed routing, while
+three other detailed routes of trial databases shared the machine (about
+62 GB asked of 47). The run was then resumed in the same clone with
+``make -k -j3 signoff RECORD=1 NUM_THREADS=8``: make kept the stages it had
+finished (synthesis through global route of the partition) and built the
+rest, 2 hours 0 minutes of wall time. Under ``-j3`` the own checks, which
+have no file prerequisites, started before any layout existed and failed,
+so they were run again in the same clone once both layouts were final (the
+Makefile now makes them wait). ``runs/signoff.csv`` holds this run's
+figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - piu_part
+     - piu
+   * - Verdict
+     - FAIL: rtl (a pending row that no longer matched), slack, electrical;
+       open: ir, clocks
+     - FAIL: slack, sdc; open: ir, clocks, electrical, levels
+   * - Setup WNS at SS (ps)
+     - -41.6, row_data[196] through five hold cells
+     - -56.2, packer into the output SRAM address
+   * - Hold WNS (ps)
+     - -1.1 at FF, one scan input
+     - -55.6 at FF on 48 endpoints, in_valid into a skid gate copy's
+       enable, partition results into the result bands
+   * - Port register skew (ps, bar 44.4)
+     - 47.5, 6 of 380 over
+     - 80.8, 1 of 734 over (scale[21])
+   * - Clock slew at TT (ps, bar 60)
+     - 110.0 at one spare flop
+     - 86.3 on 14 of 4,944 pins
+   * - Signal slew
+     - 156 pins over, worst 728 ps, on tie nets
+     - 9 pins over, worst 1.03 ns, test enables of gate copies
+   * - IR drop (bar 1% and 2%)
+     - 1.45% VDD, 1.40% VSS
+     - 23.6% VDD, 12.7% VSS
+   * - Cells, SLVT share
+     - 57,419, 23.7%
+     - 26,105 own (205,204 over all levels), 11.3%
+   * - Power (sign-off workload, TT)
+     - 35.07 mW
+     - 162.2 mW
+   * - rtl, equiv, gatesim
+     - rtl: every register paired, none differing; equiv and gatesim pass
+     - all three pass, the clock gate copies included
+   * - DRC, LVS
+     - pass on 45 of 221 windows; LVS passes (SRAMs as black boxes)
+     - pass on 247 of 1,232 windows; LVS passes
+   * - Mutants
+     - 26 of 30
+     - 28 of 30
+
+The partition's ``rtl`` check paired all its registers; it failed only
+because the pending row for the old naming mismatch had nothing left under
+it. The top's ``sdc`` check failed because its configuration still gave the
+scan pins half a period in func, where the SDC now gives them a quarter.
+
+Fixes made after clean-2 and not yet through a clean run:
+
+- Placement gives each constant load its own tie cell (192 TIELO and 25
+  TIEHI on clean-2's placed partition).
+- The top's configuration gives the scan pins a quarter period in func.
+- Shift-mode hold repair keeps off the nets of func paths within 150 ps of
+  failing. On clean-2's placed top, the clock tree stage then ends at
+  +3.0 ps setup where clean-2 had -141.2 ps, and global route at -8.5 ps
+  where clean-2 had -79.0 ps.
+- After copying clock gates, the top's clock stage repairs the enable and
+  test-enable nets.

@@ -385,6 +385,7 @@ proc prepare_clock_gates { } {
   # The copies stretch the enable and test-enable nets across the band (a
   # test enable reached 1.03 ns of slew in clean-2), so design repair runs
   # again, with the test inputs' case analysis lifted as in placement.
+  estimate_parasitics -placement
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_design
   set_case_analysis 0 [get_ports {scan_en scan_mode}]

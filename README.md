@@ -15,16 +15,19 @@ The target is ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
 ![The strip: four partitions and the two output SRAMs in the centre column](runs/piu_final.png)
 
-The design is **not signed off**. Both levels have been built through clock
-trees, routing, extraction and GDS, timed flat, and judged in full by the
-sign-off command. The partition fails on IR drop, port register skew, clock
-slew, one hold miss of 0.026 ps and a register naming mismatch in its RTL
-comparison. The top fails on setup at two clock-gate enables (-116 ps),
-hold at its input ports (-81 ps at FF), port register skew, slew on long
-band nets, clock slew and IR drop at one row beside a partition. Each miss
-stands in `signoff/pending` with its figure. `make signoff` has not yet run
-from a clean checkout, and the requantization ECO is not started. The runs
-and open items are in the [run records](runs/README.rst).
+The design is **not signed off**. `make signoff` has run from a clean
+checkout (clean-2, commit ea663a5): both levels were built to GDS, judged
+in full by the sign-off command in both modes, timed flat and checked by the
+project's own scripts. The partition fails on setup at one input path
+(-41.6 ps), hold (-1.1 ps), slew on tie nets, IR drop, port register skew
+and clock slew. The top fails on setup (-56.2 ps at an output SRAM
+address), hold (-55.6 ps at FF), the scan pins' func budget in its
+configuration, slew at the test enables of clock gate copies, IR drop,
+port register skew and clock slew. Some of these are fixed in the flow
+since and not yet through a clean run (see the
+[clean-run record](runs/clean_signoff.rst)). Each miss stands in
+`signoff/pending` with its figure. The requantization ECO is not started.
+The runs and open items are in the [run records](runs/README.rst).
 
 ## Targets
 
