@@ -160,3 +160,63 @@ own cells, macros and partitions aside.
      - 
      - 
      - `Top routing <top_route.rst>`_
+   * - clean-1
+     - piu_part
+     - GDS from a clean checkout; sign-off FAIL on clocks (open rtl, ir, slack)
+     - +41.0
+     - 0
+     - -4.7
+     - 0
+     - 0 markers
+     - 7,148.7
+     - `Clean checkout <clean_signoff.rst>`_
+   * - clean-1
+     - piu
+     - stopped in the clock tree stage (RSZ-0060)
+     - 
+     - 
+     - -73.5
+     - 
+     - 
+     - 
+     - `Clean checkout <clean_signoff.rst>`_
+   * - clean-2
+     - piu_part
+     - GDS from a clean checkout; sign-off FAIL on rtl (stale pending row), slack, electrical (open ir, clocks)
+     - -41.6
+     - -50.2
+     - -1.1
+     - 0
+     - 0 markers
+     - 7,351.3
+     - `Clean checkout <clean_signoff.rst>`_
+   * - clean-2
+     - piu
+     - GDS from a clean checkout; sign-off FAIL on slack, sdc (open ir, clocks, electrical, levels)
+     - -56.2
+     - -106.9
+     - -55.6
+     - 0
+     - 0 markers
+     - 3,957.2
+     - `Clean checkout <clean_signoff.rst>`_
+   * - flat-2
+     - piu with four partitions
+     - flat timing of clean-2, func and shift at SS, TT, FF
+     - -56.2
+     - -128.0
+     - -100.7
+     - 
+     - 
+     - 
+     - `Clean checkout <clean_signoff.rst>`_
+   * - top-tree-2
+     - piu
+     - global route, on clean-2's placed top with the shift-repair guard
+     - -8.5
+     - -8.5
+     - -10.0
+     - 0
+     - 
+     - 
+     - `Second top tree <top_clock.rst>`_

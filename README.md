@@ -35,22 +35,22 @@ The runs and open items are in the [run records](runs/README.rst).
 | --- | --- | --- | --- |
 | Four samples per 1,420 cycles at F = 27 | 1,404 for int8, int4 and mixed rows | met | bench `test=workload_int8`, `_int4`, `_mixed` under `signoff run --only bench` |
 | At most 21 cycles from issue to the output buffer | 19, the same for every pair | met | `make test-depth` |
-| Core clock 1.125 GHz at SS, partition | setup WNS +26.0 ps on the routed, extracted layout; sign-off +25.99 ps | met | route-2 ([record](runs/partition_route.rst)), `signoff run signoff/piu_part.toml` |
-| Hold at FF, partition | -0.026 ps at one SRAM input | missed | route-2 sign-off |
-| Core clock and hold, top | setup -116.2 ps at SS (two clock-gate enables), hold -80.7 ps at FF on 839 endpoints | missed | top-route-1 ([record](runs/top_route.rst)) |
-| Flat timing across both levels | setup -109.9 ps (func, SS), hold -103.6 ps (func, FF) | missed | `make flat-timing` on route-2 and top-route-1 |
+| Core clock 1.125 GHz at SS, partition | sign-off setup -41.6 ps at one input path through five hold cells, 3 of 11,624 endpoints (route-2 had +26.0 ps on the earlier netlist) | missed | clean-2 ([record](runs/clean_signoff.rst)), `signoff run signoff/piu_part.toml` |
+| Hold at FF, partition | -1.1 ps at one scan input | missed | clean-2 sign-off |
+| Core clock and hold, top | setup -56.2 ps at SS (output SRAM address), hold -55.6 ps at FF on 48 endpoints (top-route-1: -116.2 and -80.7 on 839) | missed | clean-2, [second top tree](runs/top_clock.rst) |
+| Flat timing across both levels | setup -56.2 ps (func, SS), hold -100.7 ps (func, FF, 483 endpoints), shift hold -22.3 ps (FF) | missed | `make flat-timing` on clean-2 |
 | Register clock 100 MHz, asynchronous | crossings bounded in the SDC; sign-off `crossings` passes on the partition | met | early sign-off, route-2 |
 | Modes `func` and `shift`, full scan, clock gating | 8 chains in the partition, 4 at the top; shift simulated through every chain of the final netlists, 8 of 8 in the partition and 36 of 36 at the top | met | `make check-scan-piu_part`, `check-scan-piu` on route-2 and top-route-1 |
-| Port budgets 350/320 ps, 4 ns on the register port | in the SDC; port register skew 85.5 ps at the partition and 185.7 ps at the top, at SS, against 44.4 | missed (skew) | route-2 and top-route-1 sign-off `clocks` |
-| Clock slew at most 60 ps at TT | 96.9 ps on 25 of 5,349 partition clock pins, 84.5 ps on 20 of 4,941 at the top | missed | route-2 and top-route-1 sign-off `clocks` |
-| Outline 5:1 | strip 762.912 x 152.550 um (5.00:1); partition die 158.976 x 127.710 um, core 158.112 x 127.170 um | met | `make floorplan`, route-2 |
-| Partition utilization 54% (final) | 52.4% of the core (cells, taps and macros, fill excluded) | within the 50 to 58% band | route-2, `make check-final-piu_part` |
+| Port budgets 350/320 ps, 4 ns on the register port | in the SDC; port register skew 47.5 ps at the partition (6 of 380 over) and 80.8 ps at the top (1 of 734 over), against 44.4 | missed (skew) | clean-2 sign-off `clocks` |
+| Clock slew at most 60 ps at TT | 110.0 ps at one spare flop of the partition, 86.3 ps on 14 of 4,944 pins at the top | missed | clean-2 sign-off `clocks` |
+| Outline 5:1 | strip 762.912 x 152.550 um (5.00:1); partition die 161.136 x 127.710 um, core 160.272 x 127.170 um | met | `make floorplan`, clean-2 |
+| Partition utilization 54% (final) | 52.3% of the core (cells, taps and macros, fill excluded) | within the 50 to 58% band | clean-2, `make check-final-piu_part` |
 | Channels at most 12 um | 8.2 um | met | `make floorplan DESIGN=piu` |
-| Partitions to M6, top to M7, M8/M9 power | partition routed on M2 to M6, top on M2 to M7, sign-off `routing` passes at both levels | met | route-2, top-route-1 |
-| Static IR drop 3% (1% partition, 2% top) | partition 1.20% VDD, 1.17% VSS at the sign-off workload; top 24.96% VDD and 6.73% VSS, at one row beside part1 | missed | route-2 and top-route-1 sign-off `ir` |
-| SLVT at most 35% of cells | 21.3% partition, 5.7% top (own cells) | met | route-2, `make check-slvt-*` |
-| DRC and LVS | partition: no marker beyond the 13 rule classes that stock blocks break too, on the 42 of 208 windows that the deck drew, LVS passes (SRAMs as black boxes); top: LVS passes, DRC passes on the 247 of 1,232 windows that the deck drew | met on the sampled windows | route-2 and top-route-1 sign-off |
-| Partition 26,000 cells, top 15,000 | 47,628 and 19,328 after synthesis; routed partition 57,108 | planned sizes corrected | [synthesis](runs/synthesis.rst), route-2 |
+| Partitions to M6, top to M7, M8/M9 power | partition routed on M2 to M6, top on M2 to M7, sign-off `routing` passes at both levels | met | clean-2 |
+| Static IR drop 3% (1% partition, 2% top) | partition 1.45% VDD, 1.40% VSS at the sign-off workload; top 23.6% VDD and 12.7% VSS, at rows beside part1 | missed | clean-2 sign-off `ir` |
+| SLVT at most 35% of cells | 23.7% partition, 11.3% top (own cells) | met | clean-2, `make check-slvt-*` |
+| DRC and LVS | partition: DRC passes on the 45 of 221 windows that the deck drew, LVS passes (SRAMs as black boxes); top: DRC passes on 247 of 1,232 windows, LVS passes | met on the sampled windows | clean-2 sign-off |
+| Partition 26,000 cells, top 15,000 | 48,165 and 19,880 after synthesis; routed 57,419 and 26,105 | planned sizes corrected | [synthesis](runs/synthesis.rst), clean-2 |
 | Coverage 90% of lines and branches | 100% of counted points at both levels, one exclusion | met | [coverage](runs/coverage.rst) |
 | Mutants 26 of 30 | 28 of 30 and the whole control draw; the two survivors argued equivalent, one proved | met | [mutants](runs/mutants.rst) |
 | ECO (round half to even, saturation at -127) | not started | open | |
