@@ -100,6 +100,48 @@ because the pending row for the old naming mismatch had nothing left under
 it. The top's ``sdc`` check failed because its configuration still gave the
 scan pins half a period in func, where the SDC now gives them a quarter.
 
+The own checks, run again on clean-2's final layouts: floorplan and
+utilization at 6_final pass at both levels, SLVT 23.7% and 11.3% pass, scan
+shift passes through 8 of 8 partition chains and 36 of 36 top chains, the
+four-state reset check passes (8 of 8), depth passes (7,020 pairs), and flat
+timing fails in all six sessions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Hold endpoints over
+   * - func, SS
+     - -56.2
+     - -52.4
+     - 276
+   * - func, TT
+     - +116.4
+     - -79.6
+     - 303
+   * - func, FF
+     - +188.9
+     - -100.7
+     - 483
+   * - shift, SS
+     - +5,011.3
+     - -7.0
+     - 2
+   * - shift, TT
+     - +5,273.1
+     - -11.7
+     - 3
+   * - shift, FF
+     - +5,412.8
+     - -22.3
+     - 12
+
+Flat timing misses hold by more than the top's own run (-55.6 ps), because
+it times the partitions' paths against the top's tree directly, where the
+top's run reads them from the partition's timing views.
+
 Fixes made after clean-2 and not yet through a clean run:
 
 - Placement gives each constant load its own tie cell (192 TIELO and 25

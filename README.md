@@ -40,7 +40,7 @@ The runs and open items are in the [run records](runs/README.rst).
 | Core clock and hold, top | setup -56.2 ps at SS (output SRAM address), hold -55.6 ps at FF on 48 endpoints (top-route-1: -116.2 and -80.7 on 839) | missed | clean-2, [second top tree](runs/top_clock.rst) |
 | Flat timing across both levels | setup -56.2 ps (func, SS), hold -100.7 ps (func, FF, 483 endpoints), shift hold -22.3 ps (FF) | missed | `make flat-timing` on clean-2 |
 | Register clock 100 MHz, asynchronous | crossings bounded in the SDC; sign-off `crossings` passes on the partition | met | early sign-off, route-2 |
-| Modes `func` and `shift`, full scan, clock gating | 8 chains in the partition, 4 at the top; shift simulated through every chain of the final netlists, 8 of 8 in the partition and 36 of 36 at the top | met | `make check-scan-piu_part`, `check-scan-piu` on route-2 and top-route-1 |
+| Modes `func` and `shift`, full scan, clock gating | 8 chains in the partition, 4 at the top; shift simulated through every chain of the final netlists, 8 of 8 in the partition and 36 of 36 at the top | met | `make check-scan-piu_part`, `check-scan-piu` on clean-2 |
 | Port budgets 350/320 ps, 4 ns on the register port | in the SDC; port register skew 47.5 ps at the partition (6 of 380 over) and 80.8 ps at the top (1 of 734 over), against 44.4 | missed (skew) | clean-2 sign-off `clocks` |
 | Clock slew at most 60 ps at TT | 110.0 ps at one spare flop of the partition, 86.3 ps on 14 of 4,944 pins at the top | missed | clean-2 sign-off `clocks` |
 | Outline 5:1 | strip 762.912 x 152.550 um (5.00:1); partition die 161.136 x 127.710 um, core 160.272 x 127.170 um | met | `make floorplan`, clean-2 |
