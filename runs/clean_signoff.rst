@@ -138,9 +138,10 @@ timing fails in all six sessions:
      - -22.3
      - 12
 
-Flat timing misses hold by more than the top's own run (-55.6 ps), because
-it times the partitions' paths against the top's tree directly, where the
-top's run reads them from the partition's timing views.
+Flat timing misses hold by more than the top's own run (-55.6 ps). The
+top's run reads the partitions from their timing views, and flat timing
+times their paths against the top's tree directly; which paths account for
+the difference has not been traced yet.
 
 Fixes made after clean-2 and not yet through a clean run:
 
