@@ -68,3 +68,10 @@ macro_mw = { fakeram_256x128 = 4.0 }
 [[goal]]
 figure = "bench_max_cycles_per_4_samples"      # every run that prints it, int8, int4 and mixed
 max = 1420
+
+# OUTLINE
+# Fixed at RTL freeze: the 5:1 strip whose height is the partition's die
+# and the two routing bands (762.912 x 152.550 um).
+[[goal]]
+figure = "die_area_um2"
+max = 116400

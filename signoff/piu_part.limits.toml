@@ -27,3 +27,11 @@ ir_drop_pct = 1.0                      # share of the 3% budget, the top has 2%
 
 [power]
 macro_mw = { fakeram7_64x256 = 3.0, fakeram_32x46 = 0.5 }
+
+# OUTLINE
+# Fixed at RTL freeze: the 54% utilization of the specification on the
+# content of the first clean build (cells, taps and macros 10,660 um2,
+# core 127.17 um high), with the core margins.
+[[goal]]
+figure = "die_area_um2"
+max = 20100
