@@ -96,7 +96,14 @@ build/$(1)/stamps/detail_route: build/$(1)/5_1_grt.odb flow/lib/setup.tcl flow/s
 build/$(1)/5_2_route.odb: build/$(1)/stamps/detail_route
 	DESIGN=$(1) BUILD_DIR=build/$(1) $(OPENROAD) flow/stages/detail_route.tcl 2>&1 | tee build/$(1)/logs/5_2_route.log
 
-build/$(1)/stamps/final: build/$(1)/5_2_route.odb $(LIBRARY) flow/lib/reports.tcl flow/lib/timing.tcl \
+build/$(1)/stamps/route_eco: build/$(1)/5_2_route.odb $(LIBRARY) flow/lib/timing.tcl flow/stages/route_eco.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl constraints/$(1).sdc $$(level_inputs_$(1)) FORCE
+	$$(stamp)
+
+build/$(1)/5_3_eco.odb: build/$(1)/stamps/route_eco
+	DESIGN=$(1) BUILD_DIR=build/$(1) $(OPENROAD) flow/stages/route_eco.tcl 2>&1 | tee build/$(1)/logs/5_3_eco.log
+
+build/$(1)/stamps/final: build/$(1)/5_3_eco.odb $(LIBRARY) flow/lib/reports.tcl flow/lib/timing.tcl \
     flow/stages/final.tcl flow/$(1)/setup.tcl flow/$(1)/power.tcl constraints/$(1).sdc $$(level_inputs_$(1)) \
     $$(final_inputs_$(1)) FORCE
 	$$(stamp)
@@ -128,7 +135,7 @@ build/piu_part/piu_part_%.lib: build/piu_part/stamps/abstract
 	  $(OPENROAD) flow/stages/abstract.tcl 2>&1 | tee build/piu_part/logs/abstract_$*.log
 
 # TARGETS
-.PHONY: synth floorplan global-place place cts global-route route final gds abstract ci-flow check-floorplan early-piu_part early-piu ci FORCE
+.PHONY: synth floorplan global-place place cts global-route route route-eco final gds abstract ci-flow check-floorplan early-piu_part early-piu ci FORCE
 
 synth: build/$(DESIGN)/1_synth.v
 floorplan: build/$(DESIGN)/2_floorplan.odb
@@ -137,6 +144,7 @@ place: build/$(DESIGN)/3_place.odb
 cts: build/$(DESIGN)/4_cts.odb
 global-route: build/$(DESIGN)/5_1_grt.odb
 route: build/$(DESIGN)/5_2_route.odb
+route-eco: build/$(DESIGN)/5_3_eco.odb
 final: build/$(DESIGN)/6_final.odb
 gds: build/$(DESIGN)/6_final.gds
 abstract: $(PARTITION_VIEWS)

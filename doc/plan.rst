@@ -148,8 +148,18 @@ Layers and power
 Partitions route to M6 with their supply pins on M6. The top routes signals
 to M7 and its supplies on an M8/M9 mesh joined to the partitions' M6 pins.
 The specification's 3% static IR drop is shared out as 1% inside a partition
-and 2% at the top, since the drops add. Macro power is taken as 3.0 mW for a
-64x256, 0.5 mW for a 32x46 and 4.0 mW for a 256x128.
+and 2% at the top, since the drops add. The specification gives the macros' power
+as 3.0 mW for a 64x256, 0.5 mW for a 32x46 and 4.0 mW for a 256x128, and
+sign-off adds each figure to the SRAM view's own power of about 3.2 mW, so
+the flow's grid analysis takes the sums (6.2, 3.7 and 7.2 mW).
+
+Inside a partition, M5 straps stand 2.7 um apart and the M6 straps, which
+are the supply pins, 5.4 um apart. A metadata SRAM is only 6.08 um wide, so
+it gets six pairs of wide M5 straps of its own across its M4 bars. The top
+puts M7 straps over each partition, placed from the partition's own edge so
+that every copy sees the same pattern, and an M8/M9 mesh over the strip. The
+partition's grid halo at the top is 0.81 um at the north and south edges,
+so that the band rows' rails next to a partition still meet a strap.
 
 Sizes
 ~~~~~
@@ -162,25 +172,35 @@ figures. ``LANES`` stays at 16, the smallest the specification accepts.
 
 The partition's core is sized for 54% utilization on the final routed
 database, with utilization counted as cells, taps and macros over the core.
+The growth from the scan netlist to the routed partition is taken from the
+clean run clean-2, whose final partition held 10,659 um2 (52.3% of a core
+160.272 um wide): resizing, repair buffers and spares added 3.0% to the scan
+netlist, the clock tree 4.0%, and 6,946 hold cells 506.4 um2, which is
+0.091 um2 for each flop. Taps stand every 50 um in a row with an end cap at
+each end. On clean-2's synthesized netlist the sizing gives:
 
 =====================================  ===========
 Item                                   Area (um2)
 =====================================  ===========
-Standard cells after synthesis         5,890
-Scan flop swap (5,326 flops)           388
-Repair and clock tree (12% and 3%)     942
-Hold buffers at 634 macro inputs       231
-Taps                                   126
+Standard cells after synthesis         5,993
+Scan flop swap (5,557 flops)           405
+Repair and spares (3%)                 192
+Clock tree (4%)                        256
+Hold cells (0.091 um2 a flop)          506
+Taps                                   70
 Macros (two 64x256, two 32x46)         3,248
-Expected final area                    10,825
-Core at 54%                            20,047
+Expected final area                    10,670
+Core at 54%                            19,758
 =====================================  ===========
+
+The core is then 155.52 x 127.17 um (a whole number of 0.432 um steps) and
+the die 156.384 x 127.710 um, 19,972 um2, under the outline's 20,100 um2.
 
 The strip is 5:1. Its height is the partition's die plus a north band for
 the row bus and a 7 um south band for the result streams, the register port
 and the scan wires. The partition's core is 127.17 um high (its north edge
 on the 2.16 um grid that keeps the row SRAMs flush and their pins on track),
-so it is 158.1 um wide.
+so it is 155.5 um wide.
 
 The north band is 17.28 um, not the first plan's 14 um. The row bus is one
 shared bus tapped by four band registers, and over the row-pin windows of
@@ -191,11 +211,11 @@ the 5:1 strip"), and at 17.28 um the horizontal overflow is gone.
 ===========================  ======================
 Item                         Size (um)
 ===========================  ======================
-Partition die                158.976 x 127.710
+Partition die                156.384 x 127.710
 Strip height                 152.550 (7.02 south band, 127.71 partition, 17.28 north band, two 0.27 margins)
 Strip length for 5:1         762.750
 Channels                     8.208
-Centre column                109.728 (two SRAMs 33.44, halos 4.32, hold bands 2.40, packer 69.57)
+Centre column                120.096 (two SRAMs 33.44, halos 4.32, hold bands 2.40, packer 79.94)
 Die                          762.912 x 152.550, 5.001:1
 ===========================  ======================
 

@@ -546,7 +546,7 @@ if { $design == "piu" } {
       set in_net [[$inst findITerm "scan_in\[$k\]"] getNet]
       set reach 0
       set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-      for { set hop 0 } { $hop < 8 && $net != "NULL" } { incr hop } {
+      for { set hop 0 } { $hop < 16 && $net != "NULL" } { incr hop } {
         if { $net == $in_net } {
           set reach 1
           break
@@ -554,7 +554,7 @@ if { $design == "piu" } {
         set next "NULL"
         foreach iterm [$net getITerms] {
           set master [[[$iterm getInst] getMaster] getName]
-          if { [$iterm isInputSignal] && [regexp {^(BUF|INV)} $master] } {
+          if { [$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master] } {
             set next [[[$iterm getInst] findITerm Y] getNet]
           }
         }

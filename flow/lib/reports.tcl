@@ -93,9 +93,16 @@ proc report_congestion { path } {
 }
 
 # PICTURE
-# Cells and macros without the grid, which would hide them.
+# Cells and macros without the grid, which would hide them. At the top's
+# scale a standard cell is under a pixel and is not drawn, so a level can
+# ask for the placement density map instead.
 proc report_picture { path } {
-  save_image -width 1200 -display_option {Nets/* false} $path
+  global picture_density
+  set options [list -display_option {Nets/* false}]
+  if { [info exists picture_density] && $picture_density } {
+    lappend options -display_option {{Heat Maps/Placement Density} true}
+  }
+  save_image -width 1200 {*}$options $path
   if { ![file exists $path] } {
     flow_fail "no picture written to $path"
   }

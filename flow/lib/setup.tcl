@@ -121,6 +121,16 @@ proc set_parasitic_model { } {
   set_wire_rc -clock -layer M5
 }
 
+# REPAIR CELLS
+# The level's dont-use list, less the hold delay cells that a level frees.
+proc set_repair_cells { } {
+  global dont_use_cells hold_delay_cells
+  set_dont_use $dont_use_cells
+  if { [info exists hold_delay_cells] } {
+    unset_dont_use [get_lib_cells $hold_delay_cells]
+  }
+}
+
 # LOADING
 # The netlist is linked flat. The modules that synthesis kept (requantizer,
 # synchronizers) still come in as module instances, which the scan swap and

@@ -22,6 +22,29 @@ proc mean_register_clock_arrival { } {
   return [list [expr { $total / $count }] $count]
 }
 
+# Every clock buffer below a net, found through buffers alone, so the walk
+# stops at clock gates and sinks.
+proc clock_tree_buffers { root_net } {
+  set buffers {}
+  set pending [list $root_net]
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [[$iterm getMTerm] getIoType] != "INPUT" || ![string match BUF* [[$inst getMaster] getName]] } {
+        continue
+      }
+      set child [[$inst findITerm Y] getNet]
+      if { $child != "NULL" } {
+        lappend buffers $inst
+        lappend pending $child
+      }
+    }
+  }
+  return $buffers
+}
+
 # SHIFT-MODE HOLD REPAIR
 # Shift runs at 10 ns, so its hold repair sees no setup limit and puts delay
 # cells on paths that func needs fast (two HB4 cells, 257 ps at SS, on the

@@ -423,24 +423,6 @@ proc clock_gate_above { net } {
   }
 }
 
-proc tree_buffers { root_net } {
-  set buffers {}
-  set pending [list $root_net]
-  while { [llength $pending] > 0 } {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if { [[$iterm getMTerm] getIoType] == "INPUT" && [string match BUF* [[$inst getMaster] getName]] &&
-           [[$inst findITerm Y] getNet] != "NULL" } {
-        lappend buffers $inst
-        lappend pending [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return $buffers
-}
-
 proc balance_clock_gates { root_net } {
   set block [ord::get_db_block]
   estimate_parasitics -placement
@@ -463,7 +445,7 @@ proc balance_clock_gates { root_net } {
   set mean [expr { $total / $count }]
 
   set candidates {}
-  foreach buffer [tree_buffers $root_net] {
+  foreach buffer [clock_tree_buffers $root_net] {
     lappend candidates [list $buffer [clock_arrival [$buffer getName]/Y]]
   }
   set moved 0

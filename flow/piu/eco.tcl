@@ -38,3 +38,8 @@ proc check_top_netlist_unchanged { reference_signature } {
   }
   puts "top netlist unchanged: [llength $current] instances"
 }
+
+# ROUTED-DATABASE ECO
+# Hold endpoints that repair_timing leaves get the smallest HB delay cell
+# at their pin, as the top's clock stage uses HB cells for hold.
+set eco_delay_cell HB1xp67_ASAP7_75t_R

@@ -178,7 +178,8 @@ scan_replace_flops scan_en
 # The top's own rows get the partition's rails and M5/M6 straps. An M7
 # layer of straps crosses the partitions' M6 supply pins, and an M8/M9 mesh
 # over the whole strip carries the current from the chip's bumps. The M9
-# straps are the strip's supply pins.
+# straps are the strip's supply pins. M8 and M9 pairs keep the 1 um that
+# the technology asks between wires over 1 um wide.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -190,8 +191,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 1.295
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -202,9 +203,18 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+# The grid analysis draws a partition's current at the middle of each M6
+# pin. Each partition therefore gets M7 straps of its own, placed from its
+# own edge with one pair astride its middle, so that every copy sees the
+# same pattern, and the M8 pairs lie beside the M6 pin pairs, 5.4 um apart
+# like them. The halo is 0.81 um at the north and south edges, so that the
+# core grid's straps still cross the rails of the first band rows, 1.08 um
+# from a partition.
 define_pdn_grid -name partitions -macro -cells piu_part -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $macro_halo 0.81 $macro_halo 0.81]
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 3.552
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]

@@ -43,3 +43,6 @@ set scan_domains {clk {32 33 34} reg_clk {35}}
 # PLACEMENT
 set spare_cells 0                      ;# the ECO leaves the top's netlist alone
 set utilization_band {0.0 0.54}            ;# own cells over the area outside the macros
+
+# REPORTS
+set picture_density 1                  ;# own cells too small to draw at this scale

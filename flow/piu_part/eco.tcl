@@ -126,3 +126,7 @@ proc place_spare_cells { } {
       $near $anchor_x $anchor_y $spread]
   }
 }
+
+# ROUTED-DATABASE ECO
+# Hold endpoints that repair_timing leaves get a BUFx2 at their pin.
+set eco_delay_cell BUFx2_ASAP7_75t_R

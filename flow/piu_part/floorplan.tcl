@@ -26,24 +26,23 @@ foreach inst [$block getInsts] {
 }
 
 set macro_area 0.0
-set macro_inputs 0
 foreach inst [macro_instances] {
   set macro_area [expr { $macro_area + [instance_area $inst] }]
-  incr macro_inputs [signal_inputs [$inst getMaster]]
 }
 
 set hold_buffer [$db findMaster BUFx2_ASAP7_75t_R]
 set tap [$db findMaster $tap_master]
-set hold_area [expr { $macro_inputs * $hold_buffers_per_macro_input * [master_area $hold_buffer] }]
+set hold_area [expr { $flop_count * $hold_area_per_flop }]
 set grown_cell_area [expr { ($cell_area + $scan_area) * (1.0 + $repair_growth + $tree_growth) + $hold_area }]
 
-# Taps come every 25 um in each row, plus an end cap at each row end and
-# beside each macro, so they are counted on the width found without them.
+# Taps stand 25 um apart in alternate rows, so every 50 um in a row, plus
+# an end cap at each row end. They are counted on the width found without
+# them.
 set row_height [microns [[$tap getSite] getHeight]]
 set site_width [microns [[$tap getSite] getWidth]]
 set row_count [expr { int($core_height / $row_height) }]
 set first_width [expr { ($grown_cell_area + $macro_area) / $target_utilization / $core_height }]
-set tap_area [expr { $row_count * ($first_width / 25.0 + 4) * [master_area $tap] }]
+set tap_area [expr { $row_count * ($first_width / 50.0 + 2) * [master_area $tap] }]
 
 set core_area [expr { ($grown_cell_area + $tap_area + $macro_area) / $target_utilization }]
 # Width is a whole number of 0.432 um steps, the common multiple of the site
@@ -58,8 +57,8 @@ report_to_file $reports_dir/floorplan_sizing.rpt {
   puts [format "  repair and clock tree             %9.1f um2  (%.0f%% and %.0f%% of the scan netlist)" \
     [expr { ($cell_area + $scan_area) * ($repair_growth + $tree_growth) }] \
     [expr { 100 * $repair_growth }] [expr { 100 * $tree_growth }]]
-  puts [format "  hold buffers at macro inputs      %9.1f um2  (%d inputs x %d x %.4f um2)" $hold_area \
-    $macro_inputs $hold_buffers_per_macro_input [master_area $hold_buffer]]
+  puts [format "  hold cells                        %9.1f um2  (%d flops x %.3f um2)" $hold_area \
+    $flop_count $hold_area_per_flop]
   puts [format "  taps                              %9.1f um2  (%d rows)" $tap_area $row_count]
   puts [format "  macros                            %9.1f um2" $macro_area]
   puts [format "  expected final area               %9.1f um2" [expr { $grown_cell_area + $tap_area + $macro_area }]]
@@ -161,7 +160,8 @@ scan_replace_flops scan_en
 # POWER GRID
 # M1 rails, doubled on M2 as in the platform's own grid, M5 and M6 straps
 # over the whole partition, macros included, and the M6 straps as the
-# supply pins that the top's M7 straps cross.
+# supply pins that the top's M7 straps cross. M5 carries little signal
+# routing, so its straps are twice as dense as the M6 pins.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -170,16 +170,27 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The SRAMs' supply pins are M4 bars across their full width, crossed by
-# the core grid's M5 straps.
-define_pdn_grid -name sram -macro -cells {fakeram7_64x256 fakeram_32x46} -voltage_domains CORE \
+# The SRAMs' supply pins are M4 bars across their full width. The row
+# SRAMs' bars are crossed by the core grid's M5 straps.
+define_pdn_grid -name sram -macro -cells fakeram7_64x256 -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# A metadata SRAM is only 6.08 um wide, so the core grid's straps would
+# cross its bars once or twice and carry its whole current. It gets six
+# pairs of wide M5 straps of its own, centred on it and clear of its pin
+# edges, and the core grid's straps stop 0.3 um from it.
+define_pdn_grid -name metadata_sram -macro -cells fakeram_32x46 -voltage_domains CORE \
+  -halo {0.3 0.3 0.3 0.3}
+add_pdn_stripe -grid metadata_sram -layer M5 -width 0.216 -spacing 0.072 -pitch 0.96 -offset 0.496 \
+  -number_of_straps 6
+add_pdn_connect -grid metadata_sram -layers {M4 M5}
+add_pdn_connect -grid metadata_sram -layers {M5 M6}
 
 pdngen

@@ -24,9 +24,13 @@ set target_utilization 0.54            ;# final, routed
 set place_density 0.62
 
 # GROWTH FROM SYNTHESIS TO ROUTING
-set repair_growth 0.12                 ;# timing and design repair
-set tree_growth 0.03                   ;# clock tree
-set hold_buffers_per_macro_input 5
+# Measured on clean-2's final partition against its scan netlist of
+# 6,397.8 um2: resizing, repair buffers and spares 3.0%, clock tree 4.0%,
+# 6,946 hold cells of 506.4 um2 (0.091 um2 a flop), 2,234 taps.
+set repair_growth 0.03                 ;# timing and design repair, spares
+set tree_growth 0.04                   ;# clock tree
+set hold_area_per_flop 0.091           ;# hold cells, um2
+set hold_buffers_per_macro_input 5     ;# room beside the SRAM pins
 
 # SCAN
 set scan_domains {clk {0 1 2 3 4 5 6 7}}

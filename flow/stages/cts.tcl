@@ -9,10 +9,7 @@ read_timing_views {ss ff} $macro_views
 load_database $build_dir/3_place.odb
 read_constraints $sdc_file
 set_parasitic_model
-set_dont_use $dont_use_cells
-if { [info exists hold_delay_cells] } {
-  unset_dont_use [get_lib_cells $hold_delay_cells]
-}
+set_repair_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 

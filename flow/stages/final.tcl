@@ -6,7 +6,7 @@ source flow/$design/power.tcl
 set corners {ss tt ff}
 read_physical_views $macro_lefs
 read_timing_views $corners $macro_views
-load_database $build_dir/5_2_route.odb
+load_database $build_dir/5_3_eco.odb
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_parasitic_model
@@ -89,8 +89,9 @@ report_to_file $reports_dir/clock_latency.rpt {
 }
 
 # ROUTING MARKERS
-require_files $reports_dir/detail_route_drc.rpt
-set file [open $reports_dir/detail_route_drc.rpt]
+# Counted from the ECO stage's routing, the last the design had.
+require_files $reports_dir/route_eco_drc.rpt
+set file [open $reports_dir/route_eco_drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
 report_to_file $reports_dir/final_drc.rpt {
@@ -131,6 +132,8 @@ foreach net {VDD VSS} {
        ![regexp {Percentage drop\s*:\s+([-+0-9.e]+)\s*%} $output -> percent] } {
     flow_fail "grid analysis of $net printed no worst drop"
   }
+  save_image -width 1200 -display_option {Nets/* false} -display_option {{Heat Maps/IR Drop} true} \
+    $reports_dir/ir_$net.png
   report_to_file $reports_dir/ir_$net.rpt {
     puts $output
     puts [format "worst drop %.2f mV, %.2f%% of the supply" [expr { $drop * 1e3 }] $percent]

@@ -10,10 +10,7 @@ load_database $build_dir/4_cts.odb
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_parasitic_model
-set_dont_use $dont_use_cells
-if { [info exists hold_delay_cells] } {
-  unset_dont_use [get_lib_cells $hold_delay_cells]
-}
+set_repair_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 

@@ -98,8 +98,12 @@ count.
     make gds DESIGN=piu NUM_THREADS=10
 
 The stages are `synth`, `floorplan`, `global-place`, `place`, `cts`,
-`global-route`, `route`, `final` and `gds`. Each saves its database under
-`build/<level>/` and reruns only when the content of its inputs changes.
+`global-route`, `route`, `route-eco`, `final` and `gds`. Each saves its
+database under `build/<level>/` and reruns only when the content of its
+inputs changes. The `route-eco` stage extracts the routed design, repairs
+what still misses in either mode (the repairs of `flow/<level>/eco.tcl`),
+moves only new and resized cells, and reroutes only their nets; its report
+`route_eco.rpt` gives the timing before and after.
 The partition's abstract (LEF, and Liberty for SS, TT and FF, each written
 in a session of its own) comes from its final database.
 
