@@ -221,3 +221,4 @@ include tests/tests.mk
 include tests/signoff.mk
 include tests/flat.mk
 include tests/formal.mk
+include eco/eco.mk
