@@ -9,10 +9,9 @@ set clock_root_buffer BUFx12_ASAP7_75t_R
 # SRAM clock pins
 # The tree builder gives the SRAMs a macro tree of their own, clocked well
 # ahead of the flops, which costs hundreds of hold buffers. Their clock pins
-# leave the net before the tree is built and are joined afterwards to the
-# leaf net whose buffer is nearest the SRAM's clock pin, so they sit on the
-# register tree. The pin is measured, not the SRAM's origin, because the
-# row SRAM has its clock pin 46 um above its origin.
+# leave the net before the tree is built and each gets a leaf buffer of its
+# own afterwards, beside the pin, fed like the port register leaves. The
+# pin loads 25 fF, as much as about 40 flops, so it shares no leaf.
 proc detach_sram_clocks { } {
   set detached {}
   foreach inst [instances_of fakeram*] {
@@ -40,31 +39,6 @@ proc clock_leaf_buffers { root_net } {
     }
   }
   return $leaves
-}
-
-proc attach_sram_clocks { detached } {
-  foreach item $detached {
-    lassign $item inst root_net
-    set pin_box [[$inst findITerm clk] getBBox]
-    set x [$pin_box xMin]
-    set y [$pin_box yMin]
-    set best ""
-    set best_distance 0
-    foreach leaf [clock_leaf_buffers $root_net] {
-      lassign [$leaf getLocation] lx ly
-      set distance [expr { abs($lx - $x) + abs($ly - $y) }]
-      if { $best == "" || $distance < $best_distance } {
-        set best $leaf
-        set best_distance $distance
-      }
-    }
-    if { $best == "" } {
-      flow_fail "no leaf of the clock tree for [$inst getName]"
-    }
-    [$inst findITerm clk] connect [[$best findITerm Y] getNet]
-    puts [format "clock of %s joined to leaf %s, %.1f um away" [$inst getName] [$best getName] \
-      [microns $best_distance]]
-  }
 }
 
 # PORT REGISTERS
@@ -209,7 +183,9 @@ proc clock_branch_sinks { root } {
         incr buffers
       }
       set name [clock_pin_name $iterm]
-      lassign [[$iterm getInst] getLocation] x y
+      set box [$iterm getBBox]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
       lappend items [list $iterm $x $y [clock_arrival $name] [clock_pin_slew $name]]
     }
     dict set sinks $net [list $buffers $items]
@@ -283,196 +259,376 @@ proc move_clock_pin { iterm net } {
   $iterm connect $net
 }
 
-# ROOT DELAY
-# The tree builder puts a chain of buffers at the root of the ungated
-# register tree to balance it against the gated branches by its own
-# estimate, and that leaves the ungated flops about 20 ps after the mean of
-# all flops. Buffers of that chain are taken out while the port registers
-# on the ungated tree lie on average later than the mean by more than half
-# the delay of one. The first buffer of the chain stays, because it takes
-# the slow edge from the port and so delays far more than the others.
-proc trim_root_delay { registers } {
-  set block [ord::get_db_block]
-  for { set removed 0 } { $removed < 4 } { incr removed } {
-    estimate_parasitics -placement
-    set mean [lindex [mean_register_clock_arrival] 0]
-    set total 0.0
-    set count 0
-    set chain {}
-    foreach name $registers {
-      set net [[[$block findInst $name] findITerm CLK] getNet]
-      if { [llength [[clock_branch_root $net] getBTerms]] == 0 } {
-        continue
-      }
-      set total [expr { $total + [clock_arrival $name/CLK] - $mean }]
-      incr count
-      if { $chain == {} } {
-        set chain [root_buffer_chain $net]
-      }
-    }
-    if { $count == 0 || [llength $chain] < 3 } {
-      break
-    }
-    set offset [expr { $total / $count }]
-    set buffer [lindex $chain 1]
-    set delay [expr { [clock_arrival [$buffer getName]/Y] - [clock_arrival [$buffer getName]/A] }]
-    puts [format "ungated port registers: %d, %+.1f ps from the mean on average, root chain of %d buffers, %.1f ps each" \
-      $count $offset [llength $chain] $delay]
-    if { $offset <= $delay / 2.0 } {
-      break
-    }
-    set input_net [[$buffer findITerm A] getNet]
-    set output_net [[$buffer findITerm Y] getNet]
-    foreach iterm [$output_net getITerms] {
-      if { [[$iterm getMTerm] getIoType] == "INPUT" } {
-        move_clock_pin $iterm $input_net
-      }
-    }
-    puts "root delay buffer [$buffer getName] taken out"
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output_net
+# PORT REGISTER LEAVES
+# The tree builder puts the ungated port registers on one H-tree over the
+# whole core and balances only that tree's mean against the gated trees.
+# The row write registers at the north edge sit one buffer deeper than the
+# mean register and came 54 ps after the mean at SS on global route, and no
+# net near them sees the edge early enough for a move between leaves. They
+# are taken off that tree and get leaves of their own, at most 12 registers
+# in a small area each. A trunk buffer drives each group of nearby leaves,
+# and its input is tapped from the net of the tree that brings its
+# registers nearest the mean arrival of all flops.
+set port_tolerance 15.0                ;# ps at SS
+set port_radius 25.0                   ;# um
+set clock_fanout_limit 16
+set clock_slew_limit 55.0              ;# ps at SS, about 49 at TT
+set port_leaf_size 12
+set port_leaf_span 16.0                ;# um, width plus height
+set port_trunk_size 8
+set port_trunk_span 60.0               ;# um
+set port_tap_radius 80.0               ;# um
+
+# Groups of at most size items ({object x y}) within the span, split along
+# the longer side at the widest gap, or in the middle where no gap is wider
+# than half the span.
+proc split_by_place { items size span } {
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lappend xs [lindex $item 1]
+    lappend ys [lindex $item 2]
   }
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set count [llength $items]
+  if { $count == 1 || ($count <= $size && $width + $height <= $span) } {
+    return [list $items]
+  }
+  set axis [expr { $width >= $height ? 1 : 2 }]
+  set sorted [lsort -integer -index $axis $items]
+  set cut [expr { $count / 2 }]
+  set widest 0
+  for { set i 1 } { $i < $count } { incr i } {
+    set gap [expr { [lindex $sorted $i $axis] - [lindex $sorted [expr { $i - 1 }] $axis] }]
+    if { $gap > $widest } {
+      set widest $gap
+      set widest_cut $i
+    }
+  }
+  if { $widest > $span / 2 } {
+    set cut $widest_cut
+  }
+  return [concat [split_by_place [lrange $sorted 0 [expr { $cut - 1 }]] $size $span] \
+            [split_by_place [lrange $sorted $cut end] $size $span]]
 }
 
-# Buffers from the clock port down to the first that drives more than one
-# load, on the path to the given net
-proc root_buffer_chain { net } {
-  set path {}
-  while { 1 } {
-    set driver [net_driver $net]
-    if { $driver == "" || ![is_clock_buffer $driver] } {
-      break
-    }
-    set path [linsert $path 0 $driver]
-    set net [[$driver findITerm A] getNet]
+proc group_centre { group } {
+  set x 0.0
+  set y 0.0
+  foreach item $group {
+    set x [expr { $x + [lindex $item 1] }]
+    set y [expr { $y + [lindex $item 2] }]
   }
-  set chain {}
-  foreach buffer $path {
-    lappend chain $buffer
+  return [list [expr { round($x / [llength $group]) }] [expr { round($y / [llength $group]) }]]
+}
+
+proc place_clock_buffer { name master x y } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  return $buffer
+}
+
+# Buffers left without a load are taken out, and so up the tree.
+proc remove_unloaded_buffers { nets } {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach net $nets {
+    lappend pending [$net getName]
+  }
+  set removed 0
+  while { [llength $pending] > 0 } {
+    set net [$block findNet [lindex $pending 0]]
+    set pending [lrange $pending 1 end]
+    if { $net == "NULL" || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
     set loads 0
-    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    foreach iterm [$net getITerms] {
       if { [[$iterm getMTerm] getIoType] == "INPUT" } {
         incr loads
       }
     }
-    if { $loads > 1 } {
+    set driver [net_driver $net]
+    if { $loads > 0 || $driver == "" || ![is_clock_buffer $driver] } {
+      continue
+    }
+    lappend pending [[[$driver findITerm A] getNet] getName]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  return $removed
+}
+
+proc item_place { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# Nets of the ungated tree that can feed a trunk, with their drivers' place
+proc port_tap_nets { } {
+  set port_net [[[ord::get_db_block] findBTerm clk] getNet]
+  set taps {}
+  foreach net [clock_branch_nets $port_net] {
+    set driver [net_driver $net]
+    if { $driver == "" || ![is_clock_buffer $driver] || [string match clkbuf_port_* [$driver getName]] } {
+      continue
+    }
+    lassign [item_place $driver] x y
+    lappend taps [list $net $x $y $driver]
+  }
+  return $taps
+}
+
+proc build_port_leaves { registers detached } {
+  global port_leaf_size port_leaf_span port_trunk_size port_trunk_span
+  set block [ord::get_db_block]
+
+  # Ungated port registers
+  set items {}
+  set old_nets [dict create]
+  foreach name $registers {
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    if { [llength [[clock_branch_root $net] getBTerms]] == 0 } {
+      continue
+    }
+    lassign [item_place $inst] x y
+    lappend items [list $iterm $x $y]
+    dict set old_nets [$net getName] $net
+    $iterm disconnect
+  }
+  set removed [remove_unloaded_buffers [dict values $old_nets]]
+
+  # Leaves
+  set leaves {}
+  foreach group [split_by_place $items $port_leaf_size [dbu $port_leaf_span]] {
+    lassign [group_centre $group] x y
+    set leaf [place_clock_buffer clkbuf_port_leaf_[llength $leaves] BUFx8_ASAP7_75t_R $x $y]
+    set net [[$leaf findITerm Y] getNet]
+    foreach item $group {
+      [lindex $item 0] connect $net
+    }
+    lappend leaves [list $leaf $x $y]
+  }
+  foreach item $detached {
+    set iterm [[lindex $item 0] findITerm clk]
+    set box [$iterm getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set leaf [place_clock_buffer clkbuf_port_leaf_[llength $leaves] BUFx12_ASAP7_75t_R $x $y]
+    $iterm connect [[$leaf findITerm Y] getNet]
+    lappend leaves [list $leaf $x $y]
+  }
+
+  # Trunks
+  set taps [port_tap_nets]
+  set trunks {}
+  foreach group [split_by_place $leaves $port_trunk_size [dbu $port_trunk_span]] {
+    lassign [group_centre $group] x y
+    set trunk [place_clock_buffer clkbuf_port_trunk_[llength $trunks] BUFx12_ASAP7_75t_R $x $y]
+    set net [[$trunk findITerm Y] getNet]
+    foreach item $group {
+      [[lindex $item 0] findITerm A] connect $net
+    }
+    set nearest {}
+    foreach tap $taps {
+      set distance [expr { abs([lindex $tap 1] - $x) + abs([lindex $tap 2] - $y) }]
+      if { $nearest == {} || $distance < $nearest_distance } {
+        set nearest [lindex $tap 0]
+        set nearest_distance $distance
+      }
+    }
+    [$trunk findITerm A] connect $nearest
+    lappend trunks $trunk
+  }
+  puts [format "port registers: %d taken off the tree, %d buffers left unloaded and taken out, %d leaves (%d for SRAMs), %d trunks" \
+    [llength $items] $removed [llength $leaves] [llength $detached] [llength $trunks]]
+  return $trunks
+}
+
+# Each trunk takes its clock from the net of the ungated tree whose arrival,
+# plus the wire to the trunk and the trunk's own delay to its sinks as last
+# measured, lands its sinks nearest the mean. A net takes at most two
+# trunks. A tap that has been tried is judged by the error measured there,
+# so that the choice settles, and each trunk ends on its best one.
+proc trunk_sink_arrivals { trunk } {
+  set arrivals {}
+  foreach leaf_iterm [[[$trunk findITerm Y] getNet] getITerms] {
+    if { [[$leaf_iterm getMTerm] getIoType] != "INPUT" } {
+      continue
+    }
+    foreach iterm [[[[$leaf_iterm getInst] findITerm Y] getNet] getITerms] {
+      if { [[$iterm getMTerm] getIoType] == "INPUT" } {
+        lappend arrivals [clock_arrival [clock_pin_name $iterm]]
+      }
+    }
+  }
+  return $arrivals
+}
+
+proc tap_port_trunks { trunks } {
+  global port_tap_radius
+  set tried [dict create]
+  for { set round 1 } { $round <= 9 } { incr round } {
+    estimate_parasitics -placement
+    set mean [lindex [mean_register_clock_arrival] 0]
+    set taps {}
+    foreach tap [port_tap_nets] {
+      lappend taps [concat $tap [clock_arrival [[lindex $tap 3] getName]/Y]]
+    }
+    set added [dict create]
+    set moves 0
+    set worst 0.0
+    set report {}
+    foreach trunk $trunks {
+      set arrivals [trunk_sink_arrivals $trunk]
+      set average [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+      set error [expr { $average - $mean }]
+      foreach arrival $arrivals {
+        set worst [expr { max($worst, abs($arrival - $mean)) }]
+      }
+      set input [$trunk findITerm A]
+      set current [$input getNet]
+      dict set tried [$trunk getName] [$current getName] $error
+      set tap [net_driver $current]
+      set trunk_arrival [clock_arrival [$trunk getName]/A]
+      lassign [item_place $trunk] tx ty
+      lassign [item_place $tap] px py
+      set distance [expr { abs($tx - $px) + abs($ty - $py) }]
+      set rate [expr { 0.15 / [dbu 1.0] }]
+      if { $distance > [dbu 5.0] } {
+        set rate [expr { ($trunk_arrival - [clock_arrival [$tap getName]/Y]) / $distance }]
+      }
+      set rate [expr { min(max($rate, 0.05 / [dbu 1.0]), 0.5 / [dbu 1.0]) }]
+      set below [expr { $average - $trunk_arrival }]
+      set best $current
+      set best_error $error
+      if { $round >= 8 } {
+        set taps {}
+      }
+      foreach candidate $taps {
+        lassign $candidate net x y driver arrival
+        set far [expr { abs($tx - $x) + abs($ty - $y) }]
+        if { $far > [dbu $port_tap_radius] || $net == $current || \
+             ([dict exists $added [$net getName]] && [dict get $added [$net getName]] >= 2) } {
+          continue
+        }
+        if { [dict exists $tried [$trunk getName] [$net getName]] } {
+          set estimate [dict get $tried [$trunk getName] [$net getName]]
+        } else {
+          set estimate [expr { $arrival + $rate * $far + $below - $mean }]
+        }
+        if { abs($estimate) < abs($best_error) - 2.0 } {
+          set best $net
+          set best_error $estimate
+        }
+      }
+      if { $round == 8 } {
+        dict for {name measured} [dict get $tried [$trunk getName]] {
+          if { abs($measured) < abs($best_error) - 2.0 } {
+            set best [[ord::get_db_block] findNet $name]
+            set best_error $measured
+          }
+        }
+      }
+      if { $best != $current } {
+        move_clock_pin $input $best
+        incr moves
+      }
+      dict incr added [$best getName]
+      lappend report [format "  %s: %d sinks %+.1f ps from the mean, fed from %s" [$trunk getName] \
+        [llength $arrivals] $error [$current getName]]
+    }
+    puts [format "port trunks, round %d: mean flop clock arrival %.1f ps, worst sink %.1f ps from it, %d trunks moved" \
+      $round $mean $worst $moves]
+    if { $moves == 0 } {
+      puts [join $report \n]
       break
     }
   }
-  return $chain
 }
 
-# BALANCING
-# The tree builder leaves the ungated leaves after the mean of all flops
-# (by about 20 ps on route-2's placement), and the leaves near the metadata
-# SRAM and the result port up to 100 ps after it. Each round first takes a leaf whose port registers lie
-# on average beyond the tolerance from the mean, and gives its buffer the
-# clock from a net higher up in its own branch, nearby, that brings them
-# nearest the mean. Port registers still beyond the tolerance are then moved
-# one by one to a nearby net of their own branch whose sink there sees the
-# edge nearest the mean, provided that it lies within the limit. Every move
-# changes the loads, so the arrivals are measured again after each round.
-set port_tolerance 15.0                ;# ps at SS, late
-set port_limit 30.0                    ;# ps at SS, late
-set port_radius 25.0                   ;# um
-set clock_fanout_limit 16
-set clock_slew_limit 75.0              ;# ps at SS, about 50 at TT
-
-proc balance_port_registers { registers } {
-  global port_tolerance port_limit port_radius
+# Port registers on gated branches are moved one by one to a nearby net of
+# their own branch whose sink there sees the edge nearest the mean.
+proc balance_gated_port_registers { registers } {
+  global port_tolerance port_radius
   set block [ord::get_db_block]
-  for { set round 1 } { $round <= 8 } { incr round } {
+  for { set round 1 } { $round <= 4 } { incr round } {
     estimate_parasitics -placement
     set mean [lindex [mean_register_clock_arrival] 0]
-    set errors [dict create]
-    set leaves [dict create]
-    set worst 0.0
-    set off 0
-    foreach name $registers {
-      set iterm [[$block findInst $name] findITerm CLK]
-      set error [expr { [clock_arrival $name/CLK] - $mean }]
-      dict set errors $name $error
-      dict lappend leaves [$iterm getNet] $error
-      if { abs($error) > abs($worst) } {
-        set worst $error
-      }
-      if { abs($error) > $port_tolerance } {
-        incr off
-      }
-    }
-
-    # Leaves
     set branches [dict create]
     set added [dict create]
-    set shifted [dict create]
-    set leaf_moves 0
-    dict for {net leaf_errors} $leaves {
-      set driver [net_driver $net]
-      if { $driver == "" || ![is_clock_buffer $driver] || [drives_clock_buffer $net] } {
-        continue
-      }
-      set leaf_error [expr { [tcl::mathop::+ {*}$leaf_errors] / [llength $leaf_errors] }]
-      if { abs($leaf_error) <= $port_tolerance } {
-        continue
-      }
-      set input [$driver findITerm A]
-      set sinks [branch_sinks_of branches [$input getNet]]
-      lassign [$driver getLocation] x y
-      set input_arrival [clock_arrival [$driver getName]/A]
-      set choice [clock_net_near $sinks $x $y [expr { $input_arrival - $leaf_error }] [dbu $port_radius] \
-        [$input getNet] $added buffer]
-      if { $choice == {} } {
-        continue
-      }
-      set shift [expr { [lindex $choice 1] - $input_arrival }]
-      set new_error [expr { $leaf_error + $shift }]
-      set spread_ok 1
-      foreach error $leaf_errors {
-        if { abs($error + $shift) > $port_limit } {
-          set spread_ok 0
-        }
-      }
-      if { $spread_ok && abs($new_error) < abs($leaf_error) - 5.0 } {
-        move_clock_pin $input [lindex $choice 0]
-        dict incr added [lindex $choice 0]
-        dict set shifted $net 1
-        incr leaf_moves
-      }
-    }
-
-    # Single registers
     set moves 0
     foreach name $registers {
-      set error [dict get $errors $name]
       set iterm [[$block findInst $name] findITerm CLK]
       set net [$iterm getNet]
-      if { abs($error) <= $port_tolerance || [dict exists $shifted $net] } {
+      if { [llength [[clock_branch_root $net] getBTerms]] > 0 } {
+        continue
+      }
+      set error [expr { [clock_arrival $name/CLK] - $mean }]
+      if { abs($error) <= $port_tolerance } {
         continue
       }
       set sinks [branch_sinks_of branches $net]
       lassign [[$iterm getInst] getLocation] x y
       set choice [clock_net_near $sinks $x $y $mean [dbu $port_radius] $net $added flop]
-      if { $choice == {} } {
-        continue
-      }
-      set new_error [expr { [lindex $choice 1] - $mean }]
-      if { abs($new_error) <= $port_limit && abs($new_error) < abs($error) - 5.0 } {
+      if { $choice != {} && abs([lindex $choice 1] - $mean) < abs($error) - 5.0 } {
         move_clock_pin $iterm [lindex $choice 0]
         dict incr added [lindex $choice 0]
         incr moves
       }
     }
-    puts [format "port registers, round %d: %d, mean flop clock arrival %.1f ps, worst %+.1f ps, %d beyond %.0f ps, %d leaves and %d registers moved" \
-      $round [llength $registers] $mean $worst $off $port_tolerance $leaf_moves $moves]
-    if { $leaf_moves + $moves == 0 } {
+    puts "gated port registers, round $round: $moves moved"
+    if { $moves == 0 } {
       break
+    }
+  }
+
+  # A register that no net of its branch brings near enough the mean, and
+  # that is early, gets a buffer of its own ahead of its clock pin. The
+  # buffer is taken out again where it makes the error larger.
+  estimate_parasitics -placement
+  set mean [lindex [mean_register_clock_arrival] 0]
+  set delayed {}
+  foreach name $registers {
+    set iterm [[$block findInst $name] findITerm CLK]
+    set net [$iterm getNet]
+    set error [expr { [clock_arrival $name/CLK] - $mean }]
+    if { [llength [[clock_branch_root $net] getBTerms]] > 0 || $error >= -$port_tolerance } {
+      continue
+    }
+    lassign [item_place [$iterm getInst]] x y
+    set buffer [place_clock_buffer clkbuf_port_delay_[llength $delayed] BUFx4_ASAP7_75t_R $x $y]
+    [$buffer findITerm A] connect $net
+    move_clock_pin $iterm [[$buffer findITerm Y] getNet]
+    lappend delayed [list $name $buffer $net $error]
+  }
+  estimate_parasitics -placement
+  set mean [lindex [mean_register_clock_arrival] 0]
+  foreach item $delayed {
+    lassign $item name buffer net error
+    set new_error [expr { [clock_arrival $name/CLK] - $mean }]
+    puts [format "gated port register %s: %+.1f ps from the mean, %+.1f behind its own buffer" $name $error $new_error]
+    if { abs($new_error) >= abs($error) } {
+      set output [[$buffer findITerm Y] getNet]
+      move_clock_pin [[$block findInst $name] findITerm CLK] $net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
     }
   }
 }
 
 # CLOCK PIN SLEW
-# Sign-off holds the slew at every flop clock pin to 60 ps at TT, about
-# 88 ps at SS. A pin over the flow's tighter limit is moved to a net of its
+# Sign-off holds the slew at every flop clock pin to 60 ps at TT. Slew at
+# TT reads about 0.89 of SS on this tree, so the flow holds 55 ps at SS. A pin over the flow's tighter limit is moved to a net of its
 # own branch nearby whose sinks are under the limit and see the edge within
 # the tolerance of its own arrival. A spare flop, which drives nothing, may
 # take any arrival and looks twice as far, since the tree builder leaves
@@ -550,11 +706,10 @@ proc build_clock_tree { } {
   set detached [detach_sram_clocks]
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -repair_clock_nets
-  attach_sram_clocks $detached
   set_propagated_clock [all_clocks]
   set registers [port_registers {scan_en scan_mode}]
-  trim_root_delay $registers
-  balance_port_registers $registers
+  tap_port_trunks [build_port_leaves $registers $detached]
+  balance_gated_port_registers $registers
   repair_clock_pin_slew
   estimate_parasitics -placement
   repair_clock_nets

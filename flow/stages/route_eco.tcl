@@ -266,7 +266,36 @@ foreach net [$block getNets] {
     $net setNonDefaultRule NULL
   }
 }
-detailed_route -output_drc $reports_dir/route_eco_drc.rpt -droute_end_iter 64 -save_guide_updates -verbose 1
+# The router can still stop on a pin without an access point on a net that
+# was not touched (DRT-1231, at a scan enable pin on this stage's first
+# trial). That net's wires are then taken up too and the routing is run
+# again.
+set access_retries 0
+while { 1 } {
+  utl::teeStringBegin
+  set status [catch { detailed_route -output_drc $reports_dir/route_eco_drc.rpt -droute_end_iter 64 \
+                        -save_guide_updates -verbose 1 } message]
+  set output [utl::teeStringEnd]
+  if { !$status } {
+    break
+  }
+  if { $access_retries >= 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name] } {
+    flow_fail "detailed routing of the ECO: $message"
+  }
+  set pin_name [string map {\\ {}} $pin_name]
+  set split [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr { $split - 1 }]]]
+  if { $inst == "NULL" } {
+    flow_fail "detailed routing of the ECO: no cell for pin $pin_name"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr { $split + 1 }] end]] getNet]
+  puts "pin $pin_name has no access point: wires of [$net getName] taken up, routing again"
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set touched [$net getName] $net
+  incr access_retries
+}
 foreach item $rule_nets {
   lassign $item net rule
   $net setNonDefaultRule $rule
@@ -319,8 +348,8 @@ report_to_file $reports_dir/route_eco.rpt {
     puts "  $line"
   }
   puts ""
-  puts [format "cells added %d (%d delay cells), resized %d, removed %d; nets rerouted %d, %d left without wires; routing markers %d; timing misses left %d" \
-    $added $delay_count $resized $removed [dict size $touched] $unrouted $markers $misses]
+  puts [format "cells added %d (%d delay cells), resized %d, removed %d; nets rerouted %d (%d after a pin without access), %d left without wires; routing markers %d; timing misses left %d" \
+    $added $delay_count $resized $removed [dict size $touched] $access_retries $unrouted $markers $misses]
 }
 
 if { $unrouted > 0 } {
