@@ -5,7 +5,7 @@ Before the RTL was written, the plan was read against the requirements by
 readers who had no part in it, each working concrete cases through it
 (ordinary operation, limits and errors and mode changes, budgets). A second
 reading later added the cases S1 to S4, which concern the scale crossing, the
-framing and the resets. Every finding was fixed in the plan or in the
+framing and the resets, and the review of the requantization ECO added S5. Every finding was fixed in the plan or in the
 specification. The table gives the failing case, its severity, the fix and
 the test or run that covers it. Bench runs are named by their plusargs
 (``test=...``).
@@ -153,3 +153,18 @@ the test or run that covers it. Bench runs are named by their plusargs
      - The sign-off command's crossing check on the placed top: the raw
        resets reach only the reset chains' first stages (run record
        "Reset and crossing structure")
+   * - S5
+     - ``SCALE`` = +inf, ``sa`` = ``ba`` = 1.0, ``Ra`` = 0,
+       ``sb`` = ``bb`` = -1.0, ``Rb`` = 1 and ``D`` = 1 give ``y`` = -inf
+       with an infinite input. Two rows of the requantization table match,
+       ``y = -inf`` (-127) and an infinite input (0), and the table does not
+       say which one wins. The model and ``piu_requant`` give 0 and set
+       ``SPECIAL``.
+     - low
+     - In the requantization table of the change, the rows ``y = +inf``
+       and ``y = -inf`` hold only with finite inputs, and a sentence under
+       it says that an infinite or NaN input gives the defined byte whatever
+       ``y`` is.
+     - The arithmetic unit test (27 vectors with an infinite or NaN input
+       and an infinite ``y``, 10 of them -inf) and the ``requant`` set
+       (one such pair)

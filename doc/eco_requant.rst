@@ -201,6 +201,14 @@ Before the patch the sign reaches ``_379_`` at 524.6 ps of the SS clock.
 add 46.8 ps. The stage keeps 76.6 ps of setup slack at
 SS in this estimate.
 
+The two cells are the spares ``spare_0_5`` (AOI22x1) and ``spare_0_4``
+(INVx2) beside the requantizer, about 56 um from ``out_byte[0]_reg``, so the
+new D net carries the wire that ``_016_`` has today. With 5.7 fF on that
+net the estimate is 61.7 ps of setup at SS on bit 0 (98.2 ps on bit 5) and
+36.5 ps of hold at FF, the two cells adding 63.6 ps. The review of this plan
+found this and the rule for an infinite input with an infinite ``y``
+(design review S5).
+
 What is not covered here
 ------------------------
 

@@ -261,14 +261,19 @@ Clock trees
 ~~~~~~~~~~~
 
 Each partition builds its own tree from ``clk``, with the clock gates as tree
-nodes. The SRAM clock pins are taken off the net before the tree is built and
-joined afterwards to the nearest leaf of the ungated register tree, so the
-macros are clocked with the flops that read them and never through a clock
-gate. The registers on the partition's port paths must see the clock within
-5% of the period (44 ps) of their mean at every corner. The tree builder
-does not know that set, so after the tree is built each port register on the
-ungated tree that lies more than 25 ps from the mean is moved to the nearby
-leaf whose arrival is nearest the mean.
+nodes. The registers on the partition's port paths must see the clock within
+5% of the period (44 ps) of the mean arrival over all flops at every corner.
+The tree builder puts almost every port register on one ungated tree whose
+spread is about 55 ps either way at SS, so after the tree is built the
+ungated port registers are taken off it and grouped by place into BUFx8
+leaves of at most 12 registers within 16 um. Each SRAM clock pin gets a
+BUFx12 leaf of its own beside the pin, so that the macros are clocked with
+the flops that read them and never through a clock gate. Nearby leaves share
+a BUFx12 trunk, and each trunk is tapped from the net of the ungated tree
+that brings its sinks nearest the mean. Gated port registers are moved within
+their own branch, or get a buffer of their own where they are early. Clock
+pins are held to 55 ps of slew at SS, about 49 ps at TT against the 60 ps
+limit.
 
 The top's tree drives its own flops, and the output SRAMs hang on its leaves
 as in the partition. The four partition clock pins get a balanced branch of
