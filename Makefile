@@ -35,13 +35,17 @@ LIBRARY := flow/lib/setup.tcl flow/lib/checks.tcl
 PARTITION_VIEWS := build/piu_part/piu_part.lef $(foreach corner,$(CORNERS),build/piu_part/piu_part_$(corner).lib)
 
 level_inputs_piu_part :=
-level_inputs_piu := $(PARTITION_VIEWS) build/piu_part/reports/clock_latency.rpt
+PARTITION_LATENCY := $(foreach corner,$(CORNERS),build/piu_part/reports/clock_latency_$(corner).rpt)
+level_inputs_piu := $(PARTITION_VIEWS) $(PARTITION_LATENCY)
 final_inputs_piu := build/piu_part/reports/power_total.rpt
 gds_inputs_piu := build/piu_part/6_final.gds
 gds_lefs_piu_part := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_64x256.lef fakeram_32x46.lef)
 gds_lefs_piu := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef build/piu_part/piu_part.lef
 
-build/piu_part/reports/power_total.rpt build/piu_part/reports/clock_latency.rpt: build/piu_part/6_final.odb
+build/piu_part/reports/power_total.rpt: build/piu_part/6_final.odb
+
+# Each view's session also writes the partition's clock latency at its corner.
+build/piu_part/reports/clock_latency_%.rpt: build/piu_part/piu_part_%.lib ;
 
 # LEVEL RULES
 define level_rules
@@ -222,3 +226,4 @@ include tests/signoff.mk
 include tests/flat.mk
 include tests/formal.mk
 include eco/eco.mk
+include flow/handoff.mk

@@ -53,11 +53,9 @@ if {$mode eq "func"} {
 }
 
 # DRIVERS AND LOADS
-# Timing views are written with WRITING_VIEWS set, because a model then counts
-# the clock port's driver into every arc.
-if {![info exists ::env(WRITING_VIEWS)]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-}
+# The flow writes timing views with the clock ports undriven, because a
+# model counts the clock port's driver into every arc.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # CLOCK DOMAIN CROSSINGS

@@ -45,11 +45,9 @@ if {$mode eq "func"} {
 }
 
 # DRIVERS AND LOADS
-# Timing views are written with WRITING_VIEWS set, because a model then counts
-# the clock port's driver into every arc.
-if {![info exists ::env(WRITING_VIEWS)]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-}
+# The flow writes timing views with the clock ports undriven, because a
+# model counts the clock port's driver into every arc.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # PORT BUDGETS
@@ -64,8 +62,21 @@ if {$mode eq "func"} {
 } else {
   set budget 4000
 }
+
+# The top's band registers may see the edge up to 40 ps from the
+# partition's mean at every corner. An input then changes no sooner than a
+# band register's clock-to-output at FF (28 ps) less that skew, and an
+# output must hold past the skew and a band register's hold time at FF
+# (7 ps). Hold does not depend on the period, so shift has the same
+# minimums.
+set level_skew 40
+set band_clock_to_output 28
+set band_hold 7
+set input_min [expr {$band_clock_to_output - $level_skew}]
+set output_min [expr {-($level_skew + $band_hold)}]
+
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max $budget $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min $input_min $inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set_output_delay {*}$outside -min $output_min [all_outputs]

@@ -410,7 +410,6 @@ proc run_session { mode corner } {
   # Constraints
   set ::SIGNOFF_MODE $mode
   set ::clock_tree_built 1
-  unset -nocomplain ::env(WRITING_VIEWS)
   set sdc_output [captured {
     read_sdc $sdc_file
 

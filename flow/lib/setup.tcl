@@ -108,6 +108,32 @@ proc read_constraints { sdc_file } {
   }
 }
 
+# A timing view is written without a driving cell on the clock ports,
+# which write_timing_model would otherwise add to every arc of the model.
+# The SDC's other drivers stay.
+proc read_view_constraints { sdc_file } {
+  rename ::set_driving_cell ::sdc_set_driving_cell
+  proc ::set_driving_cell { args } {
+    set data_inputs [dict create]
+    foreach port [all_inputs -no_clocks] {
+      dict set data_inputs [get_full_name $port] 1
+    }
+    set ports {}
+    foreach port [lindex $args end] {
+      if { [dict exists $data_inputs [get_full_name $port]] } {
+        lappend ports $port
+      }
+    }
+    sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
+  }
+  set status [catch { read_constraints $sdc_file } message]
+  rename ::set_driving_cell {}
+  rename ::sdc_set_driving_cell ::set_driving_cell
+  if { $status } {
+    error $message
+  }
+}
+
 # PARASITICS
 # M8 and M9 have no resistance in the platform, which stops the grid
 # analysis, so they get the extraction rules' values here.

@@ -11,6 +11,12 @@ source flow/piu_part/clock.tcl
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 
+# The top's long leaf nets set their slew by the wire, which is the same
+# at every corner (clean-2's placed top: 83 ps at TT and 88 at SS on one
+# pin), so the pin slew repair keeps under 55 ps at the loaded corners
+# against sign-off's 60 ps at TT, not the partition's 75 ps at SS.
+set clock_slew_limit 55.0
+
 # HOLD REPAIR
 # Every input port of the top is timed for hold from the mean register
 # arrival, so each of the 256 in_data bits needs delay ahead of both its
@@ -27,18 +33,21 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 
 # PARTITION LATENCY
 # Each partition clocks its flops one tree latency after its clock pin. The
-# partition flow measures that latency on its own tree and writes it beside
-# its timing views, and the top reaches the four pins earlier by that much
-# than its own flops, so that the band registers and the partitions' port
-# registers see one edge.
-proc partition_latency { } {
-  set path build/piu_part/reports/clock_latency.rpt
+# partition's abstract measures that latency at each corner in the session
+# of its view (midway between early and late, clock port undriven), and the
+# top reaches the four pins earlier by that much than the mean of its own
+# registers, so that both levels see one edge at every corner.
+set balance_corners {ss ff}
+
+proc partition_latency { corner } {
+  global partition_dir
+  set path $partition_dir/reports/clock_latency_$corner.rpt
   require_files $path
   set file [open $path]
   set text [read $file]
   close $file
-  if { ![regexp {mean latency\s+([0-9.]+)} $text -> latency] } {
-    flow_fail "$path gives no mean latency"
+  if { ![regexp "mean latency (\[0-9.\]+) ps at $corner" $text -> latency] } {
+    flow_fail "$path gives no mean latency at $corner"
   }
   return $latency
 }
@@ -47,8 +56,9 @@ proc partition_latency { } {
 # do, and get a balanced branch of their own from the clock port. Delay
 # buffers then go either ahead of that branch or between the port and the
 # top's tree root, whichever side is early, until the pins see the edge one
-# partition latency before the top's flops. Each pin must then lie within
-# 30 ps of that target, the port skew that sign-off allows on this kit.
+# partition latency before the mean of the top's registers at each corner.
+# Each pin must then lie within 30 ps of that target at every corner, the
+# port skew that sign-off allows on this kit.
 proc detach_partition_clocks { } {
   set detached {}
   foreach inst [instances_of piu_part] {
@@ -62,21 +72,35 @@ proc detach_partition_clocks { } {
 
 # The branch is an H-tree drawn by hand: the four pins lie on one line, two
 # either side of the centre, so a trunk from the port to the centre of that
-# line and two equal arms with the same buffers at mirrored places give
-# each pin the same delay. The tree builder stops on a net of four macro
-# pins 760 um across (CTS-0065).
+# line, two equal arms and four equal legs with the same buffers at
+# mirrored places give each pin the same delay. The tree builder stops on a
+# net of four macro pins 760 um across (CTS-0065). Buffers stand at most
+# 36 um apart and each leg ends in a buffer under its pin. With 50 to 85 um
+# between buffers and one net across two partition pins, clean-2's branch
+# reached the pins 33 to 67 ps sooner at SS once routed than the placement
+# estimate had it, and the east pins 33 ps before the west ones. Its nets
+# are marked as clock nets, so that the estimate takes the clock wires' M5
+# resistance for them as for the tree, and repair leaves them alone. Left
+# as signal nets they were estimated about 20 ps slower at SS, until global
+# routing marked them.
+set branch_spacing 36.0
+
 proc clock_buffer_at { name x y input_net } {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] $name]
   $buffer setLocation [dbu $x] [dbu $y]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
   [$buffer findITerm A] connect $input_net
   [$buffer findITerm Y] connect $net
   return $net
 }
 
-proc clock_run { name net x0 y0 x1 y1 count } {
+proc clock_run { name net x0 y0 x1 y1 } {
+  global branch_spacing
+  set length [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
+  set count [expr { max(1, int(ceil($length / $branch_spacing))) }]
   for { set i 1 } { $i <= $count } { incr i } {
     set fraction [expr { double($i) / $count }]
     set net [clock_buffer_at ${name}_$i [expr { $x0 + ($x1 - $x0) * $fraction }] \
@@ -102,14 +126,16 @@ proc build_partition_branch { detached } {
   set port_x [microns [$port_box xMin]]
   set port_y [expr { [microns [$port_box yMin]] - 3.0 }]
   set root [clock_buffer_at partition_clock_root $port_x $port_y [[$block findBTerm clk] getNet]]
-  set centre [clock_run partition_clock_trunk $root $port_x $port_y $centre_x $y 3]
-  set left [clock_run partition_clock_west $centre $centre_x $y $left_x $y 3]
-  set right [clock_run partition_clock_east $centre $centre_x $y $right_x $y 3]
-  foreach item [lrange $pins 0 1] {
-    [[lindex $item 0] findITerm clk] connect $left
-  }
-  foreach item [lrange $pins 2 3] {
-    [[lindex $item 0] findITerm clk] connect $right
+  set centre [clock_run partition_clock_trunk $root $port_x $port_y $centre_x $y]
+  set arms [list \
+    [clock_run partition_clock_west $centre $centre_x $y $left_x $y] \
+    [clock_run partition_clock_east $centre $centre_x $y $right_x $y]]
+  set arm_x [list $left_x $right_x]
+  foreach item $pins index {0 1 2 3} {
+    lassign $item inst pin_x
+    set arm [expr { $index / 2 }]
+    set leg [clock_run partition_clock_leg$index [lindex $arms $arm] [lindex $arm_x $arm] $y $pin_x $y]
+    [$inst findITerm clk] connect $leg
   }
   $root rename partition_clock
   global_connect
@@ -117,23 +143,48 @@ proc build_partition_branch { detached } {
   estimate_parasitics -placement
 }
 
-proc mean_partition_pin_arrival { } {
-  set total 0.0
-  set count 0
-  foreach inst [instances_of piu_part] {
-    set arrival [get_property [get_pins "[$inst getName]/clk"] arrival_max_rise]
-    set total [expr { $total + $arrival }]
-    incr count
+# Arrival of the rising clock edge at a pin at one corner, midway between
+# the early and the late path, as the port budgets count it.
+proc corner_clock_arrival { pin_name corner } {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set best ""
+    set paths [$vertex path_iterator rise $side]
+    while { [$paths has_next] } {
+      set path [$paths next]
+      if { ![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock} [$path tag] -> path_corner] || $path_corner ne $corner } {
+        continue
+      }
+      set time [sta::time_sta_ui [$path arrival]]
+      if { $best eq "" || ($side eq "min" && $time < $best) || ($side eq "max" && $time > $best) } {
+        set best $time
+      }
+    }
+    $paths finish
+    if { $best eq "" } {
+      flow_fail "$pin_name has no clock arrival at $corner"
+    }
+    lappend times $best
   }
-  return [expr { $total / $count }]
+  return [expr { ([lindex $times 0] + [lindex $times 1]) / 2.0 }]
+}
+
+proc partition_pin_arrivals { corner } {
+  set arrivals [dict create]
+  foreach inst [instances_of piu_part] {
+    dict set arrivals [$inst getName] [corner_clock_arrival "[$inst getName]/clk" $corner]
+  }
+  return $arrivals
 }
 
 # A delay buffer takes over every load of a net but the one named, and is
 # placed beside the net's driver.
-proc insert_delay { net keep_inst name } {
+proc insert_delay { net keep_inst name master } {
   set block [ord::get_db_block]
   set new_net [odb::dbNet_create $block $name]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+  $new_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set location {}
   foreach iterm [$net getITerms] {
     if { [[$iterm getMTerm] getIoType] == "OUTPUT" } {
@@ -155,63 +206,175 @@ proc insert_delay { net keep_inst name } {
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $new_net
   global_connect
+  return $buffer
 }
 
-proc balance_partition_clocks { latency } {
+proc remove_delay { buffer } {
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if { [[$iterm getMTerm] getIoType] == "INPUT" } {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+}
+
+# The pins' offset from their target at each corner: the mean pin arrival
+# less the top's mean register arrival and the partition latency.
+proc partition_clock_offsets { latencies } {
+  global balance_corners
+  detailed_placement
+  estimate_parasitics -placement
+  set offsets [dict create]
+  foreach corner $balance_corners {
+    set top [mean_clock_arrival clk $corner]
+    set pins [dict values [partition_pin_arrivals $corner]]
+    set pin_mean [expr { [tcl::mathop::+ {*}$pins] / [llength $pins] }]
+    set target [expr { $top - [dict get $latencies $corner] }]
+    dict set offsets $corner [expr { $pin_mean - $target }]
+    puts [format "%s: top registers at %.1f ps, partition latency %.1f ps, pins at %.1f ps, wanted at %.1f ps" \
+      $corner $top [dict get $latencies $corner] $pin_mean $target]
+  }
+  return $offsets
+}
+
+# The two sides scale differently between corners: the partition's own
+# tree is RVT, its branch SLVT with long wires, the top's tree SLVT. With
+# RVT delay cells alone, clean-2's placed top stopped with the pins 11 ps
+# early at SS and 10 ps late at FF. So the delay is made of RVT and SLVT
+# cells in the proportion that meets both corners: one of each is placed
+# and measured, the counts that null both offsets are solved from those
+# two steps, and single cells then trim what rounding leaves while they
+# bring the offsets nearer.
+set balance_cells {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_SL}
+
+proc offset_cost { offsets } {
+  set cost 0.0
+  foreach offset $offsets {
+    set cost [expr { $cost + $offset * $offset }]
+  }
+  return $cost
+}
+
+# A positive count delays the top's root, a negative one the branch.
+proc place_balance_delays { master count } {
+  global balance_index
   set block [ord::get_db_block]
-  set index 0
-  while { 1 } {
-    detailed_placement
-    estimate_parasitics -placement
-    set flop_arrival [mean_flop_clock_arrival clk]
-    set pin_arrival [mean_partition_pin_arrival]
-    set target [expr { $flop_arrival - $latency }]
-    puts [format "top flops at %.1f ps, partition latency %.1f ps, pins at %.1f ps, wanted at %.1f ps" \
-      $flop_arrival $latency $pin_arrival $target]
-    if { abs($pin_arrival - $target) <= 12.0 } {
+  set placed {}
+  for { set i 0 } { $i < abs($count) } { incr i } {
+    if { $count > 0 } {
+      lappend placed [insert_delay [[$block findBTerm clk] getNet] partition_clock_root \
+        clock_root_delay_$balance_index $master]
+    } else {
+      lappend placed [insert_delay [$block findNet partition_clock] "" partition_clock_delay_$balance_index $master]
+    }
+    incr balance_index
+  }
+  return $placed
+}
+
+proc balance_partition_clocks { } {
+  global balance_corners balance_cells balance_index
+  set balance_index 0
+  set latencies [dict create]
+  foreach corner $balance_corners {
+    dict set latencies $corner [partition_latency $corner]
+  }
+  set offsets [dict values [partition_clock_offsets $latencies]]
+
+  # One cell of each kind on the late side, each measured. A root delay
+  # moves the pins earlier against the top's registers.
+  set side [expr { [lindex $offsets 0] > 0 ? 1 : -1 }]
+  set steps {}
+  foreach master $balance_cells {
+    place_balance_delays $master $side
+    set new_offsets [dict values [partition_clock_offsets $latencies]]
+    lappend steps [lmap new $new_offsets old $offsets { expr { ($old - $new) * $side } }]
+    set offsets $new_offsets
+  }
+
+  # Counts that null both corners: offsets = rvt * step(rvt) + slvt * step(slvt)
+  lassign $steps rvt_step slvt_step
+  lassign $rvt_step a c
+  lassign $slvt_step b d
+  lassign $offsets e f
+  set determinant [expr { $a * $d - $b * $c }]
+  if { abs($determinant) > 1e-6 } {
+    set rvt [expr { ($e * $d - $b * $f) / $determinant }]
+    set slvt [expr { ($a * $f - $c * $e) / $determinant }]
+    set best {}
+    set best_cost [offset_cost $offsets]
+    foreach r [list [expr { int(floor($rvt)) }] [expr { int(ceil($rvt)) }]] {
+      foreach v [list [expr { int(floor($slvt)) }] [expr { int(ceil($slvt)) }]] {
+        set cost [offset_cost [list [expr { $e - $r * $a - $v * $b }] [expr { $f - $r * $c - $v * $d }]]]
+        if { $cost < $best_cost } {
+          set best [list $r $v]
+          set best_cost $cost
+        }
+      }
+    }
+    puts [format "balance: %.2f RVT and %.2f SLVT delay cells null both corners, %s placed" $rvt $slvt $best]
+    if { $best != {} } {
+      lassign $best r v
+      place_balance_delays [lindex $balance_cells 0] $r
+      place_balance_delays [lindex $balance_cells 1] $v
+      set offsets [dict values [partition_clock_offsets $latencies]]
+    }
+  }
+
+  # Single cells to trim, kept only while they bring the offsets nearer.
+  set moves [list [list [lindex $balance_cells 0] 1 $rvt_step] [list [lindex $balance_cells 0] -1 $rvt_step] \
+    [list [lindex $balance_cells 1] 1 $slvt_step] [list [lindex $balance_cells 1] -1 $slvt_step]]
+  for { set round 0 } { $round < 6 } { incr round } {
+    set cost [offset_cost $offsets]
+    set best {}
+    set best_cost [expr { $cost - 1.0 }]
+    foreach move $moves {
+      lassign $move master count step
+      set predicted [offset_cost [lmap offset $offsets change $step { expr { $offset - $count * $change } }]]
+      if { $predicted < $best_cost } {
+        set best $move
+        set best_cost $predicted
+      }
+    }
+    if { $best == {} } {
       break
     }
-    if { $index >= 40 } {
-      flow_fail "the partition pins are still off their target after 40 delay buffers"
+    set buffer [place_balance_delays [lindex $best 0] [lindex $best 1]]
+    set new_offsets [dict values [partition_clock_offsets $latencies]]
+    if { [offset_cost $new_offsets] >= $cost } {
+      puts "[$buffer getName] taken out again, the pins were nearer their target without it"
+      remove_delay $buffer
+      set offsets [dict values [partition_clock_offsets $latencies]]
+      break
     }
-    if { $pin_arrival < $target } {
-      insert_delay [$block findNet partition_clock] "" partition_clock_delay_$index
-    } else {
-      insert_delay [[$block findBTerm clk] getNet] partition_clock_root clock_root_delay_$index
-    }
-    incr index
+    set offsets $new_offsets
   }
-  foreach inst [instances_of piu_part] {
-    set arrival [get_property [get_pins "[$inst getName]/clk"] arrival_max_rise]
-    puts [format "%s clock pin at %.1f ps" [$inst getName] $arrival]
-    if { abs($arrival - $target) > 30.0 } {
-      flow_fail [format "%s clock pin %.1f ps from its target" [$inst getName] [expr { $arrival - $target }]]
-    }
-  }
-}
 
-proc mean_flop_clock_arrival { clock } {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if { $arrival == "" || ![string is double $arrival] } {
-      flow_fail "clock pin [get_full_name $pin] has no arrival"
+  foreach corner $balance_corners {
+    set target [expr { [mean_clock_arrival clk $corner] - [dict get $latencies $corner] }]
+    dict for {name arrival} [partition_pin_arrivals $corner] {
+      puts [format "%s clock pin at %s: %.1f ps, %+.1f ps from its target" $name $corner $arrival [expr { $arrival - $target }]]
+      if { abs($arrival - $target) > 30.0 } {
+        flow_fail [format "%s clock pin %.1f ps from its target at %s" $name [expr { $arrival - $target }] $corner]
+      }
     }
-    set total [expr { $total + $arrival }]
-    incr count
   }
-  if { $count == 0 } {
-    flow_fail "no flop clock pin on $clock"
-  }
-  return [expr { $total / $count }]
 }
 
 # OUTPUT SRAM CLOCKS
 # The packer's write data comes from flops behind clock gates, which see the
 # edge well before the ungated leaves near the SRAMs. Each SRAM therefore
-# joins the ungated leaf within 80 um whose arrival is nearest the mean
+# takes the ungated leaf within 80 um whose arrival is nearest the mean
 # arrival of the flops that drive its inputs, not simply the nearest leaf.
+# It gets a buffer of its own beside its clock pin, fed from the leaf's
+# input, so that it sees the leaf's edge. Hung on the leaf itself, the pin
+# drew a wire of up to 80 um across the leaf's flops, which in clean-2 gave
+# the SRAM clocks 170 and 214 ps of slew at TT and four of the packer's
+# flops on those leaves 70 to 83 ps.
 proc sram_driver_registers { inst } {
   set registers [dict create]
   set seen [dict create]
@@ -277,8 +440,18 @@ proc attach_sram_clocks_by_arrival { detached } {
     if { $best == "" } {
       flow_fail "no ungated leaf within 80 um of [$inst getName]"
     }
-    [$inst findITerm clk] connect [[$best findITerm Y] getNet]
-    puts [format "clock of %s joined to leaf %s, %.1f ps from the mean of its %d driving flops" \
+    set block [ord::get_db_block]
+    set name [string map {. _ [ _ ] _} [$inst getName]]_clock
+    set buffer [odb::dbInst_create $block [$best getMaster] $name]
+    set pin_box [[$inst findITerm clk] getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm clk] connect $net
+    puts [format "clock of %s from its own buffer beside leaf %s, %.1f ps from the mean of its %d driving flops" \
       [$inst getName] [$best getName] $best_error [llength $registers]]
   }
 }
@@ -479,14 +652,77 @@ proc balance_clock_gates { root_net } {
       incr moved
       puts [format "clock gate %s: flops %.1f ps from the mean, clock taken from %s" \
         $gate_name $deviation [$best getName]]
+    } else {
+      puts [format "clock gate %s: flops %.1f ps from the mean, no tree buffer within 150 um brings them nearer" \
+        $gate_name $deviation]
     }
   }
   puts [format "top flops on clk: %d, mean arrival %.1f ps, %d clock gates moved" $count $mean $moved]
 }
 
+# CLOCK PIN SLEW
+# The tree builder's sink clusters can join flops far apart on one leaf: in
+# clean-2 two row-sum flops sat 94 um from their leaf buffer and saw 86 ps
+# of slew at TT. The partition flow's pin moves find no other net for them,
+# and the leaf is already the largest buffer. So a flop pin still over the
+# limit gets a buffer of the leaf's kind beside it, fed from the leaf's
+# input, which takes every sink of that leaf within 20 um of the pin.
+proc split_slow_clock_pins { } {
+  global clock_slew_limit
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set split 0
+  set moved [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    if { [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]] ||
+         [dict exists $moved [get_full_name $pin]] } {
+      continue
+    }
+    if { [clock_pin_slew [get_full_name $pin]] <= $clock_slew_limit } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set leaf [net_driver $net]
+    if { $leaf == "" || ![is_clock_buffer $leaf] } {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set group {}
+    foreach other [$net getITerms] {
+      if { [[$other getMTerm] getIoType] != "INPUT" } {
+        continue
+      }
+      lassign [[$other getInst] getLocation] ox oy
+      if { abs($ox - $x) + abs($oy - $y) <= [dbu 20.0] } {
+        lappend group $other
+      }
+    }
+    set name clock_split_$split
+    set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block $name]
+    $new_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm Y] connect $new_net
+    foreach other $group {
+      move_clock_pin $other $new_net
+      dict set moved [clock_pin_name $other] 1
+    }
+    puts "clock pins near [clock_pin_name $iterm]: [llength $group] moved from [$leaf getName] to $name"
+    incr split
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 proc build_clock_tree { } {
-  global clock_buffers clock_root_buffer
-  set latency [partition_latency]
+  global clock_buffers clock_root_buffer balance_corners
+  foreach corner $balance_corners {
+    partition_latency $corner
+  }
   prepare_clock_gates
   set srams [detach_sram_clocks]
   set partitions [detach_partition_clocks]
@@ -494,10 +730,20 @@ proc build_clock_tree { } {
     -sink_clustering_enable -no_obstruction_aware -repair_clock_nets
   set_propagated_clock [all_clocks]
   attach_sram_clocks_by_arrival $srams
+  global_connect
+  detailed_placement
+
+  # The gates are balanced on the repaired nets, because the repair's
+  # buffers move their branches: in clean-2 the core register gate's 32
+  # flops ended 75 ps after the mean at SS, scale[21] among them.
+  estimate_parasitics -placement
+  repair_clock_nets
   set root_net [[[ord::get_db_block] findBTerm clk] getNet]
   balance_clock_gates $root_net
   estimate_parasitics -placement
   repair_clock_nets
+  repair_clock_pin_slew
+  split_slow_clock_pins
   build_partition_branch $partitions
-  balance_partition_clocks $latency
+  balance_partition_clocks
 }

@@ -16,29 +16,10 @@ if { $view == "lef" } {
 read_timing_views $view $macro_views
 load_database $build_dir/$source_stage.odb
 
-# The view is written without a driving cell on the clock port, which
-# write_timing_model would otherwise add to every arc of the model. The
-# SDC's other drivers stay.
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell { args } {
-  set data_inputs [dict create]
-  foreach port [all_inputs -no_clocks] {
-    dict set data_inputs [get_full_name $port] 1
-  }
-  set ports {}
-  foreach port [lindex $args end] {
-    if { [dict exists $data_inputs [get_full_name $port]] } {
-      lappend ports $port
-    }
-  }
-  sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
-}
 if { [string match 6_* $source_stage] } {
   set ::clock_tree_built 1
 }
-read_constraints $sdc_file
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
+read_view_constraints $sdc_file
 
 set_parasitic_model
 if { [string match 3_* $source_stage] } {
@@ -48,5 +29,21 @@ if { [string match 3_* $source_stage] } {
 } else {
   flow_fail "abstract from $source_stage: parasitics for this stage are not set up"
 }
+
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$view -cell_name $design $build_dir/${design}_$view.lib
+
+# CLOCK LATENCY
+# The top balances its partition pins at each corner against the mean clock
+# arrival at the partition's registers, midway between early and late as
+# the port budgets count it. It is measured here, with one corner loaded and
+# the clock port undriven as in the view, and after the view is written,
+# because the view took 7 to 14 ps more clock-to-output when the timing had
+# been updated ahead of write_timing_model. A view from before the tree
+# gives none, so a top cannot balance against it.
+if { [info exists ::clock_tree_built] } {
+  set latency [mean_clock_arrival clk]
+  report_to_file $reports_dir/clock_latency_$view.rpt {
+    puts [format "mean latency %.1f ps at %s, clock port undriven" $latency $view]
+  }
+}

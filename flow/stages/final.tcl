@@ -83,10 +83,6 @@ read_constraints $sdc_file
 source flow/lib/timing.tcl
 report_timing_corners $reports_dir/final_timing.rpt "Routed design, extracted parasitics" $corners
 report_picture $reports_dir/final.png
-lassign [mean_register_clock_arrival] latency count
-report_to_file $reports_dir/clock_latency.rpt {
-  puts [format "mean latency %.1f ps over %d flops, slowest loaded corner" $latency $count]
-}
 
 # ROUTING MARKERS
 # Counted from the ECO stage's routing, the last the design had.

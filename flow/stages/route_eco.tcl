@@ -282,9 +282,12 @@ while { 1 } {
   if { $access_retries >= 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name] } {
     flow_fail "detailed routing of the ECO: $message"
   }
-  set pin_name [string map {\\ {}} $pin_name]
   set split [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr { $split - 1 }]]]
+  set inst_name [string range $pin_name 0 [expr { $split - 1 }]]
+  set inst [$block findInst $inst_name]
+  if { $inst == "NULL" } {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
   if { $inst == "NULL" } {
     flow_fail "detailed routing of the ECO: no cell for pin $pin_name"
   }

@@ -1,0 +1,259 @@
+Timing across the partition boundary
+====================================
+
+Clean-2 missed hold by 100.7 ps at FF in flat timing and by 55.6 ps in the
+top's own run, and the top's tree missed port register skew (80.8 ps at
+``scale[21]``) and clock slew (86.3 ps at TT on 14 pins). This record traces
+the difference between the two timings, and the fixes made in the top's
+clock stage, the partition's abstract and the partition's port budgets.
+Every figure below comes from clean-2's build (commit ea663a5) or from
+scratch runs of the top's clock tree and global route stages on clean-2's
+placed top (``3_place.odb``) with clean-2's partition views.
+
+Where the two timings differ
+----------------------------
+
+Flat sessions of clean-2's layouts (``scripts/flat_timing.tcl``, func, one
+corner each) grouped the hold misses by where their paths start and end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths (func)
+     - FF: endpoints, worst (ps)
+     - SS: endpoints, worst (ps)
+   * - top input port to a top register
+     - 434, -100.7
+     - 274, -52.4
+   * - partition output to a band register
+     - 7, -22.3
+     - 2, -7.0
+   * - top register to top register
+     - 36, -20.3
+     - 0
+   * - inside a partition
+     - 4, -2.5
+     - 0
+   * - top input port into a partition
+     - 2, -0.4
+     - 0
+
+The largest group is not a boundary path at all. The top's port budgets
+count from the mean clock arrival at the registers. In the top's own run
+the partitions are views, so the mean is the top's 4,828 flops. Flat, the
+mean takes in the partitions' 22,320 flops as well, and those saw the edge
+47 to 78 ps before the top's flops at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers (late arrival, ps)
+     - SS
+     - TT
+     - FF
+   * - top flops, mean
+     - 720.9
+     - 540.7
+     - 442.5
+   * - u_part0, u_part1 flops, mean less the top's
+     - -76.6, -77.1
+     - -54.8, -55.3
+     - -46.6, -47.1
+   * - u_part2, u_part3 flops, mean less the top's
+     - -113.0, -107.1
+     - -88.1, -82.8
+     - -77.6, -72.8
+
+So in flat timing every top input is launched about 45 ps earlier at FF.
+The worst path shows it: ``in_valid`` into the enable of skid gate copy 4
+has its input delay counted from ``u_part3/u_correct.u_w2_delay.bank[2].held[9]_reg``
+at 340.6 ps flat, and from ``u_packer.region_last_q[16]_reg`` at 385.7 ps in
+the top's run, which is the 45 ps between -100.7 and -55.6 ps. The
+partition-to-band misses come from the same early partition edge
+(``u_part2/res_special_reg`` into ``u_result_band2.res_special_out_reg``:
+-22.3 ps flat, -25.9 ps in the top's run, so the views are within 4 ps of
+flat timing there).
+
+Causes
+------
+
+- The partition latency that the top balanced against (367.9 ps) was the
+  late arrival at the slowest loaded corner in the partition's final stage,
+  with the SDC's ``BUFx2`` driving the clock port. Measured in each view's
+  own session with the port undriven, midway between early and late as the
+  port budgets count, it is 297.8 ps at SS, 211.6 at TT and 161.7 at FF.
+- The balance ran at SS alone, on placement estimates, and the estimate
+  of the hand-drawn branch was slow. Its nets were made as signal nets, so
+  at the clock stage they were estimated with the signal wires'
+  resistance (pins at 367 ps at SS). On clean-2's final database, where
+  they are clock nets, the estimate gives 335 ps and extraction 302 ps
+  (west) and 268 to 271 ps (east). The branch had 50 to 85 um between
+  buffers and one net across two partition pins (85 um each way), whose
+  slew the estimate put at 118 ps where extraction gave 58, and the east
+  arm went partly on M6 while the west arm stayed on M4, 33 ps apart.
+- Nothing checked FF or TT. The partition side (RVT tree behind an SLVT
+  branch) and the top side (RVT delay cells ahead of an SLVT tree) scale
+  differently between corners: with RVT delay cells alone the balance
+  stops 11 ps early at SS and 10 ps late at FF.
+
+The views themselves hold. The views of clean-2 are byte for byte those
+that ``flow/stages/abstract.tcl`` writes again from clean-2's final
+partition, and a view written with the clock port driven by ``BUFx2`` has
+17.8 ps more on every arc at FF (``res_special`` 244.8 against 262.6 ps at
+1.44 fF, clock tree path 129.0/224.7 against 145.2/242.5 ps), so the
+driver was kept off the clock port. Their clock-to-output agrees with flat
+timing: 232.7 ps early at FF for ``u_part2/res_special`` in the top's run,
+233.0 ps flat. Measuring the latency ahead of ``write_timing_model`` in the
+same session changed the view by 7 ps at FF and 14 ps at SS, so it is
+measured after the view is written.
+
+The top's own misses:
+
+- ``scale[21]`` is the chain end of ``scan_in[32]`` and so a port register.
+  Its gate (``u_core_regs.u_scale_gate.u_icg``) hung on a leaf of the main
+  tree with three buffer levels below it, so all 32 flops of the core's
+  scale copy were 40 to 48 ps after the mean at the clock tree stage and
+  69 to 78 ps after it at SS once routed. The gate balancing moved no gate on
+  clean-2: it ran before ``repair_clock_nets``, whose buffers then moved
+  the branches again.
+- Clock slew: the tree builder's cluster put the two row-sum flops
+  ``group_q[6][0..1]`` 94 um from their leaf (83 ps at TT at the clock
+  stage, 86.3 ps routed). Each output SRAM was hung on a flop leaf up to
+  80 um away, which gave the SRAM clocks 170 and 214 ps at TT once routed
+  and the four ``u_packer.size_total_q`` flops on one of those leaves 61 to
+  79 ps. The register clock's
+  ``reg_rdata`` leaf reached 62 ps.
+
+Fixes
+-----
+
+- ``flow/stages/abstract.tcl`` writes ``reports/clock_latency_CORNER.rpt``
+  in each Liberty session, after the view: the partition's mean register
+  arrival midway between early and late, clock port undriven.
+- ``flow/piu/clock.tcl`` balances the partition pins at SS and FF against
+  the sign-off's own mean of the top's registers (``mean_clock_arrival``)
+  less that corner's latency. One RVT and one SLVT delay cell are placed
+  and measured, the counts of each that null both corners are solved from
+  those two steps, and single cells then trim while they help. Each pin
+  must end within 30 ps of its target at both corners.
+- The branch has a buffer at most 36 um from the next, and each of the
+  four legs ends in a buffer under its partition pin.
+- The gates are balanced after ``repair_clock_nets``, which is run again
+  after the moves.
+- Each output SRAM gets a buffer of its own beside its clock pin, fed from
+  the input of the leaf that it used to join.
+- A flop clock pin over 55 ps after the pin moves gets a buffer of its
+  leaf's kind beside it, fed from the leaf's input, together with the
+  leaf's sinks within 20 um. The top keeps 55 ps at every loaded corner,
+  because the wire sets these slews (83 ps at TT and 88 at SS on one pin).
+- ``constraints/piu_part.sdc`` derives its minimum delays from the 40 ps
+  of skew that the plan allows between the levels: inputs 28 ps (a band
+  register's clock-to-output at FF with the early derate) less 40, so
+  -12 ps, and outputs -47 ps (40 ps and a band register's 7 ps hold time
+  at FF). Both were 0.
+
+Results
+-------
+
+Clock tree stage and global route of the top (``flow/stages/cts.tcl`` and
+``global_route.tcl``, 4 threads, SS and FF loaded, func) on clean-2's
+``3_place.odb`` with clean-2's partition views, once with the flow of
+commit 7df35e3 ("before") and once with these changes ("after"). The
+arrivals come from a separate session of each stage's database with SS, TT
+and FF loaded and placement parasitics, midway between early and late,
+against the latencies above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree stage
+     - Before
+     - After
+   * - Partition pins from their target, SS / TT / FF (ps)
+     - -45 / -23 / -12
+     - +12 / +4 / -2
+   * - Port registers on ``clk``, worst from the mean, SS / TT / FF (ps)
+     - +40.2 / +45.1 / +47.8 at ``scale[21]``, 1 over 44.4
+     - -33.8 / -27.7 / -24.0, none over
+   * - Core scale copy from the mean, FF (ps)
+     - +40 to +48
+     - +16 to +27
+   * - Band registers launching into the partitions, earliest, FF (ps)
+     - -28.3
+     - -15.3
+   * - Band registers taking their outputs, latest, FF (ps)
+     - +33.1
+     - +1.6
+   * - Clock pins over 60 ps at TT
+     - 7, worst 83.2 (``group_q[6][0]``)
+     - none, worst 47.6 (``u_packer.stage_address_q[24]``)
+   * - Hold cells at the top
+     - 2,829
+     - 2,146
+   * - Stage's own setup / hold WNS (ps)
+     - +3.0 / +3.0
+     - +10.8 / +7.2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route (global-route parasitics)
+     - Before
+     - After
+   * - Setup WNS / TNS at SS (ps)
+     - -36.8 / -586.0
+     - +5.5 / 0.0
+   * - Hold WNS / TNS (ps)
+     - -14.5 / -525.2
+     - -4.6 / -4.7, two endpoints (``u_row_band0.row_meta_we_in_reg``, ``u_ingress.head_row_bias[0]_reg``)
+   * - Hold cells at the top
+     - 3,530
+     - 2,525
+
+On the global-routed database the same session reads the partition pins
+at +11 to +14, +3 to +6 and -1 to -3 ps (SS, TT, FF), and no port register
+beyond 44.4 ps.
+
+An earlier version of these changes, with the branch left on signal nets,
+balanced to +3 / -1 / -5 ps at the clock stage and then read -17 to -21,
+-21 to -24 and -25 to -27 ps on its global-routed database. The branch's
+cells had not changed, but global routing had marked its nets as clock
+nets, which the estimate then takes at the clock wires' M5 resistance. That version also ended global route at -30.9 ps hold (TNS
+-2,355 ps, at ``u_ingress.skid_scale_q`` from the core's scale copy) with
+2,510 hold cells. The branch nets are clock nets from the start now.
+
+The partition's new minimum delays were read on clean-2's final partition
+at FF (``scripts/flat_timing.tcl`` with ``FLAT_DESIGN=piu_part``): func goes
+from -1.1 ps on 1 endpoint to -13.3 ps on 2 (the new one ``scan_out[2]``),
+shift from +2.2 ps to -2.5 ps on 3 outputs (``row_free``, ``scan_out[3]``,
+``scan_out[4]``). No input path fails. The 1,951 hold cells that clean-2's
+partition has between its input ports and their registers are therefore not
+set by the minimum input delay, and the new budget neither adds to them nor
+removes any. They come from the port registers seeing the edge after the
+partition's mean (20 ps at FF and 32 ps at SS in clean-2's flat timing) and
+from the 5% derate on the clock paths. Clean-2's flat hold slacks of those
+input paths at FF, less the partitions' offset from the top, leave 8 to
+48 ps, so they would still hold with the levels balanced.
+
+Not run or not checked
+----------------------
+
+- No detailed route, extraction, sign-off or flat timing was run on the new
+  tree, so the routed balance, skew and slew are not measured. The figures
+  above rest on placement and global-route estimates, which for clean-2's
+  branch were 33 to 67 ps off at SS.
+- The flow balances at SS and FF. TT is read from a separate session.
+- The balance ends 12 ps late at SS and 2 ps early at FF. The first delay
+  cell of the balance also takes the branch root off the port's net, so
+  its measured step is too large and the solved counts come out short.
+- The partition was not rebuilt with the new minimum delays. Their effect
+  above is read on clean-2's final partition, before hold repair.
+- In clean-2, ``u_row_band0``'s scan inputs missed hold by 20.3 ps flat,
+  with 208 ps of skew between that band's word and done gates. The new
+  clock stage repairs them (+7.2 ps), and global route leaves -4.6 ps at
+  ``u_row_band0.row_meta_we_in_reg``. The skew between the gates was not
+  examined on the new tree.
+- The gate balancing still measures at SS alone.
+- ``scripts/flat_timing.tcl`` is unchanged. Its top-level port budgets
+  count from the mean of every register of the flat layout, as the top's
+  SDC asks, and that mean is the top's own once the levels are balanced.
