@@ -31,7 +31,7 @@ $(shell test ! -L build || mkdir -p "$$(readlink build)")
 
 # STAGE INPUTS
 RTL := design.json $(wildcard rtl/*.sv)
-LIBRARY := flow/lib/setup.tcl flow/lib/checks.tcl
+LIBRARY := flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/eco.tcl
 PARTITION_VIEWS := build/piu_part/piu_part.lef $(foreach corner,$(CORNERS),build/piu_part/piu_part_$(corner).lib)
 
 level_inputs_piu_part :=
@@ -227,3 +227,4 @@ include tests/flat.mk
 include tests/formal.mk
 include eco/eco.mk
 include flow/handoff.mk
+include eco/physical.mk

@@ -2,6 +2,7 @@ source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 source flow/$design/setup.tcl
 source flow/$design/power.tcl
+source flow/lib/eco.tcl
 
 set corners {ss tt ff}
 read_physical_views $macro_lefs
@@ -38,17 +39,7 @@ source flow/lib/reports.tcl
 report_area $reports_dir/final_area.rpt
 
 # FILL
-# Filler and decap cells of every flavour go in after routing, where they
-# touch no wire below M1's rails.
-set fill_masters {}
-foreach vt $vt_tags {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
-    lappend fill_masters ${name}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fill_masters
-global_connect
-check_placement -verbose
+place_fill
 
 # CHECKS
 set faults [check_supplies 0]

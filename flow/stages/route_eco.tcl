@@ -4,6 +4,7 @@ source flow/$design/setup.tcl
 source flow/$design/clock.tcl
 source flow/$design/eco.tcl
 source flow/lib/timing.tcl
+source flow/lib/eco.tcl
 
 set corners {ss tt ff}
 set modes {func shift}
@@ -251,74 +252,8 @@ dict for {name net} $touched {
 global_connect
 global_route -end_incremental -congestion_report_file $reports_dir/route_eco_congestion.rpt
 
-# CLOCK NET RULES
-# The detailed router checks the non-default rule of the clock tree's root
-# nets (double spacing) again on the wires that it routed itself, finds
-# hundreds of spacing faults at their pins, and then reroutes their
-# neighbours until one of them loses its pin access (DRT-1231). The clock
-# nets are not touched here, so their rules are taken off for this routing
-# and put back afterwards.
-set rule_nets {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if { $rule != "NULL" } {
-    lappend rule_nets [list $net $rule]
-    $net setNonDefaultRule NULL
-  }
-}
-# The router can still stop on a pin without an access point on a net that
-# was not touched (DRT-1231, at a scan enable pin on this stage's first
-# trial). That net's wires are then taken up too and the routing is run
-# again.
-set access_retries 0
-while { 1 } {
-  utl::teeStringBegin
-  set status [catch { detailed_route -output_drc $reports_dir/route_eco_drc.rpt -droute_end_iter 64 \
-                        -save_guide_updates -verbose 1 } message]
-  set output [utl::teeStringEnd]
-  if { !$status } {
-    break
-  }
-  if { $access_retries >= 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name] } {
-    flow_fail "detailed routing of the ECO: $message"
-  }
-  set split [string last / $pin_name]
-  set inst_name [string range $pin_name 0 [expr { $split - 1 }]]
-  set inst [$block findInst $inst_name]
-  if { $inst == "NULL" } {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  if { $inst == "NULL" } {
-    flow_fail "detailed routing of the ECO: no cell for pin $pin_name"
-  }
-  set net [[$inst findITerm [string range $pin_name [expr { $split + 1 }] end]] getNet]
-  puts "pin $pin_name has no access point: wires of [$net getName] taken up, routing again"
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-  dict set touched [$net getName] $net
-  incr access_retries
-}
-foreach item $rule_nets {
-  lassign $item net rule
-  $net setNonDefaultRule $rule
-}
-
-# ROUTING MARKERS
-require_files $reports_dir/route_eco_drc.rpt
-set file [open $reports_dir/route_eco_drc.rpt]
-set markers [regexp -all -line {^\s*violation type:} [read $file]]
-close $file
-
-# Every rerouted net must have wires again.
-set unrouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if { $net != "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] == "NULL" } {
-    puts "no wires on rerouted net $name"
-    incr unrouted
-  }
-}
+# DETAILED ROUTE
+lassign [route_changed_nets [dict keys $touched] $reports_dir/route_eco_drc.rpt] markers unrouted access_retries
 
 # CHECK AFTER ROUTING
 # Timing that is still missed is reported and left to sign-off. A net left

@@ -1,0 +1,83 @@
+Power grid and static IR drop
+=============================
+
+Clean-2 failed the sign-off ``ir`` check at both levels. The sign-off
+command feeds the partition over its 24 M6 pin shapes and the top over its
+M9 pins, with the workload's activity and each macro at its view's power
+plus the specification's figure.
+
+::
+
+    piu_part drop/VDD fail 1.4486 % (at most 1), 10.1 mV at row_buffer[1].u_meta_ram.u_sram (110.284, 5.712)
+    piu_part drop/VSS fail 1.3973 % (at most 1), 9.78 mV at row_buffer[1].u_meta_ram.u_sram (110.284, 5.712)
+    piu drop/VDD fail 23.645 % (at most 2), 166 mV at clkbuf_1_0_1_clk (226.962, 136.08)
+    piu drop/VSS fail 12.723 % (at most 2), 89.1 mV at delaybuf_44_clk (265.626, 6.21)
+
+Causes
+------
+
+- A metadata SRAM (32x46) is 6.08 um wide, and its supply pins are M4 bars
+  across that width. The partition's M5 straps stood 5.4 um apart, so one
+  or two straps crossed each bar and carried the SRAM's whole current
+  (3.7 mW with the view's own power).
+- At the top, the partitions' grid halo kept the core grid's straps 1.08 um
+  from each partition edge, so the rails of the band rows next to a
+  partition met no strap for the partition's whole width (156 to 161 um).
+  The worst cells of both nets sit in those rows beside ``u_part1``.
+- The top's M7 straps, which join the M8/M9 mesh to the partitions' M6
+  pins, were laid from the strip's origin, so each copy met a different
+  pattern and some M6 pin pairs were joined far from their middle, where the
+  grid analysis draws the partition's current.
+- The flow's own grid analysis took the specification's macro figures
+  only, not the views' own power that sign-off adds, and fed the top over
+  bump points that the sign-off command does not model.
+
+Changes
+-------
+
+- Partition: M5 straps every 2.7 um. Each metadata SRAM has a macro grid of
+  six pairs of 0.216 um M5 straps over its bars, and the core grid's straps
+  stop 0.3 um from it.
+- Top: the partitions' grid halo is 0.81 um at the north and south edges,
+  so the core grid's straps reach the first band rows' rails. Each
+  partition gets M7 straps of the top's grid, laid from its own edge with a
+  pair astride its middle. M8 straps every 5.4 um beside the M6 pin pairs,
+  M8 and M9 pairs 1.0 um apart. The partition's own layout stays within M6.
+- The flow's analysis takes the macros at view power plus the
+  specification's figure (6.2, 3.7 and 7.2 mW) and feeds the top over its
+  M9 pins, as sign-off does. The top's analysis still carries each
+  partition's current at its M6 pins.
+
+Results
+-------
+
+The trial databases were routed on the wider partition of the grid trial
+(161.136 um) and a top placed on it; sign-off ``ir`` read:
+
+::
+
+    piu_part drop/VDD pass 0.20943 % (at most 1), 1.47 mV at row_buffer[1].u_meta_ram.u_sram (108.88, 5.712)
+    piu_part drop/VSS pass 0.20829 % (at most 1), 1.46 mV at row_buffer[1].u_meta_ram.u_sram (108.88, 5.712)
+    piu drop/VDD pass 0.54829 % (at most 2), 3.84 mV at delaybuf_29_clk (273.672, 5.94)
+    piu drop/VSS pass 0.50557 % (at most 2), 3.54 mV at clkbuf_leaf_9_clk (126.954, 136.89)
+
+On trial-1, the partition re-floorplanned to 156.384 um (commit 7df35e3,
+routed, no route-eco stage), sign-off ``ir`` read the same 0.209% and 0.208%
+at the same SRAM.
+
+=====================  ===========  ===========  ===========
+Drop (%)               clean-2      grid trial   trial-1
+=====================  ===========  ===========  ===========
+piu_part VDD / VSS     1.45 / 1.40  0.21 / 0.21  0.21 / 0.21
+piu VDD / VSS          23.6 / 12.7  0.55 / 0.51  not run
+=====================  ===========  ===========  ===========
+
+The flow's own analysis in the final stage reads 2.69% and 2.93% on
+trial-1's partition, because it gives every input a toggle rate of 0.1 and
+sums 150 mW against sign-off's 35.1 mW from the workload's activity. It is
+only used for the drop map below.
+
+.. image:: piu_part_ir.png
+
+The top's new M6/M7 vias were not checked by sign-off's ``drc`` in the
+grid trial; that check waits for the next top run.

@@ -1,0 +1,99 @@
+include = "signoff/piu_part.limits.toml"
+design = "designs/piu_part.json"
+
+# The requantization ECO on the signed-off partition. It is judged from the
+# patched tree (build/eco/src), whose RTL, bench and test cases it needs,
+# and build names the flow's build folder from there (-D build=FOLDER).
+[vars]
+build = "../.."
+
+[files]
+synth = "$build/piu_part_eco/1_synth.v"
+odb = "$build/piu_part_eco/6_final.odb"
+gds = "$build/piu_part_eco/6_final.gds"
+
+# FROZEN
+# Only the requantizer's own gates may go or come. Every other cell, the
+# macros among them, keeps its place, and the pins, their order and the
+# outline stay as signed off.
+[frozen]
+start = "$build/piu_part/6_final.odb"
+keep = ["pins", "pin_order", "outline", "placement"]
+except = ["u_requant/*"]
+reason = "the ECO replaces gates of the requantizer that the new rounding and saturation no longer use"
+
+# ECO SIZE
+# Cells added, removed, resized and moved, against the partition's cells
+# before the ECO (placed cells now, less those added, plus those removed).
+[[goal]]
+figure = "eco_changed_cells_pct"
+value = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 2.0
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/piu_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/piu_part.sdc"]
+
+# PORT BUDGETS
+# One set serves all four placements, because every port is registered next
+# to its pin and the top drives or takes it with a band register beside the
+# partition.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["models/fakeram_32x46.sv"]
+
+# The partition is tested where it stands, in the top's bench, so the top's
+# output SRAM needs its model here too.
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition has no reset synchronizer to bypass, and keeps the pin so that its scan interface matches the top's"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and are stitched into chains after global placement"
+
+# POWER
+[power]
+workload = "test=workload_int8"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "piu_pair_seq"
+text = ["if (row_done && queue_count == 2'd1 + 2'(pop))"]
+reason = "unreachable from the top's ingress: a ready sample waits at the head only while the partition's other buffer is still busy, so no further sample can be written behind it"
