@@ -87,7 +87,10 @@ the test or run that covers it. Bench runs are named by their plusargs
        fifth of the real load.
      - medium
      - The top's grid analysis adds each partition's power at its M6 pins.
-     - Top IR-drop run with the partitions' power (not run yet)
+     - Sign-off ``ir`` of a top routed on the grid trial's partition, with
+       each partition's power at its M6 pins: 0.55% VDD and 0.51% VSS
+       against the top's 2% (run record "Power grid and static IR drop");
+       clean-2 had read 23.6% before the grid change
    * - R10
      - An int8 dense row is four 128-bit words that reach one single-port
        bank in two cycles while partitions also write.
@@ -109,15 +112,19 @@ the test or run that covers it. Bench runs are named by their plusargs
        north band is 17.28 um, because at 14 um the shared row bus
        overflowed over the inner partitions' band registers.
      - Global route of the top after placement: no horizontal overflow, 224
-       vertical left on one net (run record "Placement on the 5:1 strip")
+       vertical left on one net (run record "Placement on the 5:1 strip");
+       clean-2's top routed globally with no overflow on any layer and
+       detailed-routed to GDS
    * - R13
      - Hold buffers on the 634 macro inputs, taps, the tree and repair push a
        core sized from synthesized area above 54%.
      - medium
      - The core is sized for the final routed utilization, with the growth
        derived in the plan.
-     - The floorplan check on the placed partition (48.5% at placement,
-       sized for 54% routed); the final routed figure is not measured yet
+     - Clean-2's final partition measured 52.3% (10,659 um2 in a core
+       160.272 um wide), and the growth terms were derived again from it;
+       trial-1's routed partition on the resized core (155.52 um) measured
+       53.5% at its final stage, inside the 53.5% to 55% the outline asks
    * - S1
      - A core reset alone with ``SCALE`` unchanged: the register side sees
        no difference and starts no transfer, so the core's valid bit stays
