@@ -441,7 +441,7 @@ proc attach_sram_clocks_by_arrival { detached } {
       flow_fail "no ungated leaf within 80 um of [$inst getName]"
     }
     set block [ord::get_db_block]
-    set name [string map {. _ [ _ ] _} [$inst getName]]_clock
+    set name [string map {. _ [ _ ] _ \\ {}} [$inst getName]]_clock
     set buffer [odb::dbInst_create $block [$best getMaster] $name]
     set pin_box [[$inst findITerm clk] getBBox]
     $buffer setLocation [$pin_box xMin] [$pin_box yMin]
