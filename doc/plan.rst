@@ -13,17 +13,17 @@ arithmetic of a pair in the pair arithmetic note.
 Levels
 ------
 
-========  =============  ===================================================
-Level     Module         Contents
-========  =============  ===================================================
-top       ``piu``        ingress distributor, row sum, output packer with two
-                         256x128 SRAMs, register file, reset synchronizers,
-                         band registers, four partitions
-partition ``piu_part``   pair sequencer, 512-bit anchor register, dot-product
-                         lanes, correction terms, fused multiply-add,
-                         requantization, two 64x256 row SRAMs, two 32x46
-                         metadata SRAMs
-========  =============  ===================================================
+=========  =============  ===================================================
+Level      Module         Contents
+=========  =============  ===================================================
+top        ``piu``        ingress distributor, row sum, output packer with two
+                          256x128 SRAMs, register file, reset synchronizers,
+                          band registers, four partitions
+partition  ``piu_part``   pair sequencer, 512-bit anchor register, dot-product
+                          lanes, correction terms, fused multiply-add,
+                          requantization, two 64x256 row SRAMs, two 32x46
+                          metadata SRAMs
+=========  =============  ===================================================
 
 The partition is hardened once and placed four times (``u_part0`` to
 ``u_part3``), all R0, so one abstract and one set of port budgets serve every

@@ -220,3 +220,23 @@ own cells, macros and partitions aside.
      - 
      - 
      - `Second top tree <top_clock.rst>`_
+   * - trial-1
+     - piu_part
+     - GDS, outline of 156.384 um (commit 7df35e3), no route-eco stage; sign-off with the derived port budgets: ir, electrical and setup pass, hold and clocks fail
+     - +40.0
+     - 0
+     - -24.0
+     - 0
+     - 0 markers
+     - 7,270.4
+     - `Power grid <power_grid.rst>`_
+   * - trial-2
+     - piu_part
+     - GDS with the port-register leaves and the route-eco stage (commit 0a09c53 with the derived budgets); every sign-off check passes, judged in three runs of the command on the same build (the first stopped before routing and ir to free memory)
+     - +7.7
+     - 0
+     - +9.4
+     - 0
+     - 0 markers
+     - 7,300.0
+     - `Partition clock tree <partition_clock.rst>`_
