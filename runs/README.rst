@@ -240,3 +240,13 @@ own cells, macros and partitions aside.
      - 0 markers
      - 7,300.0
      - `Partition clock tree <partition_clock.rst>`_
+   * - top-trial-1
+     - piu
+     - GDS of commit f49de1a with the route-eco stage, on trial-1's partition views; sign-off slack and ir pass, clocks (port skew 52.8 ps, slew 77.3 ps) and two slew pins fail
+     - +93.4
+     - 0
+     - +8.1
+     - 0
+     - 0 markers
+     - 4,025.2
+     - `Boundary timing <boundary_timing.rst>`_

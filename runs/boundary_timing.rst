@@ -235,13 +235,69 @@ from the 5% derate on the clock paths. Clean-2's flat hold slacks of those
 input paths at FF, less the partitions' offset from the top, leave 8 to
 48 ps, so they would still hold with the levels balanced.
 
+Routed top trial
+----------------
+
+Top trial-1 built the top of commit f49de1a to GDS, with the route-eco
+stage, on the views of trial-1's partition (its clock latency 300.3,
+214.0 and 163.9 ps at SS, TT and FF). The clock stage put the partition
+pins 3 ps early at SS and 14 ps early at FF against their targets. The
+route-eco stage stopped once on its own SPEF: the new output SRAM clock
+nets kept the escape characters of the SRAM's name
+(``u_packer_g_bank\_0\__u_ram_u_ram_clock``, STA-1670), fixed in commit
+f139265 and renamed by hand in the trial's database. Sign-off (``--only
+ir,timing,layout,drc``, partition as its views):
+
+::
+
+    FAIL  slack        42 of 44 items passed (only the two pending rows of clean-2 failed: nothing under them)
+    fail port_skew/func/SS/clk: 0.052807 ns (at most 0.044444), part0_reset_n_reg/CLK at 0.6998, mean 0.647; 3 of 735 port registers over
+    fail port_skew/func/TT/clk: 0.046186 ns (at most 0.044444), part0_reset_n_reg/CLK at 0.5443, mean 0.4981; 2 of 735 port registers over
+    fail slew/func/TT: 77.3 ps (at most 60), u_reg_reset/chain[0]_reg/CLK; 4 of 4944 pins over
+    fail slew/func/SS: 2 pins over; worst _17772_/Y 0.3251 ns (at most 0.32), _18164_/Y 0.3208 ns (at most 0.32)
+    FAIL  ir           2 of 3 items passed (0.58% VDD, 0.49% VSS; only the pending row of clean-2 failed)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, routed and extracted (sign-off)
+     - clean-2
+     - top trial-1
+   * - Setup at SS, func (ps)
+     - -56.2
+     - +93.4
+   * - Hold at FF, func / shift (ps)
+     - -55.6 / -25.9
+     - +8.1 / +8.1
+   * - Port register skew, worst (ps)
+     - 80.8 at FF (1 over)
+     - 52.8 at SS (3 of 735 over)
+   * - Clock-pin slew at TT (ps)
+     - 86.3 (14 pins over)
+     - 77.3 (4 pins over, ``reg_clk`` reset synchronizer)
+   * - IR drop VDD / VSS
+     - 23.6% / 12.7%
+     - 0.58% / 0.49%
+   * - Hold cells at the top
+     - 3,424
+     - 2,885
+   * - Route-eco stage, func setup / hold before and after (ps)
+     -
+     - -19.0 / -8.9 -> +2.4 / +8.1, 256 cells added, 25 resized
+
+The top's own hold cells fell by 16%, not by most. Of clean-2's 3,425,
+about 1,600 sit on scan-chain register-to-SI runs and 543 on the top's
+input ports, whose minimum of 0 the specification fixes; neither depends on
+the balance between the levels.
+
 Not run or not checked
 ----------------------
 
-- No detailed route, extraction, sign-off or flat timing was run on the new
-  tree, so the routed balance, skew and slew are not measured. The figures
-  above rest on placement and global-route estimates, which for clean-2's
-  branch were 33 to 67 ps off at SS.
+- Flat timing was not run on a routed top with the new tree: top trial-1
+  stands on trial-1's partition, which had the earlier partition tree and
+  no route-eco stage. The clean run after these changes gives it.
+- The routed top was judged on the partition's views only. Its ``drc`` on
+  the new M6/M7 vias of the top's grid is in the same sign-off run.
 - The flow balances at SS and FF. TT is read from a separate session.
 - The balance ends 12 ps late at SS and 2 ps early at FF. The first delay
   cell of the balance also takes the branch root off the port's net, so
