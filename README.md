@@ -15,19 +15,32 @@ The target is ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
 ![The strip: four partitions and the two output SRAMs in the centre column](runs/piu_final.png)
 
-The design is **not signed off**. `make signoff` has run from a clean
-checkout (clean-2, commit ea663a5): both levels were built to GDS, judged
-in full by the sign-off command in both modes, timed flat and checked by the
-project's own scripts. The partition fails on setup at one input path
-(-41.6 ps), hold (-1.1 ps), slew on tie nets, IR drop, port register skew
-and clock slew. The top fails on setup (-56.2 ps at an output SRAM
-address), hold (-55.6 ps at FF), the scan pins' func budget in its
-configuration, slew at the test enables of clock gate copies, IR drop,
-port register skew and clock slew. Some of these are fixed in the flow
-since and not yet through a clean run (see the
-[clean-run record](runs/clean_signoff.rst)). Each miss stands in
-`signoff/pending` with its figure. The requantization ECO is not started.
-The runs and open items are in the [run records](runs/README.rst).
+The design is **not signed off**. The last complete clean run (clean-2,
+commit ea663a5) failed at both levels; its record is
+[the clean-run record](runs/clean_signoff.rst). Since then:
+
+- The partition was re-floorplanned to the outline's 20,100 um2 (die
+  156.384 x 127.710 um) with a denser grid, port registers on clock leaves
+  of their own, derived minimum port budgets and a route-eco stage. On
+  trial-2 (commit 0a09c53 with the derived budgets) every partition check
+  of the sign-off command passed, judged over three runs of the command on
+  one build rather than one whole run
+  ([partition clock tree](runs/partition_clock.rst),
+  [power grid](runs/power_grid.rst)).
+- The top, with a clock stage that balances the partition pins at SS and
+  FF against the partition's latency at each corner, met setup, hold and IR
+  in top trial-1, on trial-1's partition views. Port register skew
+  (52.8 ps at SS, 3 of 735 over), clock-pin slew (77.3 ps at TT on the
+  register clock's reset synchronizer) and two data pins at 325 ps stay
+  open ([boundary timing](runs/boundary_timing.rst)).
+- Flat timing has not been run on these layouts.
+- The requantization ECO exists as a patch with its bench, a reviewed plan
+  and a script on the routed partition; it has not yet run on a partition
+  that passes sign-off ([ECO plan](doc/eco_requant.rst),
+  [bench record](runs/eco_requant_bench.rst)).
+
+Each open item stands in `signoff/pending` with its figure. The runs are in
+the [run records](runs/README.rst).
 
 ## Targets
 
@@ -35,25 +48,25 @@ The runs and open items are in the [run records](runs/README.rst).
 | --- | --- | --- | --- |
 | Four samples per 1,420 cycles at F = 27 | 1,404 for int8, int4 and mixed rows | met | bench `test=workload_int8`, `_int4`, `_mixed` under `signoff run --only bench` |
 | At most 21 cycles from issue to the output buffer | 19, the same for every pair | met | `make test-depth` |
-| Core clock 1.125 GHz at SS, partition | sign-off setup -41.6 ps at one input path through five hold cells, 3 of 11,624 endpoints (route-2 had +26.0 ps on the earlier netlist) | missed | clean-2 ([record](runs/clean_signoff.rst)), `signoff run signoff/piu_part.toml` |
-| Hold at FF, partition | -1.1 ps at one scan input | missed | clean-2 sign-off |
-| Core clock and hold, top | setup -56.2 ps at SS (output SRAM address), hold -55.6 ps at FF on 48 endpoints (top-route-1: -116.2 and -80.7 on 839) | missed | clean-2, [second top tree](runs/top_clock.rst) |
-| Flat timing across both levels | setup -56.2 ps (func, SS), hold -100.7 ps (func, FF, 483 endpoints), shift hold -22.3 ps (FF) | missed | `make flat-timing` on clean-2 |
+| Core clock 1.125 GHz at SS, partition | sign-off setup +7.7 ps at SS in func (clean-2: -41.6 ps) | met in trial-2 | trial-2 ([record](runs/partition_clock.rst)), `signoff run signoff/piu_part.toml` |
+| Hold at FF, partition | +9.4 ps in func and shift, with the derived minimum budgets (clean-2: -1.1 ps) | met in trial-2 | trial-2 sign-off |
+| Core clock and hold, top | setup +93.4 ps at SS, hold +8.1 ps at FF in both modes (clean-2: -56.2 and -55.6 ps) | met in top trial-1 | top trial-1 ([record](runs/boundary_timing.rst)) |
+| Flat timing across both levels | clean-2: setup -56.2 ps (func, SS), hold -100.7 ps (func, FF, 483 endpoints), shift hold -22.3 ps (FF); not run on the trials | missed, not measured since | `make flat-timing` on clean-2 |
 | Register clock 100 MHz, asynchronous | crossings bounded in the SDC; sign-off `crossings` passes on the partition | met | early sign-off, route-2 |
 | Modes `func` and `shift`, full scan, clock gating | 8 chains in the partition, 4 at the top; shift simulated through every chain of the final netlists, 8 of 8 in the partition and 36 of 36 at the top | met | `make check-scan-piu_part`, `check-scan-piu` on clean-2 |
-| Port budgets 350/320 ps, 4 ns on the register port | in the SDC; port register skew 47.5 ps at the partition (6 of 380 over) and 80.8 ps at the top (1 of 734 over), against 44.4 | missed (skew) | clean-2 sign-off `clocks` |
-| Clock slew at most 60 ps at TT | 110.0 ps at one spare flop of the partition, 86.3 ps on 14 of 4,944 pins at the top | missed | clean-2 sign-off `clocks` |
-| Outline 5:1 | strip 762.912 x 152.550 um (5.00:1); partition die 161.136 x 127.710 um, core 160.272 x 127.170 um | met | `make floorplan`, clean-2 |
-| Partition utilization 54% (final) | 52.3% of the core (cells, taps and macros, fill excluded) | within the 50 to 58% band | clean-2, `make check-final-piu_part` |
+| Port budgets 350/320 ps, 4 ns on the register port | in the SDC; port register skew 21.7 ps at the partition (trial-2, none of 380 over) and 52.8 ps at the top (top trial-1, 3 of 735 over), against 44.4 | met at the partition, missed at the top | sign-off `clocks` |
+| Clock slew at most 60 ps at TT | 31.8 ps at the partition (trial-2); 77.3 ps on 4 of 4,944 pins at the top (top trial-1) | met at the partition, missed at the top | sign-off `clocks` |
+| Outline 5:1, die area 20,100 um2 (partition) and 116,400 um2 (strip) | strip 762.912 x 152.550 um (5.00:1, 116,380 um2); partition die 156.384 x 127.710 um (19,972 um2), core 155.520 x 127.170 um | met | `make floorplan`, trial-2 sign-off `goals` |
+| Partition utilization 54% (final) | 53.7% of the core (cells, taps and macros, fill excluded; clean-2 52.3%) | met (53.5 to 55%) | trial-2 final area report |
 | Channels at most 12 um | 8.2 um | met | `make floorplan DESIGN=piu` |
 | Partitions to M6, top to M7, M8/M9 power | partition routed on M2 to M6, top on M2 to M7, sign-off `routing` passes at both levels | met | clean-2 |
-| Static IR drop 3% (1% partition, 2% top) | partition 1.45% VDD, 1.40% VSS at the sign-off workload; top 23.6% VDD and 12.7% VSS, at rows beside part1 | missed | clean-2 sign-off `ir` |
+| Static IR drop 3% (1% partition, 2% top) | partition 0.21% VDD, 0.22% VSS (trial-2); top 0.58% VDD, 0.49% VSS (top trial-1); clean-2 had 1.45% and 23.6% | met | sign-off `ir` ([record](runs/power_grid.rst)) |
 | SLVT at most 35% of cells | 23.7% partition, 11.3% top (own cells) | met | clean-2, `make check-slvt-*` |
 | DRC and LVS | partition: DRC passes on the 45 of 221 windows that the deck drew, LVS passes (SRAMs as black boxes); top: DRC passes on 247 of 1,232 windows, LVS passes | met on the sampled windows | clean-2 sign-off |
 | Partition 26,000 cells, top 15,000 | 48,165 and 19,880 after synthesis; routed 57,419 and 26,105 | planned sizes corrected | [synthesis](runs/synthesis.rst), clean-2 |
 | Coverage 90% of lines and branches | 100% of counted points at both levels, one exclusion | met | [coverage](runs/coverage.rst) |
 | Mutants 26 of 30 | 28 of 30 and the whole control draw; the two survivors argued equivalent, one proved | met | [mutants](runs/mutants.rst) |
-| ECO (round half to even, saturation at -127) | not started | open | |
+| ECO (round half to even, saturation at -127) | patch, bench and reviewed plan done; on a copy of clean-2's partition the script changed 190 instances (0.33%, bar 2%) with 0 routing markers | open: not run on a signed-off partition | [ECO plan](doc/eco_requant.rst), [bench](runs/eco_requant_bench.rst) |
 
 ## RTL freeze
 
@@ -116,6 +129,20 @@ four-state reset, flat timing, depth), takes hours and stays out of CI:
 With three jobs, the partition's sign-off runs beside the top's build. A
 detailed route of either level takes up to 18 GB at 8 threads, so nothing
 else that routes should share a 47 GB machine with it.
+
+The requantization ECO leaves the frozen tree as it is. `make eco-check`
+applies `eco/requant.patch` to a copy under `build/eco/src` and runs the
+patched bench on the patched RTL (it must pass) and on the frozen RTL (it
+must fail). `make eco` synthesizes the patched requantizer and patches it
+into the routed partition with the spare cells, into `build/piu_part_eco`,
+and `make signoff-eco` judges both levels with it. `make signoff` runs
+both.
+
+`make handoff` writes each level's GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF per corner and resolved `func` and `shift` SDC into
+`build/handoff`, reads the written SDC back in plain `sta` against the
+project's, and lists the contents with their hashes. What chip integration
+needs is in [the integration notes](doc/integration.rst).
 
 Items that fail and are known stand in `signoff/pending` with their figures.
 
