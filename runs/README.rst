@@ -243,7 +243,7 @@ own cells, macros and partitions aside.
    * - top-trial-1
      - piu
      - GDS of commit f49de1a with the route-eco stage, on trial-1's partition views; sign-off slack and ir pass, clocks (port skew 52.8 ps, slew 77.3 ps) and two slew pins fail
-     - +93.4
+     - +1.4
      - 0
      - +8.1
      - 0

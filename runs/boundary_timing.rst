@@ -251,6 +251,7 @@ ir,timing,layout,drc``, partition as its views):
 ::
 
     FAIL  slack        42 of 44 items passed (only the two pending rows of clean-2 failed: nothing under them)
+    setup_slack_func_SS_ns=0.001411 hold_slack_func_FF_ns=0.008078 hold_slack_shift_FF_ns=0.008078
     fail port_skew/func/SS/clk: 0.052807 ns (at most 0.044444), part0_reset_n_reg/CLK at 0.6998, mean 0.647; 3 of 735 port registers over
     fail port_skew/func/TT/clk: 0.046186 ns (at most 0.044444), part0_reset_n_reg/CLK at 0.5443, mean 0.4981; 2 of 735 port registers over
     fail slew/func/TT: 77.3 ps (at most 60), u_reg_reset/chain[0]_reg/CLK; 4 of 4944 pins over
@@ -265,7 +266,7 @@ ir,timing,layout,drc``, partition as its views):
      - top trial-1
    * - Setup at SS, func (ps)
      - -56.2
-     - +93.4
+     - +1.4
    * - Hold at FF, func / shift (ps)
      - -55.6 / -25.9
      - +8.1 / +8.1
@@ -285,6 +286,15 @@ ir,timing,layout,drc``, partition as its views):
      -
      - -19.0 / -8.9 -> +2.4 / +8.1, 256 cells added, 25 resized
 
+The worst setup path left is ``in_side[18]`` into
+``u_ingress.skid_side_q[18]_reg`` through three HB4 hold cells (+1.4 ps at
+SS); on ``clk`` register paths the worst is +93.4 ps. Sign-off ``drc`` on
+the 247 windows that the deck drew found 21 markers of M4.W.3 (an M4
+vertical width that is an even multiple of the minimum) near (109.7, 8.4)
+um in the south band beside part1, a rule that stock blocks do not break;
+it was not traced in this stop, and whether the top's new M6/M7 vias are
+clean is therefore judged only on the windows drawn.
+
 The top's own hold cells fell by 16%, not by most. Of clean-2's 3,425,
 about 1,600 sit on scan-chain register-to-SI runs and 543 on the top's
 input ports, whose minimum of 0 the specification fixes; neither depends on
@@ -296,8 +306,11 @@ Not run or not checked
 - Flat timing was not run on a routed top with the new tree: top trial-1
   stands on trial-1's partition, which had the earlier partition tree and
   no route-eco stage. The clean run after these changes gives it.
-- The routed top was judged on the partition's views only. Its ``drc`` on
-  the new M6/M7 vias of the top's grid is in the same sign-off run.
+- The routed top was judged on the partition's views only.
+- The 21 M4.W.3 markers lie inside ``u_part0``'s footprint, about 1 um above
+  its south edge and near its east metadata SRAM, whose new macro grid
+  joins M4 bars to M5 straps; the partition's own ``drc`` windows did not
+  fall there. The cause was not traced.
 - The flow balances at SS and FF. TT is read from a separate session.
 - The balance ends 12 ps late at SS and 2 ps early at FF. The first delay
   cell of the balance also takes the branch root off the port's net, so

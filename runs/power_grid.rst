@@ -65,12 +65,16 @@ On trial-1, the partition re-floorplanned to 156.384 um (commit 7df35e3,
 routed, no route-eco stage), sign-off ``ir`` read the same 0.209% and 0.208%
 at the same SRAM.
 
-=====================  ===========  ===========  ===========
-Drop (%)               clean-2      grid trial   trial-1
-=====================  ===========  ===========  ===========
-piu_part VDD / VSS     1.45 / 1.40  0.21 / 0.21  0.21 / 0.21
-piu VDD / VSS          23.6 / 12.7  0.55 / 0.51  not run
-=====================  ===========  ===========  ===========
+Trial-2 (the partition with its new clock tree) read 0.209% and 0.224%,
+and top trial-1, the top of commit f49de1a on trial-1's partition views,
+0.58% and 0.49%.
+
+=====================  ===========  ===========  ===========  ============
+Drop (%)               clean-2      grid trial   trial-1      trial-2 / t1
+=====================  ===========  ===========  ===========  ============
+piu_part VDD / VSS     1.45 / 1.40  0.21 / 0.21  0.21 / 0.21  0.21 / 0.22
+piu VDD / VSS          23.6 / 12.7  0.55 / 0.51  not run      0.58 / 0.49
+=====================  ===========  ===========  ===========  ============
 
 The flow's own analysis in the final stage reads 2.69% and 2.93% on
 trial-1's partition, because it gives every input a toggle rate of 0.1 and
@@ -78,6 +82,11 @@ sums 150 mW against sign-off's 35.1 mW from the workload's activity. It is
 only used for the drop map below.
 
 .. image:: piu_part_ir.png
+
+The top's map from top trial-1's final stage (the partitions carry their
+current at their M6 pins and are drawn as blocks):
+
+.. image:: piu_ir.png
 
 The top's new M6/M7 vias were not checked by sign-off's ``drc`` in the
 grid trial; that check waits for the next top run.

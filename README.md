@@ -32,7 +32,8 @@ commit ea663a5) failed at both levels; its record is
   in top trial-1, on trial-1's partition views. Port register skew
   (52.8 ps at SS, 3 of 735 over), clock-pin slew (77.3 ps at TT on the
   register clock's reset synchronizer) and two data pins at 325 ps stay
-  open ([boundary timing](runs/boundary_timing.rst)).
+  open, and the top's DRC found 21 markers of one rule inside a
+  partition's footprint ([boundary timing](runs/boundary_timing.rst)).
 - Flat timing has not been run on these layouts.
 - The requantization ECO exists as a patch with its bench, a reviewed plan
   and a script on the routed partition; it has not yet run on a partition
@@ -50,7 +51,7 @@ the [run records](runs/README.rst).
 | At most 21 cycles from issue to the output buffer | 19, the same for every pair | met | `make test-depth` |
 | Core clock 1.125 GHz at SS, partition | sign-off setup +7.7 ps at SS in func (clean-2: -41.6 ps) | met in trial-2 | trial-2 ([record](runs/partition_clock.rst)), `signoff run signoff/piu_part.toml` |
 | Hold at FF, partition | +9.4 ps in func and shift, with the derived minimum budgets (clean-2: -1.1 ps) | met in trial-2 | trial-2 sign-off |
-| Core clock and hold, top | setup +93.4 ps at SS, hold +8.1 ps at FF in both modes (clean-2: -56.2 and -55.6 ps) | met in top trial-1 | top trial-1 ([record](runs/boundary_timing.rst)) |
+| Core clock and hold, top | setup +1.4 ps at SS (in_side[18] through three HB4 hold cells into the ingress skid register), hold +8.1 ps at FF in both modes (clean-2: -56.2 and -55.6 ps) | met in top trial-1 | top trial-1 ([record](runs/boundary_timing.rst)) |
 | Flat timing across both levels | clean-2: setup -56.2 ps (func, SS), hold -100.7 ps (func, FF, 483 endpoints), shift hold -22.3 ps (FF); not run on the trials | missed, not measured since | `make flat-timing` on clean-2 |
 | Register clock 100 MHz, asynchronous | crossings bounded in the SDC; sign-off `crossings` passes on the partition | met | early sign-off, route-2 |
 | Modes `func` and `shift`, full scan, clock gating | 8 chains in the partition, 4 at the top; shift simulated through every chain of the final netlists, 8 of 8 in the partition and 36 of 36 at the top | met | `make check-scan-piu_part`, `check-scan-piu` on clean-2 |
@@ -62,7 +63,7 @@ the [run records](runs/README.rst).
 | Partitions to M6, top to M7, M8/M9 power | partition routed on M2 to M6, top on M2 to M7, sign-off `routing` passes at both levels | met | clean-2 |
 | Static IR drop 3% (1% partition, 2% top) | partition 0.21% VDD, 0.22% VSS (trial-2); top 0.58% VDD, 0.49% VSS (top trial-1); clean-2 had 1.45% and 23.6% | met | sign-off `ir` ([record](runs/power_grid.rst)) |
 | SLVT at most 35% of cells | 23.7% partition, 11.3% top (own cells) | met | clean-2, `make check-slvt-*` |
-| DRC and LVS | partition: DRC passes on the 45 of 221 windows that the deck drew, LVS passes (SRAMs as black boxes); top: DRC passes on 247 of 1,232 windows, LVS passes | met on the sampled windows | clean-2 sign-off |
+| DRC and LVS | partition: DRC passes on the 42 of 208 windows that the deck drew, LVS passes (SRAMs as black boxes) (trial-2); top: 21 markers of M4.W.3 inside u_part0's footprint near its east metadata SRAM on 247 of 1,232 windows (top trial-1), not traced | missed at the top | trial-2 and top trial-1 sign-off |
 | Partition 26,000 cells, top 15,000 | 48,165 and 19,880 after synthesis; routed 57,419 and 26,105 | planned sizes corrected | [synthesis](runs/synthesis.rst), clean-2 |
 | Coverage 90% of lines and branches | 100% of counted points at both levels, one exclusion | met | [coverage](runs/coverage.rst) |
 | Mutants 26 of 30 | 28 of 30 and the whole control draw; the two survivors argued equivalent, one proved | met | [mutants](runs/mutants.rst) |
