@@ -154,3 +154,53 @@ Fixes made after clean-2 and not yet through a clean run:
   where clean-2 had -79.0 ps.
 - After copying clock gates, the top's clock stage repairs the enable and
   test-enable nets.
+
+Clean-3 (commit 8bd4cc4, then f139265)
+---------------------------------------
+
+A fresh clone with ``build`` an empty link into a cache folder ran
+``make -k -j3 signoff NUM_THREADS=8 RECORD=1`` from 15:23. Before the top's
+floorplan stage the clone was moved by fast-forward to f139265, whose only
+change is the name of the top's output SRAM clock nets (a route-eco stop
+seen in top trial-1); no input of a partition stage changed by content, so
+the partition stages did not run again. The run shared the machine with
+trial runs, and the out-of-memory killer stopped its requantization ECO
+(``eco_requant.tcl``, 18.4 GB) while the partition's sign-off and the top's
+flow ran beside it, so the ECO and its sign-off have not run in it.
+
+The partition reproduced trial-2 exactly (the same databases at 8 threads,
+route-eco +6.2 ps setup and +9.4 ps hold with 131 cells added). The clean
+run's own sign-off of it failed only on the four pending rows that trial-2
+had already shown to be fixed (nothing failed under them), which were
+removed from ``signoff/pending`` after the clean run had started. Run again
+on the same build with the pending list of this commit and the
+partition's rows of ``runs/signoff.csv`` that the clean run recorded, the
+command gave:
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  record       15 of 15 items passed
+    SIGNOFF PASS piu_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+=====================================  ===============================
+Partition (clean-3), sign-off figure   Value
+=====================================  ===============================
+Setup, func, SS / TT / FF (ps)         +7.7 / +117.5 / +175.3
+Hold, func, SS / TT / FF (ps)          +26.1 / +15.8 / +9.4
+Setup, shift, SS (ns)                  +5.62
+Hold, shift, FF (ps)                   +9.4
+Port register skew, SS (ps)            21.7 (0 of 380 over 44.4)
+Clock-pin slew, TT (ps)                31.8
+Mean clock arrival SS / TT / FF (ps)   347.6 / 241.4 / 180.8
+IR drop (worst net)                    0.22%
+Power (workload, TT)                   35.24 mW
+Die                                    156.384 x 127.710 um, 19,972 um2
+Utilization, final                     53.7% (56,887 cells, 7,300 um2)
+SLVT share                             24.0%
+DRC                                    0 judged markers on the drawn windows
+=====================================  ===============================
+
+The top of clean-3 was still in its flow at this commit, and its sign-off,
+the own checks, flat timing and the ECO had not run.

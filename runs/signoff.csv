@@ -14,15 +14,15 @@ piu,synth_cells,19880
 piu,timed_endpoints,23688
 piu,wire_length_um,423114
 piu_part,bench_cycles_per_4_samples,1404
-piu_part,cell_area_um2,7351.28
-piu_part,core_area_um2,20381.8
-piu_part,die_area_um2,20578.7
+piu_part,cell_area_um2,7300.03
+piu_part,core_area_um2,19777.5
+piu_part,die_area_um2,19971.8
 piu_part,excepted_endpoints,0
 piu_part,exceptions,4
-piu_part,hold_slack_ns,-0.001097
+piu_part,hold_slack_ns,0.009442
 piu_part,period_ns,0.88888
-piu_part,power_mw,35.0712
-piu_part,setup_slack_ns,-0.041552
+piu_part,power_mw,35.2437
+piu_part,setup_slack_ns,0.007655
 piu_part,synth_cells,48165
 piu_part,timed_endpoints,23288
-piu_part,wire_length_um,267668
+piu_part,wire_length_um,258478

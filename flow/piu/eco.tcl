@@ -43,3 +43,8 @@ proc check_top_netlist_unchanged { reference_signature } {
 # Hold endpoints that repair_timing leaves get the smallest HB delay cell
 # at their pin, as the top's clock stage uses HB cells for hold.
 set eco_delay_cell HB1xp67_ASAP7_75t_R
+
+# The band nets into the partitions came out of the reroute up to 5 ps over
+# the 320 ps slew limit (325.1 ps in top trial-1) where the resizer's own
+# model read them under it, so design repair keeps a margin here.
+set eco_slew_margin 10

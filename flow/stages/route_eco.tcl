@@ -136,7 +136,9 @@ set protected [func_critical_nets 150]
 foreach mode $modes {
   select_mode $mode
   set state [timing_state]
-  if { [dict get $state slew] + [dict get $state capacitance] > 0 } {
+  if { [info exists eco_slew_margin] } {
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -verbose
+  } elseif { [dict get $state slew] + [dict get $state capacitance] > 0 } {
     repair_design -verbose
   }
   if { [dict get $state setup_endpoints] > 0 } {

@@ -15,18 +15,20 @@ The target is ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
 ![The strip: four partitions and the two output SRAMs in the centre column](runs/piu_final.png)
 
-The design is **not signed off**. The last complete clean run (clean-2,
-commit ea663a5) failed at both levels; its record is
+The design is **not signed off**: the partition passes, the top does not
+yet. The last clean run that finished at both levels (clean-2, commit
+ea663a5) failed at both; its record is
 [the clean-run record](runs/clean_signoff.rst). Since then:
 
 - The partition was re-floorplanned to the outline's 20,100 um2 (die
   156.384 x 127.710 um) with a denser grid, port registers on clock leaves
-  of their own, derived minimum port budgets and a route-eco stage. On
-  trial-2 (commit 0a09c53 with the derived budgets) every partition check
-  of the sign-off command passed, judged over three runs of the command on
-  one build rather than one whole run
-  ([partition clock tree](runs/partition_clock.rst),
-  [power grid](runs/power_grid.rst)).
+  of their own, derived minimum port budgets and a route-eco stage. The
+  partition built by the clean run clean-3 (commit 8bd4cc4) is **SIGNOFF
+  PASS** under this commit's pending list and run figures
+  ([clean-run record](runs/clean_signoff.rst),
+  [partition clock tree](runs/partition_clock.rst),
+  [power grid](runs/power_grid.rst)). The top of clean-3 had not finished
+  at this commit.
 - The top, with a clock stage that balances the partition pins at SS and
   FF against the partition's latency at each corner, met setup, hold and IR
   in top trial-1, on trial-1's partition views. Port register skew
