@@ -250,3 +250,13 @@ own cells, macros and partitions aside.
      - 0 markers
      - 4,025.2
      - `Boundary timing <boundary_timing.rst>`_
+   * - clean-3
+     - piu_part
+     - GDS from a clean checkout (8bd4cc4); sign-off of its build with the later pending list: SIGNOFF PASS; the top, own checks and ECO of this run had not finished
+     - +7.7
+     - 0
+     - +9.4
+     - 0
+     - 0 markers
+     - 7,300.0
+     - `Clean checkout <clean_signoff.rst>`_
