@@ -11,9 +11,9 @@ the register port and four copies of the partition `piu_part`, each with two
 the floating-point correction, fused multiply-add and requantization stages.
 The target is ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
-![The routed partition: standard cells, the row SRAMs at the north corners and the metadata SRAMs on the south edge](runs/piu_part_final.png)
+![The routed partition of clean-3: standard cells, the row SRAMs at the north corners and the metadata SRAMs on the south edge](runs/piu_part_final.png)
 
-![The strip: four partitions and the two output SRAMs in the centre column](runs/piu_final.png)
+![The strip of top trial-1 as placement density: the top's own cells in the bands and the centre column, the four partitions and the two output SRAMs](runs/piu_final.png)
 
 The design is **not signed off**: the partition passes, the top does not
 yet. The last clean run that finished at both levels (clean-2, commit
