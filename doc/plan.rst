@@ -227,24 +227,44 @@ south band.
 Port budgets of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every partition port is registered next to its pin inside the partition, and
-the top drives or takes it from a band register placed beside the pins. So
-a path across the boundary is a register, a short wire and a register, and
-one budget set holds in all four placements.
+Every partition port is registered next to its pin inside the partition,
+and the top drives or takes it from a band register placed beside the pins.
+So a path across the boundary is a register, a short wire and a register,
+and one budget set holds in all four placements. The budgets count from the
+mean clock arrival at the partition's registers. The top's clock stage puts
+that mean on the mean of its own registers at SS and at FF (see Clock
+trees), so a band register and a port register see one edge to within the
+skew below.
+
+The maximum delays come from setup at SS:
 
 * A cycle less the 27 ps setup uncertainty leaves 861.9 ps.
 * Inside, a pin-to-register or register-to-pin path (port buffer, short
   wire, scan flop setup or clock-to-output, up to 30 ps of skew at the port
   registers) needs about 100 to 140 ps at SS.
 * Outside, the band register's clock-to-output (50 to 80 ps), a short wire
-  and buffer (30 to 60 ps) and about 40 ps of skew between the levels need
+  and buffer (30 to 60 ps) and up to 40 ps of skew between the levels need
   about 130 to 180 ps.
-* The outside gets 500 ps each way (input and output delay, maximum 500 ps
-  and minimum 0), which leaves 362 ps inside, about twice what either side
-  needs.
+* The outside gets 500 ps each way, which leaves 362 ps inside, about twice
+  what either side needs.
 
-In shift every port has 4 ns each way, as at the top. Hold across the
-boundary is checked by flat timing.
+The minimum delays come from hold at FF, where the band registers are
+fastest:
+
+* A band register (SDFHx1) takes at least 28 ps from its clock to its
+  output at FF with the 5% early derate (1.44 fF, a 5 ps clock edge). Its
+  output inverter and wire stand in the SDC as the BUFx2 driving cell.
+* A band register may see the edge up to 40 ps before or after the
+  partition's mean, the skew between the levels above.
+* So an input changes no sooner than 28 - 40 = -12 ps from the mean edge,
+  which is its minimum input delay.
+* A band register needs its input held for up to 7 ps at FF, so an output
+  must not change until 40 + 7 = 47 ps after the mean edge, a minimum
+  output delay of -47 ps.
+
+Hold does not depend on the period, so shift has the same minimums, and its
+maximum is 4 ns each way, as at the top. Flat timing checks both levels
+together.
 
 Scan
 ~~~~
@@ -275,14 +295,18 @@ their own branch, or get a buffer of their own where they are early. Clock
 pins are held to 55 ps of slew at SS, about 49 ps at TT against the 60 ps
 limit.
 
-The top's tree drives its own flops, and the output SRAMs hang on its leaves
-as in the partition. The four partition clock pins get a balanced branch of
-their own from the clock port. The partition's flops see the edge one
-partition latency (the mean arrival at its flops, written by the partition's
-final stage) after the pin, so the pins must see it that much before the
-top's flops. Delay buffers go ahead of the branch or ahead of the top's tree
-root, whichever side is early, and each pin must then lie within 30 ps of
-its target.
+The top's tree drives its own flops, and each output SRAM gets a buffer of
+its own beside its clock pin, fed from a leaf whose arrival matches the
+flops that drive the SRAM. The four partition clock pins get a balanced
+branch of their own from the clock port, built on clock nets with a buffer
+at most 36 um from the next. The partition's flops see the edge one
+partition latency after the pin: the mean arrival at its flops, midway
+between early and late, written by each timing view's session for its own
+corner with the clock port undriven. The pins must see the edge that much
+before the top's flops at SS and at FF alike, so the delay ahead of the
+branch or of the top's tree root is a mix of RVT and SLVT delay cells solved
+for both corners, and each pin must then lie within 30 ps of its target at
+both.
 
 ECO readiness
 ~~~~~~~~~~~~~
