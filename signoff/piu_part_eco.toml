@@ -19,8 +19,8 @@ gds = "$build/piu_part_eco/6_final.gds"
 [frozen]
 start = "$build/piu_part/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["u_requant/*"]
-reason = "the ECO replaces gates of the requantizer that the new rounding and saturation no longer use"
+except = ["u_requant/*", "spare_*"]
+reason = "the ECO replaces gates of the requantizer that the new rounding and saturation no longer use, and takes spare gates, which legalization may shift when they are resized"
 
 # ECO SIZE
 # Cells added, removed, resized and moved, against the partition's cells

@@ -1,0 +1,75 @@
+Requantization ECO on the signed-off partition
+==============================================
+
+The ECO script (``flow/piu_part/eco_requant.tcl``) ran on clean-3's routed
+partition, the build that is SIGNOFF PASS (``build/piu_part/6_final.odb``
+of the clean-3 clone, commit 8bd4cc4), with the patched requantizer
+synthesized from ``build/eco/src`` by the flow's own synthesis script. The
+run inside ``make -k -j3 signoff`` had been stopped by the out-of-memory
+killer while other runs shared the machine; the script was run again by
+hand in the same clone with the same inputs, at 4 threads, and ended with
+exit status 0 (27 minutes).
+
+Changes
+-------
+
+The patched module has 257 gates, buffers aside. 57 equal routed gates
+of the same function and inputs, and the other 200 were built from gates
+that the change freed (144 taken again), spare gates (10 taken) or new
+cells. Nine D pins were rewired (``out_byte[7:0]`` and ``out_special``).
+
+=========================  ========
+Instances                  Count
+=========================  ========
+Added                      46
+Removed                    62
+Resized                    100
+Moved                      0
+Total                      208
+Partition before the ECO   56,887
+Bar, 2% of the partition   1,137
+Share                      0.37%
+=========================  ========
+
+469 nets were rerouted, none was left without wires, and the detailed
+router left 0 markers. Supplies, macros and placement checked clean.
+
+Timing of the requantization stage
+----------------------------------
+
+Worst func slack of the paths into and out of ``u_requant``, extracted
+parasitics, from the script's report:
+
+======  =================  ===============  =================  ===============
+Corner  Setup into (ps)    Hold into (ps)   Setup out (ps)     Hold out (ps)
+======  =================  ===============  =================  ===============
+SS      +190.2 -> +93.9    +52.4 -> +53.1   +201.7 -> +202.2   +26.9 -> +26.9
+TT      +379.2 -> +326.6   +36.5 -> +36.9   +256.1 -> +256.4   +20.5 -> +20.5
+FF      +483.3 -> +447.0   +22.7 -> +22.9   +286.1 -> +286.3   +12.1 -> +11.9
+======  =================  ===============  =================  ===============
+
+The stage loses 96 ps of setup at SS because the script rebuilt the
+patched module's cone rather than the three-cell patch of the plan; it
+keeps 93.9 ps.
+
+Verdicts
+--------
+
+The partition's ECO sign-off (``signoff/piu_part_eco.toml``, from the
+patched tree) passed placement, grid, size, structure, crossings, design,
+macros, equiv (the ECO netlist against the patched RTL), parasitics,
+electrical, slack (36 of 36), corners, coverage and bench, and failed
+``frozen`` on one cell:
+
+::
+
+    fail placement: 1 changes: spare_14_0 (was 136.188 21.06 MX, is 135.972 21.06 MX)
+
+The spare NAND2 was taken by the ECO and resized to NAND2x2, and
+legalization shifted it by one site. The configuration's ``[frozen]``
+exceptions named only the requantizer's cells, so the spare cells that an
+ECO takes are now listed with them, and the move counts toward the 2% goal.
+That first run was stopped after ``frozen`` to start it again with the
+corrected configuration; the verdict of the second run is not in this
+record. The top's ECO sign-off needs clean-3's top, which had not
+finished, and has not run.
