@@ -38,8 +38,10 @@ ea663a5) failed at both; its record is
   partition's footprint ([boundary timing](runs/boundary_timing.rst)).
 - Flat timing has not been run on these layouts.
 - The requantization ECO exists as a patch with its bench, a reviewed plan
-  and a script on the routed partition; it has not yet run on a partition
-  that passes sign-off ([ECO plan](doc/eco_requant.rst),
+  and a script on the routed partition. On clean-3's signed-off partition
+  it changed 208 instances (0.37% against the 2% bar) with no routing
+  marker; its own sign-off has no verdict yet
+  ([ECO run](runs/eco_requant_route.rst), [ECO plan](doc/eco_requant.rst),
   [bench record](runs/eco_requant_bench.rst)).
 
 Each open item stands in `signoff/pending` with its figure. The runs are in
@@ -69,7 +71,7 @@ the [run records](runs/README.rst).
 | Partition 26,000 cells, top 15,000 | 48,165 and 19,880 after synthesis; routed 57,419 and 26,105 | planned sizes corrected | [synthesis](runs/synthesis.rst), clean-2 |
 | Coverage 90% of lines and branches | 100% of counted points at both levels, one exclusion | met | [coverage](runs/coverage.rst) |
 | Mutants 26 of 30 | 28 of 30 and the whole control draw; the two survivors argued equivalent, one proved | met | [mutants](runs/mutants.rst) |
-| ECO (round half to even, saturation at -127) | patch, bench and reviewed plan done; on a copy of clean-2's partition the script changed 190 instances (0.33%, bar 2%) with 0 routing markers | open: not run on a signed-off partition | [ECO plan](doc/eco_requant.rst), [bench](runs/eco_requant_bench.rst) |
+| ECO (round half to even, saturation at -127) | on clean-3's signed-off partition: 208 instances changed (0.37%, bar 2%), 0 routing markers, requantization setup +93.9 ps at SS; ECO sign-off passed equiv, slack and bench, failed frozen on one shifted spare (configuration corrected) | open: no ECO verdict yet at either level | [ECO run](runs/eco_requant_route.rst), [plan](doc/eco_requant.rst), [bench](runs/eco_requant_bench.rst) |
 
 ## RTL freeze
 
