@@ -70,6 +70,17 @@ legalization shifted it by one site. The configuration's ``[frozen]``
 exceptions named only the requantizer's cells, so the spare cells that an
 ECO takes are now listed with them, and the move counts toward the 2% goal.
 That first run was stopped after ``frozen`` to start it again with the
-corrected configuration; the verdict of the second run is not in this
-record. The top's ECO sign-off needs clean-3's top, which had not
+corrected configuration. The second run passed every check but one:
+
+::
+
+    PASS  frozen       5 of 5 items passed
+    PASS  goals        2 of 2 items passed    (eco_changed_cells_pct=0.37443, die 19,972 um2)
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for piu_part_eco: run once with --record, and commit it
+    SIGNOFF FAIL piu_part_eco (not signed off): 28 passed; failed: record
+
+So the ECO'd partition is not yet signed off: its first run with
+``--record`` (``make signoff RECORD=1`` does that) and the committed rows
+are the missing step. The top's ECO sign-off needs clean-3's top, which had not
 finished, and has not run.

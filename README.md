@@ -40,7 +40,8 @@ ea663a5) failed at both; its record is
 - The requantization ECO exists as a patch with its bench, a reviewed plan
   and a script on the routed partition. On clean-3's signed-off partition
   it changed 208 instances (0.37% against the 2% bar) with no routing
-  marker; its own sign-off has no verdict yet
+  marker; its own sign-off passes every check but the record, which needs
+  its first recorded run
   ([ECO run](runs/eco_requant_route.rst), [ECO plan](doc/eco_requant.rst),
   [bench record](runs/eco_requant_bench.rst)).
 
@@ -71,7 +72,7 @@ the [run records](runs/README.rst).
 | Partition 26,000 cells, top 15,000 | 48,165 and 19,880 after synthesis; routed 57,419 and 26,105 | planned sizes corrected | [synthesis](runs/synthesis.rst), clean-2 |
 | Coverage 90% of lines and branches | 100% of counted points at both levels, one exclusion | met | [coverage](runs/coverage.rst) |
 | Mutants 26 of 30 | 28 of 30 and the whole control draw; the two survivors argued equivalent, one proved | met | [mutants](runs/mutants.rst) |
-| ECO (round half to even, saturation at -127) | on clean-3's signed-off partition: 208 instances changed (0.37%, bar 2%), 0 routing markers, requantization setup +93.9 ps at SS; ECO sign-off passed equiv, slack and bench, failed frozen on one shifted spare (configuration corrected) | open: no ECO verdict yet at either level | [ECO run](runs/eco_requant_route.rst), [plan](doc/eco_requant.rst), [bench](runs/eco_requant_bench.rst) |
+| ECO (round half to even, saturation at -127) | on clean-3's signed-off partition: 208 instances changed (0.37%, bar 2%), 0 routing markers, requantization setup +93.9 ps at SS; ECO sign-off: 28 checks pass (equiv, frozen, slack, clocks, bench, goals), only record fails for want of its first recorded row | open: not signed off at either level | [ECO run](runs/eco_requant_route.rst), [plan](doc/eco_requant.rst), [bench](runs/eco_requant_bench.rst) |
 
 ## RTL freeze
 
