@@ -202,5 +202,11 @@ SLVT share                             24.0%
 DRC                                    0 judged markers on the drawn windows
 =====================================  ===============================
 
-The top of clean-3 was still in its flow at this commit, and its sign-off,
-the own checks, flat timing and the ECO had not run.
+Clean-3 ended without a top result: the session that ran it ended while
+the top was in its route-eco stage, and every run stopped with it. The top
+had routed with 0 violations (``5_2_route.log``); the route-eco stage had
+read func setup -5.9 ps (10 endpoints, all ``u_ingress.skid_data_q`` from
+``in_data``) and hold +0.1 ps, and repaired them to +0.5 ps and +10.0 ps
+(10 threshold-voltage swaps, 3 slew buffers, 97 hold buffers) before it
+stopped in the reroute. The top's sign-off, the own checks, flat timing and
+the ECO did not run in clean-3.

@@ -90,3 +90,38 @@ current at their M6 pins and are drawn as blocks):
 
 The top's new M6/M7 vias were not checked by sign-off's ``drc`` in the
 grid trial; that check waits for the next top run.
+
+M4.W.3 on the metadata SRAM grid
+--------------------------------
+
+Top trial-1's sign-off ``drc`` (247 of 1,232 windows drawn) reported 21
+markers of one rule, all within 1.3 um of (109.7, 8.4) um, inside
+u_part0's footprint beside its east metadata SRAM (``violations.txt``):
+
+::
+
+    M4.W.3 109.732 8.346 109.732 8.442
+    M4.W.3 109.948 8.346 109.948 8.442
+    M4.W.3 109.06 8.73 109.06 8.826
+    ...
+
+The deck's rule reads "M4 vertical width may not be an even integer
+multiple of its minimum width": each marker is the 96 nm side of a
+0.216 x 0.096 um M4 rectangle. Read from the top's GDS with KLayout, every
+one of those rectangles is the M4 layer of the via cell
+``VIA_via4_5_216_96_2_1_250_58``, which pdngen drew where the metadata
+grid's 0.216 um M5 straps cross the SRAM's 96 nm M4 supply bars: the
+platform's rule ``M5_M4widePWR0p864`` matches straps of exactly 0.216 um
+and fills the whole crossing with M4. The SRAM's GDS cell is empty, so that
+M4 stands alone. The deck's M4 rules alone, run hierarchically on clean-3's
+partition GDS and on top trial-1's GDS, found this one via cell and no
+other source of M4.W.3; the row SRAMs' grid uses ``VIA45_1_2_58_58``,
+whose M4 is 24 nm high. The partition's own sign-off had not drawn a
+window over a metadata SRAM.
+
+Fix (``flow/piu_part/floorplan.tcl``): the metadata grid's M4-M5 connection
+does not use that rule (``-dont_use_vias M5_M4widePWR0p864``). A pdngen
+session on clean-3's partition floorplan with the change drew 348 vias of
+``VIA45_1_3_58_58`` (M4 24 nm high) where it had drawn 348 of the wide
+cell, and left the other vias as they were. The fix is in clean-4; whether
+the top's ``drc`` passes is read from that run.

@@ -145,3 +145,84 @@ Weaknesses
 - The partition latency that the top balances against (373 ps) is the
   route-2 partition's. A partition with another tree needs the top's
   balance to be run again on its views.
+
+Port registers, third version
+-----------------------------
+
+Top trial-1 failed sign-off's port register window at 52.8 ps at SS (bar
+44.4) on ``part0_reset_n_reg``, ``part2_reset_n_reg`` and
+``core_valid_reg``, 3 of 735. Sign-off counts a register as a port register
+when a path joins it to a top port, the scan data ports included, since func
+holds only the scan enable and a chain's first SI stays timed from
+``scan_in``; which reset register heads a chain therefore changes from one
+placement to the next. The flow's ``top_port_registers`` counts the same
+735.
+
+Cause, read on clean-3's placed top (the top of commit f139265, on
+clean-3's partition views): the south band registers between part1 and the
+centre column take their clock from leaves under ``wire7332``, which a
+level-two buffer of the tree builder on the north edge
+(``clkbuf_2_0_0_clk_regs`` at (323.5, 145.0) um) drives down 140 um of
+wire through two repair buffers. After the tree, on placement estimates,
+seven port registers lay more than 30 ps after the mean at SS, the worst
+``core_frame_reg`` (+46.7 ps) and ``core_valid_reg`` (+38.0 ps).
+
+The change on branch ``top-port-balance`` (not landed) moved the buffers
+above such registers to earlier nets; it took every port register inside
+the window, but it moved ``wire7332``'s whole subtree 52 ps earlier, the
+ingress skid registers with it, and global-route setup fell from -38.6 to
+-48.0 ps at SS (the probe's figures on trial-1's placement).
+
+Fix (``retap_port_registers`` in ``flow/piu/clock.tcl``, after the
+partition branch is balanced): a port register beyond 30 ps of the mean at
+SS or FF is moved alone, to a net of its branch within 100 um whose nearest
+load sees the edge nearer the mean; the three best nets are measured at SS
+and FF, and the move is kept only if the register comes at least 5 ps
+nearer and every load of that net stays under the 55 ps pin limit. A
+register that no such net helps gets a BUFx8 leaf of its own beside it, fed
+from whichever of the four best nets within 150 um lands it nearest the
+mean, under the same pin limit and 110 ps at the leaf's own input. On
+clean-3's placed top the stage log reads:
+
+::
+
+    port registers: 7 of 735 beyond 30 ps of the mean at SS or FF
+    port registers: core_frame_reg from +46.7 to +16.5 ps on a leaf of its own fed from clknet_leaf_9_clk
+    port registers: core_valid_reg moved from clknet_leaf_51_clk_regs to clkbuf_port_own_0, +37.9 to +27.3 ps, slew 37.6 ps
+    port registers: res_data\[7\]_reg moved from clknet_leaf_51_clk_regs to clknet_leaf_42_clk_regs, +36.1 to +4.4 ps, slew 52.7 ps
+    port registers: u_core_regs.u_current_sync/q_reg from +32.0 to -1.5 ps on a leaf of its own fed from net7373
+    port registers: 5 moved, 2 on leaves of their own
+
+Judged by a probe (the flow's own procedures reading the database, one
+corner a session; not sign-off) on the tree stage's and global route's
+databases of clean-3's top, the same placement with and without the
+change, at 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - clean-3 top (no change)
+     - with the change
+   * - Port registers, worst offset from the mean, SS, after the tree (ps)
+     - +44.8 (``core_frame_reg``), 1 of 735 over 44.4
+     - +21.2 (``core_valid_reg``), 0 over
+   * - Same at FF, after the tree (ps)
+     - +37.9
+     - +28.0
+   * - Same at SS, global route estimates (ps)
+     - not read
+     - +19.2, 0 over
+   * - Register clock-pin slew, TT, worst, global route estimates (ps)
+     - 65.0 (``part2_reset_n_reg``)
+     - 69.5 (``res_data[7]_reg``)
+   * - Flow's global-route report, setup WNS / TNS, SS and FF loaded (ps)
+     - -10.9 / -102.0
+     - -12.9 / -56.6
+   * - Same, hold WNS (ps)
+     - +7.6
+     - -1.4 (left to the route-eco stage)
+
+Global route estimates read clock-pin slew high against sign-off: top
+trial-1's worst pin read 119.5 ps at TT there and 77.3 ps in sign-off. The
+change is in clean-4; its sign-off gives the result.

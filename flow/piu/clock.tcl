@@ -718,6 +718,254 @@ proc split_slow_clock_pins { } {
   estimate_parasitics -placement
 }
 
+# PORT REGISTERS
+# Sign-off holds every register on a port path within 5% of the period
+# (44.4 ps) of the mean register arrival at every corner. The tree builder
+# does not see that window. In clean-3's top the south band registers
+# between part1 and the centre column took their clock from leaves that a
+# level-two buffer on the north edge drove down 140 um of wire: after the
+# tree, core_frame_reg sat 46.7 ps and core_valid_reg 38.0 ps after the mean
+# at SS on placement estimates, and in top trial-1 part0_reset_n_reg failed
+# sign-off at 52.8 ps. A port register beyond 30 ps of the mean at SS or FF
+# is first moved, on its own, to a net of its branch within 100 um whose
+# nearest load sees the edge nearer the mean and which has room under the
+# fanout limit. Each move is measured at both corners and taken back unless
+# it brings the register nearer and keeps every load of that net under the
+# slew limit. Moving the buffers above such registers instead, which moves
+# every register below them at once, also moved ingress skid registers and
+# cost 9 ps of setup at SS on global route estimates of trial-1's top.
+set port_window_tolerance 30.0         ;# ps
+set port_retap_radius 100.0            ;# um
+
+# Port registers on clk, as sign-off counts them (735 in top trial-1): the
+# scan data ports count, since func holds only the scan enable and the
+# chain ends' SI pins stay timed from scan_in; the resets, the scan enable
+# and mode, and the register file's clock do not.
+proc top_port_registers { } {
+  set registers {}
+  foreach name [port_registers {scan_en scan_mode rst_n reg_rst_n reg_clk}] {
+    set pin [get_pins -quiet $name/CLK]
+    if { $pin eq "" || [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]] } {
+      continue
+    }
+    if { [get_name [lindex [get_property $pin clocks] 0]] eq "clk" } {
+      lappend registers $name
+    }
+  }
+  return $registers
+}
+
+proc port_window_means { } {
+  global balance_corners
+  estimate_parasitics -placement
+  set means [dict create]
+  foreach corner $balance_corners {
+    dict set means $corner [mean_clock_arrival clk $corner]
+  }
+  return $means
+}
+
+# The larger offset from the mean of a clock pin over the balance corners
+proc port_window_offset { pin_name means } {
+  global balance_corners
+  set worst 0.0
+  foreach corner $balance_corners {
+    set offset [expr { [corner_clock_arrival $pin_name $corner] - [dict get $means $corner] }]
+    if { abs($offset) > abs($worst) } {
+      set worst $offset
+    }
+  }
+  return $worst
+}
+
+# Buffers that set the branch's latency as a whole
+proc fixed_clock_buffer { inst } {
+  foreach pattern {partition_clock* clock_root_delay* delaybuf_* clkbuf_regs_* balance_*} {
+    if { [string match $pattern [$inst getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Nets of a register's branch that could clock it, within a radius of it,
+# driven by a clock buffer that may take a load and under the fanout limit,
+# each with the offset from the mean that its nearest load sees, plus a lead
+# for a buffer still to come: {net |offset + lead|}
+proc port_tap_candidates { inst exclude radius means lead } {
+  global clock_fanout_limit
+  set home [[$inst findITerm CLK] getNet]
+  lassign [item_place $inst] x y
+  set candidates {}
+  foreach candidate [clock_branch_nets [clock_branch_root $home]] {
+    if { $candidate == $exclude } {
+      continue
+    }
+    set driver [net_driver $candidate]
+    if { $driver == "" || ![is_clock_buffer $driver] || [fixed_clock_buffer $driver] } {
+      continue
+    }
+    lassign [item_place $driver] dx dy
+    if { abs($dx - $x) + abs($dy - $y) > [dbu $radius] } {
+      continue
+    }
+    set nearest {}
+    set loads 0
+    foreach load [$candidate getITerms] {
+      if { [[$load getMTerm] getIoType] != "INPUT" } {
+        continue
+      }
+      incr loads
+      lassign [item_place [$load getInst]] lx ly
+      set distance [expr { abs($lx - $x) + abs($ly - $y) }]
+      if { $nearest == {} || $distance < $nearest_distance } {
+        set nearest $load
+        set nearest_distance $distance
+      }
+    }
+    if { $nearest == {} || $loads >= $clock_fanout_limit } {
+      continue
+    }
+    set offset [port_window_offset [clock_pin_name $nearest] $means]
+    lappend candidates [list $candidate [expr { abs($offset + $lead) }]]
+  }
+  return $candidates
+}
+
+proc retap_port_registers { } {
+  global port_window_tolerance port_retap_radius clock_slew_limit
+  set block [ord::get_db_block]
+  set registers [top_port_registers]
+  set means [port_window_means]
+  set outside {}
+  foreach name $registers {
+    set offset [port_window_offset $name/CLK $means]
+    if { abs($offset) > $port_window_tolerance } {
+      lappend outside [list $name $offset]
+    }
+  }
+  puts [format "port registers: %d of %d beyond %.0f ps of the mean at SS or FF" [llength $outside] \
+    [llength $registers] $port_window_tolerance]
+  set moved 0
+  set leaves 0
+  foreach item [lsort -real -decreasing -index 1 [lmap item $outside { list [lindex $item 0] [expr { abs([lindex $item 1]) }] }]] {
+    set name [lindex $item 0]
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm CLK]
+    set home [$iterm getNet]
+    set before [port_window_offset $name/CLK $means]
+    set candidates {}
+    foreach candidate [port_tap_candidates $inst $home $port_retap_radius $means 0.0] {
+      if { [lindex $candidate 1] < abs($before) - 5.0 } {
+        lappend candidates $candidate
+      }
+    }
+
+    # The three most promising, measured after the move: the register must
+    # come nearer the mean and every load of the net stay under the limit.
+    set done 0
+    foreach candidate [lrange [lsort -real -index 1 $candidates] 0 2] {
+      set net [lindex $candidate 0]
+      move_clock_pin $iterm $net
+      set trial [port_window_means]
+      set after [port_window_offset $name/CLK $trial]
+      set worst_slew 0.0
+      foreach load [$net getITerms] {
+        if { [[$load getMTerm] getIoType] == "INPUT" } {
+          set worst_slew [expr { max($worst_slew, [clock_pin_slew [clock_pin_name $load]]) }]
+        }
+      }
+      if { abs($after) < abs($before) - 5.0 && $worst_slew <= $clock_slew_limit } {
+        set means $trial
+        puts [format "port registers: %s moved from %s to %s, %+.1f to %+.1f ps, slew %.1f ps" $name \
+          [$home getName] [$net getName] $before $after $worst_slew]
+        incr moved
+        set done 1
+        break
+      }
+      move_clock_pin $iterm $home
+      puts [format "port registers: %s not moved to %s (%+.1f ps, slew %.1f ps)" $name [$net getName] $after $worst_slew]
+    }
+    if { !$done } {
+      set means [port_window_means]
+      set result [own_port_leaf $name $means]
+      if { $result != {} } {
+        set means [lindex $result 0]
+        incr leaves
+      }
+    }
+  }
+  puts "port registers: $moved moved, $leaves on leaves of their own"
+}
+
+# A register that no net near it brings nearer gets a leaf of its own: a
+# buffer beside it, fed from the net of its branch within 150 um that lands
+# it nearest the mean. The four nets whose nearest load sees the edge one
+# buffer delay (20 ps) before the mean are tried. The loads of that net and
+# the register stay under the clock pin limit; the leaf's own input, which
+# no sink shares, may see up to twice that, and its output edge is sharp.
+set own_leaf_buffer BUFx8_ASAP7_75t_SL
+set own_leaf_radius 150.0              ;# um
+set own_leaf_input_slew 110.0          ;# ps
+set own_leaf_count 0
+
+proc own_port_leaf { name means } {
+  global own_leaf_buffer own_leaf_radius own_leaf_count own_leaf_input_slew clock_slew_limit
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set iterm [$inst findITerm CLK]
+  set home [$iterm getNet]
+  set before [port_window_offset $name/CLK $means]
+  set candidates [port_tap_candidates $inst "" $own_leaf_radius $means 20.0]
+  if { [llength $candidates] == 0 } {
+    puts [format "port registers: %s left at %+.1f ps, no net within %.0f um for a leaf" $name $before $own_leaf_radius]
+    return {}
+  }
+
+  set buffer [place_clock_buffer clkbuf_port_own_$own_leaf_count $own_leaf_buffer \
+    [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1]]
+  incr own_leaf_count
+  move_clock_pin $iterm [[$buffer findITerm Y] getNet]
+  set best {}
+  set best_error [expr { abs($before) - 5.0 }]
+  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 3] {
+    set net [lindex $candidate 0]
+    [$buffer findITerm A] connect $net
+    set trial [port_window_means]
+    set after [port_window_offset $name/CLK $trial]
+    set worst_slew [clock_pin_slew $name/CLK]
+    foreach load [$net getITerms] {
+      if { [[$load getMTerm] getIoType] == "INPUT" && $load != [$buffer findITerm A] } {
+        set worst_slew [expr { max($worst_slew, [clock_pin_slew [clock_pin_name $load]]) }]
+      }
+    }
+    set input_slew [clock_pin_slew [$buffer getName]/A]
+    puts [format "port registers: %s on a leaf from %s, %+.1f ps, slew %.1f ps, at the leaf's input %.1f ps" \
+      $name [$net getName] $after $worst_slew $input_slew]
+    if { abs($after) < $best_error && $worst_slew <= $clock_slew_limit && $input_slew <= $own_leaf_input_slew } {
+      set best $net
+      set best_error [expr { abs($after) }]
+      set best_means $trial
+    }
+    [$buffer findITerm A] disconnect
+  }
+  if { $best == {} } {
+    move_clock_pin $iterm $home
+    set leaf_net [$block findNet [$buffer getName]]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $leaf_net
+    puts [format "port registers: %s left at %+.1f ps, no leaf brings it nearer" $name $before]
+    return {}
+  }
+  [$buffer findITerm A] connect $best
+  global_connect
+  detailed_placement
+  set means [port_window_means]
+  puts [format "port registers: %s from %+.1f to %+.1f ps on a leaf of its own fed from %s" $name $before \
+    [port_window_offset $name/CLK $means] [$best getName]]
+  return [list $means]
+}
+
 proc build_clock_tree { } {
   global clock_buffers clock_root_buffer balance_corners
   foreach corner $balance_corners {
@@ -746,4 +994,5 @@ proc build_clock_tree { } {
   split_slow_clock_pins
   build_partition_branch $partitions
   balance_partition_clocks
+  retap_port_registers
 }
