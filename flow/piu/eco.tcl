@@ -48,3 +48,9 @@ set eco_delay_cell HB1xp67_ASAP7_75t_R
 # the 320 ps slew limit (325.1 ps in top trial-1) where the resizer's own
 # model read them under it, so design repair keeps a margin here.
 set eco_slew_margin 10
+
+# Setup is repaired here to 5 ps over the limit. The resizer's slack after
+# this stage stood 1.0 ps above sign-off's in top trial-1 (+2.4 against
+# +1.4 ps at SS), and clean-3's top left it at +0.5 ps on paths from
+# in_data into the ingress skid registers.
+set eco_setup_margin 5.0

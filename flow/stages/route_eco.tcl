@@ -127,8 +127,9 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # REPAIR
-# Each mode is repaired on the extracted wires, setup and slew only where
-# they miss. The hold margin is the flow's own, and shift-mode hold repair
+# Each mode is repaired on the extracted wires, slew only where it misses
+# unless the level keeps a slew margin, setup where it misses or, where the
+# level sets a setup margin, below that margin. The hold margin is the flow's own, and shift-mode hold repair
 # keeps off the nets of func paths near failing, as in global routing.
 global_route -start_incremental
 select_mode func
@@ -141,7 +142,11 @@ foreach mode $modes {
   } elseif { [dict get $state slew] + [dict get $state capacitance] > 0 } {
     repair_design -verbose
   }
-  if { [dict get $state setup_endpoints] > 0 } {
+  if { [info exists eco_setup_margin] } {
+    if { [dict get $state setup] < $eco_setup_margin } {
+      repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
+    }
+  } elseif { [dict get $state setup_endpoints] > 0 } {
     repair_timing -setup -repair_tns 100 -verbose
   }
   if { $mode eq "shift" } {
