@@ -300,17 +300,61 @@ about 1,600 sit on scan-chain register-to-SI runs and 543 on the top's
 input ports, whose minimum of 0 the specification fixes; neither depends on
 the balance between the levels.
 
+Flat timing of top trial-1
+--------------------------
+
+``make flat-timing`` on top trial-1's final layout (the top of commit
+f49de1a) with trial-1's partition (commit 7df35e3, no route-eco stage),
+whose views that top was built on, from a checkout of commit ce79d9d
+(``scripts/flat_timing.tcl`` unchanged since clean-2):
+
+::
+
+    mode   corner  setup WNS   hold WNS      setup TNS       hold TNS setup ends  hold ends  result
+    func   ss          -8.62      17.15         -40.96           0.00          8          0  fail
+    func   tt         157.51       5.57           0.00           0.00          0          0  pass
+    func   ff         236.78     -12.42           0.00        -165.63          0         45  fail
+    shift  ss        4988.94      29.28           0.00           0.00          0          0  pass
+    shift  tt        5248.08       6.30           0.00           0.00          0          0  pass
+    shift  ff        5385.63     -12.42           0.00        -147.96          0         32  fail
+
+Against clean-2 (func FF hold -100.7 ps on 483 endpoints, SS setup -52.4 ps
+on 276) the boundary terms are gone. What is left, read from the
+sessions' reports:
+
+- Hold at FF: the worst endpoints are inside the partitions, at the write
+  data pins of ``row_buffer[0].u_meta_ram.u_sram`` (-12.42 ps in all four
+  copies). The partition alone, timed by the same script, reads the same
+  -12.42 ps at that pin: trial-1's partition had no route-eco stage and was
+  not signed off. Clean-3's partition, timed alone by the same script,
+  passes every session (hold +9.44 ps at FF in func, +10.19 in shift).
+- Setup at SS: the eight misses are top inputs into the ingress skid and
+  head registers (``in_side[18]`` -8.62 ps against +1.4 ps in the top's
+  own sign-off). The port budgets count from the register nearest the mean
+  of all registers (``u_part2/u_correct.u_5[20]_reg``), and the session's
+  latency table puts the partitions' registers 19.5, 23.0, 2.7 and -3.8 ps
+  (late mean) after the top's at SS, so that mean lies later than the
+  top's own.
+- Read on trial-1's routed top with its extracted wires (a probe session
+  of the flow's procedures, not sign-off), the partition pins stand
+  +12.1, +15.6, -3.9 and -10.1 ps from their target at SS and -5.7, -3.2,
+  -16.4 and -21.2 ps at FF. The west arm of the branch carries about half
+  as much wire capacitance again as the east (``partition_clock_west_4``:
+  6.94 against 4.21 fF in the SPEF), which makes u_part0 and u_part1
+  about 24 ps later at SS; the clock stage had balanced the arms on
+  placement estimates. A greedy change of threshold voltage on the branch
+  and root buffers, measured on those wires, brought the sum of squared
+  offsets from 1,265 to 800 ps2 but moved the SS mean later, and was not
+  taken into the flow.
+
 Not run or not checked
 ----------------------
 
-- Flat timing was not run on a routed top with the new tree: top trial-1
-  stands on trial-1's partition, which had the earlier partition tree and
-  no route-eco stage. The clean run after these changes gives it.
+- Flat timing on clean-4's layouts is read from that run's own checks.
 - The routed top was judged on the partition's views only.
-- The 21 M4.W.3 markers lie inside ``u_part0``'s footprint, about 1 um above
-  its south edge and near its east metadata SRAM, whose new macro grid
-  joins M4 bars to M5 straps; the partition's own ``drc`` windows did not
-  fall there. The cause was not traced.
+- The 21 M4.W.3 markers inside ``u_part0``'s footprint were traced to the
+  metadata SRAM grid's V4 arrays (run record "Power grid and static IR
+  drop", section M4.W.3).
 - The flow balances at SS and FF. TT is read from a separate session.
 - The balance ends 12 ps late at SS and 2 ps early at FF. The first delay
   cell of the balance also takes the branch root off the port's net, so

@@ -167,7 +167,7 @@ wire through two repair buffers. After the tree, on placement estimates,
 seven port registers lay more than 30 ps after the mean at SS, the worst
 ``core_frame_reg`` (+46.7 ps) and ``core_valid_reg`` (+38.0 ps).
 
-The change on branch ``top-port-balance`` (not landed) moved the buffers
+An earlier trial change, not landed, moved the buffers
 above such registers to earlier nets; it took every port register inside
 the window, but it moved ``wire7332``'s whole subtree 52 ps earlier, the
 ingress skid registers with it, and global-route setup fell from -38.6 to
