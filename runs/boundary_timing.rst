@@ -344,7 +344,8 @@ sessions' reports:
   about 24 ps later at SS; the clock stage had balanced the arms on
   placement estimates. A greedy change of threshold voltage on the branch
   and root buffers, measured on those wires, brought the sum of squared
-  offsets from 1,265 to 800 ps2 but moved the SS mean later, and was not
+  offsets from 1,265 to 800 ps2 in seven steps (the probe was then
+  stopped) but moved the SS mean later, and was not
   taken into the flow.
 
 Not run or not checked
