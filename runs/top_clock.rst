@@ -226,3 +226,39 @@ change, at 8 threads:
 Global route estimates read clock-pin slew high against sign-off: top
 trial-1's worst pin read 119.5 ps at TT there and 77.3 ps in sign-off. The
 change is in clean-4; its sign-off gives the result.
+
+Clock gates of port registers
+-----------------------------
+
+Clean-4's top was placed differently from clean-3's, and its clock stage
+found 121 of 735 port registers beyond 30 ps of the mean at SS or FF after
+the tree; most sat behind three copies of the ingress head and skid gates
+that ``balance_clock_gates`` had put on ``delaynet_0_clk``, a tap across
+the centre column, whose wire repair buffered afterwards: their flops came
+50 to 65 ps after the mean. Moved one at a time, such registers can only
+take another net of their gate's own branch; 62 of the first 104 stayed
+beyond 44.4 ps, and each took about a minute of measurements.
+
+Fix (``retap_port_gates``, run before the register moves): a clock gate
+whose port registers lie beyond the window is moved as a whole, its clock
+input tried on the four nets of the ungated tree within 150 um whose
+nearest load, plus the gate's own delay to those registers, lands them
+nearest the mean; each is measured at SS and FF and kept if it brings the
+worst of them at least 5 ps nearer, with at most 110 ps of slew at the
+gate's input. A register behind a gate gets no leaf of its own. On
+clean-4's placed top (the same ``3_place.odb``, 8 threads), the stage log:
+
+::
+
+    port registers: gate u_ingress.u_skid_gate.u_icg_copy5 moved from delaynet_0_clk to net7377, its 40 port registers from 55.4 to 4.6 ps at worst
+    port registers: gate u_ingress.u_head_gate.u_icg_copy5 moved from delaynet_0_clk to net7371, its 44 port registers from 50.2 to 7.5 ps at worst
+    port registers: gate u_ingress.u_head_gate.u_icg_copy1 moved from delaynet_0_clk to clknet_leaf_1_clk, its 30 port registers from 40.8 to 7.9 ps at worst
+    port registers: 3 clock gates moved
+    port registers: 3 of 735 beyond 30 ps of the mean at SS or FF
+    port registers: 2 moved, 1 on leaves of their own
+
+After the stage, on placement estimates (the probe, one corner a session):
+worst port register offset +27.2 / +23.8 / +23.4 ps at SS / TT / FF, none
+over 44.4; worst register clock-pin slew 52.9 ps at SS. The flow's own
+report after the stage reads setup +4.2 ps and hold +5.5 ps (SS and FF
+loaded), against +4.6 and +8.3 ps for clean-3's top at the same stage.

@@ -832,11 +832,79 @@ proc port_tap_candidates { inst exclude radius means lead } {
   return $candidates
 }
 
+# A clock gate whose port registers lie beyond the window as a group is
+# moved first, as a whole: in clean-4's placed top, balance_clock_gates had
+# put u_ingress.u_head_gate.u_icg_copy1 on a tap across the centre column,
+# the wire to it was buffered afterwards, and its 30 flops came 57 to 65 ps
+# after the mean, where no net of its own branch could bring one back. Its
+# clock input is tried on the four nets of its own branch within 150 um
+# whose nearest load sees the edge nearest the mean less the gate's own
+# delay to its port registers, each measured at SS and FF, and the move is
+# kept if it brings the worst of those registers nearer by 5 ps or more.
+set gate_retap_radius 150.0            ;# um
+set gate_input_slew 110.0              ;# ps
+
+proc retap_port_gates { registers means } {
+  global port_window_tolerance gate_retap_radius gate_input_slew
+  set block [ord::get_db_block]
+  set gates [dict create]
+  foreach name $registers {
+    set inst [$block findInst $name]
+    set gate [clock_gate_above [[$inst findITerm CLK] getNet]]
+    if { $gate != "" } {
+      dict lappend gates [$gate getName] $name
+    }
+  }
+  set moved 0
+  dict for {gate_name names} $gates {
+    set offsets [lmap name $names { port_window_offset $name/CLK $means }]
+    set worst [tcl::mathfunc::max {*}[lmap offset $offsets { expr { abs($offset) } }]]
+    if { $worst <= $port_window_tolerance } {
+      continue
+    }
+    set gate [$block findInst $gate_name]
+    set iterm [$gate findITerm CLK]
+    set home [$iterm getNet]
+    set mean_offset [expr { [tcl::mathop::+ {*}$offsets] / [llength $offsets] }]
+    set gate_offset [port_window_offset $gate_name/CLK $means]
+    # the register offset that a net gives, as the gate's input sees it
+    set lead [expr { $mean_offset - $gate_offset }]
+    set candidates [port_tap_candidates $gate $home $gate_retap_radius $means $lead]
+    set best {}
+    set best_worst [expr { $worst - 5.0 }]
+    foreach candidate [lrange [lsort -real -index 1 $candidates] 0 3] {
+      set net [lindex $candidate 0]
+      move_clock_pin $iterm $net
+      set trial [port_window_means]
+      set trial_worst [tcl::mathfunc::max {*}[lmap name $names { expr { abs([port_window_offset $name/CLK $trial]) } }]]
+      set input_slew [clock_pin_slew $gate_name/CLK]
+      puts [format "port registers: gate %s on %s, its %d port registers at worst %.1f ps, slew at its input %.1f ps" \
+        $gate_name [$net getName] [llength $names] $trial_worst $input_slew]
+      if { $trial_worst < $best_worst && $input_slew <= $gate_input_slew } {
+        set best $net
+        set best_worst $trial_worst
+      }
+      move_clock_pin $iterm $home
+    }
+    if { $best == {} } {
+      puts [format "port registers: gate %s left, its %d port registers at worst %.1f ps" $gate_name [llength $names] $worst]
+      continue
+    }
+    move_clock_pin $iterm $best
+    set means [port_window_means]
+    puts [format "port registers: gate %s moved from %s to %s, its %d port registers from %.1f to %.1f ps at worst" \
+      $gate_name [$home getName] [$best getName] [llength $names] $worst $best_worst]
+    incr moved
+  }
+  puts "port registers: $moved clock gates moved"
+  return $means
+}
+
 proc retap_port_registers { } {
   global port_window_tolerance port_retap_radius clock_slew_limit
   set block [ord::get_db_block]
   set registers [top_port_registers]
-  set means [port_window_means]
+  set means [retap_port_gates $registers [port_window_means]]
   set outside {}
   foreach name $registers {
     set offset [port_window_offset $name/CLK $means]
@@ -886,7 +954,12 @@ proc retap_port_registers { } {
       move_clock_pin $iterm $home
       puts [format "port registers: %s not moved to %s (%+.1f ps, slew %.1f ps)" $name [$net getName] $after $worst_slew]
     }
-    if { !$done } {
+    # A gated register's branch is the gate's own few nets, so a leaf of
+    # its own is not tried there: the gate was moved above if it could be.
+    if { !$done && [clock_gate_above $home] != "" } {
+      set means [port_window_means]
+      puts [format "port registers: %s left at %+.1f ps behind a clock gate" $name $before]
+    } elseif { !$done } {
       set means [port_window_means]
       set result [own_port_leaf $name $means]
       if { $result != {} } {
