@@ -210,3 +210,66 @@ read func setup -5.9 ps (10 endpoints, all ``u_ingress.skid_data_q`` from
 (10 threshold-voltage swaps, 3 slew buffers, 97 hold buffers) before it
 stopped in the reroute. The top's sign-off, the own checks, flat timing and
 the ECO did not run in clean-3.
+
+Clean-4 (commit b9ad76f, then 1ac54b5)
+--------------------------------------
+
+A fresh clone of commit b9ad76f (the metadata SRAM grid's vias changed)
+with ``build`` an empty link into a cache folder ran
+``make -k -j3 signoff NUM_THREADS=8 RECORD=1`` from 19:42. A first start
+at 19:41 had been stopped in the partition's clock tree stage by a stop
+command aimed at a trial run, and was started again from an empty build.
+While it ran, the clone was moved by fast-forward three times, each time
+before the stages that the change feeds had started, and no input of a
+stage that had already run changed by content:
+
+- at 20:24 to ce79d9d (the top's clock stage moves port registers), with
+  the partition in detailed route;
+- at 20:32 to 2845eaa (the top's route-eco stage keeps a 5 ps setup
+  margin), with the partition in detailed route;
+- at 22:13 to 1ac54b5 (the top's clock stage moves clock gates first).
+  The top's clock tree stage of ce79d9d had then run for 45 minutes and
+  left many gated port registers 60 ps after the mean (run record "Top
+  clock tree", section Clock gates of port registers); it was stopped,
+  and ``make -k -j3 signoff NUM_THREADS=8 RECORD=1`` was run again in the
+  same clone. That run rebuilt the top from its clock tree stage and ran
+  the partition's sign-off again; every earlier stage was kept by its
+  content stamp.
+
+Partition
+~~~~~~~~~
+
+Detailed route left 0 violations. The route-eco stage read func setup
+-84.8 ps (5 endpoints) and hold +2.6 ps, and left +0.9 ps and +9.0 ps
+(132 cells added, 10 resized, 279 nets rerouted, 0 routing markers). The
+run's own sign-off:
+
+::
+
+    PASS  drc          3 of 3 items passed, 524 s
+            note: the deck ran on 42 of the die's 208 windows; --seed draws others
+    SIGNOFF PASS piu_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+=====================================  ===============================
+Partition (clean-4), sign-off figure   Value
+=====================================  ===============================
+Setup, func, SS / TT / FF (ps)         +0.9 / +115.8 / +173.7
+Hold, func, SS / TT / FF (ps)          +26.1 / +15.3 / +9.0
+Setup, shift, SS (ns)                  +5.61
+Hold, shift, FF (ps)                   +9.0
+Port register skew (ps)                21.8
+Clock-pin slew, TT (ps)                31.8
+Mean clock arrival, sign-off (ps)      346.4
+IR drop (worst net)                    0.25%
+Power (workload, TT)                   35.24 mW
+Die                                    156.384 x 127.710 um, 19,972 um2
+Utilization, final                     53.7% (56,888 cells, 7,300 um2)
+DRC                                    0 judged markers on 42 windows
+=====================================  ===============================
+
+Three more draws of the deck's windows on the same GDS
+(``signoff run signoff/piu_part.toml --only drc --seed N`` for N = 11, 12,
+13; 126 windows) found no judged marker either. Against clean-3 the
+partition lost 6.8 ps of setup at SS (+7.7 to +0.9 ps): the new vias at
+the metadata SRAMs changed the detailed route, and the route-eco stage
+started from -84.8 ps at five endpoints.
