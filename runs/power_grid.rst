@@ -119,9 +119,15 @@ other source of M4.W.3; the row SRAMs' grid uses ``VIA45_1_2_58_58``,
 whose M4 is 24 nm high. The partition's own sign-off had not drawn a
 window over a metadata SRAM.
 
-Fix (``flow/piu_part/floorplan.tcl``): the metadata grid's M4-M5 connection
-does not use that rule (``-dont_use_vias M5_M4widePWR0p864``). A pdngen
+A first change (commit b9ad76f) took that rule away from the metadata
+grid's M4-M5 connection (``-dont_use_vias M5_M4widePWR0p864``). A pdngen
 session on clean-3's partition floorplan with the change drew 348 vias of
-``VIA45_1_3_58_58`` (M4 24 nm high) where it had drawn 348 of the wide
-cell, and left the other vias as they were. The fix is in clean-4; whether
-the top's ``drc`` passes is read from that run.
+``VIA45_1_3_58_58`` in place of the 348 wide ones; only their names were
+read then, not their shapes. Clean-4 was built with it, and its top's
+``drc`` found 28 markers of M4.W.3 at the same place (window 189, edges at
+(109.732, 8.346) um and beside them): ``VIA45_1_3_58_58`` also fills the
+crossing, its M4 is 0.216 x 0.096 um as well, read from clean-4's
+partition GDS. Forcing the fixed via (``-fixed_vias VIA45``) gave the same
+array in a second pdngen session. The cause stands: any via that pdngen
+draws on these crossings takes the SRAM bar's full 96 nm height in M4.
+The M4.W.3 row stays in ``signoff/pending``.

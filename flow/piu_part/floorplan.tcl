@@ -194,8 +194,9 @@ add_pdn_stripe -grid metadata_sram -layer M5 -width 0.216 -spacing 0.072 -pitch 
 # 0.216 um straps and encloses its two cuts in M4 of 0.216 x 0.096 um: the
 # SRAM view draws no bars, so that M4 stands alone and breaks M4.W.3 (an M4
 # height may not be an even multiple of 24 nm). Top trial-1's drc found 21
-# such edges in u_part0. Without that rule pdngen uses VIA45 in rows of
-# three, whose M4 is 24 nm high, as on the row SRAMs.
+# such edges in u_part0. Without that rule pdngen draws VIA45 in rows of
+# three, whose M4 still fills the 96 nm bar (28 markers in clean-4's top),
+# so this does not remove the fault.
 add_pdn_connect -grid metadata_sram -layers {M4 M5} -dont_use_vias M5_M4widePWR0p864
 add_pdn_connect -grid metadata_sram -layers {M5 M6}
 
