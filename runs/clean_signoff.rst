@@ -273,3 +273,69 @@ Three more draws of the deck's windows on the same GDS
 partition lost 6.8 ps of setup at SS (+7.7 to +0.9 ps): the new vias at
 the metadata SRAMs changed the detailed route, and the route-eco stage
 started from -84.8 ps at five endpoints.
+
+Top
+~~~
+
+The top's clock stage (commit 1ac54b5) moved three gate copies and three
+registers and left none of the 735 port registers beyond 30 ps of the mean
+on placement estimates. Global route: setup +16.2 ps, hold -2.0 ps, no
+overflow. Detailed route: 0 violations. The route-eco stage read func
+setup +46.3 ps and hold -4.7 ps (10 endpoints, 8 slew pins), and left
+setup +2.6 ps, hold +8.0 ps, no slew miss (200 cells added, 2 resized, 403
+nets rerouted, 0 routing markers); the hold repair spent the setup, and
+the stage's 5 ps setup margin is applied before it, not after. The run's
+own sign-off:
+
+::
+
+    FAIL  electrical   13 of 14 items passed, 103 s
+            fail pending/slew/*: nothing fails under the pending row piu:electrical:slew/*: remove the row
+    FAIL  clocks       16 of 18 items passed, 450 s
+            fail pending/port_skew/*: nothing fails under the pending row piu:clocks:port_skew/*: remove the row
+            fail pending/slew/*: nothing fails under the pending row piu:clocks:slew/*: remove the row
+    OPEN  drc          3 of 4 items passed, 1987 s
+            fail rule/M4.W.3: 21 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (109.73, 8.39) in piu, (109.95, 8.39) in piu, (109.06, 8.78) in piu and 18 more; stock blocks have none [open: ...]
+    SIGNOFF FAIL piu (not signed off): 25 passed; failed: clocks, electrical; open: drc; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The three failing items are the pending rows of port register skew,
+clock-pin slew and data-pin slew, under which nothing fails any more; they
+are removed from ``signoff/pending`` in the commit of this record. What
+stays open is the M4.W.3 row: the metadata grid's vias, whose change in
+b9ad76f did not remove the fault (run record "Power grid and static IR
+drop", section M4.W.3). The top was not judged again with the shorter
+pending list; with the M4.W.3 row it could give no SIGNOFF PASS.
+
+=====================================  ===============================
+Top (clean-4), sign-off figure         Value
+=====================================  ===============================
+Setup, func, SS / TT / FF (ps)         +2.8 / +168.4 / +232.6
+Hold, func, SS / TT / FF (ps)          +26.3 / +17.3 / +8.0
+Setup, shift, SS (ns)                  +5.03
+Hold, shift, FF (ps)                   +8.0
+Port register skew, SS (ps)            41.7 (0 of 735 over 44.4; part2_reset_n_reg)
+Clock-pin slew, TT (ps)                57.8 (limit 60)
+Data-pin slew, SS (ps)                 313.2 at _17862_/Y (limit 320)
+Mean clock arrival, sign-off (ps)      635.1
+IR drop (worst net)                    0.79%
+Power (workload, TT)                   163.08 mW
+Die                                    762.912 x 152.550 um, 116,382 um2
+Cells (own)                            25,821, 3,971 um2, SLVT 11.4%
+DRC                                    21 markers of M4.W.3 on 247 windows
+=====================================  ===============================
+
+Own checks of clean-4 read at this commit: SLVT share 24.0% (partition)
+and 11.4% (top), both PASS; the partition's scan shift through its 8 chains
+of the final netlist, 8 passed; the four-state reset check of the final
+netlists, 8 passed. Flat timing, func, TT passes (setup +162.6 ps, hold
++15.7 ps); func, SS fails setup at -12.59 ps on 2 endpoints
+(``in_data[10]`` and ``in_side[39]`` into the ingress skid registers,
++2.8 ps in the top's own sign-off): the session's latency table puts the
+partitions' registers 14 to 30 ps after the top's at SS (late means:
+u_part0 +30.0, u_part1 +29.6, u_part2 +18.6, u_part3 +14.0 ps), so the mean
+that the top's input budgets count from lies later than the top's own (run
+record "Timing across the partition boundary", section Flat timing of top
+trial-1, for the same effect there). The other flat sessions, the top's
+scan shift, the final floorplan checks, the depth test, the ECO's
+abstract and both ECO sign-offs were still running when this record was
+written.
