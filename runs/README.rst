@@ -260,3 +260,23 @@ own cells, macros and partitions aside.
      - 0 markers
      - 7,300.0
      - `Clean checkout <clean_signoff.rst>`_
+   * - clean-4
+     - piu_part
+     - GDS from a clean checkout (b9ad76f) with the metadata grid's new vias: SIGNOFF PASS in the run's own sign-off
+     - +0.9
+     - 0
+     - +9.0
+     - 0
+     - 0 markers
+     - 7,300.1
+     - `Clean checkout <clean_signoff.rst>`_
+   * - clean-4
+     - piu
+     - GDS of the same run resumed at 1ac54b5 from the top's clock stage: sign-off fails only on three stale pending rows and stays open on 21 M4.W.3 markers; flat SS setup -12.6 ps
+     - +2.8
+     - 0
+     - +8.0
+     - 0
+     - 21 markers
+     - 3,971.4
+     - `Clean checkout <clean_signoff.rst>`_

@@ -11,37 +11,33 @@ the register port and four copies of the partition `piu_part`, each with two
 the floating-point correction, fused multiply-add and requantization stages.
 The target is ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
-![The routed partition of clean-3: standard cells, the row SRAMs at the north corners and the metadata SRAMs on the south edge](runs/piu_part_final.png)
+![The routed partition of clean-4: standard cells, the row SRAMs at the north corners and the metadata SRAMs on the south edge](runs/piu_part_final.png)
 
-![The strip of top trial-1 as placement density: the top's own cells in the bands and the centre column, the four partitions and the two output SRAMs](runs/piu_final.png)
+![The strip of clean-4 as placement density: the top's own cells in the bands and the centre column, the four partitions and the two output SRAMs](runs/piu_final.png)
 
 The design is **not signed off**: the partition passes, the top does not
-yet. The last clean run that finished at both levels (clean-2, commit
-ea663a5) failed at both; its record is
-[the clean-run record](runs/clean_signoff.rst). Since then:
+yet. The last clean run, clean-4 (a fresh clone of commit b9ad76f, moved by
+fast-forward while it ran and resumed at commit 1ac54b5 from the top's
+clock stage), gave ([clean-run record](runs/clean_signoff.rst)):
 
-- The partition was re-floorplanned to the outline's 20,100 um2 (die
-  156.384 x 127.710 um) with a denser grid, port registers on clock leaves
-  of their own, derived minimum port budgets and a route-eco stage. The
-  partition built by the clean run clean-3 (commit 8bd4cc4) is **SIGNOFF
-  PASS** under this commit's pending list and run figures
-  ([clean-run record](runs/clean_signoff.rst),
-  [partition clock tree](runs/partition_clock.rst),
-  [power grid](runs/power_grid.rst)). The top of clean-3 had not finished
-  at this commit.
-- The top, with a clock stage that balances the partition pins at SS and
-  FF against the partition's latency at each corner, met setup, hold and IR
-  in top trial-1, on trial-1's partition views. Port register skew
-  (52.8 ps at SS, 3 of 735 over), clock-pin slew (77.3 ps at TT on the
-  register clock's reset synchronizer) and two data pins at 325 ps stay
-  open, and the top's DRC found 21 markers of one rule inside a
-  partition's footprint ([boundary timing](runs/boundary_timing.rst)).
-- Flat timing has not been run on these layouts.
-- The requantization ECO exists as a patch with its bench, a reviewed plan
-  and a script on the routed partition. On clean-3's signed-off partition
-  it changed 208 instances (0.37% against the 2% bar) with no routing
-  marker; its own sign-off passes every check but the record, which needs
-  its first recorded run
+- `piu_part`: **SIGNOFF PASS** in the run's own sign-off (27 checks):
+  setup +0.9 ps at SS, hold +9.0 ps at FF, port skew 21.8 ps, clock slew
+  31.8 ps, IR 0.25%, die 19,972 um2 at 53.7% utilization.
+- `piu`: 25 checks pass, among them slack (setup +2.8 ps at SS, hold
+  +8.0 ps at FF), clocks (port skew 41.7 ps, 0 of 735 over 44.4; clock
+  slew 57.8 ps), electrical, ir (0.79%), routing and LVS. The run failed
+  only on three pending rows under which nothing failed any more, now
+  removed, and `drc` stays open on 21 markers of M4.W.3 inside a
+  partition's footprint: the vias of the metadata SRAM grid fill the SRAM's
+  96 nm M4 bar ([power grid](runs/power_grid.rst)). A partition change is
+  needed for it, and none has been through a run.
+- Flat timing of clean-4 fails setup at SS by 12.6 ps at two top inputs,
+  because the partitions' registers see the clock 14 to 30 ps after the
+  top's once routed ([boundary timing](runs/boundary_timing.rst)); TT
+  passes; the other sessions had not finished at this commit.
+- The requantization ECO on clean-4's partition changed 208 instances
+  (0.37% against the 2% bar) with 0 routing markers; its sign-off at both
+  levels had not finished at this commit
   ([ECO run](runs/eco_requant_route.rst), [ECO plan](doc/eco_requant.rst),
   [bench record](runs/eco_requant_bench.rst)).
 
@@ -54,25 +50,25 @@ the [run records](runs/README.rst).
 | --- | --- | --- | --- |
 | Four samples per 1,420 cycles at F = 27 | 1,404 for int8, int4 and mixed rows | met | bench `test=workload_int8`, `_int4`, `_mixed` under `signoff run --only bench` |
 | At most 21 cycles from issue to the output buffer | 19, the same for every pair | met | `make test-depth` |
-| Core clock 1.125 GHz at SS, partition | sign-off setup +7.7 ps at SS in func (clean-2: -41.6 ps) | met in trial-2 | trial-2 ([record](runs/partition_clock.rst)), `signoff run signoff/piu_part.toml` |
-| Hold at FF, partition | +9.4 ps in func and shift, with the derived minimum budgets (clean-2: -1.1 ps) | met in trial-2 | trial-2 sign-off |
-| Core clock and hold, top | setup +1.4 ps at SS (in_side[18] through three HB4 hold cells into the ingress skid register), hold +8.1 ps at FF in both modes (clean-2: -56.2 and -55.6 ps) | met in top trial-1 | top trial-1 ([record](runs/boundary_timing.rst)) |
-| Flat timing across both levels | clean-2: setup -56.2 ps (func, SS), hold -100.7 ps (func, FF, 483 endpoints), shift hold -22.3 ps (FF); not run on the trials | missed, not measured since | `make flat-timing` on clean-2 |
+| Core clock 1.125 GHz at SS, partition | sign-off setup +0.9 ps at SS in func (clean-3: +7.7 ps; clean-2: -41.6 ps) | met | clean-4, `signoff run signoff/piu_part.toml` |
+| Hold at FF, partition | +9.0 ps in func and shift, with the derived minimum budgets (clean-2: -1.1 ps) | met | clean-4 sign-off |
+| Core clock and hold, top | setup +2.8 ps at SS, hold +8.0 ps at FF in both modes (clean-2: -56.2 and -55.6 ps) | met | clean-4 sign-off `slack` |
+| Flat timing across both levels | clean-4: func TT passes; func SS setup -12.6 ps at two top inputs (the partitions' registers 14 to 30 ps after the top's once routed); the other sessions had not finished (clean-2: SS -52.4 ps, FF hold -100.7 ps; top trial-1: SS -8.6 ps, FF hold -12.4 ps inside a partition without route-eco) | missed | `make flat-timing` in clean-4 |
 | Register clock 100 MHz, asynchronous | crossings bounded in the SDC; sign-off `crossings` passes on the partition | met | early sign-off, route-2 |
 | Modes `func` and `shift`, full scan, clock gating | 8 chains in the partition, 4 at the top; shift simulated through every chain of the final netlists, 8 of 8 in the partition and 36 of 36 at the top | met | `make check-scan-piu_part`, `check-scan-piu` on clean-2 |
-| Port budgets 350/320 ps, 4 ns on the register port | in the SDC; port register skew 21.7 ps at the partition (trial-2, none of 380 over) and 52.8 ps at the top (top trial-1, 3 of 735 over), against 44.4 | met at the partition, missed at the top | sign-off `clocks` |
-| Clock slew at most 60 ps at TT | 31.8 ps at the partition (trial-2); 77.3 ps on 4 of 4,944 pins at the top (top trial-1) | met at the partition, missed at the top | sign-off `clocks` |
+| Port budgets 350/320 ps, 4 ns on the register port | in the SDC; port register skew 21.8 ps at the partition (none of 380 over) and 41.7 ps at the top (none of 735 over), against 44.4 | met | clean-4 sign-off `clocks` |
+| Clock slew at most 60 ps at TT | 31.8 ps at the partition, 57.8 ps at the top | met | clean-4 sign-off `clocks` |
 | Outline 5:1, die area 20,100 um2 (partition) and 116,400 um2 (strip) | strip 762.912 x 152.550 um (5.00:1, 116,380 um2); partition die 156.384 x 127.710 um (19,972 um2), core 155.520 x 127.170 um | met | `make floorplan`, trial-2 sign-off `goals` |
 | Partition utilization 54% (final) | 53.7% of the core (cells, taps and macros, fill excluded; clean-2 52.3%) | met (53.5 to 55%) | trial-2 final area report |
 | Channels at most 12 um | 8.2 um | met | `make floorplan DESIGN=piu` |
 | Partitions to M6, top to M7, M8/M9 power | partition routed on M2 to M6, top on M2 to M7, sign-off `routing` passes at both levels | met | clean-2 |
-| Static IR drop 3% (1% partition, 2% top) | partition 0.21% VDD, 0.22% VSS (trial-2); top 0.58% VDD, 0.49% VSS (top trial-1); clean-2 had 1.45% and 23.6% | met | sign-off `ir` ([record](runs/power_grid.rst)) |
-| SLVT at most 35% of cells | 23.7% partition, 11.3% top (own cells) | met | clean-2, `make check-slvt-*` |
-| DRC and LVS | partition: DRC passes on the 42 of 208 windows that the deck drew, LVS passes (SRAMs as black boxes) (trial-2); top: 21 markers of M4.W.3 inside u_part0's footprint near its east metadata SRAM on 247 of 1,232 windows (top trial-1), not traced | missed at the top | trial-2 and top trial-1 sign-off |
+| Static IR drop 3% (1% partition, 2% top) | partition 0.25%, top 0.79% (worst net; clean-2 had 1.45% and 23.6%) | met | clean-4 sign-off `ir` ([record](runs/power_grid.rst)) |
+| SLVT at most 35% of cells | 24.0% partition, 11.4% top (own cells) | met | clean-4, `make check-slvt-*` |
+| DRC and LVS | partition: DRC passes on the 42 of 208 windows that the deck drew and on 126 more drawn with other seeds, LVS passes (SRAMs as black boxes); top: LVS passes, DRC finds 21 markers of M4.W.3 inside u_part0's footprint at a metadata SRAM's grid vias (247 windows) | missed at the top | clean-4 sign-off |
 | Partition 26,000 cells, top 15,000 | 48,165 and 19,880 after synthesis; routed 57,419 and 26,105 | planned sizes corrected | [synthesis](runs/synthesis.rst), clean-2 |
 | Coverage 90% of lines and branches | 100% of counted points at both levels, one exclusion | met | [coverage](runs/coverage.rst) |
 | Mutants 26 of 30 | 28 of 30 and the whole control draw; the two survivors argued equivalent, one proved | met | [mutants](runs/mutants.rst) |
-| ECO (round half to even, saturation at -127) | on clean-3's signed-off partition: 208 instances changed (0.37%, bar 2%), 0 routing markers, requantization setup +93.9 ps at SS; ECO sign-off: 28 checks pass (equiv, frozen, slack, clocks, bench, goals), only record fails for want of its first recorded row | open: not signed off at either level | [ECO run](runs/eco_requant_route.rst), [plan](doc/eco_requant.rst), [bench](runs/eco_requant_bench.rst) |
+| ECO (round half to even, saturation at -127) | on clean-4's signed-off partition: 208 instances changed (0.37%, bar 2%), 0 routing markers, requantization setup +190.2 -> +95.3 ps at SS; its sign-off at both levels had not finished at this commit (on clean-3's partition the partition's ECO sign-off passed 28 checks and failed only `record`) | open: not signed off at either level | [ECO run](runs/eco_requant_route.rst), [plan](doc/eco_requant.rst), [bench](runs/eco_requant_bench.rst) |
 
 ## RTL freeze
 
@@ -107,14 +103,13 @@ supply checks and the floorplan check, and `signoff run --early` at both
 levels. From a fresh clone with an empty `HOME` it took about 20 minutes on
 this machine before coverage joined it.
 
-The flow, a level at a time (`DESIGN=piu_part` or `piu`). The recorded runs
-used `NUM_THREADS=8` for the partition's stages and for the top's placement,
-and 10 for the top's later stages; a run repeats exactly only at the same
-count.
+The flow, a level at a time (`DESIGN=piu_part` or `piu`). The clean runs
+used `NUM_THREADS=8` for every stage; a run repeats exactly only at the
+same count.
 
     make gds DESIGN=piu_part NUM_THREADS=8
     make abstract
-    make gds DESIGN=piu NUM_THREADS=10
+    make gds DESIGN=piu NUM_THREADS=8
 
 The stages are `synth`, `floorplan`, `global-place`, `place`, `cts`,
 `global-route`, `route`, `route-eco`, `final` and `gds`. Each saves its
