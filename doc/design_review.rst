@@ -90,7 +90,9 @@ the test or run that covers it. Bench runs are named by their plusargs
      - Sign-off ``ir`` of a top routed on the grid trial's partition, with
        each partition's power at its M6 pins: 0.55% VDD and 0.51% VSS
        against the top's 2% (run record "Power grid and static IR drop");
-       clean-2 had read 23.6% before the grid change
+       clean-2 had read 23.6% before the grid change. The clean run
+       clean-4 read 0.79% at the top and 0.25% in the partition (worst
+       net, sign-off ``ir``)
    * - R10
      - An int8 dense row is four 128-bit words that reach one single-port
        bank in two cycles while partitions also write.
