@@ -84,3 +84,30 @@ So the ECO'd partition is not yet signed off: its first run with
 ``--record`` (``make signoff RECORD=1`` does that) and the committed rows
 are the missing step. The top's ECO sign-off needs clean-3's top, which had not
 finished, and has not run.
+
+Clean-4
+-------
+
+Inside clean-4's ``make -k -j3 signoff`` the ECO ran on clean-4's
+signed-off partition (``build/piu_part/6_final.odb``, 56,888 instances)
+after the top's final stage, as the Makefile orders it, and ended with exit
+status 0. Its report (``build/piu_part_eco/reports/eco_requant.rpt``):
+
+::
+
+    partition cells before    56888 (2% is 1137)
+    added 46, removed 62, resized 100, moved 0: 208 in all, 0.37% of the partition
+    freed gates taken again   144 of 206 (rewired in place, counted only where resized)
+    spare gates taken         10 of 207 unused (rewired in place, counted only where resized)
+    nets rerouted 469, 0 left without wires; routing markers 0; placement and supply faults 0
+
+    corner setup into               hold into                setup out                hold out
+    ss     +190.2 -> +95.3          +52.4 -> +53.1           +201.9 -> +202.4         +27.2 -> +27.2
+    tt     +379.2 -> +327.8         +36.5 -> +36.9           +256.1 -> +256.4         +20.6 -> +20.6
+    ff     +483.3 -> +446.6         +22.7 -> +22.9           +286.1 -> +286.3         +12.1 -> +11.9
+
+The counts are those of clean-3's ECO, since both partitions come from the
+same netlist and the same spare cells. The ECO's views, its GDS and both
+ECO sign-offs (``signoff/piu_part_eco.toml``, ``signoff/piu_eco.toml``)
+were still queued behind the own checks when this record was written, so
+neither verdict is given here.
