@@ -327,15 +327,25 @@ DRC                                    21 markers of M4.W.3 on 247 windows
 Own checks of clean-4 read at this commit: SLVT share 24.0% (partition)
 and 11.4% (top), both PASS; the partition's scan shift through its 8 chains
 of the final netlist, 8 passed; the four-state reset check of the final
-netlists, 8 passed. Flat timing, func, TT passes (setup +162.6 ps, hold
-+15.7 ps); func, SS fails setup at -12.59 ps on 2 endpoints
+netlists, 8 passed. Flat timing (``make flat-timing``, six sessions):
+
+::
+
+    Flat piu func ss: setup WNS -12.59 ps, hold WNS 26.06 ps, TNS -21.64 / 0.00 ps, violating endpoints 2 / 0, fail in 505 s
+    Flat piu func tt: setup WNS 162.57 ps, hold WNS 15.68 ps, TNS 0.00 / 0.00 ps, violating endpoints 0 / 0, pass in 512 s
+    Flat piu func ff: setup WNS 235.03 ps, hold WNS 4.33 ps, TNS 0.00 / 0.00 ps, violating endpoints 0 / 0, pass in 410 s
+    Flat piu shift ss: setup WNS 5010.73 ps, hold WNS 30.68 ps, TNS 0.00 / 0.00 ps, violating endpoints 0 / 0, pass in 134 s
+    Flat piu shift tt: setup WNS 5258.66 ps, hold WNS 17.26 ps, TNS 0.00 / 0.00 ps, violating endpoints 0 / 0, pass in 138 s
+    Flat piu shift ff: setup WNS 5392.68 ps, hold WNS 10.04 ps, TNS 0.00 / 0.00 ps, violating endpoints 0 / 0, pass in 163 s
+
+Five sessions pass; hold passes everywhere (+4.3 ps at FF in func). Func,
+SS fails setup at -12.59 ps on 2 endpoints
 (``in_data[10]`` and ``in_side[39]`` into the ingress skid registers,
 +2.8 ps in the top's own sign-off): the session's latency table puts the
 partitions' registers 14 to 30 ps after the top's at SS (late means:
 u_part0 +30.0, u_part1 +29.6, u_part2 +18.6, u_part3 +14.0 ps), so the mean
 that the top's input budgets count from lies later than the top's own (run
 record "Timing across the partition boundary", section Flat timing of top
-trial-1, for the same effect there). The other flat sessions, the top's
-scan shift, the final floorplan checks, the depth test, the ECO's
-abstract and both ECO sign-offs were still running when this record was
-written.
+trial-1, for the same effect there). The top's scan shift, the final
+floorplan checks, the depth test, the ECO's abstract and both ECO
+sign-offs were still running or queued when this record was written.

@@ -31,10 +31,10 @@ clock stage), gave ([clean-run record](runs/clean_signoff.rst)):
   partition's footprint: the vias of the metadata SRAM grid fill the SRAM's
   96 nm M4 bar ([power grid](runs/power_grid.rst)). A partition change is
   needed for it, and none has been through a run.
-- Flat timing of clean-4 fails setup at SS by 12.6 ps at two top inputs,
-  because the partitions' registers see the clock 14 to 30 ps after the
-  top's once routed ([boundary timing](runs/boundary_timing.rst)); TT
-  passes; the other sessions had not finished at this commit.
+- Flat timing of clean-4 passes five of its six sessions (hold +4.3 ps at
+  FF) and fails setup at SS by 12.6 ps at two top inputs, because the
+  partitions' registers see the clock 14 to 30 ps after the top's once
+  routed ([boundary timing](runs/boundary_timing.rst)).
 - The requantization ECO on clean-4's partition changed 208 instances
   (0.37% against the 2% bar) with 0 routing markers; its sign-off at both
   levels had not finished at this commit
@@ -53,7 +53,7 @@ the [run records](runs/README.rst).
 | Core clock 1.125 GHz at SS, partition | sign-off setup +0.9 ps at SS in func (clean-3: +7.7 ps; clean-2: -41.6 ps) | met | clean-4, `signoff run signoff/piu_part.toml` |
 | Hold at FF, partition | +9.0 ps in func and shift, with the derived minimum budgets (clean-2: -1.1 ps) | met | clean-4 sign-off |
 | Core clock and hold, top | setup +2.8 ps at SS, hold +8.0 ps at FF in both modes (clean-2: -56.2 and -55.6 ps) | met | clean-4 sign-off `slack` |
-| Flat timing across both levels | clean-4: func TT passes; func SS setup -12.6 ps at two top inputs (the partitions' registers 14 to 30 ps after the top's once routed); the other sessions had not finished (clean-2: SS -52.4 ps, FF hold -100.7 ps; top trial-1: SS -8.6 ps, FF hold -12.4 ps inside a partition without route-eco) | missed | `make flat-timing` in clean-4 |
+| Flat timing across both levels | clean-4: five of six sessions pass (hold +4.3 ps at FF in func); func SS setup -12.6 ps at two top inputs (the partitions' registers 14 to 30 ps after the top's once routed) (clean-2: SS -52.4 ps, FF hold -100.7 ps; top trial-1: SS -8.6 ps, FF hold -12.4 ps inside a partition without route-eco) | missed | `make flat-timing` in clean-4 |
 | Register clock 100 MHz, asynchronous | crossings bounded in the SDC; sign-off `crossings` passes on the partition | met | early sign-off, route-2 |
 | Modes `func` and `shift`, full scan, clock gating | 8 chains in the partition, 4 at the top; shift simulated through every chain of the final netlists, 8 of 8 in the partition and 36 of 36 at the top | met | `make check-scan-piu_part`, `check-scan-piu` on clean-2 |
 | Port budgets 350/320 ps, 4 ns on the register port | in the SDC; port register skew 21.8 ps at the partition (none of 380 over) and 41.7 ps at the top (none of 735 over), against 44.4 | met | clean-4 sign-off `clocks` |
