@@ -252,7 +252,7 @@ own cells, macros and partitions aside.
      - `Boundary timing <boundary_timing.rst>`_
    * - clean-3
      - piu_part
-     - GDS from a clean checkout (8bd4cc4); sign-off of its build with the later pending list: SIGNOFF PASS; the run stopped with its session in the top's route-eco stage, so its top, own checks and ECO have no result
+     - GDS from a clean checkout (8bd4cc4); sign-off of its build with the later pending list: SIGNOFF PASS; the run stopped in the top's route-eco stage when the machine's runs were ended, so its top, own checks and ECO have no result
      - +7.7
      - 0
      - +9.4

@@ -202,8 +202,8 @@ SLVT share                             24.0%
 DRC                                    0 judged markers on the drawn windows
 =====================================  ===============================
 
-Clean-3 ended without a top result: the session that ran it ended while
-the top was in its route-eco stage, and every run stopped with it. The top
+Clean-3 ended without a top result: every run on the machine was ended
+while the top was in its route-eco stage. The top
 had routed with 0 violations (``5_2_route.log``); the route-eco stage had
 read func setup -5.9 ps (10 endpoints, all ``u_ingress.skid_data_q`` from
 ``in_data``) and hold +0.1 ps, and repaired them to +0.5 ps and +10.0 ps
@@ -217,7 +217,7 @@ Clean-4 (commit b9ad76f, then 1ac54b5)
 A fresh clone of commit b9ad76f (the metadata SRAM grid's vias changed)
 with ``build`` an empty link into a cache folder ran
 ``make -k -j3 signoff NUM_THREADS=8 RECORD=1`` from 19:42. A first start
-at 19:41 had been stopped in the partition's clock tree stage by a stop
+at 19:13 had been stopped in the partition's clock tree stage by a stop
 command aimed at a trial run, and was started again from an empty build.
 While it ran, the clone was moved by fast-forward three times, each time
 before the stages that the change feeds had started, and no input of a
