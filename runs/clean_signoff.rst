@@ -219,9 +219,10 @@ with ``build`` an empty link into a cache folder ran
 ``make -k -j3 signoff NUM_THREADS=8 RECORD=1`` from 19:42. A first start
 at 19:13 had been stopped in the partition's clock tree stage by a stop
 command aimed at a trial run, and was started again from an empty build.
-While it ran, the clone was moved by fast-forward three times, each time
-before the stages that the change feeds had started, and no input of a
-stage that had already run changed by content:
+While it ran, the clone was moved by fast-forward three times: twice
+before the stages that the change feeds had started, and once after
+stopping the stage that it feeds. No input of a stage that was kept
+changed by content:
 
 - at 20:24 to ce79d9d (the top's clock stage moves port registers), with
   the partition in detailed route;
