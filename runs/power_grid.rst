@@ -131,3 +131,15 @@ partition GDS. Forcing the fixed via (``-fixed_vias VIA45``) gave the same
 array in a second pdngen session. The cause stands: any via that pdngen
 draws on these crossings takes the SRAM bar's full 96 nm height in M4.
 The M4.W.3 row stays in ``signoff/pending``.
+
+Second fix (``metadata_bar_strips`` in ``flow/piu_part/floorplan.tcl``,
+after pdngen): each row of V4 arrays on a metadata SRAM bar gets an M4
+strip of its net from its first array to its last, 12 nm beyond the bar
+above and below, so 120 nm high (an odd multiple of 24 nm); the SRAM
+obstructs M4 over its whole body, so no signal wire can run there. On
+clean-4's partition floorplan database the procedure covered 58 rows. The
+grid's M4 (every via's M4 and every M4 strip of VDD and VSS, 48,400
+rectangles), merged in KLayout, had 696 vertical edges whose length is an
+even multiple of 24 nm without the strips and 0 with them. The deck
+itself has not run on a layout with the strips: the next clean run gives
+that.

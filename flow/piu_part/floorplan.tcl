@@ -195,9 +195,63 @@ add_pdn_stripe -grid metadata_sram -layer M5 -width 0.216 -spacing 0.072 -pitch 
 # SRAM view draws no bars, so that M4 stands alone and breaks M4.W.3 (an M4
 # height may not be an even multiple of 24 nm). Top trial-1's drc found 21
 # such edges in u_part0. Without that rule pdngen draws VIA45 in rows of
-# three, whose M4 still fills the 96 nm bar (28 markers in clean-4's top),
-# so this does not remove the fault.
+# three, whose M4 still fills the 96 nm bar (21 markers in clean-4's top),
+# so this alone does not remove the fault; the strips below do.
 add_pdn_connect -grid metadata_sram -layers {M4 M5} -dont_use_vias M5_M4widePWR0p864
 add_pdn_connect -grid metadata_sram -layers {M5 M6}
 
 pdngen
+
+# METADATA SRAM BAR STRIPS
+# Each row of V4 arrays on a metadata SRAM's supply bar gets an M4 strip of
+# its net from its first array to its last, 12 nm beyond the bar above and
+# below: 120 nm high, an odd multiple of 24 nm, so that the arrays' M4 lies
+# inside a shape that M4.W.3 allows. The SRAM obstructs M4 over its whole
+# body, so no signal wire runs there.
+proc metadata_bar_strips { } {
+  set block [ord::get_db_block]
+  set m4 [[[ord::get_db] getTech] findLayer M4]
+  set boxes [dict create]
+  foreach inst [instances_of fakeram_32x46] {
+    set bbox [$inst getBBox]
+    foreach net_name {VDD VSS} {
+      set net [$block findNet $net_name]
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if { ![$sbox isVia] || [$sbox getBlockVia] == "NULL" } {
+            continue
+          }
+          lassign [$sbox getViaXY] vx vy
+          if { $vx < [$bbox xMin] || $vx > [$bbox xMax] || $vy < [$bbox yMin] || $vy > [$bbox yMax] } {
+            continue
+          }
+          foreach box [[$sbox getBlockVia] getBoxes] {
+            if { [$box getTechLayer] != $m4 || [$box yMax] - [$box yMin] != [dbu 0.096] } {
+              continue
+            }
+            set key [list [$inst getName] $net_name [expr { $vy + [$box yMin] }]]
+            set x0 [expr { $vx + [$box xMin] }]
+            set x1 [expr { $vx + [$box xMax] }]
+            if { [dict exists $boxes $key] } {
+              lassign [dict get $boxes $key] a b
+              set x0 [expr { min($a, $x0) }]
+              set x1 [expr { max($b, $x1) }]
+            }
+            dict set boxes $key [list $x0 $x1 $swire]
+          }
+        }
+      }
+    }
+  }
+  if { [dict size $boxes] == 0 } {
+    flow_fail "metadata SRAM bar strips: no V4 array found on a metadata SRAM"
+  }
+  set margin [dbu 0.012]
+  dict for {key item} $boxes {
+    lassign $key - - y0
+    lassign $item x0 x1 swire
+    odb::dbSBox_create $swire $m4 $x0 [expr { $y0 - $margin }] $x1 [expr { $y0 + [dbu 0.096] + $margin }] STRIPE
+  }
+  puts "metadata SRAM bar strips: [dict size $boxes] rows of V4 arrays covered in M4 of 120 nm"
+}
+metadata_bar_strips
