@@ -140,6 +140,25 @@ obstructs M4 over its whole body, so no signal wire can run there. On
 clean-4's partition floorplan database the procedure covered 58 rows. The
 grid's M4 (every via's M4 and every M4 strip of VDD and VSS, 48,400
 rectangles), merged in KLayout, had 696 vertical edges whose length is an
-even multiple of 24 nm without the strips and 0 with them. The deck
-itself has not run on a layout with the strips: the next clean run gives
-that.
+even multiple of 24 nm without the strips and 0 with them. The strips
+were then added to clean-4's final partition database, streamed to GDS
+by the flow's script, and the platform deck's rules for V3, M4, M5 and V4
+alone (run hierarchically in KLayout on the whole partition, outside
+sign-off) compared with the same rules on clean-4's own GDS:
+
+======================  =================  ==============
+Rule                    clean-4's GDS      with strips
+======================  =================  ==============
+M4.W.3                  2 (one via cell)   0
+M4.S.5                  1,470              1,470
+M5.S.5                  208                208
+M4.S.3                  78                 78
+M4.S.4                  32                 32
+V5.M6.AUX.2             13                 13
+V4.M5.AUX.2             5                  5
+======================  =================  ==============
+
+The other counts are the same in both and lie in rules that sign-off does
+not judge on this design (its partition ``drc`` passed on clean-4's GDS).
+Sign-off's own ``drc`` on a layout built with the strips comes with the
+next clean run.
