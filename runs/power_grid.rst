@@ -158,7 +158,8 @@ V5.M6.AUX.2             13                 13
 V4.M5.AUX.2             5                  5
 ======================  =================  ==============
 
-The other counts are the same in both and lie in rules that sign-off does
-not judge on this design (its partition ``drc`` passed on clean-4's GDS).
+The other counts are the same in both; which of them sign-off judges was
+not read here (its partition ``drc`` passed on the 168 windows drawn from
+clean-4's GDS, and those rules were not traced further).
 Sign-off's own ``drc`` on a layout built with the strips comes with the
 next clean run.
