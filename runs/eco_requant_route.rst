@@ -107,7 +107,25 @@ status 0. Its report (``build/piu_part_eco/reports/eco_requant.rpt``):
     ff     +483.3 -> +446.6         +22.7 -> +22.9           +286.1 -> +286.3         +12.1 -> +11.9
 
 The counts are those of clean-3's ECO, since both partitions come from the
-same netlist and the same spare cells. The ECO's views, its GDS and both
-ECO sign-offs (``signoff/piu_part_eco.toml``, ``signoff/piu_eco.toml``)
-were still queued behind the own checks when this record was written, so
-neither verdict is given here.
+same netlist and the same spare cells. The partition's ECO sign-off
+(``signoff/piu_part_eco.toml`` from the patched tree, with ``--record``):
+
+::
+
+    SIGNOFF PASS piu_part_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+``equiv`` proved the ECO netlist equal to the synthesized patched RTL
+(12 of 12 outputs, 5,557 registers' next states, 638 macro inputs);
+``frozen`` found 0 changes of pins, pin order, outline and placement
+outside the listed exceptions; the goals read die 19,972 um2 (at most
+20,100) and ``eco_changed_cells_pct`` 0.374 (at most 2), counting 46 added,
+62 removed, 100 resized and 5 moved (the script's own count of moved cells
+is 0: sign-off counts 5 cells whose place differs, which the script's
+legalization left where it found them). Slack: setup +2.6 ps at SS, hold
++9.0 ps at FF; IR 0.25%; DRC 0 judged markers on 42 windows. Its recorded
+figures are the ``piu_part_eco`` rows of ``runs/signoff.csv``.
+
+The top's ECO sign-off (``signoff/piu_eco.toml``) was running when this
+record was written; it reads the pending list of the tree that the run
+started from, which still held the three top rows that clean-4 showed
+fixed, and the M4.W.3 row stays open, so it cannot give SIGNOFF PASS.

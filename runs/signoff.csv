@@ -26,3 +26,17 @@ piu_part,setup_slack_ns,0.000901
 piu_part,synth_cells,48165
 piu_part,timed_endpoints,23288
 piu_part,wire_length_um,258472
+piu_part_eco,bench_cycles_per_4_samples,1404
+piu_part_eco,cell_area_um2,7299
+piu_part_eco,core_area_um2,19777.5
+piu_part_eco,die_area_um2,19971.8
+piu_part_eco,eco_changed_cells_pct,0.37442
+piu_part_eco,excepted_endpoints,0
+piu_part_eco,exceptions,4
+piu_part_eco,hold_slack_ns,0.009019
+piu_part_eco,period_ns,0.88888
+piu_part_eco,power_mw,35.2482
+piu_part_eco,setup_slack_ns,0.002638
+piu_part_eco,synth_cells,48163
+piu_part_eco,timed_endpoints,23288
+piu_part_eco,wire_length_um,259603
