@@ -120,8 +120,7 @@ same netlist and the same spare cells. The partition's ECO sign-off
 outside the listed exceptions; the goals read die 19,972 um2 (at most
 20,100) and ``eco_changed_cells_pct`` 0.374 (at most 2), counting 46 added,
 62 removed, 100 resized and 5 moved (the script's own count of moved cells
-is 0: sign-off counts 5 cells whose place differs, which the script's
-legalization left where it found them). Slack: setup +2.6 ps at SS, hold
+is 0; which five cells sign-off counts as moved was not read). Slack: setup +2.6 ps at SS, hold
 +9.0 ps at FF; IR 0.25%; DRC 0 judged markers on 42 windows. Its recorded
 figures are the ``piu_part_eco`` rows of ``runs/signoff.csv``.
 
