@@ -347,6 +347,8 @@ partitions' registers 14 to 30 ps after the top's at SS (late means:
 u_part0 +30.0, u_part1 +29.6, u_part2 +18.6, u_part3 +14.0 ps), so the mean
 that the top's input budgets count from lies later than the top's own (run
 record "Timing across the partition boundary", section Flat timing of top
-trial-1, for the same effect there). The top's scan shift, the final
-floorplan checks, the depth test, the ECO's abstract and both ECO
-sign-offs were still running or queued when this record was written.
+trial-1, for the same effect there). The partition's ECO sign-off
+passed (SIGNOFF PASS, 28 checks; run record "Requantization ECO on the
+signed-off partition", section Clean-4). The top's scan shift, the final
+floorplan checks, the depth test and the top's ECO sign-off were still
+running or queued when this record was written.
