@@ -13,7 +13,7 @@ The target is ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
 ![The routed partition of clean-4: standard cells, the row SRAMs at the north corners and the metadata SRAMs on the south edge](runs/piu_part_final.png)
 
-![The strip of clean-4 as placement density: the top's own cells in the bands and the centre column, the four partitions and the two output SRAMs](runs/piu_final.png)
+![The strip of clean-4 as placement density: the top's own cells in the bands and the centre column, and the four partitions](runs/piu_final.png)
 
 The design is **not signed off**: the partition passes, the top does not
 yet. The last clean run, clean-4 (a fresh clone of commit b9ad76f, moved by
@@ -29,8 +29,10 @@ clock stage), gave ([clean-run record](runs/clean_signoff.rst)):
   only on three pending rows under which nothing failed any more, now
   removed, and `drc` stays open on 21 markers of M4.W.3 inside a
   partition's footprint: the vias of the metadata SRAM grid fill the SRAM's
-  96 nm M4 bar ([power grid](runs/power_grid.rst)). A partition change is
-  needed for it, and none has been through a run.
+  96 nm M4 bar ([power grid](runs/power_grid.rst)). The partition's
+  floorplan now covers those vias with M4 strips 120 nm high, which
+  removed every M4.W.3 marker when the deck's M4 rules ran on clean-4's
+  partition with the strips added; it has not been through a clean run.
 - Flat timing of clean-4 passes five of its six sessions (hold +4.3 ps at
   FF) and fails setup at SS by 12.6 ps at two top inputs, because the
   partitions' registers see the clock 14 to 30 ps after the top's once
