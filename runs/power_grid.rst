@@ -161,5 +161,7 @@ V4.M5.AUX.2             5                  5
 The other counts are the same in both; which of them sign-off judges was
 not read here (its partition ``drc`` passed on the 168 windows drawn from
 clean-4's GDS, and those rules were not traced further).
-Sign-off's own ``drc`` on a layout built with the strips comes with the
-next clean run.
+The partition's floorplan stage of commit 5130f99 ran on clean-4's
+synthesized netlist with the step in place: 58 rows covered, its supply
+and macro checks 0 faults. Sign-off's own ``drc`` on a layout built with
+the strips comes with the next clean run.
