@@ -349,6 +349,20 @@ that the top's input budgets count from lies later than the top's own (run
 record "Timing across the partition boundary", section Flat timing of top
 trial-1, for the same effect there). The partition's ECO sign-off
 passed (SIGNOFF PASS, 28 checks; run record "Requantization ECO on the
-signed-off partition", section Clean-4). The top's scan shift, the final
-floorplan checks, the depth test and the top's ECO sign-off were still
-running or queued when this record was written.
+signed-off partition", section Clean-4). The top's scan shift through its
+36 chains: 36 passed, 0 failed. The depth test: 19 cycles from issue to
+the staging word in every partition. The top's final floorplan checks:
+every check passed (utilization 12.3% outside the macros). The
+partition's final floorplan checks failed one item:
+
+::
+
+    CHECK scan chains                  FAIL  8 chains traced, lengths 0:694 1:695 2:694 3:695 4:695 (ends at res_data[4], report 695) 5:694 6:695 7:695
+
+Chain 4's last flop, ``res_data[4]_reg``, drives both the port
+``res_data[4]`` (through ``output361``) and ``scan_out[4]`` (through
+``_86697_``), and the trace stopped at the first port it reached. The
+scan shift simulation of the same netlist passed all 8 chains, chain 4
+with 695 flops. Whether the check or the netlist is at fault was not
+traced; the miss stands as found. The top's ECO sign-off was still running
+when this record was written.
