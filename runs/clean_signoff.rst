@@ -364,5 +364,5 @@ Chain 4's last flop, ``res_data[4]_reg``, drives both the port
 ``_86697_``), and the trace stopped at the first port it reached. The
 scan shift simulation of the same netlist passed all 8 chains, chain 4
 with 695 flops. Whether the check or the netlist is at fault was not
-traced; the miss stands as found. The top's ECO sign-off was still running
-when this record was written.
+traced; the miss stands as found. The top's ECO sign-off failed on drc
+(M4.W.3) and levels (run record of the ECO).

@@ -124,7 +124,20 @@ is 0; which five cells sign-off counts as moved was not read). Slack: setup +2.6
 +9.0 ps at FF; IR 0.25%; DRC 0 judged markers on 42 windows. Its recorded
 figures are the ``piu_part_eco`` rows of ``runs/signoff.csv``.
 
-The top's ECO sign-off (``signoff/piu_eco.toml``) was running when this
-record was written; it reads the pending list of the tree that the run
-started from, which still held the three top rows that clean-4 showed
-fixed, and the M4.W.3 row stays open, so it cannot give SIGNOFF PASS.
+The top's ECO sign-off (``signoff/piu_eco.toml``, with ``--record``):
+
+::
+
+    FAIL  drc          3 of 4 items passed, 1557 s
+            fail rule/M4.W.3: 21 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (109.73, 8.39) in piu, ...
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail piu_part: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL piu_eco (not signed off): 27 passed; failed: drc, levels; not applicable: lock, antenna, rebuilt, faults, record
+
+``frozen`` (the top's netlist, placement, pins and outline against its
+signed-off DEF), ``equiv``, ``slack``, ``clocks``, ``electrical`` and the
+goals (the top's own changed cells: 0) passed. The M4.W.3 markers are those
+of the top's own sign-off, in the partition's grid. Why ``levels`` finds no
+partition run for the ECO partition's GDS, which the partition's ECO
+sign-off judged, was not traced. Its recorded figures are the ``piu_eco``
+rows of ``runs/signoff.csv``.

@@ -13,6 +13,21 @@ piu,setup_slack_ns,0.002844
 piu,synth_cells,19880
 piu,timed_endpoints,23688
 piu,wire_length_um,433642
+piu_eco,bench_cycles_per_4_samples,1404
+piu_eco,cell_area_um2,3971.36
+piu_eco,core_area_um2,115839
+piu_eco,die_area_um2,116382
+piu_eco,eco_top_changed_cells,0
+piu_eco,excepted_endpoints,889
+piu_eco,exceptions,13
+piu_eco,hold_slack_ns,0.008008
+piu_eco,max_delays_ns,10.8889
+piu_eco,period_ns,0.88888
+piu_eco,power_mw,22.1102
+piu_eco,setup_slack_ns,0.002844
+piu_eco,synth_cells,19880
+piu_eco,timed_endpoints,23688
+piu_eco,wire_length_um,433642
 piu_part,bench_cycles_per_4_samples,1404
 piu_part,cell_area_um2,7300.1
 piu_part,core_area_um2,19777.5

@@ -40,8 +40,10 @@ clock stage), gave ([clean-run record](runs/clean_signoff.rst)):
 - The requantization ECO on clean-4's partition changed 208 instances
   (0.37% against the 2% bar) with 0 routing markers, and the partition's
   ECO sign-off is **SIGNOFF PASS** (28 checks, equiv against the patched
-  RTL, frozen pins, outline and placement); the top's ECO sign-off had not
-  finished at this commit and cannot pass while M4.W.3 is open
+  RTL, frozen pins, outline and placement); the top's ECO sign-off passes
+  27 checks (frozen, equiv, slack, clocks) and fails on M4.W.3 and on
+  `levels`, which found no partition run for the ECO partition's GDS (not
+  traced)
   ([ECO run](runs/eco_requant_route.rst), [ECO plan](doc/eco_requant.rst),
   [bench record](runs/eco_requant_bench.rst)).
 
@@ -72,7 +74,7 @@ the [run records](runs/README.rst).
 | Partition 26,000 cells, top 15,000 | 48,165 and 19,880 after synthesis; routed 57,419 and 26,105 | planned sizes corrected | [synthesis](runs/synthesis.rst), clean-2 |
 | Coverage 90% of lines and branches | 100% of counted points at both levels, one exclusion | met | [coverage](runs/coverage.rst) |
 | Mutants 26 of 30 | 28 of 30 and the whole control draw; the two survivors argued equivalent, one proved | met | [mutants](runs/mutants.rst) |
-| ECO (round half to even, saturation at -127) | on clean-4's signed-off partition: 208 instances changed (0.37%, bar 2%), 0 routing markers, requantization setup +190.2 -> +95.3 ps at SS; partition ECO sign-off SIGNOFF PASS (28 checks; 46 added, 62 removed, 100 resized, 5 moved by its count); the top's ECO sign-off had not finished | partition met; top open | [ECO run](runs/eco_requant_route.rst), [plan](doc/eco_requant.rst), [bench](runs/eco_requant_bench.rst) |
+| ECO (round half to even, saturation at -127) | on clean-4's signed-off partition: 208 instances changed (0.37%, bar 2%), 0 routing markers, requantization setup +190.2 -> +95.3 ps at SS; partition ECO sign-off SIGNOFF PASS (28 checks; 46 added, 62 removed, 100 resized, 5 moved by its count); the top's ECO sign-off fails drc (M4.W.3) and levels, 27 checks pass | partition met; top open | [ECO run](runs/eco_requant_route.rst), [plan](doc/eco_requant.rst), [bench](runs/eco_requant_bench.rst) |
 
 ## RTL freeze
 
