@@ -130,3 +130,9 @@ proc place_spare_cells { } {
 # ROUTED-DATABASE ECO
 # Hold endpoints that repair_timing leaves get a BUFx2 at their pin.
 set eco_delay_cell BUFx2_ASAP7_75t_R
+
+# Func setup is repaired here to 5 ps over the limit. Clean-4's partition
+# came out of this stage at +0.9 ps at SS, on the resizer's reading and on
+# sign-off's alike, after repair from -84.8 ps, so a changed route could
+# leave it short.
+set eco_setup_margin 5.0

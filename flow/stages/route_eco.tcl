@@ -128,9 +128,15 @@ foreach net [[ord::get_db_block] getNets] {
 
 # REPAIR
 # Each mode is repaired on the extracted wires, slew only where it misses
-# unless the level keeps a slew margin, setup where it misses or, where the
-# level sets a setup margin, below that margin. The hold margin is the flow's own, and shift-mode hold repair
-# keeps off the nets of func paths near failing, as in global routing.
+# unless the level keeps a slew margin, and setup where it misses. Where the
+# level sets a setup margin, func setup is repaired up to that margin, and
+# func hold repair may not take setup below it: in clean-4's top, hold
+# repair after the setup step took setup from +46.3 to +2.6 ps. Shift, on
+# a 10 ns clock, keeps no margin: the partition's resizer reads its worst
+# shift setup slack at -4.7 ns with no endpoint counted as missing, which
+# has not been traced, and a margin would send repair after it. The hold
+# margin is the flow's own, and shift-mode hold repair keeps off the nets of
+# func paths near failing, as in global routing.
 global_route -start_incremental
 select_mode func
 set protected [func_critical_nets 150]
@@ -142,17 +148,19 @@ foreach mode $modes {
   } elseif { [dict get $state slew] + [dict get $state capacitance] > 0 } {
     repair_design -verbose
   }
-  if { [info exists eco_setup_margin] } {
+  set hold_setup_margin {}
+  if { [info exists eco_setup_margin] && $mode eq "func" } {
     if { [dict get $state setup] < $eco_setup_margin } {
       repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
     }
+    set hold_setup_margin [list -setup_margin $eco_setup_margin]
   } elseif { [dict get $state setup_endpoints] > 0 } {
     repair_timing -setup -repair_tns 100 -verbose
   }
   if { $mode eq "shift" } {
     set_dont_touch $protected
   }
-  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options -verbose
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_setup_margin {*}$hold_repair_options -verbose
   if { $mode eq "shift" } {
     unset_dont_touch $protected
   }
