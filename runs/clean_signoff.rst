@@ -363,6 +363,13 @@ Chain 4's last flop, ``res_data[4]_reg``, drives both the port
 ``res_data[4]`` (through ``output361``) and ``scan_out[4]`` (through
 ``_86697_``), and the trace stopped at the first port it reached. The
 scan shift simulation of the same netlist passed all 8 chains, chain 4
-with 695 flops. Whether the check or the netlist is at fault was not
-traced; the miss stands as found. The top's ECO sign-off failed on drc
+with 695 flops. The fault was the check's: where a chain's last flop also
+drives a functional output, the trace reaches two ports and took the first
+one as the chain's end. ``scripts/check_floorplan.tcl`` now ends a chain
+at its own scan output when that is among the ports reached. Run on
+clean-4's final partition database after the change, outside the clean
+run: every check passed, chain 4 with 695 flops. Run on a copy of that
+database with ``scan_out[4]`` disconnected from its net:
+``scan chains FAIL ... 4:695 (ends at res_data[4], report 695)``. The
+result in the clean run itself stands as found. The top's ECO sign-off failed on drc
 (M4.W.3) and levels (run record of the ECO).

@@ -515,7 +515,11 @@ if { !$stitched } {
         incr length
         set net [[$inst findITerm QN] getNet]
       } elseif { [llength $flops] == 0 && [llength $ports] > 0 } {
-        set end [lindex $ports 0 1]
+        # The last flop may also drive a functional output, as in clean-4's
+        # partition, where chain 4 ended on res_data[4]_reg: the chain ends
+        # where its own scan output is among the ports reached.
+        set port_names [lmap item $ports { lindex $item 1 }]
+        set end [expr { "scan_out\[$chain\]" in $port_names ? "scan_out\[$chain\]" : [lindex $port_names 0] }]
         break
       } else {
         set end "[llength $flops] next flops"

@@ -61,7 +61,7 @@ the [run records](runs/README.rst).
 | Core clock and hold, top | setup +2.8 ps at SS, hold +8.0 ps at FF in both modes (clean-2: -56.2 and -55.6 ps) | met | clean-4 sign-off `slack` |
 | Flat timing across both levels | clean-4: five of six sessions pass (hold +4.3 ps at FF in func); func SS setup -12.6 ps at two top inputs (the partitions' registers 14 to 30 ps after the top's once routed) (clean-2: SS -52.4 ps, FF hold -100.7 ps; top trial-1: SS -8.6 ps, FF hold -12.4 ps inside a partition without route-eco) | missed | `make flat-timing` in clean-4 |
 | Register clock 100 MHz, asynchronous | crossings bounded in the SDC; sign-off `crossings` passes on the partition | met | early sign-off, route-2 |
-| Modes `func` and `shift`, full scan, clock gating | 8 chains in the partition, 4 at the top; shift simulated through every chain of clean-4's final netlists, 8 of 8 in the partition and 36 of 36 at the top; the partition's final floorplan check fails its chain trace (chain 4 traced to `res_data[4]`, not `scan_out[4]`), not yet traced | met by simulation; one check missed | `make check-scan-piu_part`, `check-scan-piu`, `check-final-piu_part` in clean-4 |
+| Modes `func` and `shift`, full scan, clock gating | 8 chains in the partition, 4 at the top; shift simulated through every chain of clean-4's final netlists, 8 of 8 in the partition and 36 of 36 at the top; the partition's final floorplan check failed its chain trace in clean-4 (chain 4 traced to `res_data[4]`, which its last flop also drives); the check was at fault and now passes on clean-4's database, outside the clean run | met by simulation; the trace check waits for the next clean run | `make check-scan-piu_part`, `check-scan-piu`, `check-final-piu_part` in clean-4 |
 | Port budgets 350/320 ps, 4 ns on the register port | in the SDC; port register skew 21.8 ps at the partition (none of 380 over) and 41.7 ps at the top (none of 735 over), against 44.4 | met | clean-4 sign-off `clocks` |
 | Clock slew at most 60 ps at TT | 31.8 ps at the partition, 57.8 ps at the top | met | clean-4 sign-off `clocks` |
 | Outline 5:1, die area 20,100 um2 (partition) and 116,400 um2 (strip) | strip 762.912 x 152.550 um (5.00:1, 116,380 um2); partition die 156.384 x 127.710 um (19,972 um2), core 155.520 x 127.170 um | met | `make floorplan`, trial-2 sign-off `goals` |
