@@ -77,15 +77,22 @@ $(ECO_TOP_BUILD)/6_final.gds: $(ECO_TOP_BUILD)/6_final.def $(ECO_BUILD)/6_final.
 # SIGN-OFF
 # Both configurations are judged from the patched tree, whose bench reads
 # the patched test cases by paths from its own root. The top reads the
-# partition's verdict, so the partition goes first.
+# partition's verdict, so the partition goes first. The build folder is
+# linked into the patched tree and named from there: sign-off records only
+# the inputs that lie under the folder it runs in, and the top's levels
+# check looks in the partition's record for the GDS that it reads. With an
+# absolute build path, clean-4's top ECO run failed levels ("no run of its
+# own has judged this GDS") although the partition's run had passed.
 signoff-eco: signoff-piu_part_eco signoff-piu_eco
 
 signoff-piu_part_eco: $(ECO_BUILD)/6_final.gds $(ECO_SRC)/.eco_key
 	@mkdir -p build/signoff; rm -f build/signoff/piu_part_eco.rc
-	cd $(ECO_SRC) && signoff run $(abspath signoff/piu_part_eco.toml) -D build=$(abspath build) \
+	ln -sfn $(abspath build) $(ECO_SRC)/build
+	cd $(ECO_SRC) && signoff run $(abspath signoff/piu_part_eco.toml) \
 	  --out $(abspath build/signoff/piu_part_eco) $(SIGNOFF_FLAGS); echo $$? > $(abspath build/signoff/piu_part_eco.rc)
 
 signoff-piu_eco: eco signoff-piu_part_eco
 	@mkdir -p build/signoff; rm -f build/signoff/piu_eco.rc
-	cd $(ECO_SRC) && signoff run $(abspath signoff/piu_eco.toml) -D build=$(abspath build) \
+	ln -sfn $(abspath build) $(ECO_SRC)/build
+	cd $(ECO_SRC) && signoff run $(abspath signoff/piu_eco.toml) \
 	  --out $(abspath build/signoff/piu_eco) $(SIGNOFF_FLAGS); echo $$? > $(abspath build/signoff/piu_eco.rc)

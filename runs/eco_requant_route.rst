@@ -137,7 +137,17 @@ The top's ECO sign-off (``signoff/piu_eco.toml``, with ``--record``):
 ``frozen`` (the top's netlist, placement, pins and outline against its
 signed-off DEF), ``equiv``, ``slack``, ``clocks``, ``electrical`` and the
 goals (the top's own changed cells: 0) passed. The M4.W.3 markers are those
-of the top's own sign-off, in the partition's grid. Why ``levels`` finds no
-partition run for the ECO partition's GDS, which the partition's ECO
-sign-off judged, was not traced. Its recorded figures are the ``piu_eco``
-rows of ``runs/signoff.csv``.
+of the top's own sign-off, in the partition's grid. Its recorded figures
+are the ``piu_eco`` rows of ``runs/signoff.csv``.
+
+The ``levels`` failure was traced afterwards. Both ECO runs named the build
+folder by an absolute path (``-D build=`` the build folder) from the
+patched tree, and sign-off lists among a run's inputs only the files under
+the folder that it runs in: the partition's ECO report listed no GDS, so
+the top's run found no partition run that had judged the GDS it reads.
+``eco/physical.mk`` now links the build folder into the patched tree as
+``build`` and both configurations name it so. On clean-4's build, the
+partition's ECO sign-off run again that way (``-j 4``): SIGNOFF PASS
+piu_part_eco, 29 passed, with ``build/piu_part_eco/6_final.gds`` among
+its inputs; the top's ``levels`` check alone then (``--only levels``):
+PASS, 1 of 1. The top's full ECO sign-off was not run again.

@@ -3,11 +3,14 @@ design = "design.json"
 
 # The top with the partition after the requantization ECO. It is judged
 # from the patched tree (build/eco/src), whose RTL, bench and test cases it
-# needs, and build names the flow's build folder from there
-# (-D build=FOLDER). The top's database is a copy of the signed-off one,
-# and its GDS is streamed again with the new partition.
+# needs. The make target links the flow's build folder into that tree as
+# build, so that sign-off records the build files among its inputs and the
+# levels check finds the partition's GDS in the partition's record; a path
+# out of the tree (../..) is read but not recorded. The top's database is a
+# copy of the signed-off one, and its GDS is streamed again with the new
+# partition.
 [vars]
-build = "../.."
+build = "build"
 
 [files]
 synth = "$build/piu/1_synth.v"

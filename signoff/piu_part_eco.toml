@@ -2,10 +2,12 @@ include = "signoff/piu_part.limits.toml"
 design = "designs/piu_part.json"
 
 # The requantization ECO on the signed-off partition. It is judged from the
-# patched tree (build/eco/src), whose RTL, bench and test cases it needs,
-# and build names the flow's build folder from there (-D build=FOLDER).
+# patched tree (build/eco/src), whose RTL, bench and test cases it needs.
+# The make target links the flow's build folder into that tree as build,
+# so that sign-off records the build files among its inputs, as the top's
+# levels check needs.
 [vars]
-build = "../.."
+build = "build"
 
 [files]
 synth = "$build/piu_part_eco/1_synth.v"
