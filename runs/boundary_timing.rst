@@ -348,6 +348,75 @@ sessions' reports:
   stopped) but moved the SS mean later, and was not
   taken into the flow.
 
+Post-route balance
+------------------
+
+Clean-4's flat timing missed setup at SS by 12.59 ps at ``in_data[10]``
+and ``in_side[39]`` into the ingress skid registers, where the top's own
+sign-off read +2.8 ps (run record "Clean sign-off runs", section
+Clean-4). A probe session of the flow's procedures on clean-4's final top
+with its extracted wires (one corner a session) read the partition clock
+pins against their target, the top's mean register arrival less the
+partition latency of that corner's view:
+
+::
+
+    corner  u_part0  u_part1  u_part2  u_part3   top mean   partition latency
+    ss        +21.9    +21.6    +10.9     +6.6      635.1       298.4
+    tt         +7.2     +7.1     -1.4     -5.0      490.8       212.3
+    ff         -2.8     -2.9    -10.0    -13.3      414.3       162.3
+
+The clock stage had left them at +3.1 to +6.9 ps at SS and -9.6 to
+-12.6 ps at FF on placement estimates. Three causes are read from these
+figures. Routing slowed the whole branch by about 10 ps at SS and 4 ps
+at FF. The west arm (u_part0 and u_part1) ends 11 to 15 ps after the
+east at SS, as in top trial-1. And the two sides scale differently: the
+partition's latency grows 1.84 times from FF to SS (its tree is RVT),
+the top's registers' arrival 1.53 times (SLVT tree), so a balance that
+nulls one corner leaves the other off. The two balance cells of the
+clock stage (BUFx4 in RVT and SLVT, 1.85 and 1.65 times from FF to SS
+in the library at mid load and slew) are too alike to null both corners
+with a few cells. A flat session puts most registers in the partitions
+(4 x 5,557 against 4,944 of the top's), so its mean follows them, and
+the top's input budgets start that much later at SS.
+
+The fix is a balance on the extracted wires, in the top's route-eco
+stage ahead of repair (``trim_partition_clocks`` in
+``flow/piu/clock.tcl``). It changes cells in place, so that every net
+keeps its extracted parasitics while it is measured: the delay chain
+ahead of the top's tree root takes any of BUFx2 and BUFx4 in RVT, LVT
+and SLVT (BUFx2 in RVT is 1.91 times slower at SS than at FF), and the
+branch buffers of the trunk, arms and legs keep their BUFx16f drive and
+change only their threshold voltage. Each kind of change is measured on
+one cell of its group at SS, TT and FF; changes are chosen one at a
+time on the measured steps while they lower the sum of squared offsets
+over the four pins and three corners; the result is measured again and
+kept only if it is nearer. Rounds repeat while each takes off more than
+a tenth of what is left.
+
+Run on clean-4's routed top (``5_2_route.odb`` with its extracted
+SPEF, the route-eco stage's own input; probe session, 4 threads,
+1,033 s for three rounds):
+
+::
+
+    corner  before (u_part0..3)          after round 1               after round 2
+    ss      +22.2 +22.0 +11.2  +7.0      +4.3 +4.1 +5.8 +5.0         +0.6 +0.3 +2.0 +1.2
+    tt       +7.6  +7.5  -1.0  -4.7      +3.5 +3.4 +2.3 +0.7         +1.4 +1.3 +0.2 -1.4
+    ff       -2.5  -2.6  -9.7 -13.0      +2.0 +1.9 -1.2 -3.4         +1.1 +1.1 -2.1 -4.2
+    sum of squares   1,564 ps2           143 ps2                     36 ps2
+
+Round 1 changed eight cells: chain cells 1, 3, 4, 5 and 6 from BUFx4 in
+SLVT to BUFx4 in RVT, BUFx2 in RVT (three) and BUFx2 in LVT; east arm
+buffers 1 and 2 to RVT and LVT; leg 3's buffer to LVT. Round 2 changed
+chain cell 7 to LVT, and round 3 found nothing. Round 1's measured
+result stood about 4 ps from its prediction at SS, since the steps of
+cells in one chain do not add exactly; round 2, measured from there,
+met its prediction. The routed top with these changes was not taken
+through the rest of the stage in the probe: the clean run after this
+change is the first to route them, extract them again and time them
+flat.
+
 Not run or not checked
 ----------------------
 

@@ -1069,3 +1069,201 @@ proc build_clock_tree { } {
   balance_partition_clocks
   retap_port_registers
 }
+
+# POST-ROUTE BALANCE
+# The clock stage balances the partition pins on placement estimates. On
+# clean-4's routed top, read with its extracted wires, the pins stood
+# +21.9, +21.6, +10.9 and +6.6 ps from their target at SS, +7.2 to -5.0 at
+# TT and -2.8 to -13.3 at FF: routing slowed the branch, its west arm
+# carries about half as much wire capacitance again as the east, and the
+# partition's RVT tree scales more from FF to SS than the top's SLVT tree.
+# Flat timing then put the partitions' registers after the top's at SS, and
+# the top's input budgets, which count from the mean of all registers,
+# missed setup by 12.6 ps where the top's own run had +2.8 ps.
+#
+# The route-eco stage therefore trims the balance on the extracted wires by
+# changing cells in place, so that every net keeps its extracted
+# parasitics while it is measured: the delay chain ahead of the top's tree
+# root (a slower cell there moves every pin earlier against the top's
+# registers) and the branch buffers of the trunk, the two arms and the four
+# legs. The chain's cells drive one short net each and take any drive
+# strength; the branch drives long wires and keeps its drive, changing only
+# the threshold voltage. Each kind of change is measured once on one cell of
+# its group, at SS, TT and FF, the changes are then chosen one at a time on
+# those measured steps while they lower the sum of squared offsets, and the
+# result is measured again and kept only if it is nearer than the start.
+# The stage reroutes the nets of every changed cell.
+set trim_corners {ss tt ff}
+set trim_chain_masters {
+  BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+  BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL
+}
+set trim_branch_masters {BUFx16f_ASAP7_75t_R BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_SL}
+
+proc trim_groups { } {
+  set groups [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [string match clock_root_delay_* $name] } {
+      dict lappend groups chain $inst
+    } elseif { $name eq "partition_clock_root" || [string match partition_clock_trunk_* $name] } {
+      dict lappend groups trunk $inst
+    } elseif { [regexp {^partition_clock_(west|east|leg[0-3])_[0-9]+$} $name -> group] } {
+      dict lappend groups $group $inst
+    }
+  }
+  return $groups
+}
+
+# Offsets of the four pins from their target, corner by corner in
+# trim_corners, pins in name order: one flat list.
+proc trim_offsets { latencies } {
+  global trim_corners
+  set offsets {}
+  foreach corner $trim_corners {
+    set target [expr { [mean_clock_arrival clk $corner] - [dict get $latencies $corner] }]
+    set arrivals [partition_pin_arrivals $corner]
+    foreach name [lsort [dict keys $arrivals]] {
+      lappend offsets [expr { [dict get $arrivals $name] - $target }]
+    }
+  }
+  return $offsets
+}
+
+proc format_trim_offsets { offsets } {
+  global trim_corners
+  set text {}
+  foreach corner $trim_corners {
+    set values [lrange $offsets 0 3]
+    set offsets [lrange $offsets 4 end]
+    lappend text "$corner [join [lmap value $values { format %+.1f $value }] { }]"
+  }
+  return [join $text {; }]
+}
+
+proc trim_swap { inst master } {
+  replace_cell [get_cells [$inst getName]] $master
+}
+
+# One round: each kind of change measured from the present cells, changes
+# chosen on those steps, the result measured and kept if nearer.
+# Returns the offsets after the round.
+proc trim_round { groups latencies start round } {
+  global trim_chain_masters trim_branch_masters
+  set start_cost [offset_cost $start]
+
+  # One step for each group, present master and new master: {group from to step}
+  set moves {}
+  dict for {group insts} $groups {
+    set targets [expr { $group eq "chain" ? $trim_chain_masters : $trim_branch_masters }]
+    set froms [lsort -unique [lmap inst $insts { [$inst getMaster] getName }]]
+    foreach from $froms {
+      foreach candidate $insts {
+        if { [[$candidate getMaster] getName] eq $from } {
+          set inst $candidate
+          break
+        }
+      }
+      foreach to $targets {
+        if { $to eq $from } {
+          continue
+        }
+        trim_swap $inst $to
+        set step [lmap new [trim_offsets $latencies] old $start { expr { $new - $old } }]
+        trim_swap $inst $from
+        lappend moves [list $group $from $to $step]
+      }
+    }
+  }
+
+  # Changes chosen on the measured steps, each cell changed once at most
+  set free [dict create]
+  dict for {group insts} $groups {
+    foreach inst $insts {
+      dict lappend free [list $group [[$inst getMaster] getName]] $inst
+    }
+  }
+  set predicted $start
+  set plan {}
+  for { set count 0 } { $count < 24 } { incr count } {
+    set best {}
+    set best_cost [expr { [offset_cost $predicted] - 1.0 }]
+    foreach move $moves {
+      lassign $move group from to step
+      if { [llength [dict get $free [list $group $from]]] == 0 } {
+        continue
+      }
+      set cost [offset_cost [lmap offset $predicted change $step { expr { $offset + $change } }]]
+      if { $cost < $best_cost } {
+        set best $move
+        set best_cost $cost
+      }
+    }
+    if { $best == {} } {
+      break
+    }
+    lassign $best group from to step
+    set cells [dict get $free [list $group $from]]
+    lappend plan [list [lindex $cells 0] $from $to]
+    dict set free [list $group $from] [lrange $cells 1 end]
+    set predicted [lmap offset $predicted change $step { expr { $offset + $change } }]
+  }
+  if { $plan == {} } {
+    puts "post-route balance, round $round: no change brings the pins nearer their target"
+    return $start
+  }
+  foreach item $plan {
+    lassign $item inst from to
+    trim_swap $inst $to
+  }
+  set result [trim_offsets $latencies]
+  set result_cost [offset_cost $result]
+  puts [format "post-route balance, round %d: %d cells changed, predicted %s (%.0f ps2), measured %s (%.0f ps2)" \
+    $round [llength $plan] [format_trim_offsets $predicted] [offset_cost $predicted] \
+    [format_trim_offsets $result] $result_cost]
+  if { $result_cost >= $start_cost } {
+    foreach item $plan {
+      lassign $item inst from to
+      trim_swap $inst $from
+    }
+    puts "post-route balance, round $round: every change taken back, the pins were nearer their target without them"
+    return $start
+  }
+  foreach item $plan {
+    lassign $item inst from to
+    puts "post-route balance, round $round: [$inst getName] $from -> $to"
+  }
+  incr ::trim_changed [llength $plan]
+  return $result
+}
+
+# Rounds repeat while a round takes off more than a tenth of what is left.
+proc trim_partition_clocks { } {
+  global trim_corners
+  set latencies [dict create]
+  foreach corner $trim_corners {
+    dict set latencies $corner [partition_latency $corner]
+  }
+  set groups [trim_groups]
+  foreach group {chain trunk west east leg0 leg1 leg2 leg3} {
+    if { ![dict exists $groups $group] } {
+      flow_fail "post-route balance: no cell of the branch's $group found"
+    }
+  }
+  set ::trim_changed 0
+  set offsets [trim_offsets $latencies]
+  set summary [list [format "partition clock pins from their target before the post-route balance: %s (%.0f ps2)" \
+    [format_trim_offsets $offsets] [offset_cost $offsets]]]
+  puts "post-route balance: [lindex $summary 0]"
+  for { set round 1 } { $round <= 3 } { incr round } {
+    set before [offset_cost $offsets]
+    set offsets [trim_round $groups $latencies $offsets $round]
+    if { [offset_cost $offsets] > 0.9 * $before } {
+      break
+    }
+  }
+  lappend summary [format "partition clock pins from their target after it, %d cell changes: %s (%.0f ps2)" \
+    $::trim_changed [format_trim_offsets $offsets] [offset_cost $offsets]]
+  puts "post-route balance: [lindex $summary 1]"
+  return $summary
+}

@@ -139,6 +139,13 @@ foreach net [[ord::get_db_block] getNets] {
 # func paths near failing, as in global routing.
 global_route -start_incremental
 select_mode func
+
+# A level that balances clocks on the extracted wires (the top's partition
+# branch) does so ahead of repair, which then sees the new arrivals.
+set clock_balance {}
+if { [info procs trim_partition_clocks] ne "" } {
+  set clock_balance [trim_partition_clocks]
+}
 set protected [func_critical_nets 150]
 foreach mode $modes {
   select_mode $mode
@@ -303,6 +310,9 @@ report_to_file $reports_dir/route_eco.rpt {
   puts ""
   puts [format "cells added %d (%d delay cells), resized %d, removed %d; nets rerouted %d (%d after a pin without access), %d left without wires; routing markers %d; timing misses left %d" \
     $added $delay_count $resized $removed [dict size $touched] $access_retries $unrouted $markers $misses]
+  foreach line $clock_balance {
+    puts $line
+  }
 }
 
 if { $unrouted > 0 } {

@@ -123,7 +123,11 @@ database under `build/<level>/` and reruns only when the content of its
 inputs changes. The `route-eco` stage extracts the routed design, repairs
 what still misses in either mode (the repairs of `flow/<level>/eco.tcl`),
 moves only new and resized cells, and reroutes only their nets; its report
-`route_eco.rpt` gives the timing before and after.
+`route_eco.rpt` gives the timing before and after. At the top it first
+balances the partition clock pins against the top's registers at SS, TT
+and FF on the extracted wires, by changing cells of the delay chain and of
+the partition branch in place (section Post-route balance of the
+[boundary timing record](runs/boundary_timing.rst)).
 The partition's abstract (LEF, and Liberty for SS, TT and FF, each written
 in a session of its own) comes from its final database.
 
