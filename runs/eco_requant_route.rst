@@ -119,8 +119,13 @@ same netlist and the same spare cells. The partition's ECO sign-off
 ``frozen`` found 0 changes of pins, pin order, outline and placement
 outside the listed exceptions; the goals read die 19,972 um2 (at most
 20,100) and ``eco_changed_cells_pct`` 0.374 (at most 2), counting 46 added,
-62 removed, 100 resized and 5 moved (the script's own count of moved cells
-is 0; which five cells sign-off counts as moved was not read). Slack: setup +2.6 ps at SS, hold
+62 removed, 100 resized and 5 moved. The script counts as moved only
+cells that kept their master, and found 0. Comparing the two final
+databases afterwards (an odb session over every instance of both) found
+five cells at a new place, all five resized by the ECO and moved by the
+legalizer: ``spare_14_0``, ``u_requant/_287_``, ``_320_``, ``_322_`` and
+``_529_``, each by 54 to 162 nm along its row. Sign-off counts them as
+moved as well as resized. Slack: setup +2.6 ps at SS, hold
 +9.0 ps at FF; IR 0.25%; DRC 0 judged markers on 42 windows. Its recorded
 figures are the ``piu_part_eco`` rows of ``runs/signoff.csv``.
 
