@@ -8,23 +8,44 @@ partition ``piu_part`` (all R0) and the top's own logic and output SRAMs.
 These notes give what chip integration needs to place, connect, clock,
 power and test a copy.
 
-The design is not signed off yet. Every figure below comes from the clean
-run clean-2 (commit ea663a5, see the clean-run record) or from checks run
-on clean-2's databases, and each names its run. They stand until the
-release run's figures replace them. The hand-off views are built from the
-signed-off databases by::
+The design is not signed off. In clean-4 the partition passed its
+sign-off (SIGNOFF PASS, 27 checks), and so did the same partition after
+the requantization ECO (29 checks). The top is not signed off. Its
+sign-off failed on one fault of the design, the ``drc`` rule M4.W.3 with
+21 markers, all inside ``u_part0``'s footprint at the metadata SRAM grid's
+vias (run record "Power grid and static IR drop", section M4.W.3). Its
+``clocks`` and ``electrical`` checks failed only on three pending rows
+under which nothing failed any more. The top's ECO sign-off failed on the
+same markers and on ``levels``, which found no partition run for the ECO
+partition's GDS until the build folder was named from inside the patched
+tree (run record "Requantization ECO on the signed-off partition",
+section Clean-4).
 
-    make -f Makefile -f flow/handoff.mk handoff
-
-The variables ``HANDOFF_PART_DIR`` (default ``build/piu_part_eco``, the
-partition after the requantization ECO), ``HANDOFF_TOP_DIR`` (default
-``build/piu``) and ``HANDOFF_DIR`` (default ``build/handoff``) name the
-source builds and the output folder. The top's GDS is taken from where the
-handed partition was merged into it: from the top's own build when the
-partition is the one beside it, and from the ECO's folder otherwise.
+Every figure below comes from the clean run clean-4 (commit 1ac54b5, run
+record "Sign-off from a clean checkout", section Clean-4), from the own
+checks run on its databases, or from the hand-off built from them, and each
+names its source. They stand until the release run's figures replace them.
+``scripts/integration_figures.py BUILD HANDOFF`` prints them from a build
+folder and its hand-off folder, and stops on any file or field that is
+missing.
 
 Hand-off views
 --------------
+
+The views are built from the final databases, without rebuilding any
+stage, by::
+
+    make handoff
+
+``HANDOFF_PART_DIR`` (default ``build/piu_part_eco``, the partition after
+the requantization ECO), ``HANDOFF_TOP_DIR`` (default ``build/piu``) and
+``HANDOFF_DIR`` (default ``build/handoff``) name the source builds and the
+output folder. The ECO leaves the top's netlist unchanged, so the top's
+netlist, parasitics and abstract come from the top's own build. Its GDS is
+taken from where the handed partition was merged into it: from the top's
+own build when the partition is the one beside it, and from the ECO's
+folder otherwise. The hand-off of clean-4 took its partition from
+``build/piu_part_eco`` and its top GDS from ``build/piu_part_eco/piu``.
 
 ======================================  ========================================
 File                                    Content
@@ -45,8 +66,8 @@ File                                    Content
 
 The folder ``piu/`` holds the strip's files and ``piu_part/`` the
 partition's under the same names, and ``CONTENTS.txt`` gives the size and
-sha256 of every file. The platform has one set of extraction rules, so the three SPEF files hold
-the same extraction under each corner's name.
+sha256 of every file. The platform has one set of extraction rules, so the
+three SPEF files hold the same extraction under each corner's name.
 
 The project's SDC computes its port budgets from the mean clock arrival at
 the block's registers, using a procedure of the sign-off installation. The
@@ -54,25 +75,29 @@ hand-off SDC is written by OpenSTA from the final database with the three
 corners' parasitics loaded, so each budget is a plain ``set_input_delay`` or
 ``set_output_delay`` with the register nearest the mean as its reference pin
 (``-reference_pin``). That register is chosen anew for every build and is
-named in the file. Note that with all three corners loaded the choice can
-differ from that of a session with fewer corners, so figures from the
+named in the file. In the hand-off of clean-4, ``piu_func.sdc`` counts the
+``clk`` budgets from ``part2_row_data[159]_reg/CLK`` and the ``reg_clk``
+budgets from ``transfer_scale[5]_reg/CLK``. Note that with all three
+corners loaded the choice can differ from that of a session with fewer
+corners, and sign-off extracts its own parasitics, so figures from the
 hand-off SDC can differ slightly from sign-off's (partition setup at SS
--41.16 ps in the hand-off of clean-2, -41.6 ps in clean-2's sign-off).
++0.901 ps in the hand-off of clean-4, +2.6 ps in the ECO partition's
+sign-off).
 
 The target reads each written SDC back in a plain ``sta`` session with only
 the hand-off netlist, SPEF and views, and fails unless it gives the same
 worst and total slack at every corner, the same count of unconstrained
 endpoints, and the same worst slack at every endpoint of a port path as the
-project SDC on the database. In the hand-off of clean-2 all four files
+project SDC on the database. In the hand-off of clean-4 all four files
 matched to 0.000 ps:
 
 =========  ======  ======================  ===================  ==============
 Level      Mode    Setup WNS, SS (ps)      Hold WNS, FF (ps)    Port endpoints
 =========  ======  ======================  ===================  ==============
-piu        func    -56.215                 -55.626              5,538
-piu        shift   +4,980.118              -25.873              1,806
-piu_part   func    -41.157                 -13.907              2,304
-piu_part   shift   +5,535.239              -2.240               2,232
+piu        func    +2.558                  +8.008               5,538
+piu        shift   +5,057.607              +10.037              1,818
+piu_part   func    +0.901                  +9.019               2,304
+piu_part   shift   +5,598.898              +10.127              2,232
 =========  ======  ======================  ===================  ==============
 
 The port endpoints are counted once for each corner, check and direction.
@@ -81,27 +106,33 @@ Outline and layers
 ------------------
 
 ===========================  ===========================================
-Item                         Value (clean-2)
+Item                         Value
 ===========================  ===========================================
 Die                          762.912 x 152.550 um, 5.00:1, origin at the
                              south-west corner
-Signal routing inside        M2 to M7
+Partitions                   156.384 x 127.710 um each, R0, origins at
+                             x = 0.432, 165.024, 441.504 and 606.096 um,
+                             all at y = 7.290 um
+Signal routing inside        M2 to M7 (M7 carries 51.5 um in all)
 Supply mesh inside           M8 and M9, with the M9 straps as supply pins
 Obstruction in the LEF       M1 to M9, x = 0 to 762.480 um, full height
-Signal pins                  M5 on the north and south edges, M4 and M6 on
-                             the west edge, each 0.024 um wide and 0.084 um
-                             deep, at least two tracks apart
+Signal pins                  M5 on the north and south edges (0.024 um
+                             wide, 0.084 um deep), M4 (0.024 um wide,
+                             0.084 um deep) and M6 (0.032 um wide,
+                             0.069 um deep) on the west edge
 ===========================  ===========================================
 
-The east edge carries no pin. Chip routing must not cross the strip on
-any layer, because the abstract blocks all nine.
+The die and the routing layers are from clean-4's top sign-off (figures
+``die_*`` and ``wire_length_M*``), the partition origins from its final DEF,
+and the obstruction and pin shapes from the hand-off's ``piu.lef``. The
+east edge carries no pin. Chip routing must not cross the strip on any
+layer, because the abstract blocks all nine.
 
 Pins
 ----
 
 Positions are the pin centres along the edge, in um from the south-west
-corner, from the final database of clean-2 (``piu_pins.txt`` of the
-hand-off of clean-2).
+corner, from ``piu_pins.txt`` of the hand-off of clean-4.
 
 ==============  ===  =======  ======  ======  =====================
 Port            Dir  Bits     Edge    Layer   Position (um)
@@ -120,14 +151,14 @@ Port            Dir  Bits     Edge    Layer   Position (um)
 ``scan_mode``   in   1        south   M5      x = 392.604
 ``scan_in``     in   35:32    south   M5      x = 392.700 to 393.276
 ``scan_out``    out  35:32    south   M5      x = 392.796 to 393.372
-``scan_in``     in   7:0      south   M5      x = 83.772 to 84.444
-``scan_out``    out  7:0      south   M5      x = 84.540 to 85.212
-``scan_in``     in   15:8     south   M5      x = 253.116 to 253.788
-``scan_out``    out  15:8     south   M5      x = 253.884 to 254.556
-``scan_in``     in   23:16    south   M5      x = 513.852 to 514.524
-``scan_out``    out  23:16    south   M5      x = 514.620 to 515.292
-``scan_in``     in   31:24    south   M5      x = 683.196 to 683.868
-``scan_out``    out  31:24    south   M5      x = 683.964 to 684.636
+``scan_in``     in   7:0      south   M5      x = 82.140 to 82.812
+``scan_out``    out  7:0      south   M5      x = 82.908 to 83.580
+``scan_in``     in   15:8     south   M5      x = 245.244 to 245.916
+``scan_out``    out  15:8     south   M5      x = 246.012 to 246.684
+``scan_in``     in   23:16    south   M5      x = 521.724 to 522.396
+``scan_out``    out  23:16    south   M5      x = 522.492 to 523.164
+``scan_in``     in   31:24    south   M5      x = 687.804 to 688.476
+``scan_out``    out  31:24    south   M5      x = 688.572 to 689.244
 ``reg_rst_n``   in   1        west    M6      y = 0.976
 ``reg_req``     in   1        west    M6      y = 1.104
 ``reg_rdata``   out  31:0     west    M6      y = 5.200 to 2.128
@@ -190,35 +221,62 @@ Clock        Pin        ``func``    ``shift``   Domain
 
 ``reg_clk`` is asynchronous to ``clk``. Each partition builds its own tree
 and the top's tree delivers the clock to the four partition pins one
-partition latency ahead of its own registers.
+partition latency ahead of its own registers. That latency, the mean
+arrival at the partition's registers in the partition's own view with the
+clock port undriven, was 298.4, 212.3 and 162.3 ps at SS, TT and FF for
+clean-4's partition after the ECO.
 
 The SDC sets no source latency. The strip expects its ``clk`` and
 ``reg_clk`` pins to be balanced as sinks whose insertion delay is the mean
-arrival at its registers, midway between early and late, because that
-point is the reference of every port budget. The table gives it for each
-corner, with the SDC's driver on the clock pins, from flat timing of
-clean-2 (``make flat-timing``, one session for each corner, 5% derate).
+arrival at the top's registers, midway between early and late, because that
+point is the reference of every port budget. The table gives the mean for
+each group of registers at each corner, with the SDC's driver on the clock
+pins, from flat timing of clean-4 (``make flat-timing``, one session for
+each corner, 5% derate, SRAM clock pins left out). The partitions in that
+run are the ones before the ECO. The ECO added no flip-flop, and its
+sign-off puts the partition's mean arrival within 0.01 ps of the earlier
+one at every corner.
 
 ===========================  ==========  ==========  ==========
 Mean insertion delay (ps)    SS          TT          FF
 ===========================  ==========  ==========  ==========
-``clk``, top registers       675.2       506.8       415.0
-``clk``, part0 registers     600.5       453.5       369.9
-``clk``, part1 registers     600.0       453.0       369.5
-``clk``, part2 registers     566.0       421.9       340.5
-``clk``, part3 registers     571.4       426.8       344.9
-``reg_clk``, registers       183.0       134.7       110.4
+``clk``, top registers       635.1       490.9       414.3
+``clk``, part0 registers     660.3       500.3       413.1
+``clk``, part1 registers     660.0       500.1       413.0
+``clk``, part2 registers     649.4       491.7       406.0
+``clk``, part3 registers     645.0       488.1       402.7
+``reg_clk``, registers       212.4       157.2       129.4
 ===========================  ==========  ==========  ==========
 
-The budgets count from the top registers' figure. Note that on clean-2 the
-partitions' registers see the edge 75 to 109 ps before the top's at SS,
-where the implementation plan balances each partition pin to within 30 ps
-of its target, so the partition clock balance is still open.
+The top's own sign-off of clean-4 gives the same means for the top's
+registers (635.1, 490.8 and 414.3 ps for ``clk``, 212.4, 157.2 and
+129.5 ps for ``reg_clk``). The earliest and latest register of the strip
+see ``clk`` at 528.1 and 772.9 ps at SS, 403.8 and 580.5 ps at TT and
+337.1 and 489.8 ps at FF, and ``reg_clk`` at 187.8 to 238.6, 137.8 to
+178.4 and 112.4 to 148.2 ps.
 
-The strip's own Liberty views give the clock tree path from ``clk`` as 228.2 to 818.6 ps at SS, 181.0 to 636.5 ps at TT and
-156.6 to 538.6 ps at FF (rising edge, earliest to latest sink), and from
-``reg_clk`` as 98.1 to 123.2, 81.1 to 101.3 and 72.7 to 93.1 ps (the
-hand-off of clean-2, no driver on the clock pins).
+On clean-4 the partitions' registers see the edge 14 to 30 ps after the
+top's at SS (late means), and between 12.5 ps before and 0.2 ps after them
+at FF. A flat session counts the strip's input budgets from the mean of
+all registers, most of which are in the partitions, so at SS they start
+later than in the top's own run and the ingress inputs lose that much
+setup (see Partition budgets).
+
+The top's Liberty views do not give the strip's insertion delay on
+``clk``. ``write_timing_model`` writes the earliest and latest arrival at
+the strip's registers without the 5% derates, and where the latest
+register lies in a partition it writes only the arrival at the partition's
+clock pin. In the hand-off of clean-4 that happens at SS and TT, so the
+``clk`` arcs read 539.2 (min) and 345.4 ps (max) at SS and 413.8 and
+277.9 ps at TT, each maximum short of the partition's own 367.2 and
+259.6 ps. At FF they read 346.7 and 457.0 ps, both at top registers. A
+session on the same database (``report_clock_latency
+-include_internal_latency``, SS) reads 512.2 ps to the earliest register
+and 729.9 ps to the latest, which is 362.7 ps to ``u_part0/clk`` and
+367.2 ps inside the partition. The ``reg_clk`` arcs (127.9 to 155.3,
+104.9 to 128.4 and 93.3 to 114.8 ps) reach the top's own registers only
+and are complete. A chip tree balanced on the ``clk`` arcs would be off
+by about a partition latency at SS and TT, so the mean above must be used.
 
 Resets
 ------
@@ -241,6 +299,9 @@ two resets can be asserted alone or together. In test mode
 Supplies and IR drop
 --------------------
 
+The supply pins are from ``piu_pins.txt`` and ``piu_part_pins.txt`` of the
+hand-off of clean-4.
+
 .. list-table::
    :header-rows: 1
 
@@ -253,20 +314,20 @@ Supplies and IR drop
    * - piu
      - VDD
      - M9
-     - 70, vertical, full height, first at x = 5.632
+     - 70, vertical, y = 0.261 to 152.289, first at x = 6.232
      - 1.6
      - 10.8
    * - piu
      - VSS
      - M9
-     - 71, vertical, full height, first at x = 3.632
+     - 71, vertical, y = 0.261 to 152.289, first at x = 3.632
      - 1.6
      - 10.8
    * - piu_part
      - VDD, VSS
      - M6
-     - 24 each, horizontal, full width, first at y = 1.023 (VDD) and
-       0.639 (VSS)
+     - 24 each, horizontal, x = 0.432 to 155.952, first at y = 1.023 (VDD)
+       and 0.639 (VSS)
      - 0.288
      - 5.4
 
@@ -284,23 +345,32 @@ top's own cells.
      - Power at TT (mW)
      - Current at 0.7 V (mA)
      - IR share
-     - IR drop on clean-2
-   * - one partition
-     - 35.07
-     - 50.1
+     - IR drop on clean-4
+   * - one partition, after the ECO
+     - 35.25
+     - 50.4
      - 1%
-     - 1.45% VDD, 1.40% VSS
+     - 0.254% VDD, 0.252% VSS
    * - strip, with its four partitions and the output SRAMs
-     - 162.2
-     - 231.7
+     - 163.08
+     - 233.0
      - 2%
-     - 23.6% VDD, 12.7% VSS
+     - 0.791% VDD, 0.594% VSS
 
-Power and IR drop are from clean-2's sign-off at the sign-off workload. The
-strip's figure holds 140.3 mW of the four partitions, 14.3 mW of the two
-output SRAMs (the specification's 4.0 mW each added to the view's own
-power) and 7.6 mW of the top's own cells. Both levels miss their IR share on
-clean-2, the top by far, at rows beside part1 in the north and south bands.
+The partition's figures are from its ECO sign-off, whose worst drop
+(1.78 mV) lies at a metadata SRAM. The strip's are from the top's own
+sign-off of clean-4, at the sign-off workload, which counts each partition
+at the 35.24 mW of the partition's run before the ECO. Its 163.08 mW hold
+140.97 mW of the four partitions, 14.33 mW of the two output SRAMs (the
+specification's 4.0 mW each added to the view's own power) and 7.78 mW of
+the top's own cells. Its worst drop on VDD (5.54 mV) lies over ``u_part2``
+and on VSS (4.16 mV) over ``u_part1``. Added, the two levels' worst drops
+come to 1.05% of the 3%.
+
+The top's ECO sign-off read 22.11 mW and 0.47%, because it counted no
+power for the partitions while its ``levels`` check found no partition
+run, so the strip with the ECO partitions has no IR figure of its own. The
+ECO changed the partition's power by 0.01 mW.
 
 Partition budgets
 -----------------
@@ -316,20 +386,36 @@ derived in the implementation plan, section Port budgets of the partition:
 * The inside path (port buffer, wire, scan flop setup or clock-to-output,
   up to 30 ps of skew at the port registers) needs about 100 to 140 ps at
   SS, and the outside path (band register clock-to-output, wire and buffer,
-  skew between the levels) about 130 to 180 ps.
+  up to 40 ps of skew between the levels) about 130 to 180 ps.
 * The outside gets 500 ps each way, which leaves 362 ps inside, about twice
   what either side needs.
-* In ``shift`` every port has 4 ns each way.
+* A band register's clock-to-output is at least 28 ps at FF and may see the
+  edge 40 ps before the partition's mean, so an input changes no sooner
+  than -12 ps, the minimum input delay.
+* A band register needs its input held for up to 7 ps at FF, so an output
+  holds for 40 + 7 ps, a minimum output delay of -47 ps.
+* In ``shift`` the maximum is 4 ns each way and the minimums are the same.
 
-The minimum delays follow from the skew allowed between the top's band
-registers and the partition's mean edge and from the band register's
-clock-to-output (28 ps) and hold time (7 ps) at FF. They are held in the
-partition's SDC, and ``piu_part_func.sdc`` of the hand-off holds them as
-written. The set is checked in the partition's own sign-off and, across
-both levels, by flat timing. On clean-2 the partition's sign-off measured
-47.5 ps of port register skew against a bar of 44.4 ps (6 of 380 registers
-over), and flat timing missed hold by 100.7 ps at FF (483 endpoints), so
-the set does not yet hold.
+The partition's SDC holds these figures, and ``piu_part_func.sdc`` of the
+hand-off holds them as written. The set is checked in the partition's own
+sign-off and, across both levels, by flat timing. On clean-4 they held:
+
+* The ECO partition's sign-off measured 21.8 ps of port register skew at
+  SS, at a row buffer's write data register, and none of 380 port
+  registers beyond the 44.4 ps bar.
+* Flat timing of clean-4 timed the paths across the boundary in ``func``
+  with +172.2 ps of setup at SS at worst (out of the partitions) and
+  +9.3 ps of hold at FF (into the partitions).
+* In the same sessions the partitions' mean arrivals lay between 12.5 ps
+  before and 30.0 ps after the top's, inside the 40 ps that the budgets
+  allow between the levels.
+
+Flat timing of clean-4 passed five of its six sessions and missed setup in
+``func`` at SS by 12.59 ps at two strip inputs (``in_data[10]`` and
+``in_side[39]`` into the ingress skid registers), where the top's own
+sign-off reads +2.8 ps. That miss is on the strip's ingress budget, not on
+a partition's, and comes from the later mean described under Clocks. Flat
+timing was not run with the ECO partition.
 
 Scan and test mode
 ------------------
@@ -353,9 +439,11 @@ Partition ``p`` holds chains ``8p`` to ``8p+7``. In each partition the
 chains 0, 2 and 5 (counted within the partition) hold 694 flops and the
 other five 695. ASAP7's scan flip-flop has only an inverted output, so
 every flop of a chain inverts, and a chain of odd length gives its input
-back inverted. The lengths and the inversion
-of every chain are from the scan check of clean-2 (``make check-scan-piu``),
-which shifted a pattern through all 36 chains of the final netlist.
+back inverted. The lengths and the inversion of every chain are from the
+scan check of clean-4 (``make check-scan-piu``), which shifted a pattern
+through all 36 chains of the final netlists before the ECO. The ECO took
+spare gates and no flip-flop, and the scan check was not run on its
+netlist.
 
 Estimates
 ---------
@@ -365,8 +453,8 @@ corner. So these figures are estimates:
 
 * every timing figure on a path through an SRAM, at either level and in
   the Liberty views, with the SRAMs' delays derated by 10% each way for
-  the slow and fast corners (clean-2's worst top setup path, -56.2 ps, ends
-  at an output SRAM address)
+  the slow and fast corners (the worst setup paths of clean-4 at both
+  levels end at registers and touch no SRAM)
 * the power of every level and the IR drops, since the SRAMs' power is the
   specification's figure added to the view's own
 

@@ -3,6 +3,12 @@
 # signed-off builds and written into one folder. Nothing here rebuilds a
 # database: the sources are found by name and hashed, not made.
 
+# The Makefile includes this file, so a command line that names it again
+# with -f reads it twice. The second reading is skipped, since it would only
+# redefine every rule.
+ifndef handoff_included
+handoff_included := 1
+
 HANDOFF_PART_DIR ?= build/piu_part_eco
 HANDOFF_TOP_DIR ?= build/piu
 HANDOFF_DIR ?= build/handoff
@@ -194,3 +200,5 @@ handoff-bad: $(handoff_part)/piu_part_func.sdc $(handoff_part)/piu_part.v \
 .PHONY: handoff-read-bad
 handoff-read-bad:
 	$(call handoff_read_sdc,piu_part,func,$(HANDOFF_BAD_SDC),$(HANDOFF_BAD)/$(HANDOFF_BAD_CASE).rpt)
+
+endif
