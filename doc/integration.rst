@@ -262,21 +262,38 @@ all registers, most of which are in the partitions, so at SS they start
 later than in the top's own run and the ingress inputs lose that much
 setup (see Partition budgets).
 
-The top's Liberty views do not give the strip's insertion delay on
-``clk``. ``write_timing_model`` writes the earliest and latest arrival at
-the strip's registers without the 5% derates, and where the latest
-register lies in a partition it writes only the arrival at the partition's
-clock pin. In the hand-off of clean-4 that happens at SS and TT, so the
-``clk`` arcs read 539.2 (min) and 345.4 ps (max) at SS and 413.8 and
-277.9 ps at TT, each maximum short of the partition's own 367.2 and
-259.6 ps. At FF they read 346.7 and 457.0 ps, both at top registers. A
-session on the same database (``report_clock_latency
--include_internal_latency``, SS) reads 512.2 ps to the earliest register
-and 729.9 ps to the latest, which is 362.7 ps to ``u_part0/clk`` and
-367.2 ps inside the partition. The ``reg_clk`` arcs (127.9 to 155.3,
-104.9 to 128.4 and 93.3 to 114.8 ps) reach the top's own registers only
-and are complete. A chip tree balanced on the ``clk`` arcs would be off
-by about a partition latency at SS and TT, so the mean above must be used.
+The clock tree paths of both levels' Liberty views give the earliest and
+latest register arrival of each clock, with the 5% derates and with the
+partitions' own latency. ``write_timing_model`` writes every arc without
+the derates and, where the latest register lies inside a partition, stops
+at the partition's clock pin. In the first hand-off of clean-4 that put
+the top's ``clk`` minimum above its maximum at SS and TT (minimum 539.2
+and maximum 345.4 ps at SS). ``make handoff`` now sets every clock tree
+path value from ``report_clock_latency -include_internal_latency`` in the
+session that writes the view, for the partition's views as well as the
+top's. It then reads each view back in a plain ``sta`` session and fails if a value
+differs from that measurement by more than 1 ps or a minimum lies above
+its maximum. The hand-off of clean-4 rebuilt with this step gives these
+values for the rising edge, each equal to the measurement to 0.000 ps
+(``<level>_<corner>_clock_check.rpt`` in the hand-off's work folder):
+
+=============================  ==============  ==============  ==============
+Min to max (ps)                SS              TT              FF
+=============================  ==============  ==============  ==============
+``piu``, ``clk``               512.2 to 748.2  393.1 to 564.4  329.4 to 479.9
+``piu``, ``reg_clk``           121.5 to 163.0  99.7 to 134.8   88.6 to 120.6
+``piu_part``, ``clk``          219.8 to 385.5  157.4 to 272.5  120.8 to 207.3
+=============================  ==============  ==============  ==============
+
+The latest ``clk`` register lies in ``u_part0`` at SS (362.7 ps to its
+clock pin and 385.5 ps inside) and at TT (291.8 and 272.5 ps), and in the
+top at FF. The views are measured with their clock pins undriven, while
+the flat figures above have the SDC's driver on them. Note that the clock
+tree paths carry the derates and the other arcs do not, because OpenSTA
+derates a view's data arcs itself but adds its clock tree paths unchanged.
+A timer that derates clock tree paths as well would count the 5% twice.
+The chip's tree is still balanced on the mean insertion delays above,
+since the port budgets count from the mean.
 
 Resets
 ------

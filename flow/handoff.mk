@@ -63,7 +63,6 @@ $(eval $(call handoff_copy,$(handoff_part)/piu_part.v,$(HANDOFF_PART_DIR)/6_fina
 $(eval $(call handoff_copy,$(handoff_top)/piu.gds,$(HANDOFF_TOP_GDS),piu))
 $(eval $(call handoff_copy,$(handoff_top)/piu.v,$(HANDOFF_TOP_DIR)/6_final.v,piu))
 $(foreach corner,$(CORNERS), \
-  $(eval $(call handoff_copy,$(handoff_part)/piu_part_$(corner).lib,$(HANDOFF_PART_DIR)/piu_part_$(corner).lib,piu_part)) \
   $(eval $(call handoff_copy,$(handoff_part)/piu_part_$(corner).spef,$(HANDOFF_PART_DIR)/6_final_$(corner).spef,piu_part)) \
   $(eval $(call handoff_copy,$(handoff_top)/piu_$(corner).spef,$(HANDOFF_TOP_DIR)/6_final_$(corner).spef,piu)))
 
@@ -71,6 +70,7 @@ $(foreach corner,$(CORNERS), \
 # The top is read with the partition's views from the hand-off folder, so
 # its own views and constraints are made against the partition handed over.
 handoff_scripts := $(LIBRARY) flow/handoff/setup.tcl
+handoff_view_scripts := flow/handoff/views.tcl flow/handoff/figures.tcl flow/handoff/latency.tcl
 handoff_session_piu_part = $(handoff_env) DESIGN=piu_part BUILD_DIR=$(HANDOFF_WORK)/piu_part \
   HANDOFF_SOURCE=$(HANDOFF_PART_DIR) HANDOFF_PART_DIR=$(HANDOFF_PART_DIR) HANDOFF_LEVEL_DIR=$(handoff_part)
 handoff_session_piu = $(handoff_env) DESIGN=piu BUILD_DIR=$(HANDOFF_WORK)/piu \
@@ -80,17 +80,50 @@ handoff_level_inputs_piu_part :=
 handoff_level_inputs_piu := $(handoff_part_views)
 
 # Top abstract, one session for the LEF and one for each corner's Liberty
-$(handoff_top)/piu.lef: $(HANDOFF_WORK)/stamps/piu $(handoff_scripts) flow/handoff/views.tcl flow/piu/setup.tcl \
+$(handoff_top)/piu.lef: $(HANDOFF_WORK)/stamps/piu $(handoff_scripts) $(handoff_view_scripts) flow/piu/setup.tcl \
     $(handoff_part_views)
 	@mkdir -p $(HANDOFF_WORK)/logs
 	$(handoff_session_piu) SIGNOFF_MODE=func VIEW=lef $(OPENROAD) flow/handoff/views.tcl > $(HANDOFF_WORK)/logs/piu_lef.log 2>&1 \
 	  || { tail -n 5 $(HANDOFF_WORK)/logs/piu_lef.log; exit 1; }
 
-$(handoff_top)/piu_%.lib: $(HANDOFF_WORK)/stamps/piu $(handoff_scripts) flow/handoff/views.tcl flow/piu/setup.tcl \
-    constraints/piu.sdc $(handoff_part_views)
+# Each Liberty session also writes the clock latency that it measured and
+# set as the view's clock tree paths.
+$(handoff_top)/piu_%.lib $(HANDOFF_WORK)/piu/clock_latency_%.rpt: $(HANDOFF_WORK)/stamps/piu $(handoff_scripts) \
+    $(handoff_view_scripts) flow/piu/setup.tcl constraints/piu.sdc $(handoff_part_views)
+	@mkdir -p $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/piu
+	$(handoff_session_piu) SIGNOFF_MODE=func VIEW=$* HANDOFF_LATENCY=$(HANDOFF_WORK)/piu/clock_latency_$*.rpt \
+	  $(OPENROAD) flow/handoff/views.tcl > $(HANDOFF_WORK)/logs/piu_$*.log 2>&1 \
+	  || { rm -f $(handoff_top)/piu_$*.lib; tail -n 5 $(HANDOFF_WORK)/logs/piu_$*.log; exit 1; }
+
+# Partition Liberty, the build's view with the clock tree paths set as the
+# top's are
+$(handoff_part)/piu_part_%.lib $(HANDOFF_WORK)/piu_part/clock_latency_%.rpt: $(HANDOFF_WORK)/stamps/piu_part \
+    $(handoff_scripts) $(handoff_view_scripts) flow/piu_part/setup.tcl constraints/piu_part.sdc
+	@mkdir -p $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/piu_part
+	$(handoff_session_piu_part) SIGNOFF_MODE=func VIEW=$* HANDOFF_VIEW_SOURCE=$(HANDOFF_PART_DIR)/piu_part_$*.lib \
+	  HANDOFF_LATENCY=$(HANDOFF_WORK)/piu_part/clock_latency_$*.rpt \
+	  $(OPENROAD) flow/handoff/views.tcl > $(HANDOFF_WORK)/logs/piu_part_$*.log 2>&1 \
+	  || { rm -f $(handoff_part)/piu_part_$*.lib; tail -n 5 $(HANDOFF_WORK)/logs/piu_part_$*.log; exit 1; }
+
+# Each view's clock tree paths are read back in plain sta and must match
+# the measured latency within 1 ps, with no minimum above its maximum.
+# $(1) level, $(2) corner, $(3) view, $(4) report
+define handoff_clock_check
 	@mkdir -p $(HANDOFF_WORK)/logs
-	$(handoff_session_piu) SIGNOFF_MODE=func VIEW=$* $(OPENROAD) flow/handoff/views.tcl > $(HANDOFF_WORK)/logs/piu_$*.log 2>&1 \
-	  || { tail -n 5 $(HANDOFF_WORK)/logs/piu_$*.log; exit 1; }
+	@rm -f $(4)
+	DESIGN=$(1) HANDOFF_CORNER=$(2) HANDOFF_VIEW=$(3) HANDOFF_LATENCY=$(HANDOFF_WORK)/$(1)/clock_latency_$(2).rpt \
+	  HANDOFF_REPORT=$(4) sta -no_init -exit -threads $(NUM_THREADS) flow/handoff/clock_check.tcl \
+	  > $(HANDOFF_WORK)/logs/$(notdir $(basename $(4))).log 2>&1 \
+	  || { cat $(4) 2>/dev/null || tail -n 5 $(HANDOFF_WORK)/logs/$(notdir $(basename $(4))).log; exit 1; }
+	@grep -E "largest difference|RESULT" $(4)
+endef
+
+define handoff_clock
+$(HANDOFF_WORK)/$(1)_$(2)_clock_check.rpt: $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib $(HANDOFF_WORK)/$(1)/clock_latency_$(2).rpt \
+    flow/handoff/clock_check.tcl flow/handoff/latency.tcl flow/handoff/figures.tcl
+	$$(call handoff_clock_check,$(1),$(2),$$<,$$@)
+endef
+$(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(eval $(call handoff_clock,$(level),$(corner)))))
 
 # Pins by edge and layer
 # $(1) level
@@ -140,7 +173,8 @@ handoff_files_of = $(HANDOFF_DIR)/$(1)/$(1).gds $(HANDOFF_DIR)/$(1)/$(1).lef $(H
   $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib $(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc)
 handoff_files := $(foreach level,$(LEVELS),$(call handoff_files_of,$(level)))
-handoff_checks := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(level)_$(mode)_check.rpt))
+handoff_checks := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(level)_$(mode)_check.rpt)) \
+  $(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(HANDOFF_WORK)/$(level)_$(corner)_clock_check.rpt))
 
 # The list is written on every run. A file in the folder that the hand-off
 # does not make is left from an earlier run, and stops it.
@@ -175,7 +209,8 @@ define handoff_expect_failure
 endef
 
 handoff-bad: $(handoff_part)/piu_part_func.sdc $(handoff_part)/piu_part.v \
-    $(foreach corner,$(CORNERS),$(handoff_part)/piu_part_$(corner).spef)
+    $(foreach corner,$(CORNERS),$(handoff_part)/piu_part_$(corner).spef) \
+    $(handoff_part)/piu_part_ss.lib $(HANDOFF_WORK)/piu_part/clock_latency_ss.rpt
 	rm -rf $(HANDOFF_BAD)
 	mkdir -p $(HANDOFF_BAD)/empty
 
@@ -197,8 +232,22 @@ handoff-bad: $(handoff_part)/piu_part_func.sdc $(handoff_part)/piu_part.v \
 	$(call handoff_expect_failure,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f flow/handoff.mk --no-print-directory \
 	  handoff-read-bad HANDOFF_BAD_SDC=$(HANDOFF_BAD)/dropped.sdc HANDOFF_BAD_CASE=dropped,dropped,res_valid: project .* written none)
 
-.PHONY: handoff-read-bad
+# The partition's SS view as its build wrote it, without the derates in
+# its clock tree paths.
+	$(call handoff_expect_failure,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f flow/handoff.mk --no-print-directory \
+	  handoff-clock-bad HANDOFF_BAD_VIEW=$(HANDOFF_PART_DIR)/piu_part_ss.lib HANDOFF_BAD_CASE=build_view,build_view,clk rise max: view .* measured)
+
+# The minimum rising clock tree path becomes 999 ps, above the maximum.
+	awk '/min_clock_tree_path/ { tree = 1 } tree && /values\(/ && !done { sub(/values\("[^"]*"\)/, "values(\"999.00000\")"); done = 1 } { print }' \
+	  $(handoff_part)/piu_part_ss.lib > $(HANDOFF_BAD)/raised_minimum.lib
+	$(call handoff_expect_failure,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f flow/handoff.mk --no-print-directory \
+	  handoff-clock-bad HANDOFF_BAD_VIEW=$(HANDOFF_BAD)/raised_minimum.lib HANDOFF_BAD_CASE=raised_minimum,raised_minimum,clk rise: minimum 999.000 ps above maximum)
+
+.PHONY: handoff-read-bad handoff-clock-bad
 handoff-read-bad:
 	$(call handoff_read_sdc,piu_part,func,$(HANDOFF_BAD_SDC),$(HANDOFF_BAD)/$(HANDOFF_BAD_CASE).rpt)
+
+handoff-clock-bad:
+	$(call handoff_clock_check,piu_part,ss,$(HANDOFF_BAD_VIEW),$(HANDOFF_BAD)/$(HANDOFF_BAD_CASE).rpt)
 
 endif

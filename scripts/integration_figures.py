@@ -241,18 +241,35 @@ def print_handoff(handoff, work):
     for (layer, (width, height)), count in sorted(shapes.items()):
         print(f"  piu.lef signal pins on {layer}: {count}, {width:.3f} x {height:.3f} um")
 
-    # Clock tree path arcs of the top's Liberty
-    for corner in CORNERS:
-        path = os.path.join(handoff, "piu", f"piu_{corner}.lib")
-        text = read_text(path)
-        for clock in ["clk", "reg_clk"]:
-            pin = search(rf'^\s*pin\("{clock}"\) \{{(.*?)^\s*pin\(', text, path, re.MULTILINE | re.DOTALL).group(1)
-            values = {}
-            for kind in ["min", "max"]:
-                arc = search(rf"timing_type : {kind}_clock_tree_path;.*?cell_rise\(scalar\) \{{\s*values\(\"([-\d.]+)\"\)",
-                             pin, path, re.DOTALL)
-                values[kind] = float(arc.group(1))
-            print(f"  piu_{corner}.lib {clock} clock tree path, rise: min {values['min']:.1f}, max {values['max']:.1f} ps")
+    # Clock tree paths of the Liberty views and their checks
+    for level, clocks in [("piu", ["clk", "reg_clk"]), ("piu_part", ["clk"])]:
+        for corner in CORNERS:
+            path = os.path.join(handoff, level, f"{level}_{corner}.lib")
+            text = read_text(path)
+            for clock in clocks:
+                pin = search(rf'^\s*pin\("{clock}"\) \{{(.*?)^\s*pin\(', text, path, re.MULTILINE | re.DOTALL).group(1)
+                values = {}
+                for kind in ["min", "max"]:
+                    for edge in ["rise", "fall"]:
+                        arc = search(rf"timing_type : {kind}_clock_tree_path;.*?cell_{edge}\(scalar\) \{{\s*values\(\"([-\d.]+)\"\)",
+                                     pin, path, re.DOTALL)
+                        values[kind, edge] = float(arc.group(1))
+                print(f"  {level}_{corner}.lib {clock} clock tree path: rise {values['min', 'rise']:.1f} to"
+                      f" {values['max', 'rise']:.1f}, fall {values['min', 'fall']:.1f} to {values['max', 'fall']:.1f} ps")
+            check_path = os.path.join(work, f"{level}_{corner}_clock_check.rpt")
+            check = read_text(check_path)
+            largest = search(r"^largest difference: ([\d.]+) ps", check, check_path).group(1)
+            result = search(r"^RESULT: (\w+)", check, check_path).group(1)
+            print(f"  {level} {corner} clock check: largest difference {largest} ps, {result}")
+            latency_path = os.path.join(work, level, f"clock_latency_{corner}.rpt")
+            latency = read_text(latency_path)
+            for clock in clocks:
+                section = search(rf"^Clock {clock}\nrise -> rise\n(.*?)^-+\n", latency, latency_path,
+                                 re.MULTILINE | re.DOTALL).group(1)
+                late = search(r"^\s+([\d.]+) network latency (\S+)\n(?:\s*[\d.]+\s+([\d.]+) internal)?", section,
+                              latency_path)
+                inside = f", {late.group(3)} ps inside" if late.group(3) else ""
+                print(f"  {level} {corner} {clock} latest register: {late.group(1)} ps to {late.group(2)}{inside}")
 
 
 def main():
