@@ -437,6 +437,14 @@ Not run or not checked
   ``u_row_band0.row_meta_we_in_reg``. The skew between the gates was not
   examined on the new tree.
 - The gate balancing still measures at SS alone.
+- The partition's timing views that the flow writes for the top
+  (``flow/stages/abstract.tcl``) carry the clock tree path values of
+  ``write_timing_model``, without the 5% derates; the hand-off's views
+  now set them from the measured arrivals (integration notes, section
+  Clocks). In clean-4's hand-off the partition's SS view gave 231.4 to
+  367.2 ps where the derated measurement read 219.9 to 385.5 ps. How much
+  of the difference between the top's own run and flat timing this makes
+  was not measured.
 - ``scripts/flat_timing.tcl`` is unchanged. Its top-level port budgets
   count from the mean of every register of the flat layout, as the top's
   SDC asks, and that mean is the top's own once the levels are balanced.
