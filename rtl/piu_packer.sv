@@ -525,11 +525,17 @@ module piu_packer (
 
   // CHECKS
   // The checks start after the first core reset, so that the random state
-  // of a gate-level start is never judged. reset_seen feeds only them.
+  // of a gate-level start is never judged. The flops of the reset path
+  // start random too, and can look like a reset of a cycle or two before
+  // the real one arrives (clean-5's top gate-level run, seed 1, failed
+  // so), so the checks wait for a reset of 8 cycles in a row; the
+  // specification's minimum is 16. reset_low and reset_seen feed only them.
   bit reset_seen = 1'b0;
+  int reset_low = 0;
 
   always @(posedge clk) begin
-    if (!reset_n) begin
+    reset_low <= reset_n ? 0 : reset_low + 1;
+    if (!reset_n && reset_low >= 7) begin
       reset_seen <= 1'b1;
     end
     if (reset_n && reset_seen) begin
