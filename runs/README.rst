@@ -280,3 +280,23 @@ own cells, macros and partitions aside.
      - 21 markers
      - 3,971.4
      - `Clean checkout <clean_signoff.rst>`_
+   * - clean-5
+     - piu_part
+     - GDS from a clean checkout (9dec8d6, moved to c774099) with the M4 strips over the metadata SRAM bars: SIGNOFF PASS in the run's own sign-off
+     - +7.8
+     - 0
+     - +9.4
+     - 0
+     - 0 markers
+     - 7,300.0
+     - `Clean checkout <clean_signoff.rst>`_
+   * - clean-5
+     - piu
+     - GDS of the same run with the post-route balance of the partition clock pins: drc passes (M4.W.3 gone); sign-off fails on gatesim (one random start), port skew 52.8 ps and one slew pin; flat timing passes all six sessions
+     - +5.2
+     - 0
+     - +9.6
+     - 0
+     - 0 markers
+     - 4,012.1
+     - `Clean checkout <clean_signoff.rst>`_

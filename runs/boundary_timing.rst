@@ -413,9 +413,37 @@ chain cell 7 to LVT, and round 3 found nothing. Round 1's measured
 result stood about 4 ps from its prediction at SS, since the steps of
 cells in one chain do not add exactly; round 2, measured from there,
 met its prediction. The routed top with these changes was not taken
-through the rest of the stage in the probe: the clean run after this
-change is the first to route them, extract them again and time them
-flat.
+through the rest of the stage in the probe.
+
+Clean-5 was the first clean run with the balance in its route-eco stage
+(run record "Sign-off from a clean checkout", section Clean-5). On that
+run's own routed top it found the pins at +6.5 to +13.3 ps from their
+target at SS, -0.7 to +5.0 at TT and -6.8 to -1.9 at FF (518 ps2), and
+left them within -0.8 to 0.0, -0.2 to +1.5 and -1.6 to +1.3 ps (9 ps2)
+after 8 cell changes in two rounds. Flat timing of clean-5
+(``make flat-timing``):
+
+::
+
+    mode   corner  setup WNS   hold WNS      setup TNS       hold TNS setup ends  hold ends  result
+    func   ss           0.50      21.21           0.00           0.00          0          0  pass
+    func   tt         168.32      15.21           0.00           0.00          0          0  pass
+    func   ff         245.03       9.44           0.00           0.00          0          0  pass
+    shift  ss        4977.24      31.44           0.00           0.00          0          0  pass
+    shift  tt        5234.96      17.26           0.00           0.00          0          0  pass
+    shift  ff        5372.76      10.09           0.00           0.00          0          0  pass
+
+    Flat timing of piu: PASS
+
+All six sessions pass, for the first time in a clean run (clean-4: func SS
+setup -12.59 ps; clean-2: func FF hold -100.7 ps).
+
+The top's own sign-off read setup +5.2 ps at SS, so flat timing now lies
+4.7 ps under it at SS, against 15.4 ps in clean-4. The last chain cell,
+``clock_root_delay_0``, was changed to BUFx2 in LVT and drives the
+tree's root (two loads, 16.0 fF) with a 107 ps slew at SS; the sign-off's
+clock-pin slew (58.9 ps at TT) is measured at the registers and passed,
+but the balance does not yet keep the chain's last cell at its drive.
 
 Not run or not checked
 ----------------------

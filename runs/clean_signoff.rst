@@ -373,3 +373,135 @@ database with ``scan_out[4]`` disconnected from its net:
 ``scan chains FAIL ... 4:695 (ends at res_data[4], report 695)``. The
 result in the clean run itself stands as found. The top's ECO sign-off failed on drc
 (M4.W.3) and levels (run record of the ECO).
+
+Clean-5 (commit 9dec8d6, then c774099)
+---------------------------------------
+
+A fresh clone of commit 9dec8d6 (route-eco: the setup margin also bounds
+func hold repair, and the partition keeps 5 ps) with ``build`` an empty
+link into a cache folder ran ``make -k -j3 signoff NUM_THREADS=8
+RECORD=1`` from 01:24. At 02:21, with the partition in detailed route,
+the clone was moved by fast-forward to c774099: the floorplan check's
+chain trace, the ECO sign-off's build path, the integration notes and,
+for the top, the post-route balance of the partition clock pins in the
+route-eco stage. None of these is an input of a partition stage that had
+started. At 02:27, once the partition's route-eco stage had started, make
+was stopped and run again in the same clone, so that it read the moved
+ECO make file; the route-eco stage ran again from its start, and every
+earlier stage was kept by its content stamp.
+
+Partition
+~~~~~~~~~
+
+Detailed route left 0 violations. The route-eco stage read func setup
+-80.4 ps (6 endpoints) and hold +2.7 ps, and left +6.3 ps and +9.4 ps
+(131 cells added, 11 resized, 278 nets rerouted, 0 routing markers); its
+setup repair now runs to the 5 ps margin and hold repair keeps it. The
+run's own sign-off: SIGNOFF PASS piu_part, 27 passed.
+
+=====================================  ===============================
+Partition (clean-5), sign-off figure   Value
+=====================================  ===============================
+Setup, func, SS / TT / FF (ps)         +7.8 / +119.2 / +176.5
+Hold, func, SS / TT / FF (ps)          +26.1 / +15.8 / +9.4
+Setup, shift, SS (ns)                  +5.62
+Hold, shift, FF (ps)                   +9.4
+Port register skew (ps)                21.7
+Clock-pin slew, TT (ps)                31.8
+Mean clock arrival, sign-off (ps)      347.6
+IR drop (worst net)                    0.23%
+Power (workload, TT)                   35.24 mW
+Die                                    156.384 x 127.710 um, 19,972 um2
+Utilization, final                     53.7% (56,887 cells, 7,300 um2)
+DRC                                    0 judged markers on 42 windows
+=====================================  ===============================
+
+Three more draws of the deck's windows on the same GDS (``--only drc
+--seed N`` for N = 11, 12, 13, outside the run; 126 windows) found no
+judged marker either. These are the first windows judged with the M4
+strips over the metadata SRAM bars.
+
+Top
+~~~
+
+The top's clock stage left the partition pins -1.6 to -5.4 ps from their
+target at SS and -9.5 to -12.5 ps at FF on placement estimates. Detailed
+route left 0 violations. The route-eco stage read func setup -9.6 ps (9
+endpoints), hold -10.1 ps (3 endpoints) and 5 slew pins. Its new
+post-route balance found the pins at +6.5 to +13.3 ps from their target
+at SS, -0.7 to +5.0 at TT and -6.8 to -1.9 at FF (518 ps2) and left them
+within -0.8 to 0.0 ps at SS, -0.2 to +1.5 at TT and -1.6 to +1.3 at FF
+(9 ps2) with 8 cell changes in two rounds (chain cells 0, 1, 3, 4 and 5;
+the buffers of legs 0 and 3 and of the east arm to LVT). Repair then left
+setup +5.0 ps, hold +9.6 ps and 1 slew pin (150 cells added, 34 resized,
+363 nets rerouted, 0 routing markers). The run's own sign-off:
+
+::
+
+    FAIL  electrical   11 of 13 items passed, 103 s
+            fail slew/func/SS: 1 pins over; worst part3_row_data[209]_reg/D 0.331 ns (at most 0.32)
+            fail slew/shift/SS: 1 pins over; worst part3_row_data[209]_reg/D 0.331 ns (at most 0.32)
+    FAIL  gatesim      11 of 22 items passed, 486 s
+            fail final/test=workload_int8: fails from seed1: %Error: piu_pair_seq.sv:515: Assertion failed in piu_tb.dut.u_u_part3.u_pair_seq: piu_pair_seq: write to a buffer that holds a sample; ...
+            (the same for the ten other tests, from seed 1 alone)
+    FAIL  clocks       13 of 16 items passed, 506 s
+            fail port_skew/func/SS/clk: 0.052752 ns (at most 0.044444), core_special_reg/CLK at 0.7164, mean 0.6637; 1 of 735 port registers over
+            fail port_skew/func/TT/clk: 0.048278 ns (at most 0.044444), core_special_reg/CLK at 0.5503, mean 0.5021; 1 of 735 port registers over
+            fail port_skew/func/FF/clk: 0.046539 ns (at most 0.044444), core_special_reg/CLK at 0.4616, mean 0.415; 1 of 735 port registers over
+    FAIL  drc          3 of 4 items passed, 2248 s
+            fail pending/rule/M4.W.3: nothing fails under the pending row piu:drc:rule/M4.W.3: remove the row
+            note: the deck ran on 247 of the die's 1232 windows; --seed draws others
+    SIGNOFF FAIL piu (not signed off): 24 passed; failed: gatesim, drc, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The M4 strips over the metadata SRAM bars removed every M4.W.3 marker:
+the drc check failed only on the pending row, which is removed in the
+commit of this record. Three new misses took its place, each traced:
+
+- gatesim: every test failed from random start seed 1 on the final netlist
+  (seeds 2 and 3 and the all-ones start passed, and so did every start on
+  the synthesized netlist), 3 ns after time 0. The partition's reset
+  comes through top flops (the release synchronizer, the centre register
+  and the band register) that start random, and a random low of a cycle
+  or two on that path set the assertions' ``reset_seen`` before the real
+  reset arrived; the partition's state was still random when they were
+  judged. Which start hits it depends on the netlist, since the random
+  fill follows its variables; clean-4's netlist passed the same seeds.
+  The assertions now wait for a reset of 8 cycles in a row (commit
+  5d63073, the RTL's checks only; the specification's minimum is 16
+  cycles). ``signoff run signoff/piu.toml --only gatesim`` with that RTL
+  on clean-5's final and synthesized netlists: 22 of 22 passed.
+- clocks: ``core_special_reg`` reaches the clock 52.8 ps after the mean
+  at SS. Its leaf, ``clknet_leaf_53_clk_regs``, is fed with another from a
+  wire buffer that drives 55.6 fF, and came out of routing later than the
+  clock stage's estimate; the clock stage's port-register moves run on
+  placement estimates and the route-eco stage moves none.
+- electrical: ``part3_row_data[209]_reg/D`` at 331 ps, driven by
+  ``wire10692`` (BUFx2, 35.6 fF). The route-eco stage's design repair
+  found 29 slew pins in func and buffered them, but the nets it creates
+  have no parasitics until the stage's own reroute is extracted (EST-0027:
+  wire load models), and the stage does not repair again after that
+  extraction.
+
+These three stand in ``signoff/pending`` with their figures.
+
+=====================================  ===============================
+Top (clean-5), sign-off figure         Value
+=====================================  ===============================
+Setup, func, SS / TT / FF (ps)         +5.2 / +172.3 / +243.1
+Hold, func, SS / TT / FF (ps)          +21.2 / +15.2 / +9.6
+Setup, shift, SS (ns)                  +4.98
+Hold, shift, FF (ps)                   +9.6
+Port register skew, SS (ps)            52.8 (1 of 735 over 44.4; core_special_reg)
+Clock-pin slew, TT (ps)                58.9 (limit 60)
+Data-pin slew, SS (ps)                 331 at part3_row_data[209]_reg/D (limit 320)
+Mean clock arrival, sign-off (ps)      663.7
+IR drop (worst net)                    0.79%
+Power (workload, TT)                   163.27 mW
+Die                                    762.912 x 152.550 um, 116,382 um2
+Cells (own)                            26,163, 4,012 um2, SLVT 11.4%
+DRC                                    0 markers judged on 247 windows
+=====================================  ===============================
+
+The post-route balance slowed the top's registers against clean-4 (mean
+arrival 663.7 against 635.1 ps at SS), as it meant to: the partitions'
+registers, whose latency grows more from FF to SS, now meet them.

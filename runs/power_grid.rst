@@ -163,5 +163,12 @@ not read here (its partition ``drc`` passed on the 168 windows drawn from
 clean-4's GDS, and those rules were not traced further).
 The partition's floorplan stage of commit 5130f99 ran on clean-4's
 synthesized netlist with the step in place: 58 rows covered, its supply
-and macro checks 0 faults. Sign-off's own ``drc`` on a layout built with
-the strips comes with the next clean run.
+and macro checks 0 faults.
+
+Clean-5 was the first clean run with the strips (run record "Sign-off
+from a clean checkout", section Clean-5). The top's ``drc`` ran on 247
+windows and found no judged marker: it failed only on the pending row
+``piu:drc:rule/M4.W.3``, under which nothing failed any more, and that row
+is removed. The partition's ``drc`` passed on its 42 windows and on 126
+more drawn with seeds 11 to 13. Static IR in clean-5's sign-off: partition
+0.23%, top 0.79% (worst net).

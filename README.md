@@ -11,40 +11,37 @@ the register port and four copies of the partition `piu_part`, each with two
 the floating-point correction, fused multiply-add and requantization stages.
 The target is ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
-![The routed partition of clean-4: standard cells, the row SRAMs at the north corners and the metadata SRAMs on the south edge](runs/piu_part_final.png)
+![The routed partition of clean-5: standard cells, the row SRAMs at the north corners and the metadata SRAMs on the south edge](runs/piu_part_final.png)
 
-![The strip of clean-4 as placement density: the top's own cells in the bands and the centre column, and the four partitions](runs/piu_final.png)
+![The strip of clean-5 as placement density: the top's own cells in the bands and the centre column, and the four partitions](runs/piu_final.png)
 
 The design is **not signed off**: the partition passes, the top does not
-yet. The last clean run, clean-4 (a fresh clone of commit b9ad76f, moved by
-fast-forward while it ran and resumed at commit 1ac54b5 from the top's
-clock stage), gave ([clean-run record](runs/clean_signoff.rst)):
+yet. The last clean run, clean-5 (a fresh clone of commit 9dec8d6, moved by
+fast-forward to c774099 while the partition routed, with make run again in
+the same clone), gave ([clean-run record](runs/clean_signoff.rst)):
 
 - `piu_part`: **SIGNOFF PASS** in the run's own sign-off (27 checks):
-  setup +0.9 ps at SS, hold +9.0 ps at FF, port skew 21.8 ps, clock slew
-  31.8 ps, IR 0.25%, die 19,972 um2 at 53.7% utilization.
-- `piu`: 25 checks pass, among them slack (setup +2.8 ps at SS, hold
-  +8.0 ps at FF), clocks (port skew 41.7 ps, 0 of 735 over 44.4; clock
-  slew 57.8 ps), electrical, ir (0.79%), routing and LVS. The run failed
-  only on three pending rows under which nothing failed any more, now
-  removed, and `drc` stays open on 21 markers of M4.W.3 inside a
-  partition's footprint: the vias of the metadata SRAM grid fill the SRAM's
-  96 nm M4 bar ([power grid](runs/power_grid.rst)). The partition's
-  floorplan now covers those vias with M4 strips 120 nm high, which
-  removed every M4.W.3 marker when the deck's M4 rules ran on clean-4's
-  partition with the strips added; it has not been through a clean run.
-- Flat timing of clean-4 passes five of its six sessions (hold +4.3 ps at
-  FF) and fails setup at SS by 12.6 ps at two top inputs, because the
-  partitions' registers see the clock 14 to 30 ps after the top's once
-  routed ([boundary timing](runs/boundary_timing.rst)).
-- The requantization ECO on clean-4's partition changed 208 instances
-  (0.37% against the 2% bar) with 0 routing markers, and the partition's
-  ECO sign-off is **SIGNOFF PASS** (28 checks, equiv against the patched
-  RTL, frozen pins, outline and placement); the top's ECO sign-off passes
-  27 checks (frozen, equiv, slack, clocks) and fails on M4.W.3 and on
-  `levels`, which found no partition run for the ECO partition's GDS (not
-  traced)
-  ([ECO run](runs/eco_requant_route.rst), [ECO plan](doc/eco_requant.rst),
+  setup +7.8 ps at SS, hold +9.4 ps at FF, port skew 21.7 ps, clock slew
+  31.8 ps, IR 0.23%, die 19,972 um2 at 53.7% utilization; DRC clean on 42
+  windows and on 126 more drawn with other seeds.
+- `piu`: 24 checks pass, among them slack (setup +5.2 ps at SS, hold
+  +9.6 ps at FF), ir (0.79%), routing, LVS and, for the first time, drc:
+  the M4 strips over the metadata SRAM bars removed the 21 M4.W.3 markers
+  ([power grid](runs/power_grid.rst)). It fails on three items, each
+  traced and standing in `signoff/pending`: gatesim (every test from one
+  random start: the RTL's assertions were armed by a random low on the
+  partition's reset path before the real reset; the checks now wait for a
+  reset of 8 cycles, and with that RTL the same netlists pass 22 of 22
+  outside the run), port register skew (52.8 ps at `core_special_reg`, 1
+  of 735 over 44.4) and one data pin at 331 ps slew (limit 320).
+- Flat timing of clean-5 passes all six mode and corner sessions (setup
+  +0.5 ps at SS, hold +9.4 ps at FF): the top's route-eco stage now
+  balances the partition clock pins against the top's registers on the
+  extracted wires ([boundary timing](runs/boundary_timing.rst)).
+- The requantization ECO on clean-5's partition changed 208 instances
+  (0.37% against the 2% bar) with 0 routing markers; requantization setup
+  at SS +190.2 -> +93.9 ps. Its sign-offs at both levels come last in the
+  run ([ECO run](runs/eco_requant_route.rst), [ECO plan](doc/eco_requant.rst),
   [bench record](runs/eco_requant_bench.rst)).
 
 Each open item stands in `signoff/pending` with its figure. The runs are in
@@ -56,21 +53,21 @@ the [run records](runs/README.rst).
 | --- | --- | --- | --- |
 | Four samples per 1,420 cycles at F = 27 | 1,404 for int8, int4 and mixed rows | met | bench `test=workload_int8`, `_int4`, `_mixed` under `signoff run --only bench` |
 | At most 21 cycles from issue to the output buffer | 19, the same for every pair | met | `make test-depth` |
-| Core clock 1.125 GHz at SS, partition | sign-off setup +0.9 ps at SS in func (clean-3: +7.7 ps; clean-2: -41.6 ps) | met | clean-4, `signoff run signoff/piu_part.toml` |
-| Hold at FF, partition | +9.0 ps in func and shift, with the derived minimum budgets (clean-2: -1.1 ps) | met | clean-4 sign-off |
-| Core clock and hold, top | setup +2.8 ps at SS, hold +8.0 ps at FF in both modes (clean-2: -56.2 and -55.6 ps) | met | clean-4 sign-off `slack` |
-| Flat timing across both levels | clean-4: five of six sessions pass (hold +4.3 ps at FF in func); func SS setup -12.6 ps at two top inputs (the partitions' registers 14 to 30 ps after the top's once routed) (clean-2: SS -52.4 ps, FF hold -100.7 ps; top trial-1: SS -8.6 ps, FF hold -12.4 ps inside a partition without route-eco) | missed | `make flat-timing` in clean-4 |
+| Core clock 1.125 GHz at SS, partition | sign-off setup +7.8 ps at SS in func (clean-4: +0.9 ps; clean-2: -41.6 ps) | met | clean-5, `signoff run signoff/piu_part.toml` |
+| Hold at FF, partition | +9.4 ps in func and shift, with the derived minimum budgets (clean-2: -1.1 ps) | met | clean-5 sign-off |
+| Core clock and hold, top | setup +5.2 ps at SS, hold +9.6 ps at FF in both modes (clean-2: -56.2 and -55.6 ps) | met | clean-5 sign-off `slack` |
+| Flat timing across both levels | clean-5: all six sessions pass, setup +0.5 ps at SS, hold +9.4 ps at FF in func (clean-4: SS setup -12.6 ps; clean-2: SS -52.4 ps, FF hold -100.7 ps) | met | `make flat-timing` in clean-5 |
 | Register clock 100 MHz, asynchronous | crossings bounded in the SDC; sign-off `crossings` passes on the partition | met | early sign-off, route-2 |
 | Modes `func` and `shift`, full scan, clock gating | 8 chains in the partition, 4 at the top; shift simulated through every chain of clean-4's final netlists, 8 of 8 in the partition and 36 of 36 at the top; the partition's final floorplan check failed its chain trace in clean-4 (chain 4 traced to `res_data[4]`, which its last flop also drives); the check was at fault and now passes on clean-4's database, outside the clean run | met by simulation; the trace check waits for the next clean run | `make check-scan-piu_part`, `check-scan-piu`, `check-final-piu_part` in clean-4 |
-| Port budgets 350/320 ps, 4 ns on the register port | in the SDC; port register skew 21.8 ps at the partition (none of 380 over) and 41.7 ps at the top (none of 735 over), against 44.4 | met | clean-4 sign-off `clocks` |
-| Clock slew at most 60 ps at TT | 31.8 ps at the partition, 57.8 ps at the top | met | clean-4 sign-off `clocks` |
+| Port budgets 350/320 ps, 4 ns on the register port | in the SDC; port register skew 21.7 ps at the partition (none of 380 over) and 52.8 ps at the top (`core_special_reg`, 1 of 735 over 44.4; clean-4: 41.7 ps) | partition met; top missed | clean-5 sign-off `clocks` |
+| Clock slew at most 60 ps at TT | 31.8 ps at the partition, 58.9 ps at the top | met | clean-5 sign-off `clocks` |
 | Outline 5:1, die area 20,100 um2 (partition) and 116,400 um2 (strip) | strip 762.912 x 152.550 um (5.00:1, 116,380 um2); partition die 156.384 x 127.710 um (19,972 um2), core 155.520 x 127.170 um | met | `make floorplan`, trial-2 sign-off `goals` |
 | Partition utilization 54% (final) | 53.7% of the core (cells, taps and macros, fill excluded; clean-2 52.3%) | met (53.5 to 55%) | trial-2 final area report |
 | Channels at most 12 um | 8.2 um | met | `make floorplan DESIGN=piu` |
 | Partitions to M6, top to M7, M8/M9 power | partition routed on M2 to M6, top on M2 to M7, sign-off `routing` passes at both levels | met | clean-2 |
-| Static IR drop 3% (1% partition, 2% top) | partition 0.25%, top 0.79% (worst net; clean-2 had 1.45% and 23.6%) | met | clean-4 sign-off `ir` ([record](runs/power_grid.rst)) |
-| SLVT at most 35% of cells | 24.0% partition, 11.4% top (own cells) | met | clean-4, `make check-slvt-*` |
-| DRC and LVS | partition: DRC passes on the 42 of 208 windows that the deck drew and on 126 more drawn with other seeds, LVS passes (SRAMs as black boxes); top: LVS passes, DRC finds 21 markers of M4.W.3 inside u_part0's footprint at a metadata SRAM's grid vias (247 windows) | missed at the top | clean-4 sign-off |
+| Static IR drop 3% (1% partition, 2% top) | partition 0.23%, top 0.79% (worst net; clean-2 had 1.45% and 23.6%) | met | clean-5 sign-off `ir` ([record](runs/power_grid.rst)) |
+| SLVT at most 35% of cells | 24.0% partition, 11.4% top (own cells) | met | clean-5, `make check-slvt-*` |
+| DRC and LVS | partition: DRC passes on the 42 of 208 windows that the deck drew and on 126 more drawn with other seeds, LVS passes (SRAMs as black boxes); top: DRC passes on 247 windows (clean-4's 21 M4.W.3 markers gone), LVS passes | met | clean-5 sign-off |
 | Partition 26,000 cells, top 15,000 | 48,165 and 19,880 after synthesis; routed 57,419 and 26,105 | planned sizes corrected | [synthesis](runs/synthesis.rst), clean-2 |
 | Coverage 90% of lines and branches | 100% of counted points at both levels, one exclusion | met | [coverage](runs/coverage.rst) |
 | Mutants 26 of 30 | 28 of 30 and the whole control draw; the two survivors argued equivalent, one proved | met | [mutants](runs/mutants.rst) |
@@ -83,7 +80,10 @@ change to the logic: its last RTL changes only hold the assertions of the
 ingress, packer, partition and pair sequencer until the first reset, so
 that gate-level runs from a random start are not judged before it. Later
 RTL changes need a reason from a report, a review finding or a failing
-test, given in their commit.
+test, given in their commit. One has been made since: commit 5d63073 arms
+those assertions only after a reset of 8 cycles, since a random low on the
+partition's reset path armed them in clean-5's top gate-level run; it
+changes no logic outside the checks, and no clean run has used it yet.
 
 ## Tools
 
