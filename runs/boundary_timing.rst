@@ -442,8 +442,13 @@ The top's own sign-off read setup +5.2 ps at SS, so flat timing now lies
 4.7 ps under it at SS, against 15.4 ps in clean-4. The last chain cell,
 ``clock_root_delay_0``, was changed to BUFx2 in LVT and drives the
 tree's root (two loads, 16.0 fF) with a 107 ps slew at SS; the sign-off's
-clock-pin slew (58.9 ps at TT) is measured at the registers and passed,
-but the balance does not yet keep the chain's last cell at its drive.
+clock-pin slew (58.9 ps at TT) is measured at the registers and passed.
+The balance now changes only chain cells that drive another chain cell.
+Run after that change on clean-5's routed top (``5_2_route.odb`` with its
+SPEF, probe session, 4 threads, 982 s), it left the pins at +0.5 to +1.3
+ps from their target at SS, +0.8 to +2.5 at TT and -0.8 to +2.0 at FF
+(19 ps2, 7 cell changes; 9 ps2 with the last cell free). No clean run has
+used this version yet.
 
 Not run or not checked
 ----------------------

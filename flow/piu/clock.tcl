@@ -1100,12 +1100,27 @@ set trim_chain_masters {
 }
 set trim_branch_masters {BUFx16f_ASAP7_75t_R BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_SL}
 
+# The last cell of the chain drives the top's tree root: in clean-5 the
+# balance made it a BUFx2 in LVT, which drove the root's 16 fF with a
+# 107 ps slew at SS. Only cells that drive another cell of the chain change.
+proc drives_only_chain { inst } {
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && ![string match clock_root_delay_* [[$iterm getInst] getName]] } {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc trim_groups { } {
   set groups [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if { [string match clock_root_delay_* $name] } {
-      dict lappend groups chain $inst
+      if { [drives_only_chain $inst] } {
+        dict lappend groups chain $inst
+      }
     } elseif { $name eq "partition_clock_root" || [string match partition_clock_trunk_* $name] } {
       dict lappend groups trunk $inst
     } elseif { [regexp {^partition_clock_(west|east|leg[0-3])_[0-9]+$} $name -> group] } {
