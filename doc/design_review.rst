@@ -92,7 +92,7 @@ the test or run that covers it. Bench runs are named by their plusargs
        against the top's 2% (run record "Power grid and static IR drop");
        clean-2 had read 23.6% before the grid change. The clean run
        clean-4 read 0.79% at the top and 0.25% in the partition (worst
-       net, sign-off ``ir``)
+       net, sign-off ``ir``), and clean-5 0.79% and 0.23%
    * - R10
      - An int8 dense row is four 128-bit words that reach one single-port
        bank in two cycles while partitions also write.
