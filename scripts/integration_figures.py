@@ -74,7 +74,10 @@ def print_signoff(build):
         print(f"  {config}: verdict {verdict}, not passed: {', '.join(report.failed()) or 'none'}")
     top = reports["piu"]
     part = reports["piu_part_eco"]
-    print(f"  piu drc rule/M4.W.3: {top.item('drc', 'rule/M4.W.3')[:60]}")
+    for config, report in reports.items():
+        for item in field(report.check("drc"), "items", report.path):
+            if field(item, "status", report.path) != "pass":
+                print(f"  {config} drc {field(item, 'name', report.path)}: {field(item, 'text', report.path)[:80]}")
     print(f"  piu die: {top.figure('die_width_um'):.3f} x {top.figure('die_height_um'):.3f} um")
     print(f"  piu_part_eco die: {part.figure('die_width_um'):.3f} x {part.figure('die_height_um'):.3f} um")
     layers = [layer for layer in [f"M{index}" for index in range(1, 10)] if top.figure(f"wire_length_{layer}_um") > 0]
