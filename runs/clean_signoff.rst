@@ -505,3 +505,20 @@ DRC                                    0 markers judged on 247 windows
 The post-route balance slowed the top's registers against clean-4 (mean
 arrival 663.7 against 635.1 ps at SS), as it meant to: the partitions'
 registers, whose latency grows more from FF to SS, now meet them.
+
+Own checks and the ECO
+~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing passed all six sessions (func SS setup +0.50 ps, func FF hold
++9.44 ps; table in the run record "Timing across the partition boundary",
+section Post-route balance). SLVT share 24.0% (partition) and 11.4% (top),
+both PASS. Scan shift through every chain of the final netlists: 8 of 8
+(partition) and 36 of 36 (top). The four-state reset check: 8 passed. The
+depth test: 19 cycles in every partition (7,020 pairs). The final
+floorplan checks: every check passed at both levels, the partition's
+chain trace included. The requantization ECO and its sign-offs: partition
+SIGNOFF PASS (28 checks), top SIGNOFF FAIL with 26 passed, on the same
+three items as the top's own run, ``levels`` and ``drc`` passing (run
+record "Requantization ECO on the signed-off partition", section
+Clean-5). The run ended at 06:31, 5 hours 7 minutes after it started,
+with make's exit status 2 (the sign-offs of ``piu`` and ``piu_eco``).

@@ -156,3 +156,53 @@ partition's ECO sign-off run again that way (``-j 4``): SIGNOFF PASS
 piu_part_eco, 29 passed, with ``build/piu_part_eco/6_final.gds`` among
 its inputs; the top's ``levels`` check alone then (``--only levels``):
 PASS, 1 of 1. The top's full ECO sign-off was not run again.
+
+Clean-5
+-------
+
+Inside clean-5's ``make -k -j3 signoff`` the ECO ran on clean-5's
+signed-off partition (56,887 instances) after the top's final stage.
+Its report:
+
+::
+
+    partition cells before    56887 (2% is 1137)
+    added 46, removed 62, resized 100, moved 0: 208 in all, 0.37% of the partition
+    freed gates taken again   144 of 206 (rewired in place, counted only where resized)
+    spare gates taken         10 of 207 unused (rewired in place, counted only where resized)
+    nets rerouted 469, 0 left without wires; routing markers 0; placement and supply faults 0
+
+    corner setup into               hold into                setup out                hold out
+    ss     +190.2 -> +93.9          +52.4 -> +53.1           +201.7 -> +202.2         +26.9 -> +26.9
+    tt     +379.2 -> +326.5         +36.5 -> +36.9           +256.1 -> +256.4         +20.5 -> +20.5
+    ff     +483.3 -> +447.0         +22.7 -> +22.9           +286.1 -> +286.3         +12.1 -> +11.9
+
+The partition's ECO sign-off (``signoff/piu_part_eco.toml`` from the
+patched tree, with ``build`` linked into it, ``--record``): SIGNOFF PASS
+piu_part_eco, 28 passed. ``equiv`` proved the ECO netlist equal to the
+synthesized patched RTL (12 of 12 outputs, 5,557 registers, 638 macro
+inputs); ``frozen`` passed; goals: die 19,972 um2 (at most 20,100) and
+``eco_changed_cells_pct`` 0.374 (at most 2); setup +7.8 ps at SS, hold
++9.4 ps at FF. Its inputs now list ``build/piu_part_eco/6_final.gds``.
+
+The top's ECO sign-off (``signoff/piu_eco.toml``, ``--record``):
+
+::
+
+    PASS  drc          3 of 3 items passed, 2083 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF FAIL piu_eco (not signed off): 26 passed; failed: gatesim, clocks, electrical; not applicable: lock, antenna, rebuilt, faults, record
+
+``levels`` now finds the partition's run (``build/signoff/piu_part_eco/
+report.json says PASS``), and with it the top counts the partitions'
+power: 163.29 mW and 0.79% IR drop (clean-4's ECO run, without it, read
+22.11 mW). ``frozen``: 0 changes of the top's netlist, placement, pins and
+outline; goal ``eco_top_changed_cells`` 0. The three failures are those of
+the top's own sign-off of clean-5, on the same top database: ``gatesim``
+from random start seed 1 (the RTL's assertion guard), port skew 52.8 ps at
+``core_special_reg`` and 331 ps of slew at ``part3_row_data[209]_reg/D``
+(run record "Sign-off from a clean checkout", section Clean-5). With the
+assertion guard of commit 5d63073 copied into a copy of the patched tree,
+``signoff run signoff/piu_eco.toml --only gatesim`` on the same netlists
+passed 24 of 24. Both runs' recorded rows are in ``runs/signoff.csv``.

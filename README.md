@@ -40,8 +40,11 @@ the same clone), gave ([clean-run record](runs/clean_signoff.rst)):
   extracted wires ([boundary timing](runs/boundary_timing.rst)).
 - The requantization ECO on clean-5's partition changed 208 instances
   (0.37% against the 2% bar) with 0 routing markers; requantization setup
-  at SS +190.2 -> +93.9 ps. Its sign-offs at both levels come last in the
-  run ([ECO run](runs/eco_requant_route.rst), [ECO plan](doc/eco_requant.rst),
+  at SS +190.2 -> +93.9 ps. The partition's ECO sign-off is **SIGNOFF
+  PASS** (28 checks, equiv against the patched RTL, frozen pins, outline
+  and placement); the top's ECO sign-off passes 26 checks, now with
+  `levels` and `drc`, and fails on the same three items as the top
+  ([ECO run](runs/eco_requant_route.rst), [ECO plan](doc/eco_requant.rst),
   [bench record](runs/eco_requant_bench.rst)).
 
 Each open item stands in `signoff/pending` with its figure. The runs are in
@@ -58,7 +61,7 @@ the [run records](runs/README.rst).
 | Core clock and hold, top | setup +5.2 ps at SS, hold +9.6 ps at FF in both modes (clean-2: -56.2 and -55.6 ps) | met | clean-5 sign-off `slack` |
 | Flat timing across both levels | clean-5: all six sessions pass, setup +0.5 ps at SS, hold +9.4 ps at FF in func (clean-4: SS setup -12.6 ps; clean-2: SS -52.4 ps, FF hold -100.7 ps) | met | `make flat-timing` in clean-5 |
 | Register clock 100 MHz, asynchronous | crossings bounded in the SDC; sign-off `crossings` passes on the partition | met | early sign-off, route-2 |
-| Modes `func` and `shift`, full scan, clock gating | 8 chains in the partition, 4 at the top; shift simulated through every chain of clean-4's final netlists, 8 of 8 in the partition and 36 of 36 at the top; the partition's final floorplan check failed its chain trace in clean-4 (chain 4 traced to `res_data[4]`, which its last flop also drives); the check was at fault and now passes on clean-4's database, outside the clean run | met by simulation; the trace check waits for the next clean run | `make check-scan-piu_part`, `check-scan-piu`, `check-final-piu_part` in clean-4 |
+| Modes `func` and `shift`, full scan, clock gating | 8 chains in the partition, 4 at the top; shift simulated through every chain of clean-5's final netlists, 8 of 8 in the partition and 36 of 36 at the top; the final floorplan checks trace every chain at both levels (clean-4's trace miss at chain 4 was the check's, fixed) | met | `make check-scan-piu_part`, `check-scan-piu`, `check-final-*` in clean-5 |
 | Port budgets 350/320 ps, 4 ns on the register port | in the SDC; port register skew 21.7 ps at the partition (none of 380 over) and 52.8 ps at the top (`core_special_reg`, 1 of 735 over 44.4; clean-4: 41.7 ps) | partition met; top missed | clean-5 sign-off `clocks` |
 | Clock slew at most 60 ps at TT | 31.8 ps at the partition, 58.9 ps at the top | met | clean-5 sign-off `clocks` |
 | Outline 5:1, die area 20,100 um2 (partition) and 116,400 um2 (strip) | strip 762.912 x 152.550 um (5.00:1, 116,380 um2); partition die 156.384 x 127.710 um (19,972 um2), core 155.520 x 127.170 um | met | `make floorplan`, trial-2 sign-off `goals` |
@@ -71,7 +74,7 @@ the [run records](runs/README.rst).
 | Partition 26,000 cells, top 15,000 | 48,165 and 19,880 after synthesis; routed 57,419 and 26,105 | planned sizes corrected | [synthesis](runs/synthesis.rst), clean-2 |
 | Coverage 90% of lines and branches | 100% of counted points at both levels, one exclusion | met | [coverage](runs/coverage.rst) |
 | Mutants 26 of 30 | 28 of 30 and the whole control draw; the two survivors argued equivalent, one proved | met | [mutants](runs/mutants.rst) |
-| ECO (round half to even, saturation at -127) | on clean-4's signed-off partition: 208 instances changed (0.37%, bar 2%), 0 routing markers, requantization setup +190.2 -> +95.3 ps at SS; partition ECO sign-off SIGNOFF PASS (28 checks; 46 added, 62 removed, 100 resized, 5 moved by its count); the top's ECO sign-off fails drc (M4.W.3) and levels, 27 checks pass | partition met; top open | [ECO run](runs/eco_requant_route.rst), [plan](doc/eco_requant.rst), [bench](runs/eco_requant_bench.rst) |
+| ECO (round half to even, saturation at -127) | on clean-5's signed-off partition: 208 instances changed (0.37%, bar 2%), 0 routing markers, requantization setup +190.2 -> +93.9 ps at SS; partition ECO sign-off SIGNOFF PASS (28 checks); the top's ECO sign-off passes 26 checks (frozen, equiv, levels, drc, goals with 0 top cells changed) and fails gatesim, clocks and electrical as the top does | partition met; top open | [ECO run](runs/eco_requant_route.rst), [plan](doc/eco_requant.rst), [bench](runs/eco_requant_bench.rst) |
 
 ## RTL freeze
 
