@@ -101,7 +101,8 @@ build/$(1)/5_2_route.odb: build/$(1)/stamps/detail_route
 	DESIGN=$(1) BUILD_DIR=build/$(1) $(OPENROAD) flow/stages/detail_route.tcl 2>&1 | tee build/$(1)/logs/5_2_route.log
 
 build/$(1)/stamps/route_eco: build/$(1)/5_2_route.odb $(LIBRARY) flow/lib/timing.tcl flow/stages/route_eco.tcl \
-    flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl constraints/$(1).sdc $$(level_inputs_$(1)) FORCE
+    flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl flow/$(1)/route_eco.tcl constraints/$(1).sdc \
+    $$(level_inputs_$(1)) FORCE
 	$$(stamp)
 
 build/$(1)/5_3_eco.odb: build/$(1)/stamps/route_eco

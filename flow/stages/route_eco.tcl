@@ -3,6 +3,7 @@ source flow/lib/checks.tcl
 source flow/$design/setup.tcl
 source flow/$design/clock.tcl
 source flow/$design/eco.tcl
+source flow/$design/route_eco.tcl
 source flow/lib/timing.tcl
 source flow/lib/eco.tcl
 
@@ -35,27 +36,28 @@ proc rename_for_parasitics { } {
 # EXTRACTION
 # One extraction serves every corner, as in the final stage. Extraction
 # rewrites the wires of the database that it runs on, and the detailed
-# router then finds every net broken, so the routed design is extracted by
-# a second run of this stage, which stops once the SPEF is written.
-proc extract_to { spef } {
-  global platform_dir
+# router then finds every net broken, so each database is extracted by a
+# second run of this stage, which loads it, writes the SPEF and stops.
+if { [info exists ::env(ECO_EXTRACTION)] } {
+  load_database $::env(ECO_EXTRACTION_SOURCE)
+  rename_for_parasitics
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
-}
-
-if { [info exists ::env(ECO_EXTRACTION)] } {
-  load_database $build_dir/5_2_route.odb
-  rename_for_parasitics
-  extract_to $::env(ECO_EXTRACTION)
+  write_spef $::env(ECO_EXTRACTION)
   exit
 }
-set ::env(ECO_EXTRACTION) $build_dir/5_2_route.spef
-if { [catch { exec openroad -no_init -exit -threads $::env(NUM_THREADS) flow/stages/route_eco.tcl \
-                >@ stdout 2>@ stderr } message] } {
-  flow_fail "extraction of the routed design: $message"
+
+proc extract_database { odb spef } {
+  set ::env(ECO_EXTRACTION_SOURCE) $odb
+  set ::env(ECO_EXTRACTION) $spef
+  if { [catch { exec openroad -no_init -exit -threads $::env(NUM_THREADS) flow/stages/route_eco.tcl \
+                  >@ stdout 2>@ stderr } message] } {
+    flow_fail "extraction of $odb: $message"
+  }
+  unset ::env(ECO_EXTRACTION) ::env(ECO_EXTRACTION_SOURCE)
+  require_files $spef
 }
-unset ::env(ECO_EXTRACTION)
+extract_database $build_dir/5_2_route.odb $build_dir/5_2_route.spef
 
 read_timing_views $corners $macro_views
 load_database $build_dir/5_2_route.odb
@@ -117,14 +119,24 @@ foreach mode $modes {
 }
 
 # CELLS AND NETS BEFORE
-set original [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set original [$inst getName] [[$inst getMaster] getName]
+proc cell_masters { } {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
 }
-set pin_counts [dict create]
-foreach net [[ord::get_db_block] getNets] {
-  dict set pin_counts [$net getName] [expr { [llength [$net getITerms]] + [llength [$net getBTerms]] }]
+
+proc net_pin_counts { } {
+  set counts [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    dict set counts [$net getName] [expr { [llength [$net getITerms]] + [llength [$net getBTerms]] }]
+  }
+  return $counts
 }
+
+set original [cell_masters]
+set pin_counts [net_pin_counts]
 
 # REPAIR
 # Each mode is repaired on the extracted wires, slew only where it misses
@@ -205,96 +217,137 @@ select_mode func
 
 # LEGALIZATION
 # Only new and resized cells may move: every other placed cell is locked
-# for the legalizer and unlocked afterwards.
-set block [ord::get_db_block]
-set locked {}
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $original $name] && [dict get $original $name] eq [[$inst getMaster] getName] } {
-    if { [$inst getPlacementStatus] == "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+# for the legalizer and unlocked afterwards. Returns the new and resized
+# cells against the masters before.
+proc legalize_changed { original } {
+  set block [ord::get_db_block]
+  set locked {}
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $original $name] && [dict get $original $name] eq [[$inst getMaster] getName] } {
+      if { [$inst getPlacementStatus] == "PLACED" } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
     }
-  } else {
-    lappend changed $inst
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  return $changed
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-set added 0
-set resized 0
-foreach inst $changed {
-  if { [dict exists $original [$inst getName]] } {
-    incr resized
-  } else {
-    incr added
+# Cells added, resized and removed against the masters before
+proc change_counts { original changed } {
+  set added 0
+  set resized 0
+  foreach inst $changed {
+    if { [dict exists $original [$inst getName]] } {
+      incr resized
+    } else {
+      incr added
+    }
   }
-}
-set removed 0
-dict for {name master} $original {
-  if { [$block findInst $name] == "NULL" } {
-    incr removed
+  set removed 0
+  set block [ord::get_db_block]
+  dict for {name master} $original {
+    if { [$block findInst $name] == "NULL" } {
+      incr removed
+    }
   }
+  return [list $added $resized $removed]
 }
 
 # ROUTING
 # The wires of every net on a new or resized cell, and of every net whose
 # pins changed, are taken up, and the global router routes those nets again
-# before the detailed router joins them to the rest.
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
-      dict set touched [$net getName] $net
+# before the detailed router joins them to the rest. Returns the nets
+# rerouted, the routing markers, the nets left without wires and the nets
+# taken up again after a pin without access.
+proc reroute_changed { changed pin_counts report_name } {
+  global reports_dir
+  set block [ord::get_db_block]
+  set touched [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        dict set touched [$net getName] $net
+      }
     }
   }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if { [$net getSigType] in {POWER GROUND} } {
-    continue
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set count [expr { [llength [$net getITerms]] + [llength [$net getBTerms]] }]
+    if { ![dict exists $pin_counts $name] || [dict get $pin_counts $name] != $count } {
+      dict set touched $name $net
+    }
   }
-  set count [expr { [llength [$net getITerms]] + [llength [$net getBTerms]] }]
-  if { ![dict exists $pin_counts $name] || [dict get $pin_counts $name] != $count } {
-    dict set touched $name $net
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-global_connect
-global_route -end_incremental -congestion_report_file $reports_dir/route_eco_congestion.rpt
+  global_connect
+  global_route -end_incremental -congestion_report_file $reports_dir/${report_name}_congestion.rpt
 
-# DETAILED ROUTE
-lassign [route_changed_nets [dict keys $touched] $reports_dir/route_eco_drc.rpt] markers unrouted access_retries
+  lassign [route_changed_nets [dict keys $touched] $reports_dir/${report_name}_drc.rpt] markers unrouted access_retries
+  return [list [dict size $touched] $markers $unrouted $access_retries]
+}
+
+set changed [legalize_changed $original]
+lassign [change_counts $original $changed] added resized removed
+lassign [reroute_changed $changed $pin_counts route_eco] rerouted markers unrouted access_retries
 
 # CHECK AFTER ROUTING
 # Timing that is still missed is reported and left to sign-off. A net left
 # without wires makes the database unusable, so the stage then fails and
-# writes it under another name. Extraction rewrites the wires, so the
-# database is written ahead of it.
-write_stage 5_3_eco_unchecked
-extract_to $build_dir/5_3_eco.spef
-read_extracted_parasitics $build_dir/5_3_eco.spef
-set after {}
-set misses 0
-foreach mode $modes {
-  select_mode $mode
-  set state [timing_state]
-  lappend after [format_state $mode $state]
-  incr misses [state_misses $state]
-  puts "after the ECO: [format_state $mode $state]"
+# writes it under another name.
+proc timing_after { } {
+  global modes
+  set lines {}
+  set misses 0
+  foreach mode $modes {
+    select_mode $mode
+    set state [timing_state]
+    lappend lines [format_state $mode $state]
+    incr misses [state_misses $state]
+    puts "after the ECO: [format_state $mode $state]"
+  }
+  select_mode func
+  return [list $lines $misses]
 }
-select_mode func
+
+write_stage 5_3_eco_unchecked
+extract_database $build_dir/5_3_eco_unchecked.odb $build_dir/5_3_eco.spef
+read_extracted_parasitics $build_dir/5_3_eco.spef
+lassign [timing_after] after misses
+
+# SECOND ROUND
+# A level may change the design again on the wires just extracted
+# (route_eco_second_round in its route-eco file), for misses that only
+# those wires show. It returns the lines for the report, and the cells
+# that it changed, whose nets it has rerouted; the database is then
+# written, extracted and timed again. It also returns the nets that it
+# left without wires.
+set first_after $after
+lassign [route_eco_second_round $original] second_lines second_changed second_unrouted
+incr unrouted $second_unrouted
+if { [llength $second_changed] > 0 } {
+  write_stage 5_3_eco_unchecked
+  extract_database $build_dir/5_3_eco_unchecked.odb $build_dir/5_3_eco.spef
+  read_extracted_parasitics $build_dir/5_3_eco.spef
+  lassign [timing_after] after misses
+}
 
 report_to_file $reports_dir/route_eco.rpt {
   puts "Routed design before and after the ECO, extracted parasitics, corners [join $corners {, }]"
@@ -304,13 +357,19 @@ report_to_file $reports_dir/route_eco.rpt {
     puts "  $line"
   }
   puts "After"
-  foreach line $after {
+  foreach line $first_after {
     puts "  $line"
+  }
+  if { [llength $second_changed] > 0 } {
+    puts "After the second round"
+    foreach line $after {
+      puts "  $line"
+    }
   }
   puts ""
   puts [format "cells added %d (%d delay cells), resized %d, removed %d; nets rerouted %d (%d after a pin without access), %d left without wires; routing markers %d; timing misses left %d" \
-    $added $delay_count $resized $removed [dict size $touched] $access_retries $unrouted $markers $misses]
-  foreach line $clock_balance {
+    $added $delay_count $resized $removed $rerouted $access_retries $unrouted $markers $misses]
+  foreach line [concat $clock_balance $second_lines] {
     puts $line
   }
 }
