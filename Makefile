@@ -14,6 +14,11 @@ SHELL := /bin/bash
 .SECONDARY:
 
 OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
+
+# A detailed route of either level, or the ECO's, takes 17 to 20 GB, so the
+# stages that run one take this lock and never run side by side under
+# make -j, while the other stages go on beside them.
+ROUTE_LOCK := flock build/.route.lock
 LEVELS := piu_part piu
 CORNERS := ss tt ff
 
@@ -98,7 +103,7 @@ build/$(1)/stamps/detail_route: build/$(1)/5_1_grt.odb flow/lib/setup.tcl flow/s
 	$$(stamp)
 
 build/$(1)/5_2_route.odb: build/$(1)/stamps/detail_route
-	DESIGN=$(1) BUILD_DIR=build/$(1) $(OPENROAD) flow/stages/detail_route.tcl 2>&1 | tee build/$(1)/logs/5_2_route.log
+	DESIGN=$(1) BUILD_DIR=build/$(1) $(ROUTE_LOCK) $(OPENROAD) flow/stages/detail_route.tcl 2>&1 | tee build/$(1)/logs/5_2_route.log
 
 build/$(1)/stamps/route_eco: build/$(1)/5_2_route.odb $(LIBRARY) flow/lib/timing.tcl flow/stages/route_eco.tcl \
     flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl flow/$(1)/route_eco.tcl constraints/$(1).sdc \
@@ -106,7 +111,7 @@ build/$(1)/stamps/route_eco: build/$(1)/5_2_route.odb $(LIBRARY) flow/lib/timing
 	$$(stamp)
 
 build/$(1)/5_3_eco.odb: build/$(1)/stamps/route_eco
-	DESIGN=$(1) BUILD_DIR=build/$(1) $(OPENROAD) flow/stages/route_eco.tcl 2>&1 | tee build/$(1)/logs/5_3_eco.log
+	DESIGN=$(1) BUILD_DIR=build/$(1) $(ROUTE_LOCK) $(OPENROAD) flow/stages/route_eco.tcl 2>&1 | tee build/$(1)/logs/5_3_eco.log
 
 build/$(1)/stamps/final: build/$(1)/5_3_eco.odb $(LIBRARY) flow/lib/reports.tcl flow/lib/timing.tcl \
     flow/stages/final.tcl flow/$(1)/setup.tcl flow/$(1)/power.tcl constraints/$(1).sdc $$(level_inputs_$(1)) \

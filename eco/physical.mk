@@ -29,16 +29,17 @@ $(ECO_BUILD)/1_synth.v: $(ECO_SRC)/.eco_key flow/synth.tcl
 # ROUTED ECO
 # The script reads the signed-off database and its parasitics from
 # ECO_START and writes 6_final.odb, its DEF, netlist and parasitics here.
-# Its detailed route takes about 19 GB, so under make -j it waits for the
-# top's final database and never runs beside the top's detailed route. In
-# clean-3, started beside the top's flow while other runs shared the
-# machine, the out-of-memory killer stopped it.
+# Its detailed route takes about 19 GB, so it takes the flow's route lock
+# and never runs beside a level's detailed route. In clean-3, started beside
+# the top's flow while other runs shared the machine, the out-of-memory
+# killer stopped it; clean-4 and clean-5 therefore held it until the top's
+# final database, which left it and both ECO sign-offs to the end of the
+# run (clean-5: 95 minutes after the top's GDS).
 $(ECO_BUILD)/6_final.odb: $(ECO_START)/6_final.odb $(ECO_BUILD)/1_synth.v flow/piu_part/eco_requant.tcl \
-    flow/piu_part/eco_requant_cells.tcl $(LIBRARY) flow/lib/timing.tcl flow/piu_part/setup.tcl constraints/piu_part.sdc \
-    | build/piu/6_final.odb
+    flow/piu_part/eco_requant_cells.tcl $(LIBRARY) flow/lib/timing.tcl flow/piu_part/setup.tcl constraints/piu_part.sdc
 	@mkdir -p $(ECO_BUILD)/logs
 	DESIGN=piu_part BUILD_DIR=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_NETLIST=$(ECO_BUILD)/1_synth.v \
-	  $(OPENROAD) flow/piu_part/eco_requant.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_requant.log
+	  $(ROUTE_LOCK) $(OPENROAD) flow/piu_part/eco_requant.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_requant.log
 
 $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v: $(ECO_BUILD)/6_final.odb
 

@@ -1,6 +1,181 @@
 # ROUTE-ECO, SECOND ROUND
-# The top's route-eco stage makes one round of repair on the extracted
-# wires and no second round.
+# The first round repairs on the wires of the routed design, and two of
+# clean-5's sign-off misses at the top showed only on the wires that its
+# own reroute made:
+# - slew 331 ps at part3_row_data[209]_reg/D (limit 320): design repair had
+#   buffered new nets that carry no parasitics until they are extracted
+#   (EST-0027), and wire10692, a BUFx2, came to drive 35.6 fF;
+# - port skew 52.8 ps at SS at core_special_reg (the specification's 5% of
+#   the period is 44.4 ps): its leaf came out of detailed routing 53 ps
+#   after the mean clock arrival, which no step after routing looked at.
+# The second round works on the extracted wires of the first. A port
+# register beyond the tolerance below at SS, TT or FF is moved to the net
+# of its branch within the radius whose nearest load sees the edge nearest
+# the mean, where that net can take a load under the fanout and slew
+# limits; design repair follows where slew or capacitance is missed, and
+# hold repair where hold is, in each mode. The nets of every changed cell
+# and every moved pin are then rerouted.
+set eco_port_tolerance 36.0            ;# ps, at SS, TT or FF
+set eco_port_radius 60.0               ;# um
+set eco_port_candidate_slew 50.0       ;# ps at the net's loads, before the move
+set eco_port_corners {ss tt ff}
+set eco_port_bar 44.4                  ;# ps, 5% of the period
+
+proc eco_port_means { } {
+  global eco_port_corners
+  set means [dict create]
+  foreach corner $eco_port_corners {
+    dict set means $corner [mean_clock_arrival clk $corner]
+  }
+  return $means
+}
+
+# Offset from the mean at each corner of eco_port_corners
+proc eco_port_offsets { pin_name means } {
+  global eco_port_corners
+  return [lmap corner $eco_port_corners {
+    expr { [corner_clock_arrival $pin_name $corner] - [dict get $means $corner] }
+  }]
+}
+
+proc worst_offset { offsets } {
+  set worst 0.0
+  foreach offset $offsets {
+    if { abs($offset) > abs($worst) } {
+      set worst $offset
+    }
+  }
+  return $worst
+}
+
+proc net_worst_clock_slew { net } {
+  set worst 0.0
+  foreach load [$net getITerms] {
+    if { [[$load getMTerm] getIoType] == "INPUT" } {
+      set worst [expr { max($worst, [clock_pin_slew [clock_pin_name $load]]) }]
+    }
+  }
+  return $worst
+}
+
+# Port registers beyond the tolerance, moved one at a time, the worst
+# first. A candidate net is judged by its nearest load, whose arrival the
+# extracted wires give; the moved pin's own arrival is known only once its
+# net is extracted again, so a net must bring the register within the
+# tolerance less 6 ps. Returns the report lines and the moved registers.
+proc move_late_port_registers { } {
+  global eco_port_tolerance eco_port_radius eco_port_candidate_slew balance_corners
+  set block [ord::get_db_block]
+  set means [eco_port_means]
+  set outside {}
+  foreach name [top_port_registers] {
+    set offset [worst_offset [eco_port_offsets $name/CLK $means]]
+    if { abs($offset) > $eco_port_tolerance } {
+      lappend outside [list $name $offset]
+    }
+  }
+  set lines [list [format "port registers beyond %.0f ps of the mean at SS, TT or FF before the second round: %d" \
+    $eco_port_tolerance [llength $outside]]]
+  set moved {}
+  # port_tap_candidates judges at the clock stage's corners (SS and FF)
+  set tap_means [dict filter $means script {corner mean} { expr { $corner in $balance_corners } }]
+  foreach item [lsort -real -decreasing -index 1 [lmap item $outside { list [lindex $item 0] [expr { abs([lindex $item 1]) }] }]] {
+    lassign $item name before
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm CLK]
+    set home [$iterm getNet]
+    set best {}
+    foreach candidate [lsort -real -index 1 [port_tap_candidates $inst $home $eco_port_radius $tap_means 0.0]] {
+      lassign $candidate net offset
+      if { $offset > $eco_port_tolerance - 6.0 } {
+        break
+      }
+      set slew [net_worst_clock_slew $net]
+      if { $slew <= $eco_port_candidate_slew } {
+        set best $net
+        break
+      }
+      lappend lines [format "  %s: %s passed over, its loads at %.1f ps of slew" $name [$net getName] $slew]
+    }
+    if { $best == {} } {
+      lappend lines [format "  %s left at %.1f ps from the mean, no net of its branch within %.0f um brings it nearer" \
+        $name $before $eco_port_radius]
+      continue
+    }
+    move_clock_pin $iterm $best
+    lappend moved $name
+    lappend lines [format "  %s moved from %s to %s, %.1f ps from the mean before, the new net's nearest load at %.1f ps" \
+      $name [$home getName] [$best getName] $before $offset]
+  }
+  return [list $lines $moved]
+}
+
 proc route_eco_second_round { original } {
-  return [list {} {} 0]
+  global modes hold_margin hold_repair_options eco_setup_margin eco_slew_margin
+  select_mode func
+  set needs 0
+  foreach mode $modes {
+    select_mode $mode
+    set state [timing_state]
+    incr needs [state_misses $state]
+  }
+  select_mode func
+  set masters [cell_masters]
+  set pin_counts [net_pin_counts]
+  global_route -start_incremental
+  lassign [move_late_port_registers] lines moved
+  incr needs [llength $moved]
+  if { $needs == 0 } {
+    global_route -end_incremental
+    return [list [concat $lines [list "second round: nothing to change"]] {} 0]
+  }
+
+  foreach mode $modes {
+    select_mode $mode
+    set state [timing_state]
+    if { [dict get $state slew] + [dict get $state capacitance] > 0 } {
+      repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -verbose
+    }
+    if { [dict get $state hold_endpoints] > 0 } {
+      set setup_margin {}
+      if { $mode eq "func" } {
+        set setup_margin [list -setup_margin $eco_setup_margin]
+      }
+      repair_timing -hold -hold_margin $hold_margin {*}$setup_margin {*}$hold_repair_options -verbose
+    }
+  }
+  select_mode func
+
+  set changed [legalize_changed $masters]
+  lassign [change_counts $masters $changed] added resized removed
+  lassign [reroute_changed $changed $pin_counts route_eco_second] rerouted markers unrouted access_retries
+  lappend lines [format "second round: %d port registers moved; cells added %d, resized %d, removed %d; nets rerouted %d (%d after a pin without access), %d left without wires; routing markers %d" \
+    [llength $moved] $added $resized $removed $rerouted $access_retries $unrouted $markers]
+  return [list $lines [concat $moved [lmap inst $changed { $inst getName }]] $unrouted]
+}
+
+# The port registers' clock arrivals on the final wires
+proc route_eco_report_lines { } {
+  global eco_port_corners eco_port_bar
+  set means [eco_port_means]
+  set registers [top_port_registers]
+  set lines {}
+  foreach corner $eco_port_corners {
+    set worst 0.0
+    set worst_name ""
+    set over 0
+    foreach name $registers {
+      set offset [expr { [corner_clock_arrival $name/CLK $corner] - [dict get $means $corner] }]
+      if { abs($offset) > abs($worst) } {
+        set worst $offset
+        set worst_name $name
+      }
+      if { abs($offset) > $eco_port_bar } {
+        incr over
+      }
+    }
+    lappend lines [format "port registers at %s: worst %+.1f ps from the mean at %s, %d of %d beyond %.1f ps" \
+      $corner $worst $worst_name $over [llength $registers] $eco_port_bar]
+  }
+  return $lines
 }

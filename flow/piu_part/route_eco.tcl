@@ -5,3 +5,7 @@
 proc route_eco_second_round { original } {
   return [list {} {} 0]
 }
+
+proc route_eco_report_lines { } {
+  return {}
+}

@@ -338,7 +338,8 @@ lassign [timing_after] after misses
 # those wires show. It returns the lines for the report, and the cells
 # that it changed, whose nets it has rerouted; the database is then
 # written, extracted and timed again. It also returns the nets that it
-# left without wires.
+# left without wires. The level's route_eco_report_lines then gives the
+# report the figures that it watches on the final wires.
 set first_after $after
 lassign [route_eco_second_round $original] second_lines second_changed second_unrouted
 incr unrouted $second_unrouted
@@ -348,6 +349,7 @@ if { [llength $second_changed] > 0 } {
   read_extracted_parasitics $build_dir/5_3_eco.spef
   lassign [timing_after] after misses
 }
+set level_lines [route_eco_report_lines]
 
 report_to_file $reports_dir/route_eco.rpt {
   puts "Routed design before and after the ECO, extracted parasitics, corners [join $corners {, }]"
@@ -369,7 +371,7 @@ report_to_file $reports_dir/route_eco.rpt {
   puts ""
   puts [format "cells added %d (%d delay cells), resized %d, removed %d; nets rerouted %d (%d after a pin without access), %d left without wires; routing markers %d; timing misses left %d" \
     $added $delay_count $resized $removed $rerouted $access_retries $unrouted $markers $misses]
-  foreach line [concat $clock_balance $second_lines] {
+  foreach line [concat $clock_balance $second_lines $level_lines] {
     puts $line
   }
 }
