@@ -79,10 +79,15 @@ proc read_extracted_parasitics { spef } {
   read_constraints $sdc_file
 }
 
+# After the SDC of the other mode is read, sta::worst_slack keeps a value
+# from before: on clean-5's partition, read after func, shift gave -4674 ps
+# with no endpoint missing, where report_checks gave +5604 ps. Invalidating
+# the delays gives it the same +5604 ps.
 proc select_mode { mode } {
   global sdc_file
   set ::SIGNOFF_MODE $mode
   read_constraints $sdc_file
+  sta::delays_invalid
 }
 
 # Worst setup and hold slack and the electrical misses of the mode read
