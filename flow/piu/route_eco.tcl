@@ -15,8 +15,18 @@
 # limits; design repair follows where slew or capacitance is missed, and
 # hold repair where hold is, in each mode. The nets of every changed cell
 # and every moved pin are then rerouted.
+#
+# On clean-5's routed top, core_special_reg's whole leaf (six registers)
+# came 52 ps after the mean at SS: the leaf buffer's input hangs on a wire
+# buffer 116 um away. Within 60 um of the register no net of its branch
+# was earlier; within 100 um, the leaf of its own that the clock stage had
+# given core_valid_reg (10.3 ps at that register, 61 um away). A candidate
+# is judged by its nearest load's offset plus the wire to the moved
+# register, counted at 0.25 ps/um: an RC estimate of such a branch on M5
+# (19 ohm/um, about 0.2 fF/um) gives 8 ps for 61 um, about half of that.
 set eco_port_tolerance 36.0            ;# ps, at SS, TT or FF
-set eco_port_radius 60.0               ;# um
+set eco_port_radius 100.0              ;# um
+set eco_port_wire_delay 0.25           ;# ps/um, to the moved register
 set eco_port_candidate_slew 50.0       ;# ps at the net's loads, before the move
 set eco_port_corners {ss tt ff}
 set eco_port_bar 44.4                  ;# ps, 5% of the period
@@ -58,13 +68,30 @@ proc net_worst_clock_slew { net } {
   return $worst
 }
 
+# Distance from a register to the nearest load of a net, in um
+proc nearest_load_distance { inst net } {
+  lassign [item_place $inst] x y
+  set nearest {}
+  foreach load [$net getITerms] {
+    if { [[$load getMTerm] getIoType] == "INPUT" } {
+      lassign [item_place [$load getInst]] lx ly
+      set distance [expr { abs($lx - $x) + abs($ly - $y) }]
+      if { $nearest == {} || $distance < $nearest } {
+        set nearest $distance
+      }
+    }
+  }
+  return [microns $nearest]
+}
+
 # Port registers beyond the tolerance, moved one at a time, the worst
 # first. A candidate net is judged by its nearest load, whose arrival the
-# extracted wires give; the moved pin's own arrival is known only once its
-# net is extracted again, so a net must bring the register within the
-# tolerance less 6 ps. Returns the report lines and the moved registers.
+# extracted wires give, and the wire from there to the register; the moved
+# pin's own arrival is known only once its net is extracted again, so that
+# estimate must bring the register within the tolerance less 6 ps. Returns
+# the report lines and the moved registers.
 proc move_late_port_registers { } {
-  global eco_port_tolerance eco_port_radius eco_port_candidate_slew balance_corners
+  global eco_port_tolerance eco_port_radius eco_port_candidate_slew eco_port_wire_delay balance_corners
   set block [ord::get_db_block]
   set means [eco_port_means]
   set outside {}
@@ -85,7 +112,12 @@ proc move_late_port_registers { } {
     set iterm [$inst findITerm CLK]
     set home [$iterm getNet]
     set best {}
-    foreach candidate [lsort -real -index 1 [port_tap_candidates $inst $home $eco_port_radius $tap_means 0.0]] {
+    set estimates {}
+    foreach candidate [port_tap_candidates $inst $home $eco_port_radius $tap_means 0.0] {
+      lassign $candidate net offset
+      lappend estimates [list $net [expr { $offset + $eco_port_wire_delay * [nearest_load_distance $inst $net] }]]
+    }
+    foreach candidate [lsort -real -index 1 $estimates] {
       lassign $candidate net offset
       if { $offset > $eco_port_tolerance - 6.0 } {
         break
@@ -104,7 +136,7 @@ proc move_late_port_registers { } {
     }
     move_clock_pin $iterm $best
     lappend moved $name
-    lappend lines [format "  %s moved from %s to %s, %.1f ps from the mean before, the new net's nearest load at %.1f ps" \
+    lappend lines [format "  %s moved from %s to %s, %.1f ps from the mean before, %.1f ps estimated" \
       $name [$home getName] [$best getName] $before $offset]
   }
   return [list $lines $moved]
@@ -135,6 +167,9 @@ proc route_eco_second_round { original } {
     set state [timing_state]
     if { [dict get $state slew] + [dict get $state capacitance] > 0 } {
       repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -verbose
+    }
+    if { $mode eq "func" && [dict get $state setup_endpoints] > 0 } {
+      repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
     }
     if { [dict get $state hold_endpoints] > 0 } {
       set setup_margin {}

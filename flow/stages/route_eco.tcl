@@ -149,10 +149,9 @@ set pin_counts [net_pin_counts]
 # level sets a setup margin, func setup is repaired up to that margin, and
 # func hold repair may not take setup below it: in clean-4's top, hold
 # repair after the setup step took setup from +46.3 to +2.6 ps. Shift, on
-# a 10 ns clock, keeps no margin: the partition's resizer reads its worst
-# shift setup slack at -4.7 ns with no endpoint counted as missing, which
-# has not been traced, and a margin would send repair after it. The hold
-# margin is the flow's own, and shift-mode hold repair keeps off the nets of
+# a 10 ns clock, keeps no setup margin (its worst slack read -4.7 ns here
+# until select_mode invalidated the timing; the paths had +5.6 ns). The
+# hold margin is the flow's own, and shift-mode hold repair keeps off the nets of
 # func paths near failing, as in global routing.
 global_route -start_incremental
 select_mode func
