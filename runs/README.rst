@@ -300,3 +300,13 @@ own cells, macros and partitions aside.
      - 0 markers
      - 4,012.1
      - `Clean checkout <clean_signoff.rst>`_
+   * - route-eco-2
+     - piu
+     - trial of the route-eco stage's second round on clean-5's route-eco database (bb208fb): slew pins 1 -> 0, port registers' worst offset at SS +52.8 -> +29.0 ps (0 of 735 beyond 44.4); stage figures, no sign-off
+     - +5.0
+     - 0
+     - +10.0
+     - 0
+     - 0 markers
+     - 
+     - `Second route-eco round <route_eco_second.rst>`_
