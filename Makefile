@@ -113,7 +113,14 @@ build/$(1)/stamps/route_eco: build/$(1)/5_2_route.odb $(LIBRARY) flow/lib/timing
 build/$(1)/5_3_eco.odb: build/$(1)/stamps/route_eco
 	DESIGN=$(1) BUILD_DIR=build/$(1) $(ROUTE_LOCK) $(OPENROAD) flow/stages/route_eco.tcl 2>&1 | tee build/$(1)/logs/5_3_eco.log
 
-build/$(1)/stamps/final: build/$(1)/5_3_eco.odb $(LIBRARY) flow/lib/reports.tcl flow/lib/timing.tcl \
+build/$(1)/stamps/route_markers: build/$(1)/5_3_eco.odb flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/eco.tcl \
+    flow/stages/route_markers.tcl flow/$(1)/setup.tcl FORCE
+	$$(stamp)
+
+build/$(1)/5_4_markers.odb: build/$(1)/stamps/route_markers
+	DESIGN=$(1) BUILD_DIR=build/$(1) $(ROUTE_LOCK) $(OPENROAD) flow/stages/route_markers.tcl 2>&1 | tee build/$(1)/logs/5_4_markers.log
+
+build/$(1)/stamps/final: build/$(1)/5_4_markers.odb $(LIBRARY) flow/lib/reports.tcl flow/lib/timing.tcl \
     flow/stages/final.tcl flow/$(1)/setup.tcl flow/$(1)/power.tcl constraints/$(1).sdc $$(level_inputs_$(1)) \
     $$(final_inputs_$(1)) FORCE
 	$$(stamp)

@@ -7,7 +7,7 @@ source flow/lib/eco.tcl
 set corners {ss tt ff}
 read_physical_views $macro_lefs
 read_timing_views $corners $macro_views
-load_database $build_dir/5_3_eco.odb
+load_database $build_dir/5_4_markers.odb
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_parasitic_model
