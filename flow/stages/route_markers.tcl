@@ -64,11 +64,13 @@ read_physical_views $macro_lefs
 load_database $source
 set unrouted 0
 for { set pass 1 } { $pass <= $max_passes && $markers > 0 && [llength $names] > 0 } { incr pass } {
+  # A supply net in a marker keeps its special wires.
+  set names [lmap name $names {
+    if { [[find_net $name] getSigType] in {POWER GROUND} } { continue }
+    set name
+  }]
   foreach name $names {
     set net [find_net $name]
-    if { [$net getSigType] in {POWER GROUND} } {
-      continue
-    }
     set wire [$net getWire]
     if { $wire != "NULL" } {
       odb::dbWire_destroy $wire
