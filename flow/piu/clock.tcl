@@ -755,14 +755,19 @@ proc top_port_registers { } {
   return $registers
 }
 
-proc port_window_means { } {
-  global balance_corners
-  estimate_parasitics -placement
+# The mean clock arrival of clk at each of the corners given
+proc clock_means { corners } {
   set means [dict create]
-  foreach corner $balance_corners {
+  foreach corner $corners {
     dict set means $corner [mean_clock_arrival clk $corner]
   }
   return $means
+}
+
+proc port_window_means { } {
+  global balance_corners
+  estimate_parasitics -placement
+  return [clock_means $balance_corners]
 }
 
 # The larger offset from the mean of a clock pin over the balance corners

@@ -33,11 +33,7 @@ set eco_port_bar 44.4                  ;# ps, 5% of the period
 
 proc eco_port_means { } {
   global eco_port_corners
-  set means [dict create]
-  foreach corner $eco_port_corners {
-    dict set means $corner [mean_clock_arrival clk $corner]
-  }
-  return $means
+  return [clock_means $eco_port_corners]
 }
 
 # Offset from the mean at each corner of eco_port_corners
