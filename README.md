@@ -121,16 +121,21 @@ same count.
     make gds DESIGN=piu NUM_THREADS=8
 
 The stages are `synth`, `floorplan`, `global-place`, `place`, `cts`,
-`global-route`, `route`, `route-eco`, `final` and `gds`. Each saves its
-database under `build/<level>/` and reruns only when the content of its
-inputs changes. The `route-eco` stage extracts the routed design, repairs
-what still misses in either mode (the repairs of `flow/<level>/eco.tcl`),
-moves only new and resized cells, and reroutes only their nets; its report
-`route_eco.rpt` gives the timing before and after. At the top it first
-balances the partition clock pins against the top's registers at SS, TT
-and FF on the extracted wires, by changing cells of the delay chain and of
-the partition branch in place (section Post-route balance of the
-[boundary timing record](runs/boundary_timing.rst)).
+`global-route`, `route`, `route-eco`, a routing-marker stage, `final` and
+`gds`. Each saves its database under `build/<level>/` and reruns only
+when the content of its inputs changes. The `route-eco` stage extracts the
+routed design, repairs what still misses in either mode (the repairs of
+`flow/<level>/eco.tcl`), moves only new and resized cells, and reroutes
+only their nets; its report `route_eco.rpt` gives the timing before and
+after. At the top it first balances the partition clock pins against the
+top's registers at SS, TT and FF on the extracted wires, by changing cells
+of the delay chain and of the partition branch in place (section
+Post-route balance of the [boundary timing record](runs/boundary_timing.rst)),
+and after its own extraction makes a second round (`flow/piu/route_eco.tcl`:
+late port registers moved, slew, setup and hold repaired again on the new
+wires; [record](runs/route_eco_second.rst)). The marker stage
+(`5_4_markers.odb`) routes again the nets of any marker that the route-eco
+stage's detailed route left, and passes a clean database on unchanged.
 The partition's abstract (LEF, and Liberty for SS, TT and FF, each written
 in a session of its own) comes from its final database.
 
@@ -140,9 +145,11 @@ four-state reset, flat timing, depth), takes hours and stays out of CI:
 
     make -k -j3 signoff NUM_THREADS=8
 
-With three jobs, the partition's sign-off runs beside the top's build. A
-detailed route of either level takes up to 18 GB at 8 threads, so nothing
-else that routes should share a 47 GB machine with it.
+With three jobs, the partition's sign-off and the requantization ECO run
+beside the top's build. A detailed route of either level or of the ECO
+takes up to 20 GB at 8 threads, so the stages that run one take a lock
+(`flock build/.route.lock`) and never run side by side; nothing else that
+routes should share a 47 GB machine with them.
 
 The requantization ECO leaves the frozen tree as it is. `make eco-check`
 applies `eco/requant.patch` to a copy under `build/eco/src` and runs the
