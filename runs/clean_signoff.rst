@@ -522,3 +522,39 @@ three items as the top's own run, ``levels`` and ``drc`` passing (run
 record "Requantization ECO on the signed-off partition", section
 Clean-5). The run ended at 06:31, 5 hours 7 minutes after it started,
 with make's exit status 2 (the sign-offs of ``piu`` and ``piu_eco``).
+
+Clean-6 (commit 7d770f9, then up to 405353e)
+--------------------------------------------
+
+A fresh clone of commit 7d770f9 (route-eco extracts each database in a
+session of its own and gives a level a second round) with ``build`` an
+empty link into a cache folder ran ``make -k -j3 signoff NUM_THREADS=8
+RECORD=1`` from 07:07. The RTL of 5d63073 (assertions wait for a reset of
+8 cycles) made every stage run again. The clone was moved by fast-forward
+and make was stopped and run again in the same clone three times, each
+time at a stage boundary or in a stage whose input had changed; every
+other stage was kept by its content stamp:
+
+- 07:33 to 07:53, while the partition routed: the top's second route-eco
+  round and its report lines, the route lock, and ``select_mode``
+  invalidating the timing (401c045 to bb208fb). At 08:09, as the
+  partition's route-eco stage started, make was stopped and run again, so
+  that it read the new Makefile (route lock; the ECO no longer waits for
+  the top's final database).
+- 08:56: the partition's route-eco stage left 27 routing markers (19
+  shorts on M2 between new repair nets and their neighbours) that its
+  detailed route kept from the 1st iteration to the 64th, after a retry for
+  a pin without access (``DRT-1231`` at ``u_dot.word[138]_reg/SI``).
+  clean-5's partition had left none. Commit b8e52d3 adds a stage between
+  route-eco and final that takes up the wires of every net in a marker and
+  routes them again; make ran again from there.
+- 09:15: that stage had cleared the markers but stopped on ``VDD``, named
+  in one marker and counted as a net without wires; 669892e leaves supply
+  nets out, and make ran again. The stage then took up 41 nets and left 0
+  markers (111, 2, 0 violations over three iterations, 16 minutes). The
+  top's clock procedure of 405353e came by fast-forward before the top's
+  clock stage started.
+
+The signoff/pending rows of the top were removed ahead of the top's
+sign-off (c910bfb), since a row with nothing failing under it fails
+sign-off; the run judges the three items without them.
