@@ -558,3 +558,32 @@ other stage was kept by its content stamp:
 The signoff/pending rows of the top were removed ahead of the top's
 sign-off (c910bfb), since a row with nothing failing under it fails
 sign-off; the run judges the three items without them.
+
+Partition
+~~~~~~~~~
+
+Detailed route left 0 violations. The route-eco stage read func setup
+-12.4 ps (3 endpoints) and hold -0.5 ps (1 endpoint), and left +9.0 ps and
++9.5 ps (180 cells added, 1 of them a delay cell, 3 resized, 366 nets
+rerouted) with the 27 markers above, which the marker stage cleared. Its
+shift setup now reads +5597 ps, where clean-5's stage read -4674 ps from a
+stale worst slack. The run's own sign-off: SIGNOFF PASS piu_part, 27
+passed (7 not applicable).
+
+=====================================  ===============================
+Partition (clean-6), sign-off figure   Value
+=====================================  ===============================
+Setup, func, SS / TT / FF (ps)         +9.1 / +129.5 / +196.3
+Hold, func, SS / TT / FF (ps)          +22.6 / +14.4 / +9.9
+Setup, shift, SS / TT / FF (ns)        +5.62 / +5.74 / +5.81
+Hold, shift, FF (ps)                   +9.9
+Port register skew, SS / TT / FF (ps)  34.3 / 29.0 / 25.7 (0 of 382 over 44.4)
+Clock-pin slew, TT (ps)                32.2
+Mean clock arrival, sign-off, SS (ps)  351.0
+IR drop (worst net)                    0.23%
+Power (workload, TT)                   35.21 mW
+Die                                    156.384 x 127.710 um, 19,972 um2
+Utilization, final                     53.5% (56,375 placed cells, 7,270 um2)
+Hold buffers in the final netlist      6,221 (clean-5: 6,316)
+DRC                                    0 judged markers on 42 windows
+=====================================  ===============================
