@@ -11,7 +11,7 @@ the register port and four copies of the partition `piu_part`, each with two
 the floating-point correction, fused multiply-add and requantization stages.
 The target is ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
-![The routed partition of clean-5: standard cells, the row SRAMs at the north corners and the metadata SRAMs on the south edge](runs/piu_part_final.png)
+![The routed partition of clean-6: standard cells, the row SRAMs at the north corners and the metadata SRAMs on the south edge](runs/piu_part_final.png)
 
 ![The strip of clean-5 as placement density: the top's own cells in the bands and the centre column, and the four partitions](runs/piu_final.png)
 
