@@ -73,9 +73,10 @@ drop of 23.0 mV on VDD and 22.9 mV on VSS, 3.65% of the supply, against the
 partition's share of 1%. The mean clock arrival at the flops is 373.0 ps at
 SS on the extracted layout, which is what the top balances against.
 
-The picture ``piu_part_final.png`` is the final database drawn by OpenROAD's
-``save_image`` at 700 px with nets and fill hidden, reduced to 480 px and 16
-colours.
+The picture ``piu_part_final.png`` was then route-2's final database drawn
+by OpenROAD's ``save_image`` at 700 px with nets and fill hidden, reduced
+to 480 px and 16 colours; the file now holds a later clean run's partition
+(the README names which).
 
 Sign-off of route-2
 -------------------

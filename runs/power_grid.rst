@@ -79,11 +79,12 @@ piu VDD / VSS          23.6 / 12.7  0.55 / 0.51  not run      0.58 / 0.49
 The flow's own analysis in the final stage reads 2.69% and 2.93% on
 trial-1's partition, because it gives every input a toggle rate of 0.1 and
 sums 150 mW against sign-off's 35.1 mW from the workload's activity. It is
-only used for the drop map below.
+only used for the drop map below, which is the final stage's map of the
+partition in clean-6.
 
 .. image:: piu_part_ir.png
 
-The top's map from top trial-1's final stage (the partitions carry their
+The top's map from clean-5's final stage (the partitions carry their
 current at their M6 pins and are drawn as blocks):
 
 .. image:: piu_ir.png
