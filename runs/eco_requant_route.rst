@@ -206,3 +206,29 @@ from random start seed 1 (the RTL's assertion guard), port skew 52.8 ps at
 assertion guard of commit 5d63073 copied into a copy of the patched tree,
 ``signoff run signoff/piu_eco.toml --only gatesim`` on the same netlists
 passed 24 of 24. Both runs' recorded rows are in ``runs/signoff.csv``.
+
+Clean-6
+-------
+
+Inside clean-6's ``make -k -j3 signoff`` the ECO ran on clean-6's
+signed-off partition (56,375 instances) beside the top's clock stage: the
+route lock kept its detailed route away from the top's. Its report:
+
+::
+
+    partition cells before    56375 (2% is 1127)
+    added 44, removed 65, resized 84, moved 0: 193 in all, 0.34% of the partition
+    freed gates taken again   142 of 207 (rewired in place, counted only where resized)
+    spare gates taken         14 of 207 unused (rewired in place, counted only where resized)
+    nets rerouted 471, 0 left without wires; routing markers 0; placement and supply faults 0
+
+    corner setup into               hold into                setup out                hold out
+    ss     +242.1 -> +126.2         +45.5 -> +46.2           +600.2 -> +599.5         +34.4 -> +33.6
+    tt     +417.4 -> +346.7         +31.4 -> +31.9           +678.9 -> +678.5         +19.5 -> +18.9
+    ff     +510.5 -> +462.5         +18.3 -> +18.6           +721.8 -> +721.5         +11.9 -> +11.6
+
+The partition's ECO sign-off: SIGNOFF PASS piu_part_eco, 28 passed.
+``equiv`` proved the ECO netlist equal to the synthesized patched RTL (12
+of 12 outputs, 5,557 registers, 638 macro inputs); goals: die 19,972 um2
+(at most 20,100) and ``eco_changed_cells_pct`` 0.348 (at most 2); setup
++9.1 ps at SS, hold +9.9 ps at FF, port skew 34.3 ps, power 35.21 mW.
