@@ -84,7 +84,7 @@ partition in clean-6.
 
 .. image:: piu_part_ir.png
 
-The top's map from clean-5's final stage (the partitions carry their
+The top's map from clean-6's final stage (the partitions carry their
 current at their M6 pins and are drawn as blocks):
 
 .. image:: piu_ir.png

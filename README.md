@@ -13,7 +13,7 @@ The target is ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
 ![The routed partition of clean-6: standard cells, the row SRAMs at the north corners and the metadata SRAMs on the south edge](runs/piu_part_final.png)
 
-![The strip of clean-5 as placement density: the top's own cells in the bands and the centre column, and the four partitions](runs/piu_final.png)
+![The strip of clean-6 as placement density: the top's own cells in the bands and the centre column, and the four partitions](runs/piu_final.png)
 
 The design is **not signed off**: the partition passes, the top does not
 yet. The last clean run, clean-5 (a fresh clone of commit 9dec8d6, moved by
