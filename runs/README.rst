@@ -310,3 +310,13 @@ own cells, macros and partitions aside.
      - 0 markers
      - 
      - `Second route-eco round <route_eco_second.rst>`_
+   * - handoff-6
+     - both
+     - ``make handoff`` from clean-6's final and ECO databases: GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, func and shift SDC of each level; 10 read-back comparisons pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Hand-off <handoff.rst>`_
