@@ -587,3 +587,54 @@ Utilization, final                     53.5% (56,375 placed cells, 7,270 um2)
 Hold buffers in the final netlist      6,221 (clean-5: 6,316)
 DRC                                    0 judged markers on 42 windows
 =====================================  ===============================
+
+Top
+~~~
+
+The top's clock stage and routing ran on clean-6's partition views.
+Detailed route left 0 violations. The route-eco stage read func setup
++21.9 ps, hold -13.8 ps (17 endpoints) and 8 slew pins. The post-route
+balance found the partition pins at -6.1 to +10.4 ps from their target at
+SS, -12.0 to +1.4 at TT and -15.7 to -4.2 at FF (911 ps2) and left them
+within -1.6 to +2.4 ps at SS, -0.9 to +1.3 at TT and -3.0 to +2.7 at FF
+(35 ps2) with 10 cell changes. Repair then left setup +18.5 ps, hold
++9.2 ps and no slew pin (162 cells added, 142 of them hold buffers, 14
+resized, 345 nets rerouted, 0 routing markers). On those wires no port
+register lay beyond 36 ps of the mean, so the second round changed
+nothing; the worst offsets were -36.0 ps at SS (``part0_reset_n_reg``),
+-23.2 ps at TT and -22.9 ps at FF, 0 of 735 beyond 44.4 ps. The marker
+stage found no marker and passed the database on.
+
+The run's own sign-off:
+
+::
+
+    PASS  gatesim      22 of 22 items passed, 457 s
+    PASS  clocks       16 of 16 items passed, 485 s
+    PASS  electrical   13 of 13 items passed, 119 s
+    PASS  drc          3 of 3 items passed, 2658 s
+            note: the deck ran on 247 of the die's 1232 windows; --seed draws others
+    SIGNOFF PASS piu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The three items that failed in clean-5 pass: ``gatesim`` from every start
+(seeds 1 to 3 and all ones), port register skew 36.0 ps at SS (0 of 735
+over 44.4), and the worst data-pin slew 301.5 ps at SS (limit 320).
+
+=====================================  ===============================
+Top (clean-6), sign-off figure         Value
+=====================================  ===============================
+Setup, func, SS / TT / FF (ps)         +18.1 / +181.3 / +248.1
+Hold, func, SS / TT / FF (ps)          +24.5 / +16.1 / +9.2
+Setup, shift, SS / TT / FF (ns)        +5.00 / +5.26 / +5.40
+Hold, shift, FF (ps)                   +9.2
+Port register skew, SS / TT / FF (ps)  36.0 / 23.2 / 22.9 (0 of 735 over 44.4)
+Clock-pin slew, TT (ps)                52.8 (limit 60)
+Data-pin slew, SS (ps)                 301.5 at clock_split_0/A (limit 320)
+Mean clock arrival, sign-off, SS (ps)  659.4
+IR drop (worst net)                    0.79% VDD, 0.59% VSS
+Power (workload, TT)                   162.70 mW
+Die                                    762.912 x 152.550 um, 116,382 um2
+Cells (own)                            25,461, 3,954 um2, SLVT 10.9%
+Hold buffers in the final netlist      2,259 (clean-5: 3,064; clean-2: 3,424)
+DRC                                    0 markers judged on 247 windows
+=====================================  ===============================
