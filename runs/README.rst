@@ -320,3 +320,23 @@ own cells, macros and partitions aside.
      - 
      - 
      - `Hand-off <handoff.rst>`_
+   * - clean-6
+     - piu_part
+     - GDS from a clean checkout (7d770f9, moved to 405353e) with the routing-marker stage: SIGNOFF PASS; ECO partition SIGNOFF PASS
+     - +9.1
+     - 0
+     - +9.9
+     - 0
+     - 0 markers
+     - 7,269.8
+     - `Clean checkout <clean_signoff.rst>`_
+   * - clean-6
+     - piu
+     - GDS of the same run with the second route-eco round: SIGNOFF PASS (28 checks), top with the ECO partition SIGNOFF PASS (29); flat timing passes all six sessions; release 1.0
+     - +18.1
+     - 0
+     - +9.2
+     - 0
+     - 0 markers
+     - 3,953.8
+     - `Clean checkout <clean_signoff.rst>`_

@@ -638,3 +638,38 @@ Cells (own)                            25,461, 3,954 um2, SLVT 10.9%
 Hold buffers in the final netlist      2,259 (clean-5: 3,064; clean-2: 3,424)
 DRC                                    0 markers judged on 247 windows
 =====================================  ===============================
+
+Own checks and the ECO
+~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing of both final netlists with each partition copy's SPEF passed
+all six sessions:
+
+.. code-block:: text
+
+   mode   corner  setup WNS   hold WNS      setup TNS       hold TNS setup ends  hold ends  result
+   func   ss          14.15      22.77           0.00           0.00          0          0  pass
+   func   tt         177.79      14.45           0.00           0.00          0          0  pass
+   func   ff         246.89       9.18           0.00           0.00          0          0  pass
+   shift  ss        4982.54      32.51           0.00           0.00          0          0  pass
+   shift  tt        5251.37      17.42           0.00           0.00          0          0  pass
+   shift  ff        5391.18      10.06           0.00           0.00          0          0  pass
+
+SLVT share 25.0% (partition) and 10.9% (top), both PASS. Scan shift
+through every chain of the final netlists: 8 of 8 (partition) and 36 of
+36 (top). The four-state reset check: 8 passed. The depth test: 19 cycles
+in every partition (7,020 pairs). The final floorplan checks: every check
+passed at both levels. The requantization ECO and its sign-offs: SIGNOFF
+PASS piu_part_eco (28 checks) and SIGNOFF PASS piu_eco (29 checks: frozen
+netlist, placement, pins and outline with 0 changes, ``eco_top_changed_cells``
+0, ``levels`` reading the ECO partition's PASS) (run record
+"Requantization ECO on the signed-off partition", section Clean-6). The
+hand-off built from these databases passed its ten read-back comparisons
+(run record "Hand-off of clean-6").
+
+The run ended at 12:27 with make's exit status 0, 5 hours 19 minutes
+after it started; with the three restarts it spent about 45 minutes on
+stages that ran again (the partition's route-eco stage from 08:09, and the
+top's floorplan, placement and the ECO stopped at 08:56). Every level is
+at SIGNOFF PASS and every own check passes. Both runs' recorded rows are
+in ``runs/signoff.csv``.

@@ -232,3 +232,10 @@ The partition's ECO sign-off: SIGNOFF PASS piu_part_eco, 28 passed.
 of 12 outputs, 5,557 registers, 638 macro inputs); goals: die 19,972 um2
 (at most 20,100) and ``eco_changed_cells_pct`` 0.348 (at most 2); setup
 +9.1 ps at SS, hold +9.9 ps at FF, port skew 34.3 ps, power 35.21 mW.
+
+The top's ECO sign-off (``signoff/piu_eco.toml``, ``--record``): SIGNOFF
+PASS piu_eco, 29 passed. ``frozen``: 0 changes of the top's netlist,
+placement, pins and outline; goal ``eco_top_changed_cells`` 0; ``equiv``
+164 of 164 outputs and 4,944 registers; ``levels`` finds the ECO
+partition's PASS; setup +18.1 ps at SS, hold +9.2 ps at FF, 162.72 mW.
+Both runs' recorded rows are in ``runs/signoff.csv``.

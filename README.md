@@ -15,40 +15,33 @@ The target is ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
 ![The strip of clean-6 as placement density: the top's own cells in the bands and the centre column, and the four partitions](runs/piu_final.png)
 
-The design is **not signed off**: the partition passes, the top does not
-yet. The last clean run, clean-5 (a fresh clone of commit 9dec8d6, moved by
-fast-forward to c774099 while the partition routed, with make run again in
-the same clone), gave ([clean-run record](runs/clean_signoff.rst)):
+Release 1.0 is the clean run clean-6 (a fresh clone of commit 7d770f9,
+moved by fast-forward to 405353e with make run again in the same clone at
+stage boundaries; [clean-run record](runs/clean_signoff.rst), section
+Clean-6). Every level is signed off:
 
-- `piu_part`: **SIGNOFF PASS** in the run's own sign-off (27 checks):
-  setup +7.8 ps at SS, hold +9.4 ps at FF, port skew 21.7 ps, clock slew
-  31.8 ps, IR 0.23%, die 19,972 um2 at 53.7% utilization; DRC clean on 42
-  windows and on 126 more drawn with other seeds.
-- `piu`: 24 checks pass, among them slack (setup +5.2 ps at SS, hold
-  +9.6 ps at FF), ir (0.79%), routing, LVS and, for the first time, drc:
-  the M4 strips over the metadata SRAM bars removed the 21 M4.W.3 markers
-  ([power grid](runs/power_grid.rst)). It fails on three items, each
-  traced and standing in `signoff/pending`: gatesim (every test from one
-  random start: the RTL's assertions were armed by a random low on the
-  partition's reset path before the real reset; the checks now wait for a
-  reset of 8 cycles, and with that RTL the same netlists pass 22 of 22
-  outside the run), port register skew (52.8 ps at `core_special_reg`, 1
-  of 735 over 44.4) and one data pin at 331 ps slew (limit 320).
-- Flat timing of clean-5 passes all six mode and corner sessions (setup
-  +0.5 ps at SS, hold +9.4 ps at FF): the top's route-eco stage now
-  balances the partition clock pins against the top's registers on the
-  extracted wires ([boundary timing](runs/boundary_timing.rst)).
-- The requantization ECO on clean-5's partition changed 208 instances
-  (0.37% against the 2% bar) with 0 routing markers; requantization setup
-  at SS +190.2 -> +93.9 ps. The partition's ECO sign-off is **SIGNOFF
-  PASS** (28 checks, equiv against the patched RTL, frozen pins, outline
-  and placement); the top's ECO sign-off passes 26 checks, now with
-  `levels` and `drc`, and fails on the same three items as the top
-  ([ECO run](runs/eco_requant_route.rst), [ECO plan](doc/eco_requant.rst),
-  [bench record](runs/eco_requant_bench.rst)).
+- `piu_part`: **SIGNOFF PASS** (27 checks): setup +9.1 ps at SS, hold
+  +9.9 ps at FF, port skew 34.3 ps, clock slew 32.2 ps, IR 0.23%, die
+  19,972 um2 at 53.5% utilization, DRC clean on 42 windows.
+- `piu`: **SIGNOFF PASS** (28 checks): setup +18.1 ps at SS, hold +9.2 ps
+  at FF, port skew 36.0 ps, clock slew 52.8 ps, worst data-pin slew
+  301.5 ps, IR 0.79%, 162.70 mW, DRC clean on 247 windows, LVS and
+  routing pass. The route-eco stage's second round on its own extracted
+  wires ([record](runs/route_eco_second.rst)) and the assertion guard of
+  commit 5d63073 closed clean-5's three misses.
+- The requantization ECO on the signed-off partition changed 193
+  instances (0.34% against the 2% bar) with 0 routing markers;
+  requantization setup at SS +242.1 -> +126.2 ps. `piu_part_eco`:
+  **SIGNOFF PASS** (28 checks, equiv against the patched RTL); `piu_eco`:
+  **SIGNOFF PASS** (29 checks, the top's netlist, placement, pins and
+  outline unchanged) ([ECO run](runs/eco_requant_route.rst), [ECO
+  plan](doc/eco_requant.rst), [bench record](runs/eco_requant_bench.rst)).
+- Flat timing of both levels with the per-copy SPEF passes all six mode
+  and corner sessions: func setup +14.2 ps at SS, func hold +9.2 ps at FF.
+- The hand-off built from the signed-off databases passes its ten
+  read-back comparisons ([contents](runs/handoff.rst)).
 
-Each open item stands in `signoff/pending` with its figure. The runs are in
-the [run records](runs/README.rst).
+`signoff/pending` is empty. The runs are in the [run records](runs/README.rst).
 
 ## Targets
 
@@ -56,25 +49,25 @@ the [run records](runs/README.rst).
 | --- | --- | --- | --- |
 | Four samples per 1,420 cycles at F = 27 | 1,404 for int8, int4 and mixed rows | met | bench `test=workload_int8`, `_int4`, `_mixed` under `signoff run --only bench` |
 | At most 21 cycles from issue to the output buffer | 19, the same for every pair | met | `make test-depth` |
-| Core clock 1.125 GHz at SS, partition | sign-off setup +7.8 ps at SS in func (clean-4: +0.9 ps; clean-2: -41.6 ps) | met | clean-5, `signoff run signoff/piu_part.toml` |
-| Hold at FF, partition | +9.4 ps in func and shift, with the derived minimum budgets (clean-2: -1.1 ps) | met | clean-5 sign-off |
-| Core clock and hold, top | setup +5.2 ps at SS, hold +9.6 ps at FF in both modes (clean-2: -56.2 and -55.6 ps) | met | clean-5 sign-off `slack` |
-| Flat timing across both levels | clean-5: all six sessions pass, setup +0.5 ps at SS, hold +9.4 ps at FF in func (clean-4: SS setup -12.6 ps; clean-2: SS -52.4 ps, FF hold -100.7 ps) | met | `make flat-timing` in clean-5 |
+| Core clock 1.125 GHz at SS, partition | sign-off setup +9.1 ps at SS in func (clean-5: +7.8 ps; clean-2: -41.6 ps) | met | clean-6, `signoff run signoff/piu_part.toml` |
+| Hold at FF, partition | +9.9 ps in func and shift, with the derived minimum budgets (clean-2: -1.1 ps) | met | clean-6 sign-off |
+| Core clock and hold, top | setup +18.1 ps at SS, hold +9.2 ps at FF in both modes (clean-2: -56.2 and -55.6 ps) | met | clean-6 sign-off `slack` |
+| Flat timing across both levels | all six sessions pass, setup +14.2 ps at SS, hold +9.2 ps at FF in func (clean-5: SS setup +0.5 ps; clean-2: SS -52.4 ps, FF hold -100.7 ps) | met | `make flat-timing` in clean-6 |
 | Register clock 100 MHz, asynchronous | crossings bounded in the SDC; sign-off `crossings` passes on the partition | met | early sign-off, route-2 |
-| Modes `func` and `shift`, full scan, clock gating | 8 chains in the partition, 4 at the top; shift simulated through every chain of clean-5's final netlists, 8 of 8 in the partition and 36 of 36 at the top; the final floorplan checks trace every chain at both levels (clean-4's trace miss at chain 4 was the check's, fixed) | met | `make check-scan-piu_part`, `check-scan-piu`, `check-final-*` in clean-5 |
-| Port budgets 350/320 ps, 4 ns on the register port | in the SDC; port register skew 21.7 ps at the partition (none of 380 over) and 52.8 ps at the top (`core_special_reg`, 1 of 735 over 44.4; clean-4: 41.7 ps) | partition met; top missed | clean-5 sign-off `clocks` |
-| Clock slew at most 60 ps at TT | 31.8 ps at the partition, 58.9 ps at the top | met | clean-5 sign-off `clocks` |
-| Outline 5:1, die area 20,100 um2 (partition) and 116,400 um2 (strip) | strip 762.912 x 152.550 um (5.00:1, 116,380 um2); partition die 156.384 x 127.710 um (19,972 um2), core 155.520 x 127.170 um | met | `make floorplan`, trial-2 sign-off `goals` |
-| Partition utilization 54% (final) | 53.7% of the core (cells, taps and macros, fill excluded; clean-2 52.3%) | met (53.5 to 55%) | trial-2 final area report |
+| Modes `func` and `shift`, full scan, clock gating | 8 chains in the partition, 4 at the top; shift simulated through every chain of clean-6's final netlists, 8 of 8 in the partition and 36 of 36 at the top; the final floorplan checks trace every chain at both levels | met | `make check-scan-piu_part`, `check-scan-piu`, `check-final-*` in clean-6 |
+| Port budgets 350/320 ps, 4 ns on the register port | in the SDC; port register skew 34.3 ps at the partition (none of 382 over 44.4) and 36.0 ps at the top (none of 735 over; clean-5: 52.8 ps) | met | clean-6 sign-off `clocks` |
+| Clock slew at most 60 ps at TT | 32.2 ps at the partition, 52.8 ps at the top | met | clean-6 sign-off `clocks` |
+| Outline 5:1, die area 20,100 um2 (partition) and 116,400 um2 (strip) | strip 762.912 x 152.550 um (5.00:1, 116,382 um2); partition die 156.384 x 127.710 um (19,972 um2), core 155.520 x 127.170 um | met | clean-6 sign-off `goals` at both levels |
+| Partition utilization 54% (final) | 53.5% of the core (cells, taps and macros, fill excluded; clean-2 52.3%) | met (53.5 to 55%) | clean-6 final area report and sign-off |
 | Channels at most 12 um | 8.2 um | met | `make floorplan DESIGN=piu` |
-| Partitions to M6, top to M7, M8/M9 power | partition routed on M2 to M6, top on M2 to M7, sign-off `routing` passes at both levels | met | clean-2 |
-| Static IR drop 3% (1% partition, 2% top) | partition 0.23%, top 0.79% (worst net; clean-2 had 1.45% and 23.6%) | met | clean-5 sign-off `ir` ([record](runs/power_grid.rst)) |
-| SLVT at most 35% of cells | 24.0% partition, 11.4% top (own cells) | met | clean-5, `make check-slvt-*` |
-| DRC and LVS | partition: DRC passes on the 42 of 208 windows that the deck drew and on 126 more drawn with other seeds, LVS passes (SRAMs as black boxes); top: DRC passes on 247 windows (clean-4's 21 M4.W.3 markers gone), LVS passes | met | clean-5 sign-off |
-| Partition 26,000 cells, top 15,000 | 48,165 and 19,880 after synthesis; routed 57,419 and 26,105 | planned sizes corrected | [synthesis](runs/synthesis.rst), clean-2 |
+| Partitions to M6, top to M7, M8/M9 power | partition routed on M2 to M6, top on M2 to M7, sign-off `routing` passes at both levels | met | clean-6 |
+| Static IR drop 3% (1% partition, 2% top) | partition 0.23%, top 0.79% (worst net; clean-2 had 1.45% and 23.6%) | met | clean-6 sign-off `ir` ([record](runs/power_grid.rst)) |
+| SLVT at most 35% of cells | 25.0% partition, 10.9% top (own cells) | met | clean-6, `make check-slvt-*` |
+| DRC and LVS | partition: DRC passes on the 42 of 208 windows that the deck drew (clean-5 also on 126 more drawn with other seeds), LVS passes (SRAMs as black boxes); top: DRC passes on the 247 of 1232 windows drawn, LVS passes | met | clean-6 sign-off |
+| Partition 26,000 cells, top 15,000 | 47,849 and 19,893 after synthesis; routed 56,375 and 25,461 | planned sizes corrected | [synthesis](runs/synthesis.rst), clean-6 |
 | Coverage 90% of lines and branches | 100% of counted points at both levels, one exclusion | met | [coverage](runs/coverage.rst) |
 | Mutants 26 of 30 | 28 of 30 and the whole control draw; the two survivors argued equivalent, one proved | met | [mutants](runs/mutants.rst) |
-| ECO (round half to even, saturation at -127) | on clean-5's signed-off partition: 208 instances changed (0.37%, bar 2%), 0 routing markers, requantization setup +190.2 -> +93.9 ps at SS; partition ECO sign-off SIGNOFF PASS (28 checks); the top's ECO sign-off passes 26 checks (frozen, equiv, levels, drc, goals with 0 top cells changed) and fails gatesim, clocks and electrical as the top does | partition met; top open | [ECO run](runs/eco_requant_route.rst), [plan](doc/eco_requant.rst), [bench](runs/eco_requant_bench.rst) |
+| ECO (round half to even, saturation at -127) | on clean-6's signed-off partition: 193 instances changed (0.34%, bar 2%), 0 routing markers, requantization setup +242.1 -> +126.2 ps at SS; SIGNOFF PASS for the partition (28 checks) and for the top with it (29 checks: frozen netlist, placement, pins and outline, 0 top cells changed) | met | [ECO run](runs/eco_requant_route.rst), [plan](doc/eco_requant.rst), [bench](runs/eco_requant_bench.rst) |
 
 ## RTL freeze
 
@@ -86,7 +79,8 @@ RTL changes need a reason from a report, a review finding or a failing
 test, given in their commit. One has been made since: commit 5d63073 arms
 those assertions only after a reset of 8 cycles, since a random low on the
 partition's reset path armed them in clean-5's top gate-level run; it
-changes no logic outside the checks, and no clean run has used it yet.
+changes no logic outside the checks. Clean-6 ran the bench, mutants,
+coverage and depth test again with it.
 
 ## Tools
 
