@@ -535,9 +535,10 @@ and make was stopped and run again in the same clone three times, each
 time at a stage boundary or in a stage whose input had changed; every
 other stage was kept by its content stamp:
 
-- 07:33 to 07:53, while the partition routed: the top's second route-eco
+- 07:33 to 07:55, while the partition routed: the top's second route-eco
   round and its report lines, the route lock, and ``select_mode``
-  invalidating the timing (401c045 to bb208fb). At 08:09, as the
+  invalidating the timing (401c045 to bb208fb); at 08:45 the emptied
+  pending list (c910bfb). At 08:09, as the
   partition's route-eco stage started, make was stopped and run again, so
   that it read the new Makefile (route lock; the ECO no longer waits for
   the top's final database).
@@ -668,8 +669,9 @@ hand-off built from these databases passed its ten read-back comparisons
 (run record "Hand-off of clean-6").
 
 The run ended at 12:27 with make's exit status 0, 5 hours 19 minutes
-after it started; with the three restarts it spent about 45 minutes on
-stages that ran again (the partition's route-eco stage from 08:09, and the
-top's floorplan, placement and the ECO stopped at 08:56). Every level is
+after it started. The restarts cost the marker stage's first pass (16
+minutes, stopped on ``VDD``) and the few minutes that the partition's
+sign-off, the ECO and the top's floorplan and global placement had run
+before 08:56; each of those ran again from its start. Every level is
 at SIGNOFF PASS and every own check passes. Both runs' recorded rows are
 in ``runs/signoff.csv``.
