@@ -92,7 +92,7 @@ the test or run that covers it. Bench runs are named by their plusargs
        against the top's 2% (run record "Power grid and static IR drop");
        clean-2 had read 23.6% before the grid change. The clean run
        clean-4 read 0.79% at the top and 0.25% in the partition (worst
-       net, sign-off ``ir``), and clean-5 0.79% and 0.23%
+       net, sign-off ``ir``), and the release run clean-6 0.79% and 0.23%
    * - R10
      - An int8 dense row is four 128-bit words that reach one single-port
        bank in two cycles while partitions also write.
@@ -116,7 +116,8 @@ the test or run that covers it. Bench runs are named by their plusargs
      - Global route of the top after placement: no horizontal overflow, 224
        vertical left on one net (run record "Placement on the 5:1 strip");
        clean-2's top routed globally with no overflow on any layer and
-       detailed-routed to GDS
+       detailed-routed to GDS, and clean-6's top passed sign-off
+       ``routing`` and ``drc``
    * - R13
      - Hold buffers on the 634 macro inputs, taps, the tree and repair push a
        core sized from synthesized area above 54%.
@@ -126,7 +127,8 @@ the test or run that covers it. Bench runs are named by their plusargs
      - Clean-2's final partition measured 52.3% (10,659 um2 in a core
        160.272 um wide), and the growth terms were derived again from it;
        trial-1's routed partition on the resized core (155.52 um) measured
-       53.5% at its final stage, inside the 53.5% to 55% the outline asks
+       53.5% at its final stage, inside the 53.5% to 55% the outline asks;
+       the release run clean-6 measured 53.5% at sign-off
    * - S1
      - A core reset alone with ``SCALE`` unchanged: the register side sees
        no difference and starts no transfer, so the core's valid bit stays
