@@ -41,7 +41,14 @@ Clean-6). Every level is signed off:
 - The hand-off built from the signed-off databases passes its ten
   read-back comparisons ([contents](runs/handoff.rst)).
 
-`signoff/pending` is empty. The runs are in the [run records](runs/README.rst).
+`signoff/pending` is empty. What the release does not cover: the DRC deck
+judges the windows that it draws (42 of 208 in the partition, 247 of 1232
+at the top), the SRAM timing views are typical only, so paths through the
+SRAMs are estimates, and the partition views that the top's own flow and
+sign-off read keep write_timing_model's underated clock tree path values
+(the hand-off views carry the derated ones; [boundary timing
+record](runs/boundary_timing.rst)). The runs are in the [run
+records](runs/README.rst).
 
 ## Targets
 
