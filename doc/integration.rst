@@ -8,36 +8,18 @@ partition ``piu_part`` (all R0) and the top's own logic and output SRAMs.
 These notes give what chip integration needs to place, connect, clock,
 power and test a copy.
 
-The design is not signed off. In clean-5 the partition passed its
-sign-off (SIGNOFF PASS, 27 checks), and so did the same partition after
-the requantization ECO (28 checks). The top is not signed off. Its
-sign-off ended in SIGNOFF FAIL with 24 checks passed and four failed:
+The design is signed off. In clean-6 the partition passed its sign-off
+(SIGNOFF PASS, 27 checks), and so did the same partition after the
+requantization ECO (28 checks). The strip passed its sign-off with the
+partition before the ECO (28 checks) and with the ECO partition in its four
+places (29 checks). The timing figures of paths through an SRAM and the
+power and IR figures remain estimates, because the three SRAM macros have a
+typical view only (see Estimates).
 
-* ``gatesim``: every test failed from random start seed 1 on the final
-  netlist, because a short random low on the partition's reset path armed
-  the RTL's protocol assertions before the real reset, while the
-  partition's state was still random. The assertions now wait for a reset
-  of 8 cycles (commit 5d63073), and ``gatesim`` alone with that RTL passed
-  22 of 22 on clean-5's final and synthesized netlists, outside the
-  sign-off run.
-* ``clocks``: port register skew of 52.8 ps at SS at ``core_special_reg``,
-  against the 44.4 ps bar.
-* ``electrical``: one data pin (``part3_row_data[209]_reg/D``) at 331 ps
-  of slew at SS, against 320 ps.
-* ``drc``: no marker on the 247 windows judged. The check failed only on
-  the pending row for rule M4.W.3, under which nothing failed any more,
-  since the M4 strips over the metadata SRAM bars removed clean-4's
-  markers (run record "Power grid and static IR drop", section M4.W.3 on
-  the metadata SRAM grid).
-
-The top's ECO sign-off of clean-5 had not finished when these figures were
-read, so the strip with the ECO partition has no sign-off figure of its
-own here.
-
-Every figure below comes from the clean run clean-5 (commit c774099, run
-record "Sign-off from a clean checkout", section Clean-5), from the own
+Every figure below comes from the clean run clean-6 (commit 405353e, run
+record "Sign-off from a clean checkout", section Clean-6), from the own
 checks run on its databases, or from the hand-off built from them, and each
-names its source. They stand until the release run's figures replace them.
+names its source. Clean-6 is the release run.
 ``scripts/integration_figures.py BUILD HANDOFF`` prints them from a build
 folder and its hand-off folder, and stops on any file or field that is
 missing.
@@ -57,7 +39,7 @@ output folder. The ECO leaves the top's netlist unchanged, so the top's
 netlist, parasitics and abstract come from the top's own build. Its GDS is
 taken from where the handed partition was merged into it: from the top's
 own build when the partition is the one beside it, and from the ECO's
-folder otherwise. The hand-off of clean-5 took its partition from
+folder otherwise. The hand-off of clean-6 took its partition from
 ``build/piu_part_eco`` and its top GDS from ``build/piu_part_eco/piu``.
 
 ======================================  ========================================
@@ -88,29 +70,29 @@ hand-off SDC is written by OpenSTA from the final database with the three
 corners' parasitics loaded, so each budget is a plain ``set_input_delay`` or
 ``set_output_delay`` with the register nearest the mean as its reference pin
 (``-reference_pin``). That register is chosen anew for every build and is
-named in the file. In the hand-off of clean-5, ``piu_func.sdc`` counts the
-``clk`` budgets from ``row_addr[1]_reg/CLK`` and the ``reg_clk`` budgets
-from ``u_regs.scale_q[7]_reg/CLK``. Note that with all three
-corners loaded the choice can differ from that of a session with fewer
-corners, and sign-off extracts its own parasitics, so figures from the
-hand-off SDC can differ slightly from sign-off's (partition setup at SS
-+6.291 ps in the hand-off of clean-5, +7.8 ps in the ECO partition's
+named in the file. In the hand-off of clean-6, ``piu_func.sdc`` counts the
+``clk`` budgets from ``u_packer.spare_word_q[123]_reg/CLK`` and the
+``reg_clk`` budgets from ``transfer_scale[10]_reg/CLK``. Note that with
+all three corners loaded the choice can differ from that of a session with
+fewer corners, and sign-off extracts its own parasitics, so figures from
+the hand-off SDC can differ slightly from sign-off's (partition setup at SS
++9.032 ps in the hand-off of clean-6, +9.1 ps in the ECO partition's
 sign-off).
 
 The target reads each written SDC back in a plain ``sta`` session with only
 the hand-off netlist, SPEF and views, and fails unless it gives the same
 worst and total slack at every corner, the same count of unconstrained
 endpoints, and the same worst slack at every endpoint of a port path as the
-project SDC on the database. In the hand-off of clean-5 all four files
+project SDC on the database. In the hand-off of clean-6 all four files
 matched to 0.000 ps:
 
 =========  ======  ======================  ===================  ==============
 Level      Mode    Setup WNS, SS (ps)      Hold WNS, FF (ps)    Port endpoints
 =========  ======  ======================  ===================  ==============
-piu        func    +5.004                  +9.637               5,538
-piu        shift   +5,006.330              +10.088              1,818
-piu_part   func    +6.291                  +9.442               2,304
-piu_part   shift   +5,604.077              +10.191              2,232
+piu        func    +18.479                 +9.177               5,538
+piu        shift   +5,011.935              +10.063              1,806
+piu_part   func    +9.032                  +9.877               2,304
+piu_part   shift   +5,595.791              +9.940               2,226
 =========  ======  ======================  ===================  ==============
 
 The port endpoints are counted once for each corner, check and direction.
@@ -126,7 +108,7 @@ Die                          762.912 x 152.550 um, 5.00:1, origin at the
 Partitions                   156.384 x 127.710 um each, R0, origins at
                              x = 0.432, 165.024, 441.504 and 606.096 um,
                              all at y = 7.290 um
-Signal routing inside        M2 to M7 (M7 carries 46.1 um in all)
+Signal routing inside        M2 to M7 (M7 carries 29.8 um in all)
 Supply mesh inside           M8 and M9, with the M9 straps as supply pins
 Obstruction in the LEF       M1 to M9, x = 0 to 762.480 um, full height
 Signal pins                  M5 on the north and south edges (0.024 um
@@ -135,7 +117,7 @@ Signal pins                  M5 on the north and south edges (0.024 um
                              0.069 um deep) on the west edge
 ===========================  ===========================================
 
-The die and the routing layers are from clean-5's top sign-off (figures
+The die and the routing layers are from clean-6's top sign-off (figures
 ``die_*`` and ``wire_length_M*``), the partition origins from its final DEF,
 and the obstruction and pin shapes from the hand-off's ``piu.lef``. The
 east edge carries no pin. Chip routing must not cross the strip on any
@@ -145,7 +127,7 @@ Pins
 ----
 
 Positions are the pin centres along the edge, in um from the south-west
-corner, from ``piu_pins.txt`` of the hand-off of clean-5.
+corner, from ``piu_pins.txt`` of the hand-off of clean-6.
 
 ==============  ===  =======  ======  ======  =====================
 Port            Dir  Bits     Edge    Layer   Position (um)
@@ -236,15 +218,15 @@ Clock        Pin        ``func``    ``shift``   Domain
 and the top's tree delivers the clock to the four partition pins one
 partition latency ahead of its own registers. That latency, the mean
 arrival at the partition's registers in the partition's own view with the
-clock port undriven, was 298.7, 212.5 and 162.5 ps at SS, TT and FF for
-clean-5's partition after the ECO.
+clock port undriven, was 302.3, 215.1 and 164.6 ps at SS, TT and FF for
+clean-6's partition after the ECO.
 
 The SDC sets no source latency. The strip expects its ``clk`` and
 ``reg_clk`` pins to be balanced as sinks whose insertion delay is the mean
 arrival at the top's registers, midway between early and late, because that
 point is the reference of every port budget. The table gives the mean for
 each group of registers at each corner, with the SDC's driver on the clock
-pins, from flat timing of clean-5 (``make flat-timing``, one session for
+pins, from flat timing of clean-6 (``make flat-timing``, one session for
 each corner, 5% derate, SRAM clock pins left out). The partitions in that
 run are the ones before the ECO. The ECO added no flip-flop, and its
 sign-off puts the partition's mean arrival within 0.01 ps of the earlier
@@ -253,23 +235,23 @@ one at every corner.
 ===========================  ==========  ==========  ==========
 Mean insertion delay (ps)    SS          TT          FF
 ===========================  ==========  ==========  ==========
-``clk``, top registers       663.7       502.1       415.0
-``clk``, part0 registers     665.5       503.6       415.1
-``clk``, part1 registers     666.6       505.7       417.9
-``clk``, part2 registers     666.1       504.4       416.2
-``clk``, part3 registers     666.5       503.9       414.9
-``reg_clk``, registers       219.8       162.3       133.3
+``clk``, top registers       659.4       498.8       410.5
+``clk``, part0 registers     660.3       499.4       411.5
+``clk``, part1 registers     662.4       502.0       414.6
+``clk``, part2 registers     664.8       500.7       410.6
+``clk``, part3 registers     664.7       499.8       409.0
+``reg_clk``, registers       194.5       143.7       118.0
 ===========================  ==========  ==========  ==========
 
-The top's own sign-off of clean-5 gives the same means for the top's
-registers (663.7, 502.1 and 415.0 ps for ``clk``, 219.8, 162.3 and
-133.3 ps for ``reg_clk``). The earliest and latest register of the strip
-see ``clk`` at 542.9 and 780.0 ps at SS, 405.5 and 589.7 ps at TT and
-330.8 and 494.4 ps at FF, and ``reg_clk`` at 194.1 to 245.6, 142.0 to
-182.6 and 115.3 to 150.9 ps.
+The top's own sign-off of clean-6 gives the same means for the top's
+registers (659.4, 498.8 and 410.5 ps for ``clk``, 194.5, 143.7 and
+118.0 ps for ``reg_clk``). The earliest and latest register of the strip
+see ``clk`` at 569.1 and 792.3 ps at SS, 431.2 and 616.5 ps at TT and
+352.1 and 521.1 ps at FF, and ``reg_clk`` at 164.7 to 216.5, 119.6 to
+161.1 and 96.9 to 134.8 ps.
 
-On clean-5 the partitions' registers see the edge 3.9 to 5.1 ps after the
-top's at SS (late means), and between 1.1 ps before and 4.0 ps after them
+On clean-6 the partitions' registers see the edge 3.4 to 8.4 ps after the
+top's at SS (late means), and between 3.1 ps before and 5.5 ps after them
 at FF. In this run the top's route-eco stage balanced the partition clock
 pins on the extracted wires (run record "Timing across the partition
 boundary", section Post-route balance). A flat session counts the strip's
@@ -288,22 +270,22 @@ path value from ``report_clock_latency -include_internal_latency`` in the
 session that writes the view, for the partition's views as well as the
 top's. It then reads each view back in a plain ``sta`` session and fails
 if a value differs from that measurement by more than 1 ps or a minimum
-lies above its maximum. The hand-off of clean-5 gives these values for the
+lies above its maximum. The hand-off of clean-6 gives these values for the
 rising edge, each equal to the measurement to 0.000 ps
 (``<level>_<corner>_clock_check.rpt`` in the hand-off's work folder):
 
 =============================  ==============  ==============  ==============
 Min to max (ps)                SS              TT              FF
 =============================  ==============  ==============  ==============
-``piu``, ``clk``               526.2 to 754.5  394.4 to 575.3  322.9 to 484.1
-``piu``, ``reg_clk``           123.8 to 165.6  102.1 to 136.8  90.8 to 122.4
-``piu_part``, ``clk``          219.8 to 386.2  157.3 to 273.1  120.8 to 207.8
+``piu``, ``clk``               550.8 to 771.4  420.8 to 602.8  344.6 to 511.4
+``piu``, ``reg_clk``           97.9 to 139.6   80.3 to 116.0   71.5 to 105.8
+``piu_part``, ``clk``          236.5 to 380.9  169.5 to 278.8  130.5 to 219.2
 =============================  ==============  ==============  ==============
 
-The latest ``clk`` register lies in ``u_part3`` at SS (368.3 ps to its
-clock pin and 386.2 ps inside), and in the top at TT and FF. The views are
-measured with their clock pins undriven, while the flat figures above have
-the SDC's driver on them. Note that the clock
+The latest ``clk`` register lies in the top at every corner
+(``u_result_band0.res_special_out_reg`` at SS, ``part3_reset_n_reg`` at TT
+and FF). The views are measured with their clock pins undriven, while the
+flat figures above have the SDC's driver on them. Note that the clock
 tree paths carry the derates and the other arcs do not, because OpenSTA
 derates a view's data arcs itself but adds its clock tree paths unchanged.
 A timer that derates clock tree paths as well would count the 5% twice.
@@ -332,7 +314,7 @@ Supplies and IR drop
 --------------------
 
 The supply pins are from ``piu_pins.txt`` and ``piu_part_pins.txt`` of the
-hand-off of clean-5.
+hand-off of clean-6.
 
 .. list-table::
    :header-rows: 1
@@ -377,31 +359,31 @@ top's own cells.
      - Power at TT (mW)
      - Current at 0.7 V (mA)
      - IR share
-     - IR drop on clean-5
+     - IR drop on clean-6
    * - one partition, after the ECO
-     - 35.25
-     - 50.4
+     - 35.21
+     - 50.3
      - 1%
      - 0.232% VDD, 0.232% VSS
    * - strip, with its four partitions and the output SRAMs
-     - 163.27
-     - 233.2
+     - 162.70
+     - 232.4
      - 2%
-     - 0.791% VDD, 0.594% VSS
+     - 0.791% VDD, 0.593% VSS
 
-The partition's figures are from its ECO sign-off of clean-5, whose worst
+The partition's figures are from its ECO sign-off of clean-6, whose worst
 drop (1.62 mV on each net) lies at a metadata SRAM. The strip's are from
-the top's own sign-off of clean-5, at the sign-off workload, which counts
-each partition at the 35.24 mW of the partition's run before the ECO. Its
-163.27 mW hold 140.97 mW of the four partitions, 14.33 mW of the two
+the top's own sign-off of clean-6, at the sign-off workload, which counts
+each partition at the 35.21 mW of the partition's run before the ECO. Its
+162.70 mW hold 140.83 mW of the four partitions, 14.33 mW of the two
 output SRAMs (the specification's 4.0 mW each added to the view's own
-power) and 7.96 mW of the top's own cells. Its worst drop on VDD
-(5.54 mV) lies over ``u_part2`` and on VSS (4.16 mV) over ``u_part1``.
+power) and 7.53 mW of the top's own cells. Its worst drop on VDD
+(5.53 mV) lies over ``u_part2`` and on VSS (4.15 mV) over ``u_part1``.
 Added, the two levels' worst drops come to 1.02% of the 3%.
 
-The top's ECO sign-off of clean-5 had not finished when these figures were
-read, so the strip with the ECO partitions has no IR figure of its own.
-The ECO changed the partition's power by 0.01 mW.
+The top's ECO sign-off of clean-6, with the ECO partitions, reads
+162.72 mW and the same worst drops at the same places (0.791% VDD,
+0.593% VSS). The ECO changed the partition's power by less than 0.01 mW.
 
 Partition budgets
 -----------------
@@ -429,21 +411,21 @@ derived in the implementation plan, section Port budgets of the partition:
 
 The partition's SDC holds these figures, and ``piu_part_func.sdc`` of the
 hand-off holds them as written. The set is checked in the partition's own
-sign-off and, across both levels, by flat timing. On clean-5 they held:
+sign-off and, across both levels, by flat timing. On clean-6 they held:
 
-* The ECO partition's sign-off measured 21.7 ps of port register skew at
-  SS, at a row buffer's write data register, and none of 380 port
+* The ECO partition's sign-off measured 34.3 ps of port register skew at
+  SS, at a row buffer's write data register, and none of 382 port
   registers beyond the 44.4 ps bar.
-* Flat timing of clean-5 timed the paths across the boundary in ``func``
-  with +210.2 ps of setup at SS at worst (out of the partitions) and
-  +12.3 ps of hold at FF (into the partitions).
-* In the same sessions the partitions' mean arrivals lay between 1.1 ps
-  before and 5.2 ps after the top's, inside the 40 ps that the budgets
+* Flat timing of clean-6 timed the paths across the boundary in ``func``
+  with +191.0 ps of setup at SS at worst (out of the partitions) and
+  +11.8 ps of hold at FF (into the partitions).
+* In the same sessions the partitions' mean arrivals lay between 3.1 ps
+  before and 8.4 ps after the top's, inside the 40 ps that the budgets
   allow between the levels.
 
-Flat timing of clean-5 passed all six sessions. Its worst setup slack,
-+0.50 ps in ``func`` at SS, is at a strip input (``in_data[42]`` into the
-ingress skid register), where the top's own sign-off reads +5.2 ps. That
+Flat timing of clean-6 passed all six sessions. Its worst setup slack,
++14.15 ps in ``func`` at SS, is at a strip input (``in_data[162]`` into the
+ingress skid register), where the top's own sign-off reads +18.1 ps. That
 path is on the strip's ingress budget, not on a partition's, and the
 difference comes from the later mean described under Clocks. Flat timing
 was not run with the ECO partition.
@@ -471,7 +453,7 @@ chains 0, 2 and 5 (counted within the partition) hold 694 flops and the
 other five 695. ASAP7's scan flip-flop has only an inverted output, so
 every flop of a chain inverts, and a chain of odd length gives its input
 back inverted. The lengths and the inversion of every chain are from the
-scan check of clean-5 (``make check-scan-piu``), which shifted a pattern
+scan check of clean-6 (``make check-scan-piu``), which shifted a pattern
 through all 36 chains of the final netlists before the ECO. The ECO took
 spare gates and no flip-flop, and the scan check was not run on its
 netlist.
@@ -484,7 +466,7 @@ corner. So these figures are estimates:
 
 * every timing figure on a path through an SRAM, at either level and in
   the Liberty views, with the SRAMs' delays derated by 10% each way for
-  the slow and fast corners (the worst setup paths of clean-5 at both
+  the slow and fast corners (the worst setup paths of clean-6 at both
   levels run from a port to a register and touch no SRAM)
 * the power of every level and the IR drops, since the SRAMs' power is the
   specification's figure added to the view's own
