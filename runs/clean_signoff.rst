@@ -675,3 +675,14 @@ sign-off, the ECO and the top's floorplan and global placement had run
 before 08:56; each of those ran again from its start. Every level is
 at SIGNOFF PASS and every own check passes. Both runs' recorded rows are
 in ``runs/signoff.csv``.
+
+After the run, ``make build/piu_part/6_final.gds build/piu/6_final.gds
+eco-gds eco-abstract`` in the clone at 405353e reran no stage of either
+level (every content stamp matched). It did lay the ECO's patched copy
+anew and started the ECO again, and was stopped: the copy's key is the
+hash of the whole commit's tree, so any commit lays it anew, and the
+ECO's own stages compare dates, not content. In the run itself the ECO's
+copy came from the tree of 669892e; the later commits changed only the
+top's clock and route-eco files, which the partition ECO does not read.
+This is listed as open: the ECO's stages should rerun on a change of the
+content that they read.
