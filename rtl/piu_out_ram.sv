@@ -1,6 +1,7 @@
 // One bank of the output buffer, a 256x128 single-port SRAM.
 module piu_out_ram (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -8,8 +9,20 @@ module piu_out_ram (
   output logic [127:0] read_data          // valid in the cycle after a read
 );
 
+  // CLOCK GATE
+  // The macro's view charges clock energy on every edge, enabled or not, so
+  // its clock runs only in the cycles in which it is accessed.
+  logic gated_clk;
+
+  piu_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
   fakeram_256x128 u_ram (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

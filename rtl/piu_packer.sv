@@ -380,6 +380,7 @@ module piu_packer (
 
     piu_out_ram u_ram (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (bank_enable[bank]),
       .write      (bank_write[bank]),
       .address    (bank_address[bank]),

@@ -151,6 +151,7 @@ module piu_part
   for (genvar b = 0; b < 2; b++) begin : row_buffer
     piu_row_ram u_row_ram (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (row_ram_enable[b]),
       .write      (row_ram_write[b]),
       .address    (row_ram_address[b]),
@@ -160,6 +161,7 @@ module piu_part
 
     piu_meta_ram u_meta_ram (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (meta_ram_enable[b]),
       .write      (meta_ram_write[b]),
       .address    (meta_ram_address[b]),

@@ -416,7 +416,7 @@ proc sram_driver_registers { inst } {
 proc attach_sram_clocks_by_arrival { detached } {
   estimate_parasitics -placement
   foreach item $detached {
-    lassign $item inst root_net
+    lassign $item inst root_net pin
     set total 0.0
     set registers [sram_driver_registers $inst]
     foreach name $registers {
@@ -443,14 +443,14 @@ proc attach_sram_clocks_by_arrival { detached } {
     set block [ord::get_db_block]
     set name [string map {. _ [ _ ] _ \\ {}} [$inst getName]]_clock
     set buffer [odb::dbInst_create $block [$best getMaster] $name]
-    set pin_box [[$inst findITerm clk] getBBox]
+    set pin_box [$pin getBBox]
     $buffer setLocation [$pin_box xMin] [$pin_box yMin]
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$best findITerm A] getNet]
     [$buffer findITerm Y] connect $net
-    [$inst findITerm clk] connect $net
+    $pin connect $net
     puts [format "clock of %s from its own buffer beside leaf %s, %.1f ps from the mean of its %d driving flops" \
       [$inst getName] [$best getName] $best_error [llength $registers]]
   }

@@ -8,20 +8,32 @@ set clock_root_buffer BUFx12_ASAP7_75t_R
 
 # SRAM clock pins
 # The tree builder gives the SRAMs a macro tree of their own, clocked well
-# ahead of the flops, which costs hundreds of hold buffers. Their clock pins
-# leave the net before the tree is built and each gets a leaf buffer of its
-# own afterwards, beside the pin, fed like the port register leaves. The
-# pin loads 25 fF, as much as about 40 flops, so it shares no leaf.
+# ahead of the flops, which costs hundreds of hold buffers. Each SRAM is
+# clocked through its wrapper's clock gate, whose clock pin leaves the net
+# before the tree is built and gets a leaf buffer of its own afterwards,
+# beside the pin, fed like the port register leaves. The gate drives only
+# the SRAM's pin, which loads 25 fF, as much as about 40 flops, so it
+# shares no leaf. An item is the SRAM, the net and the pin taken off it.
 proc detach_sram_clocks { } {
   set detached {}
   foreach inst [instances_of fakeram*] {
-    set iterm [$inst findITerm clk]
-    set net [$iterm getNet]
+    set net [[$inst findITerm clk] getNet]
     if { $net == "NULL" } {
       flow_fail "[$inst getName] has no clock"
     }
-    $iterm disconnect
-    lappend detached [list $inst $net]
+    set gate ""
+    foreach iterm [$net getITerms] {
+      if { [[$iterm getMTerm] getIoType] == "OUTPUT" && [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+        set gate [$iterm getInst]
+      }
+    }
+    if { $gate == "" } {
+      flow_fail "[$inst getName] is not clocked through a clock gate"
+    }
+    set pin [$gate findITerm CLK]
+    set root_net [$pin getNet]
+    $pin disconnect
+    lappend detached [list $inst $root_net $pin]
   }
   return $detached
 }
@@ -419,7 +431,7 @@ proc build_port_leaves { registers detached } {
     lappend leaves [list $leaf $x $y]
   }
   foreach item $detached {
-    set iterm [[lindex $item 0] findITerm clk]
+    set iterm [lindex $item 2]
     set box [$iterm getBBox]
     set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
     set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
