@@ -227,6 +227,12 @@ route lock kept its detailed route away from the top's. Its report:
     tt     +417.4 -> +346.7         +31.4 -> +31.9           +678.9 -> +678.5         +19.5 -> +18.9
     ff     +510.5 -> +462.5         +18.3 -> +18.6           +721.8 -> +721.5         +11.9 -> +11.6
 
+The script counts 193 changed instances with none moved. Sign-off's
+``frozen`` check counts 196: the same 44 added, 65 removed and 84 resized,
+and 3 moved, which the script's own count leaves out (which 3 cells, and
+why the script misses them, was not traced). Sign-off's figure is the
+one that the bar judges.
+
 The partition's ECO sign-off: SIGNOFF PASS piu_part_eco, 28 passed.
 ``equiv`` proved the ECO netlist equal to the synthesized patched RTL (12
 of 12 outputs, 5,557 registers, 638 macro inputs); goals: die 19,972 um2

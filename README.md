@@ -29,8 +29,8 @@ Clean-6). Every level is signed off:
   routing pass. The route-eco stage's second round on its own extracted
   wires ([record](runs/route_eco_second.rst)) and the assertion guard of
   commit 5d63073 closed clean-5's three misses.
-- The requantization ECO on the signed-off partition changed 193
-  instances (0.34% against the 2% bar) with 0 routing markers;
+- The requantization ECO on the signed-off partition changed 196
+  instances by sign-off's count (0.348% against the 2% bar) with 0 routing markers;
   requantization setup at SS +242.1 -> +126.2 ps. `piu_part_eco`:
   **SIGNOFF PASS** (28 checks, equiv against the patched RTL); `piu_eco`:
   **SIGNOFF PASS** (29 checks, the top's netlist, placement, pins and
@@ -74,7 +74,7 @@ records](runs/README.rst).
 | Partition 26,000 cells, top 15,000 | 47,849 and 19,893 after synthesis; routed 56,375 and 25,461 | planned sizes corrected | [synthesis](runs/synthesis.rst), clean-6 |
 | Coverage 90% of lines and branches | 100% of counted points at both levels, one exclusion | met | [coverage](runs/coverage.rst) |
 | Mutants 26 of 30 | 28 of 30 and the whole control draw; the two survivors argued equivalent, one proved | met | [mutants](runs/mutants.rst) |
-| ECO (round half to even, saturation at -127) | on clean-6's signed-off partition: 193 instances changed (0.34%, bar 2%), 0 routing markers, requantization setup +242.1 -> +126.2 ps at SS; SIGNOFF PASS for the partition (28 checks) and for the top with it (29 checks: frozen netlist, placement, pins and outline, 0 top cells changed) | met | [ECO run](runs/eco_requant_route.rst), [plan](doc/eco_requant.rst), [bench](runs/eco_requant_bench.rst) |
+| ECO (round half to even, saturation at -127) | on clean-6's signed-off partition: 196 instances changed by sign-off's count (44 added, 65 removed, 84 resized, 3 moved; 0.348%, bar 2%), 0 routing markers, requantization setup +242.1 -> +126.2 ps at SS; SIGNOFF PASS for the partition (28 checks) and for the top with it (29 checks: frozen netlist, placement, pins and outline, 0 top cells changed) | met | [ECO run](runs/eco_requant_route.rst), [plan](doc/eco_requant.rst), [bench](runs/eco_requant_bench.rst) |
 
 ## RTL freeze
 
