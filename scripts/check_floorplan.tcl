@@ -106,6 +106,9 @@ foreach inst [$block getInsts] {
 set core_area [area $core]
 set utilization [expr { ($cell_area + $tap_area + $macro_area) / $core_area }]
 lassign $utilization_band low high
+if { $design == "piu_part" && $stage == "6_final" } {
+  lassign $final_utilization_band low high
+}
 if { $design == "piu_part" } {
   set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   set hold_area [expr { $macro_inputs * $hold_buffers_per_macro_input \
@@ -120,7 +123,7 @@ if { $design == "piu_part" } {
   }
   set final [expr { ($cell_area * $growth + $hold_area + $tap_area + $macro_area) / $core_area }]
   result utilization [expr { $final >= $low && $final <= $high }] \
-    [format "%.1f%% now, %.1f%% expected when routed, band %.0f-%.0f%%" \
+    [format "%.1f%% now, %.1f%% expected when routed, band %.1f-%.1f%%" \
       [expr { 100 * $utilization }] [expr { 100 * $final }] [expr { 100 * $low }] [expr { 100 * $high }]]
 } else {
   set free_area [expr { $core_area - $macro_area }]

@@ -37,4 +37,5 @@ set scan_domains {clk {0 1 2 3 4 5 6 7}}
 
 # PLACEMENT
 set spare_cells 1
-set utilization_band {0.50 0.58}       ;# floorplan check, final target inside it
+set utilization_band {0.50 0.58}       ;# floorplan check, projected to the routed partition
+set final_utilization_band {0.535 0.55} ;# floorplan check of the routed partition
