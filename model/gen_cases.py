@@ -839,6 +839,257 @@ def random_set():
     return cases
 
 
+# ADDED BENCH SETS
+# Sets of the added top-level bench in tests/extra. In place of one status
+# for the whole set, each holds steps between its samples: a status check
+# once every vector so far has left, or a core reset some cycles after a
+# sample's last beat. A reset clears the status, so each check covers the
+# samples since the step before it.
+STEP_CHECK = 1
+STEP_RESET = 2
+
+SCALE_HALF = 0x3F000000
+SCALE_TWO = 0x40000000
+SCALE_HUGE = 0x7F000000        # 2**127
+SCALE_LARGEST = 0x7F7FFFFF
+SCALE_INFINITY = 0x7F800000
+FP16_TWO = 0x4000
+
+
+class StepSet(CaseSet):
+    def __init__(self, name, seed):
+        super().__init__(name, seed)
+        self.steps = []            # (sample, kind, cycles)
+
+    def step(self, kind, cycles=0):
+        sample = len(self.openings) - 1
+        if self.steps and self.steps[-1][0] >= sample:
+            raise RuntimeError('%s: two steps after sample %d' % (self.name, sample))
+        self.steps.append((sample, kind, cycles))
+
+    def files(self):
+        files = super().files()
+        del files[self.name + '.status.hex']
+        files[self.name + '.vectors.hex'] = files.pop(self.name + '.samples.hex')
+
+        framer = model.frame_beats(self.beats)
+        if framer.frame:
+            raise RuntimeError('%s: a sample closed early' % self.name)
+        special = [model.vector(sample, self.openings[sample.first_beat][0], changed=False)[1]
+                   for sample in framer.samples]
+        if not self.steps or self.steps[-1][:2] != (len(special) - 1, STEP_CHECK):
+            raise RuntimeError('%s: the last step is not a check after the last sample' % self.name)
+
+        lines = []
+        start = 0
+        for sample, kind, cycles in self.steps:
+            value = int(any(special[start:sample + 1])) << 1 if kind == STEP_CHECK else cycles
+            lines.append('%04x%02x%06x' % (sample, kind, value))
+            start = sample + 1
+        files[self.name + '.steps.hex'] = lines
+        return files
+
+
+def framed_sample(rows):
+    beats = []
+    for index, row in enumerate(rows):
+        beats.extend(model.row_beats(index, row, index == len(rows) - 1))
+    return model.frame_beats(beats).samples[0]
+
+
+def step_sample(cases, rows, scale):
+    cases.sample(rows, scale, fill='random')
+
+
+# SCALE CHANGE BETWEEN SAMPLES OF ONE PARTITION
+# Sample n runs in partition n mod 4, and samples n and n+4 have different
+# SCALE values. A short sample behind a long one is loaded, and its anchor
+# terms are prepared, while the long one runs and while the register holds
+# the SCALE of a later sample. Rows 0 and 1 of every sample have unit
+# scales, zero biases and zero row sums and give D = 40, so pair (1,0) is 40
+# times SCALE.
+SWITCH_COUNTS = (27, 27, 2, 3, 2, 27, 27, 3, 27, 3, 3, 27, 3, 3, 27, 2)
+SWITCH_SCALES = (FP32_ONE, FP32_ONE, SCALE_TWO, FP32_ONE, SCALE_HALF, SCALE_HALF, FP32_ONE, SCALE_HALF,
+                 FP32_ONE, FP32_ONE, SCALE_TWO, SCALE_TWO, SCALE_HALF, SCALE_TWO, FP32_ONE, FP32_ONE)
+
+
+def switch_rows(rng, count):
+    dense = model.Row([20, -20] + [0] * 62, FP16_ONE, 0, 0)
+    anchor = model.Row([1, -1] + [0] * 62, FP16_ONE, 0, rng.getrandbits(1))
+    return [dense, anchor] + random_rows(rng, count - 2, 'mixed')
+
+
+def switch_byte(scale):
+    """Byte of pair (1,0) of every sample of the set."""
+    return model.pair(scale, FP16_ONE, 0, 0, FP16_ONE, 0, 0, 40).byte
+
+
+def scale_switch_set():
+    cases = StepSet('scale_switch', 0x515)
+    for count, scale in zip(SWITCH_COUNTS, SWITCH_SCALES):
+        step_sample(cases, switch_rows(cases.rng, count), scale)
+    cases.step(STEP_CHECK)
+    return cases
+
+
+# SPECIAL ANCHOR INPUTS AND THEIR FINITE LOOKALIKES
+# An anchor scale of +inf with SCALE 1.0 and an anchor scale of 2.0 with
+# SCALE 2**127 give the same Ka, La and Ma (inf, inf, 0) when the anchor's
+# bias is zero and its row sum positive. The first gives the defined byte
+# and SPECIAL, the second 127 without it. The same is done for an infinite
+# anchor bias against a bias of 2.0, and for an infinite SCALE against the
+# largest SCALE with large row scales and biases. Elements, scales and
+# biases are positive, so that no lookalike meets inf*0 or inf-inf. The
+# zero bias of a scale lookalike would meet an infinite La as a streamed
+# row, so that lookalike is always the last row.
+LOOKALIKES = {
+    'scale': (FP32_ONE, {'scale': FP16_INFINITY, 'bias': 0}, SCALE_HUGE, {'scale': FP16_TWO, 'bias': 0}),
+    'bias': (FP32_ONE, {'bias': FP16_INFINITY}, SCALE_HUGE, {'bias': FP16_TWO}),
+    'register': (SCALE_INFINITY, {}, SCALE_LARGEST, {'scale': 0x7800, 'bias': FP16_TWO}),
+}
+
+# F and the special anchors of the samples that are checked a kind at a time
+LOOKALIKE_SHAPES = {
+    'scale': [(8, [7]), (2, [1]), (3, [2]), (6, [5])],
+    'bias': [(8, [7]), (3, [1, 2]), (8, [3, 6]), (8, [2, 7])],
+    'register': [(8, []), (2, []), (3, []), (6, [])],
+}
+
+# Samples in partition order, each (F, kind, special anchors, special or lookalike)
+LOOKALIKE_ROUNDS = [
+    [(27, 'scale', [26], 1), (27, 'scale', [26], 0), (27, 'bias', [25, 26], 1), (27, 'register', [], 0)],
+    [(3, 'scale', [2], 0), (2, 'register', [], 1), (3, 'bias', [1, 2], 0), (3, 'register', [], 1)],
+    [(27, 'bias', [26], 0), (27, 'scale', [26], 1), (27, 'register', [], 1), (27, 'bias', [2, 26], 1)],
+    [(2, 'bias', [1], 1), (3, 'scale', [2], 0), (3, 'register', [], 0), (2, 'scale', [1], 0)],
+]
+
+
+def positive_rows(rng, count):
+    rows = []
+    for _ in range(count):
+        int4 = rng.getrandbits(1)
+        elements = [rng.randint(1, 7 if int4 else 40) for _ in range(64)]
+        rows.append(random_row(rng, int4, elements, bias=random_fp16(rng, -10, -6, sign=0)))
+    return rows
+
+
+def lookalike(rows, kind, anchors, special):
+    """The rows and SCALE with the kind's special inputs, or their lookalikes, on the anchors."""
+    special_scale, special_change, finite_scale, finite_change = LOOKALIKES[kind]
+    scale, change = (special_scale, special_change) if special else (finite_scale, finite_change)
+    if kind == 'register':
+        anchors = range(len(rows))
+    changed = [row._replace(**change) if index in anchors else row for index, row in enumerate(rows)]
+
+    vector_bytes, sample_special = model.vector(framed_sample(changed), scale, changed=False)
+    pairs = [index for index, (i, j) in enumerate(model.pair_order(len(rows))) if i in anchors or j in anchors]
+    want = 0 if special else 127
+    if sample_special != special or any(vector_bytes[64 + index] != want for index in pairs):
+        raise RuntimeError('%s lookalike: the pairs of anchors %s do not all give %d' % (kind, list(anchors), want))
+    return changed, scale
+
+
+def anchor_terms(rows, anchor, special):
+    changed, scale = lookalike(rows, 'scale', [anchor], special)
+    row = changed[anchor]
+    return model.anchor_terms(model.from_fp32(scale), model.from_fp16(row.scale), model.from_fp16(row.bias),
+                              model.row_sum(row))
+
+
+def special_pair(rng, count, kind, anchors):
+    """Rows with the special inputs and the same rows with their lookalikes."""
+    rows = positive_rows(rng, count)
+    if kind == 'scale':
+        if anchors != [count - 1] or anchor_terms(rows, count - 1, True) != anchor_terms(rows, count - 1, False):
+            raise RuntimeError('the scale lookalike must be the last row and match its anchor terms')
+    return [lookalike(rows, kind, anchors, special) for special in (False, True)]
+
+
+def anchor_special_set():
+    cases = StepSet('anchor_special', 0x516)
+    rng = cases.rng
+
+    # ONE KIND AT A TIME
+    # Four samples with the special inputs, then the same rows with the
+    # lookalikes, each half checked for SPECIAL on its own.
+    for kind, shapes in sorted(LOOKALIKE_SHAPES.items()):
+        samples = [special_pair(rng, count, kind, anchors) for count, anchors in shapes]
+        for special in (1, 0):
+            for sample in samples:
+                step_sample(cases, *sample[special])
+            cases.step(STEP_CHECK)
+
+    # BACK TO BACK IN ONE PARTITION
+    # Each partition alternates between a special sample and a lookalike, the
+    # second loaded while the first runs, so that its anchor terms are
+    # prepared while the other row buffer's set carries the opposite bit.
+    for round_samples in LOOKALIKE_ROUNDS:
+        for count, kind, anchors, special in round_samples:
+            step_sample(cases, *special_pair(rng, count, kind, anchors)[special])
+    cases.step(STEP_CHECK)
+    return cases
+
+
+# DENSEST ANCHOR CHANGES AND SAMPLE SWITCHES
+# Short samples follow each other in each partition, and F = 32 is followed
+# by F = 1 and F = 2. The top opens a sample at most every ten cycles or so,
+# while the packer's dense buffer drains, so a short sample runs right after
+# the one before it in its partition only when that one is long (F = 27 and
+# 32 here). Samples n mod 4 share a partition.
+DENSITY_PLAN = [
+    (3, 'int4'), (2, 'int4'), (1, 'int4'), (1, 'int4'),
+    (2, 'int4'), (3, 'mixed'), (32, 'mixed'), (27, 'int8'),
+    (32, 'int8'), (2, 'int4'), (1, 'int8'), (3, 'mixed'),
+    (2, 'int8'), (32, 'mixed'), (2, 'int8'), (2, 'int4'),
+    (3, 'int4'), (3, 'int4'), (3, 'mixed'), (1, 'int4'),
+    (2, 'int8'), (2, 'mixed'), (2, 'int4'), (3, 'int8'),
+]
+
+
+def anchor_density_set():
+    cases = StepSet('anchor_density', 0xDE5)
+    rng = cases.rng
+    samples = [random_rows(rng, count, formats) for count, formats in DENSITY_PLAN]
+    scale = calibrated_scale(samples)
+    for rows in samples:
+        step_sample(cases, rows, scale)
+    cases.step(STEP_CHECK)
+    return cases
+
+
+# CORE RESET IN THE MIDDLE OF A SAMPLE
+# Each group runs with its own SCALE and new row scales. The reset after the
+# first group falls in the middle of the long samples, while the next samples of
+# their partitions wait in the other row buffers. The one after the third
+# falls near the end of its first sample, after a sample with infinite
+# anchor scales has been loaded behind it in the same partition, so that a
+# term set or a special bit kept over the reset shows in the group after it.
+RESET_GROUPS = [
+    (120, (27, 5, 27, 3, 3, 8, 2, 27), 300),
+    (60, (3, 27, 2, 5, 27, 3, 3, 2), None),
+    (200, (27, 2, 3, 2, 3, 4, 2, 3), 1320),
+    (90, (3, 3, 2, 27, 2, 2, 3, 3), None),
+]
+
+
+def core_reset_set():
+    cases = StepSet('core_reset', 0x2E5)
+    rng = cases.rng
+    for group, (level, counts, reset) in enumerate(RESET_GROUPS):
+        samples = [random_rows(rng, count, 'mixed') for count in counts]
+        scale = calibrated_scale(samples, level)
+        if group == 2:
+            samples[4] = [row._replace(scale=FP16_INFINITY) if index in (1, 2) else row
+                          for index, row in enumerate(samples[4])]
+        for rows in samples:
+            step_sample(cases, rows, scale)
+        if reset is None:
+            cases.step(STEP_CHECK)
+        else:
+            cases.step(STEP_RESET, reset)
+    return cases
+
+
 # WRITING
 
 def all_files():
@@ -854,6 +1105,8 @@ def all_files():
         random_set(),
     ]
     for cases in sets:
+        files.update(cases.files())
+    for cases in (scale_switch_set(), anchor_special_set(), anchor_density_set(), core_reset_set()):
         files.update(cases.files())
     return files
 

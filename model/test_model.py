@@ -448,6 +448,70 @@ def regeneration():
             expect(handle.read() == gen_cases.render(lines), '%s differs from a fresh generation' % name)
 
 
+# SETS OF THE ADDED BENCH
+
+STEP_SETS = ('scale_switch', 'anchor_special', 'anchor_density', 'core_reset')
+
+
+def vector_fields(line):
+    """scale, first beat, beat count, first word and word count of a vector line."""
+    return [int(line[:8], 16)] + [int(line[8 + 4 * k:12 + 4 * k], 16) for k in range(4)]
+
+
+@test
+def step_sets_are_well_formed():
+    for name in STEP_SETS:
+        beats = read_hex(name + '.beats.hex')
+        words = read_hex(name + '.words.hex')
+        expect(all(len(line) == 74 for line in beats), '%s beats' % name)
+        expect(all(len(line) == 33 and line[0] in '01' for line in words), '%s words' % name)
+        expect(len(read_hex(name + '.words_changed.hex')) == len(words), '%s changed words' % name)
+
+        beat, word = 0, 0
+        vectors = read_hex(name + '.vectors.hex')
+        for line in vectors:
+            expect(len(line) == 24, '%s vectors' % name)
+            _, first_beat, beat_count, first_word, word_count = vector_fields(line)
+            expect((first_beat, first_word) == (beat, word) and beat_count and word_count >= 4, '%s vector ranges' % name)
+            beat, word = beat + beat_count, word + word_count
+            expect([line[0] for line in words[first_word:word]] == ['0'] * (word_count - 1) + ['1'],
+                   '%s last flags' % name)
+        expect((beat, word) == (len(beats), len(words)), '%s vectors cover the files' % name)
+
+        steps = [(int(line[:4], 16), int(line[4:6], 16), int(line[6:], 16)) for line in read_hex(name + '.steps.hex')]
+        expect([sample for sample, _, _ in steps] == sorted(set(sample for sample, _, _ in steps)), '%s step order' % name)
+        expect(all(kind in (gen_cases.STEP_CHECK, gen_cases.STEP_RESET) for _, kind, _ in steps), '%s step kinds' % name)
+        expect(steps[-1][:2] == (len(vectors) - 1, gen_cases.STEP_CHECK), '%s ends on a check' % name)
+
+
+@test
+def scale_switch_pairs():
+    """Pair (1,0) of every sample is 40 times its SCALE, and n and n+4 differ."""
+    vectors = [vector_fields(line) for line in read_hex('scale_switch.vectors.hex')]
+    words = read_hex('scale_switch.words.hex')
+    expect(gen_cases.switch_byte(0x3F000000) == 20 and gen_cases.switch_byte(0x3F800000) == 40, 'D = 40 at 0.5 and 1.0')
+    for number, (scale, _, _, first_word, _) in enumerate(vectors):
+        byte = int(words[first_word + 4][1:], 16) & 0xFF
+        expect(byte == gen_cases.switch_byte(scale), 'pair (1,0) of sample %d is %d' % (number, byte))
+        if number >= 4:
+            expect(scale != vectors[number - 4][0], 'samples %d and %d have one SCALE' % (number - 4, number))
+
+
+@test
+def lookalikes_differ_only_in_status_and_byte():
+    """The infinite anchor scale and its lookalike give the same anchor terms."""
+    rng = random.Random(7)
+    for count in (2, 8, 27):
+        rows = gen_cases.positive_rows(rng, count)
+        anchor = count - 1
+        expect(gen_cases.anchor_terms(rows, anchor, True) == gen_cases.anchor_terms(rows, anchor, False),
+               'anchor terms of F = %d' % count)
+        ka, la, ma = gen_cases.anchor_terms(rows, anchor, True)
+        expect(ka == la == model.infinity(0) and model.is_zero(ma), 'terms are inf, inf and 0')
+    statuses = [int(line[6:], 16) for line in read_hex('anchor_special.steps.hex')]
+    expect(statuses == [2, 0, 2, 0, 2, 0, 2], 'SPECIAL of the halves: %s' % statuses)
+
+
 def main():
     passed = 0
     for function in TESTS:

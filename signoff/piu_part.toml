@@ -73,6 +73,15 @@ reason = "scan flops replace the plain flops after the floorplan and are stitche
 [power]
 workload = "test=workload_int8"
 
+# EXTRA BENCH
+# The added bench of the top, with the top's own RTL, as for the main bench.
+[[extra_bench]]
+top = "piu_extra_tb"
+files = ["rtl/piu.sv", "rtl/piu_core_regs.sv", "rtl/piu_ingress.sv", "rtl/piu_out_ram.sv", "rtl/piu_packer.sv",
+         "rtl/piu_regs.sv", "rtl/piu_reset_sync.sv", "rtl/piu_result_band.sv", "rtl/piu_row_band.sv",
+         "rtl/piu_rowsum.sv", "rtl/piu_sync.sv", "tb/piu_port_monitor.sv", "tests/extra/piu_extra_tb.sv"]
+plusargs = ["+test=scale_switch", "+test=anchor_special", "+test=anchor_density", "+test=core_reset"]
+
 # COVERAGE
 [[coverage.exclude]]
 module = "piu_pair_seq"
