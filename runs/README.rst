@@ -340,3 +340,13 @@ own cells, macros and partitions aside.
      - 0 markers
      - 3,953.8
      - `Clean checkout <clean_signoff.rst>`_
+   * - causes-1
+     - piu_part
+     - counts on clean-6: power at the workload by group (macros 19.83 of 35.21 mW), 6,222 hold cells by endpoint class (scan links 2,408, input ports 2,201), cells by module with the hierarchy kept (73,044 against 47,849 flat)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 1.0 by cause <release_1_0_causes.rst>`_
