@@ -13,7 +13,7 @@
     "rtl/piu_fp_csa.sv",
     "rtl/piu_fp_delay.sv",
     "rtl/piu_fp_half.sv",
-    "rtl/piu_fp_int_mul.sv",
+    "rtl/piu_fp_int.sv",
     "rtl/piu_fp_lzc.sv",
     "rtl/piu_fp_mul.sv",
     "rtl/piu_fp_round.sv",

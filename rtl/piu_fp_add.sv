@@ -1,12 +1,25 @@
-// Binary32 adder with flush to zero, in three stages.
+// Binary32 adder with flush to zero: an operand register and three stages.
 module piu_fp_add (
   input  logic        clk,
   input  logic        scan_en,
-  input  logic [2:0]  enable,      // valid before each stage
+  input  logic [3:0]  enable,      // valid before each stage
   input  logic [31:0] a,
   input  logic [31:0] b,
   output logic [31:0] result
 );
+
+  // OPERAND REGISTERS
+  // A shared unit selects its operands from several sources, so they are
+  // registered ahead of the comparison.
+  logic [31:0] a_0, b_0;
+
+  piu_fp_delay #(.WIDTH(64), .STAGES(1)) u_operands (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .enable   (enable[0:0]),
+    .in_data  ({a, b}),
+    .out_data ({a_0, b_0})
+  );
 
   // OPERANDS
   logic a_inf, a_nan;
@@ -21,18 +34,18 @@ module piu_fp_add (
   logic [26:0] aligned;
   logic aligned_sticky;
 
-  assign a_inf = a[30:23] == 8'hFF && a[22:0] == 23'd0;
-  assign a_nan = a[30:23] == 8'hFF && a[22:0] != 23'd0;
-  assign b_inf = b[30:23] == 8'hFF && b[22:0] == 23'd0;
-  assign b_nan = b[30:23] == 8'hFF && b[22:0] != 23'd0;
+  assign a_inf = a_0[30:23] == 8'hFF && a_0[22:0] == 23'd0;
+  assign a_nan = a_0[30:23] == 8'hFF && a_0[22:0] != 23'd0;
+  assign b_inf = b_0[30:23] == 8'hFF && b_0[22:0] == 23'd0;
+  assign b_nan = b_0[30:23] == 8'hFF && b_0[22:0] != 23'd0;
 
   // Order by magnitude. Both exponent differences are formed while the
   // comparison settles.
-  assign a_larger = a[30:0] >= b[30:0];
-  assign larger = a_larger ? a : b;
-  assign smaller = a_larger ? b[30:0] : a[30:0];
-  assign a_over_b = a[30:23] - b[30:23];
-  assign b_over_a = b[30:23] - a[30:23];
+  assign a_larger = a_0[30:0] >= b_0[30:0];
+  assign larger = a_larger ? a_0 : b_0;
+  assign smaller = a_larger ? b_0[30:0] : a_0[30:0];
+  assign a_over_b = a_0[30:23] - b_0[30:23];
+  assign b_over_a = b_0[30:23] - a_0[30:23];
   assign difference = a_larger ? a_over_b : b_over_a;
 
   // A zero exponent reads as zero, whatever the fraction holds.
@@ -58,19 +71,19 @@ module piu_fp_add (
   logic zero_sign_1;
   logic nan_1, inf_1, inf_sign_1;
 
-  piu_clock_gate u_gate_1 (.clk(clk), .enable(enable[0]), .test_enable(scan_en), .gated_clk(clk_1));
+  piu_clock_gate u_gate_1 (.clk(clk), .enable(enable[1]), .test_enable(scan_en), .gated_clk(clk_1));
 
   // A subtrahend is held complemented, and the one to add goes in with the sum.
   always_ff @(posedge clk_1) begin
     larger_1 <= {1'b0, larger_significand, 3'd0};
-    aligned_1 <= {1'b0, aligned[26:1], aligned[0] | aligned_sticky} ^ {28{a[31] ^ b[31]}};
-    subtract_1 <= a[31] ^ b[31];
+    aligned_1 <= {1'b0, aligned[26:1], aligned[0] | aligned_sticky} ^ {28{a_0[31] ^ b_0[31]}};
+    subtract_1 <= a_0[31] ^ b_0[31];
     sign_1 <= larger[31];
     exponent_1 <= larger[30:23];
-    zero_sign_1 <= a[31] & b[31];
-    nan_1 <= a_nan | b_nan | (a_inf & b_inf & (a[31] ^ b[31]));
+    zero_sign_1 <= a_0[31] & b_0[31];
+    nan_1 <= a_nan | b_nan | (a_inf & b_inf & (a_0[31] ^ b_0[31]));
     inf_1 <= a_inf | b_inf;
-    inf_sign_1 <= a_inf ? a[31] : b[31];
+    inf_sign_1 <= a_inf ? a_0[31] : b_0[31];
   end
 
   // STAGE 2: ADD AND COUNT LEADING ZEROS
@@ -98,7 +111,7 @@ module piu_fp_add (
     .count (leading_zeros)
   );
 
-  piu_clock_gate u_gate_2 (.clk(clk), .enable(enable[1]), .test_enable(scan_en), .gated_clk(clk_2));
+  piu_clock_gate u_gate_2 (.clk(clk), .enable(enable[2]), .test_enable(scan_en), .gated_clk(clk_2));
 
   always_ff @(posedge clk_2) begin
     sum_2 <= sum;
@@ -127,7 +140,7 @@ module piu_fp_add (
     .result      (rounded)
   );
 
-  piu_clock_gate u_gate_3 (.clk(clk), .enable(enable[2]), .test_enable(scan_en), .gated_clk(clk_3));
+  piu_clock_gate u_gate_3 (.clk(clk), .enable(enable[3]), .test_enable(scan_en), .gated_clk(clk_3));
 
   // An exact zero sum is +0 unless both operands are -0.
   always_ff @(posedge clk_3) begin

@@ -1,17 +1,30 @@
-// Binary32 multiplier with flush to zero, in three stages.
+// Binary32 multiplier with flush to zero: an operand register and three stages.
 module piu_fp_mul #(
   parameter int B_BITS = 24,       // significand bits of b that may be nonzero
   parameter int TREE_ROWS = 2      // carry-save rows held after the first stage
 ) (
   input  logic        clk,
   input  logic        scan_en,
-  input  logic [2:0]  enable,      // valid before each stage
+  input  logic [3:0]  enable,      // valid before each stage
   input  logic [31:0] a,
   input  logic [31:0] b,
   output logic [31:0] result
 );
 
   localparam int WIDTH = 24 + B_BITS;
+
+  // OPERAND REGISTERS
+  // A shared unit selects its operands from several sources, so they are
+  // registered ahead of the partial products.
+  logic [31:0] a_0, b_0;
+
+  piu_fp_delay #(.WIDTH(64), .STAGES(1)) u_operands (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .enable   (enable[0:0]),
+    .in_data  ({a, b}),
+    .out_data ({a_0, b_0})
+  );
 
   // OPERANDS
   logic a_zero, a_inf, a_nan;
@@ -20,15 +33,15 @@ module piu_fp_mul #(
   logic [B_BITS-1:0] b_significand;
   logic [TREE_ROWS-1:0][WIDTH-1:0] tree;
 
-  assign a_zero = a[30:23] == 8'h00;
-  assign a_inf = a[30:23] == 8'hFF && a[22:0] == 23'd0;
-  assign a_nan = a[30:23] == 8'hFF && a[22:0] != 23'd0;
-  assign b_zero = b[30:23] == 8'h00;
-  assign b_inf = b[30:23] == 8'hFF && b[22:0] == 23'd0;
-  assign b_nan = b[30:23] == 8'hFF && b[22:0] != 23'd0;
+  assign a_zero = a_0[30:23] == 8'h00;
+  assign a_inf = a_0[30:23] == 8'hFF && a_0[22:0] == 23'd0;
+  assign a_nan = a_0[30:23] == 8'hFF && a_0[22:0] != 23'd0;
+  assign b_zero = b_0[30:23] == 8'h00;
+  assign b_inf = b_0[30:23] == 8'hFF && b_0[22:0] == 23'd0;
+  assign b_nan = b_0[30:23] == 8'hFF && b_0[22:0] != 23'd0;
 
-  assign a_significand = {~a_zero, a[22:0]};
-  assign b_significand = {~b_zero, b[22 -: B_BITS-1]};
+  assign a_significand = {~a_zero, a_0[22:0]};
+  assign b_significand = {~b_zero, b_0[22 -: B_BITS-1]};
 
   piu_fp_booth #(
     .A_WIDTH  (24),
@@ -47,12 +60,12 @@ module piu_fp_mul #(
   logic signed [9:0] exponent_1;
   logic nan_1, inf_1, zero_1;
 
-  piu_clock_gate u_gate_1 (.clk(clk), .enable(enable[0]), .test_enable(scan_en), .gated_clk(clk_1));
+  piu_clock_gate u_gate_1 (.clk(clk), .enable(enable[1]), .test_enable(scan_en), .gated_clk(clk_1));
 
   always_ff @(posedge clk_1) begin
     tree_1 <= tree;
-    sign_1 <= a[31] ^ b[31];
-    exponent_1 <= $signed({2'b00, a[30:23]}) + $signed({2'b00, b[30:23]}) - 10'sd127;
+    sign_1 <= a_0[31] ^ b_0[31];
+    exponent_1 <= $signed({2'b00, a_0[30:23]}) + $signed({2'b00, b_0[30:23]}) - 10'sd127;
     nan_1 <= a_nan | b_nan | (a_inf & b_zero) | (a_zero & b_inf);
     inf_1 <= a_inf | b_inf;
     zero_1 <= a_zero | b_zero;
@@ -75,7 +88,7 @@ module piu_fp_mul #(
     .rows_out (sum_rows)
   );
 
-  piu_clock_gate u_gate_2 (.clk(clk), .enable(enable[1]), .test_enable(scan_en), .gated_clk(clk_2));
+  piu_clock_gate u_gate_2 (.clk(clk), .enable(enable[2]), .test_enable(scan_en), .gated_clk(clk_2));
 
   always_ff @(posedge clk_2) begin
     product_2 <= sum_rows[0] + sum_rows[1];
@@ -111,7 +124,7 @@ module piu_fp_mul #(
     .result      (rounded)
   );
 
-  piu_clock_gate u_gate_3 (.clk(clk), .enable(enable[2]), .test_enable(scan_en), .gated_clk(clk_3));
+  piu_clock_gate u_gate_3 (.clk(clk), .enable(enable[3]), .test_enable(scan_en), .gated_clk(clk_3));
 
   always_ff @(posedge clk_3) begin
     if (nan_2)

@@ -1,4 +1,4 @@
-// Pair sequencer: row buffer bookkeeping, pair order, metadata and row reads.
+// Pair sequencer: row buffer bookkeeping, pair order, anchor preparation, metadata and row reads.
 module piu_pair_seq
   import piu_pkg::*;
 #(
@@ -37,17 +37,20 @@ module piu_pair_seq
   output logic             word_load,
   output logic [1:0]       anchor_load,
 
-  // PAIRS
+  // PAIRS AND ANCHOR TERMS
   output logic             pair_issue,
-  output logic             correct_valid,
-  output logic [31:0]      correct_os,
-  output logic [15:0]      correct_sa,
-  output logic [15:0]      correct_ba,
-  output logic [13:0]      correct_ra,
-  output logic [15:0]      correct_sb,
-  output logic [15:0]      correct_bb,
-  output logic [13:0]      correct_rb,
-  output logic             correct_last
+  output logic [1:0][31:0] buffer_scale,
+  output logic             anchor_valid,
+  output logic [1:0]       anchor_set,
+  output logic [15:0]      anchor_sa,
+  output logic [15:0]      anchor_ba,
+  output logic [13:0]      anchor_ra,
+  output logic             pair_valid,
+  output logic [1:0]       pair_set,
+  output logic [15:0]      pair_sb,
+  output logic [15:0]      pair_bb,
+  output logic [13:0]      pair_rb,
+  output logic             pair_last
 );
 
   localparam int INTERVAL = 64 / LANES;                // cycles between pairs
@@ -66,7 +69,11 @@ module piu_pair_seq
   localparam int REFILL_LOW = (LANES == 16) ? -1 : -2;
   localparam int REFILL_HIGH = (LANES == 16) ? 1 : -1;
   localparam int ANCHOR_GAP = (LANES == 16) ? 0 : 2;
-  localparam int LAST_STAGE = LEAD + STREAM_HIGH;     // the last read of a pair is on the pins
+  localparam int FREE_STAGE = LEAD + STREAM_HIGH;     // the last read of a pair is on the pins
+
+  // The anchor terms of a preparation are ready for a pair generated
+  // ANCHOR_LEAD cycles after it, so its set is marked ready from that stage.
+  localparam int READY_STAGE = ANCHOR_LEAD - 2;
 
   // A read on the pins in cycle c is decoded from the stage one cycle earlier
   localparam int STREAM_LOW_DECODE = LEAD - 1;
@@ -76,6 +83,12 @@ module piu_pair_seq
 
   if (LANES != 16 && LANES != 32) begin : lanes_check
     $error("piu_pair_seq: LANES must be 16 or 32");
+  end
+  if (TERM_SETS != 4) begin : sets_check
+    $error("piu_pair_seq: only the 16-lane term sets, two a row buffer, are built");
+  end
+  if (READY_STAGE < META_READ) begin : ready_check
+    $error("piu_pair_seq: ANCHOR_LEAD is shorter than the metadata read");
   end
   if (REFILL_LOW_DECODE < 0) begin : lead_check
     $error("piu_pair_seq: CORRECT_LATENCY leaves no lead for the anchor refill");
@@ -165,12 +178,16 @@ module piu_pair_seq
   end
 
   // PAIR GENERATOR
+  // Items are generated on a grid of INTERVAL cycles, each with a pair, the
+  // preparation of one anchor's terms, or both, so that the inputs of
+  // piu_correct fall on its grid.
   logic       generating;
   logic       gen_buffer;
   logic [4:0] gen_anchor;
   logic [4:0] gen_stream;
   logic [5:0] gen_count;
   logic [2:0] idle_cycles;                             // since the last pair, saturating
+  logic [$clog2(INTERVAL)-1:0] slot;                   // position on the grid
 
   logic       single;                                  // a sample with F = 1 at the head
   logic       candidate_valid;
@@ -180,8 +197,30 @@ module piu_pair_seq
   logic [5:0] candidate_count;
   logic [31:0] candidate_mask;
   logic       new_anchor;
+  logic       anchor_end;                              // last pair of its anchor
   logic       last_pair;
+  logic       anchor_ready;
+  logic       on_grid;
   logic       emit;
+
+  // ANCHOR PREPARATION STATE
+  // prepared[b] counts the anchors of buffer b whose terms are prepared, in
+  // order from anchor 1. Anchor k goes in set {b, k mod 2}, so its
+  // preparation waits for the last pair of anchor k - 2, and anchors 1 and 2
+  // of the next sample can be prepared while the current one runs.
+  logic [1:0][4:0]       prepared;
+  logic [TERM_SETS-1:0]  set_ready;
+  logic [5:0] current_next;
+  logic       current_allowed;
+  logic       next_exists;
+  logic       next_buffer;
+  logic [5:0] next_anchor;
+  logic       next_allowed;
+  logic       prepare;
+  logic       prepare_buffer;
+  logic [4:0] prepare_anchor;
+
+  assign on_grid = slot == '0;
 
   always_comb begin
     single = !generating && queue_count != 0 && head_count < 6'd2;
@@ -192,20 +231,40 @@ module piu_pair_seq
     candidate_count = generating ? gen_count : head_count;
     candidate_mask = int4_mask[candidate_buffer];
     new_anchor = candidate_stream == 5'd0;
-    last_pair = {1'b0, candidate_anchor} + 6'd1 == candidate_count && candidate_stream + 5'd1 == candidate_anchor;
+    anchor_end = candidate_stream + 5'd1 == candidate_anchor;
+    last_pair = {1'b0, candidate_anchor} + 6'd1 == candidate_count && anchor_end;
+    anchor_ready = prepared[candidate_buffer] >= candidate_anchor && set_ready[{candidate_buffer, candidate_anchor[0]}];
     if (new_anchor) begin
-      emit = candidate_valid && 32'(idle_cycles) >= INTERVAL - 1 + ANCHOR_GAP;
+      emit = on_grid && candidate_valid && anchor_ready && 32'(idle_cycles) >= INTERVAL - 1 + ANCHOR_GAP;
     end else begin
-      emit = candidate_valid && 32'(idle_cycles) >= INTERVAL - 1;
+      emit = on_grid && candidate_valid && 32'(idle_cycles) >= INTERVAL - 1;
     end
     pop = (emit && !generating) || single;
+  end
+
+  // The sample after the current one is queue entry 0 while a sample is
+  // generated, and entry 1 before the head has started.
+  always_comb begin
+    current_next = {1'b0, prepared[candidate_buffer]} + 6'd1;
+    current_allowed = candidate_valid && current_next < candidate_count
+                      && (current_next <= 6'd2 || current_next - 6'd2 < {1'b0, candidate_anchor}
+                          || (current_next - 6'd2 == {1'b0, candidate_anchor} && emit && anchor_end));
+    next_exists = generating ? queue_count != 2'd0 : queue_count == 2'd2;
+    next_buffer = generating ? queue[0] : queue[1];
+    next_anchor = {1'b0, prepared[next_buffer]} + 6'd1;
+    next_allowed = next_exists && next_anchor <= 6'd2 && next_anchor < count[next_buffer];
+    prepare = on_grid && (current_allowed || next_allowed);
+    prepare_buffer = current_allowed ? candidate_buffer : next_buffer;
+    prepare_anchor = current_allowed ? current_next[4:0] : next_anchor[4:0];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       generating <= 1'b0;
       idle_cycles <= '1;
+      slot <= '0;
     end else begin
+      slot <= slot == $bits(slot)'(INTERVAL - 1) ? '0 : slot + 1'b1;
       if (emit) begin
         generating <= !last_pair;
         idle_cycles <= '0;
@@ -219,7 +278,7 @@ module piu_pair_seq
     if (emit) begin
       gen_buffer <= candidate_buffer;
       gen_count <= candidate_count;
-      if (candidate_stream + 5'd1 == candidate_anchor) begin
+      if (anchor_end) begin
         gen_anchor <= candidate_anchor + 5'd1;
         gen_stream <= 5'd0;
       end else begin
@@ -231,21 +290,21 @@ module piu_pair_seq
 
   // PAIR DELAY LINE
   // A record is {buffer, anchor, stream, anchor int4, stream int4, last}.
-  logic [LAST_STAGE:0] stage_valid;
-  logic [LAST_STAGE:0][13:0] record;
+  logic [FREE_STAGE:0] stage_valid;
+  logic [FREE_STAGE:0][13:0] record;
   logic [13:0]               first_record;
-  logic [LAST_STAGE:0]       stage_buffer;
-  logic [LAST_STAGE:0][4:0]  stage_anchor;
-  logic [LAST_STAGE:0][4:0]  stage_stream;
-  logic [LAST_STAGE:0]       stage_anchor_int4;
-  logic [LAST_STAGE:0]       stage_stream_int4;
-  logic [LAST_STAGE:0]       stage_last;
+  logic [FREE_STAGE:0]       stage_buffer;
+  logic [FREE_STAGE:0][4:0]  stage_anchor;
+  logic [FREE_STAGE:0][4:0]  stage_stream;
+  logic [FREE_STAGE:0]       stage_anchor_int4;
+  logic [FREE_STAGE:0]       stage_stream_int4;
+  logic [FREE_STAGE:0]       stage_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[LAST_STAGE-1:0], emit};
+      stage_valid <= {stage_valid[FREE_STAGE-1:0], emit};
     end
   end
 
@@ -258,7 +317,7 @@ module piu_pair_seq
 
   assign record[0] = first_record;
 
-  for (genvar s = 1; s <= LAST_STAGE; s++) begin : stage
+  for (genvar s = 1; s <= FREE_STAGE; s++) begin : stage
     logic        stage_load;
     logic        stage_clk;
     logic [13:0] held;
@@ -279,12 +338,85 @@ module piu_pair_seq
     assign record[s] = held;
   end
 
-  for (genvar s = 0; s <= LAST_STAGE; s++) begin : field
+  for (genvar s = 0; s <= FREE_STAGE; s++) begin : field
     assign {stage_buffer[s], stage_anchor[s], stage_stream[s],
             stage_anchor_int4[s], stage_stream_int4[s], stage_last[s]} = record[s];
   end
 
   assign pair_issue = stage_valid[LEAD];
+
+  // PREPARATION DELAY LINE
+  logic [READY_STAGE:0] prepare_valid;
+  logic [1:0]           prepare_set_first;
+  logic [1:0]           prepare_set_input;
+  logic [1:0]           prepare_set_ready;
+  logic [4:0]           prepare_anchor_first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prepare_valid <= '0;
+    end else begin
+      prepare_valid <= {prepare_valid[READY_STAGE-1:0], prepare};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prepare) begin
+      prepare_set_first <= {prepare_buffer, prepare_anchor[0]};
+      prepare_anchor_first <= prepare_anchor;
+    end
+  end
+
+  // Only the anchor input and the ready mark read the set index on its way.
+  piu_fp_delay #(.WIDTH(2), .STAGES(META_READ)) u_prepare_input_delay (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .enable   (prepare_valid[META_READ-1:0]),
+    .in_data  (prepare_set_first),
+    .out_data (prepare_set_input)
+  );
+
+  piu_fp_delay #(.WIDTH(2), .STAGES(READY_STAGE - META_READ)) u_prepare_ready_delay (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .enable   (prepare_valid[READY_STAGE-1:META_READ]),
+    .in_data  (prepare_set_input),
+    .out_data (prepare_set_ready)
+  );
+
+  // PREPARED ANCHORS AND READY SETS
+  // A row_done starts a new sample in its buffer, so it clears what the
+  // buffer's previous sample had prepared.
+  logic [TERM_SETS-1:0] set_ready_next;
+
+  always_comb begin
+    set_ready_next = set_ready;
+    if (prepare_valid[READY_STAGE]) begin
+      set_ready_next[prepare_set_ready] = 1'b1;
+    end
+    if (prepare) begin
+      set_ready_next[{prepare_buffer, prepare_anchor[0]}] = 1'b0;
+    end
+    if (row_done) begin
+      set_ready_next[{fill, 1'b0}] = 1'b0;
+      set_ready_next[{fill, 1'b1}] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prepared <= '0;
+      set_ready <= '0;
+    end else begin
+      set_ready <= set_ready_next;
+      if (prepare) begin
+        prepared[prepare_buffer] <= prepare_anchor;
+      end
+      if (row_done) begin
+        prepared[fill] <= '0;
+      end
+    end
+  end
 
   // BUFFER RELEASE
   // A buffer is free once the last row read of its last pair is on the pins,
@@ -298,8 +430,8 @@ module piu_pair_seq
   logic [1:0] busy_next;
   logic       fill_next;
 
-  assign tail_free = stage_valid[LAST_STAGE] && stage_last[LAST_STAGE];
-  assign tail_buffer = stage_buffer[LAST_STAGE];
+  assign tail_free = stage_valid[FREE_STAGE] && stage_last[FREE_STAGE];
+  assign tail_buffer = stage_buffer[FREE_STAGE];
   assign free_total = pending_free + 2'(tail_free) + 2'(single);
   assign row_free = free_total != 2'd0;
 
@@ -338,8 +470,9 @@ module piu_pair_seq
   end
 
   // METADATA READS
-  // The anchor's word is read in the cycle after generation and row j's in
-  // the cycle after that, so both are in flops at stage META_READ.
+  // The anchor's word of a preparation is read in the cycle after generation
+  // and row j's of a pair in the cycle after that, so both are in flops at
+  // stage META_READ.
   logic        meta_read_valid;
   logic        meta_read_anchor;
   logic        meta_read_buffer;
@@ -358,16 +491,16 @@ module piu_pair_seq
       meta_capture_anchor <= 1'b0;
       meta_capture_stream <= 1'b0;
     end else begin
-      meta_read_valid <= stage_valid[0] || stage_valid[1];
+      meta_read_valid <= prepare_valid[0] || stage_valid[1];
       meta_capture_anchor <= meta_read_valid && meta_read_anchor;
       meta_capture_stream <= meta_read_valid && !meta_read_anchor;
     end
   end
 
   always_ff @(posedge clk) begin
-    meta_read_anchor <= stage_valid[0];
-    meta_read_buffer <= stage_valid[0] ? stage_buffer[0] : stage_buffer[1];
-    meta_read_address <= stage_valid[0] ? stage_anchor[0] : stage_stream[1];
+    meta_read_anchor <= prepare_valid[0];
+    meta_read_buffer <= prepare_valid[0] ? prepare_set_first[1] : stage_buffer[1];
+    meta_read_address <= prepare_valid[0] ? prepare_anchor_first : stage_stream[1];
     meta_capture_buffer <= meta_read_buffer;
   end
 
@@ -394,15 +527,18 @@ module piu_pair_seq
   end
 
   // CORRECTION TERM INPUTS
-  assign correct_valid = stage_valid[META_READ];
-  assign correct_os = scale[stage_buffer[META_READ]];
-  assign correct_sa = anchor_meta[15:0];
-  assign correct_ba = anchor_meta[31:16];
-  assign correct_ra = anchor_meta[45:32];
-  assign correct_sb = stream_meta[15:0];
-  assign correct_bb = stream_meta[31:16];
-  assign correct_rb = stream_meta[45:32];
-  assign correct_last = stage_last[META_READ];
+  assign buffer_scale = scale;
+  assign anchor_valid = prepare_valid[META_READ];
+  assign anchor_set = prepare_set_input;
+  assign anchor_sa = anchor_meta[15:0];
+  assign anchor_ba = anchor_meta[31:16];
+  assign anchor_ra = anchor_meta[45:32];
+  assign pair_valid = stage_valid[META_READ];
+  assign pair_set = {stage_buffer[META_READ], stage_anchor[META_READ][0]};
+  assign pair_sb = stream_meta[15:0];
+  assign pair_bb = stream_meta[31:16];
+  assign pair_rb = stream_meta[45:32];
+  assign pair_last = stage_last[META_READ];
 
   // ROW READS
   // An int4 row is one word, read twice, and each read keeps one half of its
@@ -499,20 +635,40 @@ module piu_pair_seq
   // start random too, and can look like a reset of a cycle or two before
   // the real one arrives (clean-5's top gate-level run, seed 1, failed
   // so), so the checks wait for a reset of 8 cycles in a row; the
-  // specification's minimum is 16. reset_low and reset_seen feed only them.
+  // specification's minimum is 16. reset_low, reset_seen and set_anchor
+  // (the anchor whose terms a set holds, 0 for none) feed only them.
   bit reset_seen = 1'b0;
   int reset_low = 0;
+  int set_anchor [TERM_SETS];
 
   always @(posedge clk) begin
     reset_low <= rst_n ? 0 : reset_low + 1;
     if (!rst_n && reset_low >= 7) begin
       reset_seen <= 1'b1;
     end
+    if (!rst_n) begin
+      for (int t = 0; t < TERM_SETS; t++)
+        set_anchor[t] <= 0;
+    end else begin
+      if (prepare)
+        set_anchor[{prepare_buffer, prepare_anchor[0]}] <= int'(prepare_anchor);
+      if (row_done) begin
+        set_anchor[{fill, 1'b0}] <= 0;
+        set_anchor[{fill, 1'b1}] <= 0;
+      end
+    end
     if (rst_n && reset_seen) begin
       assert (3'(stream_low) + 3'(stream_high) + 3'(refill_low) + 3'(refill_high) <= 3'd1)
         else $error("piu_pair_seq: two row reads in one cycle");
-      assert (!(stage_valid[0] && stage_valid[1]))
+      assert (!(prepare_valid[0] && stage_valid[1]))
         else $error("piu_pair_seq: two metadata reads in one cycle");
+      assert (!(emit && set_anchor[{candidate_buffer, candidate_anchor[0]}] != int'(candidate_anchor)))
+        else $error("piu_pair_seq: pair of anchor %0d generated with set %0d holding anchor %0d",
+                    candidate_anchor, {candidate_buffer, candidate_anchor[0]},
+                    set_anchor[{candidate_buffer, candidate_anchor[0]}]);
+      assert (!(prepare && candidate_valid && prepare_buffer == candidate_buffer
+                && {1'b0, candidate_anchor} + 6'd2 == {1'b0, prepare_anchor} && !(emit && anchor_end)))
+        else $error("piu_pair_seq: set of anchor %0d overwritten while its pairs remain", candidate_anchor);
       assert (!(row_we && read_valid && read_buffer == fill))
         else $error("piu_pair_seq: row write and read on one SRAM");
       assert (!(row_meta_we && meta_read_valid && meta_read_buffer == fill))

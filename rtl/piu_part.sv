@@ -98,15 +98,18 @@ module piu_part
   logic              word_load;
   logic [1:0]        anchor_load;
   logic              pair_issue;           // probed by the depth test
-  logic              correct_in_valid;
-  logic [31:0]       correct_in_os;
-  logic [15:0]       correct_in_sa;
-  logic [15:0]       correct_in_ba;
-  logic [13:0]       correct_in_ra;
-  logic [15:0]       correct_in_sb;
-  logic [15:0]       correct_in_bb;
-  logic [13:0]       correct_in_rb;
-  logic              correct_in_last;
+  logic [1:0][31:0]  buffer_scale;
+  logic              anchor_valid;
+  logic [1:0]        anchor_set;
+  logic [15:0]       anchor_sa;
+  logic [15:0]       anchor_ba;
+  logic [13:0]       anchor_ra;
+  logic              pair_valid;
+  logic [1:0]        pair_set;
+  logic [15:0]       pair_sb;
+  logic [15:0]       pair_bb;
+  logic [13:0]       pair_rb;
+  logic              pair_last;
 
   piu_pair_seq #(
     .LANES (LANES)
@@ -136,15 +139,18 @@ module piu_part
     .word_load        (word_load),
     .anchor_load      (anchor_load),
     .pair_issue       (pair_issue),
-    .correct_valid    (correct_in_valid),
-    .correct_os       (correct_in_os),
-    .correct_sa       (correct_in_sa),
-    .correct_ba       (correct_in_ba),
-    .correct_ra       (correct_in_ra),
-    .correct_sb       (correct_in_sb),
-    .correct_bb       (correct_in_bb),
-    .correct_rb       (correct_in_rb),
-    .correct_last     (correct_in_last)
+    .buffer_scale     (buffer_scale),
+    .anchor_valid     (anchor_valid),
+    .anchor_set       (anchor_set),
+    .anchor_sa        (anchor_sa),
+    .anchor_ba        (anchor_ba),
+    .anchor_ra        (anchor_ra),
+    .pair_valid       (pair_valid),
+    .pair_set         (pair_set),
+    .pair_sb          (pair_sb),
+    .pair_bb          (pair_bb),
+    .pair_rb          (pair_rb),
+    .pair_last        (pair_last)
   );
 
   // ROW BUFFERS
@@ -210,25 +216,29 @@ module piu_part
   logic        correct_last;
 
   piu_correct #(
+    .LANES     (LANES),
     .TAG_WIDTH (1)
   ) u_correct (
-    .clk         (clk),
-    .rst_n       (reset_n),
-    .scan_en     (scan_en),
-    .in_valid    (correct_in_valid),
-    .in_os       (correct_in_os),
-    .in_sa       (correct_in_sa),
-    .in_ba       (correct_in_ba),
-    .in_sb       (correct_in_sb),
-    .in_bb       (correct_in_bb),
-    .in_ra       (correct_in_ra),
-    .in_rb       (correct_in_rb),
-    .in_tag      (correct_in_last),
-    .out_valid   (correct_valid),
-    .out_p       (correct_p),
-    .out_c       (correct_c),
-    .out_special (correct_special),
-    .out_tag     (correct_last)
+    .clk          (clk),
+    .rst_n        (reset_n),
+    .scan_en      (scan_en),
+    .scale        (buffer_scale),
+    .anchor_valid (anchor_valid),
+    .anchor_set   (anchor_set),
+    .anchor_sa    (anchor_sa),
+    .anchor_ba    (anchor_ba),
+    .anchor_ra    (anchor_ra),
+    .pair_valid   (pair_valid),
+    .pair_set     (pair_set),
+    .pair_sb      (pair_sb),
+    .pair_bb      (pair_bb),
+    .pair_rb      (pair_rb),
+    .pair_tag     (pair_last),
+    .out_valid    (correct_valid),
+    .out_p        (correct_p),
+    .out_c        (correct_c),
+    .out_special  (correct_special),
+    .out_tag      (correct_last)
   );
 
   // FUSED MULTIPLY-ADD
