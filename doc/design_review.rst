@@ -4,11 +4,14 @@ Design review
 Before the RTL was written, the plan was read against the requirements by
 readers who had no part in it, each working concrete cases through it
 (ordinary operation, limits and errors and mode changes, budgets). A second
-reading later added the cases S1 to S4, which concern the scale crossing, the
-framing and the resets, and the review of the requantization ECO added S5. Every finding was fixed in the plan or in the
-specification. The table gives the failing case, its severity, the fix and
-the test or run that covers it. Bench runs are named by their plusargs
-(``test=...``).
+reading later added the cases S1 to S4, which concern the scale crossing,
+the framing and the resets, and the review of the requantization ECO added
+S5. The review of release 1.1, which recovers area and power in the
+partition, read its plan against the requirements, the rest of the plan and
+the built release 1.0, and added R14 to R18. Every finding was fixed in the
+plan or in the specification. The table gives the failing case, its
+severity, the fix and the test or run that covers it. Bench runs are named
+by their plusargs (``test=...``).
 
 .. list-table::
    :header-rows: 1
@@ -179,3 +182,71 @@ the test or run that covers it. Bench runs are named by their plusargs
      - The arithmetic unit test (27 vectors with an infinite or NaN input
        and an infinite ``y``, 10 of them -inf) and the ``requant`` set
        (one such pair)
+   * - R14
+     - The unit benches of release 1.0 drive ``piu_correct`` with a new
+       vector every cycle and expect each result exactly 14 cycles later,
+       and the partition unit bench steps on every input of the correction
+       unit, so a unit that takes one pair an interval fails ``make ci``.
+       With the top-level testbench locked, a mutant that survives in the
+       rewritten correction unit or sequencer could not be answered there.
+     - high
+     - The top-level testbench and its case files stay as they are, so they
+       judge release 1.1 as they judged 1.0. Unit benches of modules whose
+       interface changed are rewritten with ``arith.hex`` as their
+       reference, and the ECO patch's hunks on them are made again. New
+       hazards and survivors get tests in an added bench of the same top,
+       and what the top-level testbench cannot judge is listed with its
+       reason.
+     - ``make ci`` with the rewritten unit benches (to be added), and sign-off
+       coverage and mutants with the added bench ``tests/extra/piu_extra_tb``
+   * - R15
+     - Anchor terms for anchors 1 and 2 of sample n+4 are prepared during
+       sample n, before the switch. With ``SCALE`` 1.0 for sample 0 and 0.5
+       written before sample 4, pair (1, 0) of sample 4 with
+       ``sa`` = ``sb`` = 1, ``ba`` = ``bb`` = 0, ``R`` = 0 and ``D`` = 40
+       gives 40 where 20 is due, if the terms take a copy of ``SCALE`` that
+       is swapped at the switch.
+     - high
+     - A term set belongs to a row buffer and takes that buffer's own
+       ``SCALE`` register, which is loaded with the buffer's ``row_done``.
+     - ``test=scale_switch`` of the added bench (a ``SCALE`` change between
+       two samples of one partition, with F = 2, 3 and 27)
+   * - R16
+     - An anchor with ``sa`` = +inf and ``SCALE`` 1.0 gives Ka = La = +inf
+       and Ma = 0, the same terms as a finite anchor whose Ka and La
+       overflow (``SCALE`` 2**127, ``sa`` = 2). The first must give byte 0
+       with ``SPECIAL`` set and the second 127 without it, so the terms
+       alone cannot decide the byte.
+     - high
+     - Each term set carries the anchor's input-special bit (``os``,
+       ``sa``, ``ba``), and a pair's special output is that bit or'ed with
+       the test of ``sb`` and ``bb``.
+     - ``test=anchor_special`` of the added bench (infinite anchor inputs
+       and their finite lookalikes, each reused over several pairs)
+   * - R17
+     - About 1,950 hold cells sit on the partition's input ports, so a
+       target of 2,000 leaves about 50 for the macro inputs, some 4,400
+       scan links and every internal path, and a core sized for that
+       target would end above 55%.
+     - medium
+     - The hold cells of release 1.0 are counted by endpoint class first,
+       and each class is treated at its cause: chains ordered so that a
+       link joins flops of one clock leaf or branch, and input port
+       registers tapped early in the tree within the skew bar. The target
+       is 3,000, and the core is sized for the count expected.
+     - Hold cells by class before and after, in the run record of the hold
+       work (to be added) beside "Release 1.0 by cause"; the utilization
+       check of the final partition (53.5% to 55%)
+   * - R18
+     - Each partition SRAM's view charges its clock energy on every edge
+       whatever the enable, so the four macros take about 19.6 mW of the
+       partition's 35.2 mW (with the 7.0 mW that sign-off adds), and the
+       correction change alone saves about 3 to 4 mW, far from the 28 mW
+       target.
+     - medium
+     - Each SRAM's clock is gated by its access enable inside its wrapper,
+       by a clock-gate cell with its test enable on ``scan_en``. The saving
+       is an estimate, because the view is typical only.
+     - Power by group (macros, correction, lanes, tree, hold cells) before
+       and after from sign-off's instance power: the release 1.0 half is
+       in "Release 1.0 by cause", the release 1.1 half is to be added

@@ -89,10 +89,14 @@ The depth is a constant for every pair. An assertion in the partition holds
 the byte at 16 cycles after the issue, and the project's depth test measures
 every pair from its issue to its staging word in the packer.
 
-The correction terms P and C of a pair are computed from the metadata of
-both rows and the sample's scale in a pipeline of their own, so the
-metadata is read a fixed lead ahead of the issue. The sequencer generates
-pairs in order, reads their metadata, and issues each pair after the lead.
+The correction terms P and C of a pair come from its anchor's term set and
+row j's metadata (see Correction datapath). The sequencer generates each
+pair 9 cycles before its issue (a lead of 8 delay-line stages), reads row
+j's metadata 6 cycles before the issue, and starts the preparation of an
+anchor's terms at least 12 cycles before it generates the anchor's first
+pair. So P and C reach the fused multiply-add together with D, 9 cycles
+after the issue.
+
 The anchor row is refilled in the row SRAM's idle read slots, one cycle
 before and one cycle after the new anchor's first issue, so an anchor change
 costs no cycle. At a sample switch the new anchor comes from the other
@@ -107,6 +111,299 @@ cycles a sample. The four partitions run side by side, so four samples take
 1,404 cycles plus the switch overhead, and the specification's 1,420 leaves
 16 cycles for it. Ingress needs 54 beats a sample (15% of the port at that
 rate) and egress 26 words (7%).
+
+Correction datapath
+-------------------
+
+A pair reaches ``piu_correct`` once a pair interval (4 cycles at 16 lanes),
+so the unit shares a small pool of floating-point units among the steps of
+the pair arithmetic note. The anchor terms Ka, La and Ma are computed once
+for each anchor and kept in a term set that every pair of the anchor reads.
+Release 1.0 built each step once and took a pair every cycle, with eight
+multipliers and two adders.
+
+Pool
+~~~~
+
+=======  ===============================  ===============
+Unit     Build                            Steps
+=======  ===============================  ===============
+X        binary32 multiplier, 24 x 14     v, t, w1, Ka
+         significand bits
+Y        binary32 multiplier, 24 x 24     Ma, w2, P, La
+Adder    binary32 adder                   u, C
+=======  ===============================  ===============
+
+Only La and w2 multiply two full binary32 significands. Every other product
+has one operand with at most 14 significant bits, an FP16 value or a row
+sum, so X is narrow. A row sum enters X as the binary32 value of the
+integer, which is exact. Its product with an FP16 value needs at most 24
+bits (11 significand bits times at most 2**13), so X rounds nothing and
+gives the same v and t as release 1.0's integer multiplier.
+
+Each unit has an operand register ahead of its three stages. A step selects
+its operands in one cycle, and another step can select its result four
+cycles later. The operand multiplexers and the conversions of FP16 values
+and row sums sit in the select cycle, so values are carried between steps
+as narrow as they came in (FP16 scales and biases, 14-bit row sums). Only
+unit results are binary32.
+
+Schedule at 16 lanes
+~~~~~~~~~~~~~~~~~~~~
+
+Each step selects its operands in a fixed cycle after its pair input or
+anchor input:
+
+======  ====================  ====================  ======================
+Cycle   X                     Y                     Adder
+======  ====================  ====================  ======================
+1       v = sb*Rb (pair)
+2       t = sa*Ra (anchor)
+3       w1 = bb*La (pair)     Ma = os*ba (anchor)
+4       Ka = os*sa (anchor)
+5                             w2 = Ma*v (pair)
+6                                                   u = t + 64*ba (anchor)
+8                             P = Ka*sb (pair)
+9                                                   C = w1 + w2 (pair)
+10                            La = os*u (anchor)
+======  ====================  ====================  ======================
+
+The reservation table gives each unit's slot, the cycle modulo 4:
+
+=====  ===========  ===========  ===========
+Slot   X            Y            Adder
+=====  ===========  ===========  ===========
+0      Ka           P            free
+1      v            w2           C
+2      t            La           u
+3      w1           Ma           free
+=====  ===========  ===========  ===========
+
+No two steps of a unit share a slot. So pair and anchor inputs that fall on
+one 4-cycle grid never meet on a unit, in any mix, and a pair and an anchor
+may come in the same cycle. A pair takes four multiplier slots and one adder
+slot, and the preparation of an anchor takes the other four and one. The
+first pair of anchor 1 always carries a preparation (see below), so its
+interval fills all eight multiplier slots.
+
+P leaves Y in cycle 12 and waits in the output register. C leaves the adder
+in cycle 13, when ``out_valid`` is asserted, so the unit's latency from the
+pair input is 13 cycles (14 in release 1.0). w1 leaves X in cycle 7 and is
+held for C. The inputs of a pair are held in banks of four cycles: sb, bb
+and Rb for cycles 1 to 4, then sb for P, and the set index, the special bit
+and the tag to the output. The anchor's sa, ba and Ra are held for cycles 1
+to 4, then ba for u.
+
+Anchor-term sets
+~~~~~~~~~~~~~~~~
+
+The unit keeps four term sets. A set belongs to a row buffer, and anchor k
+of buffer b uses set 2b + (k mod 2), so an anchor can be prepared while the
+one before it still has pairs. A set holds Ka, La, Ma and the anchor's
+input-special bit, which is set when os, sa or ba is infinite or NaN. The
+bit is needed because the terms alone do not tell an infinite input from a
+finite one whose terms overflow. The special output of a pair is that bit
+or'ed with the same test on sb and bb.
+
+The value os of a set is the ``SCALE`` of its own row buffer, read from the
+sequencer's register for that buffer, which is loaded with the buffer's
+``row_done``. A set prepared ahead for the next sample therefore has that
+sample's scale, and no copy is swapped at the sample switch. A subnormal
+``SCALE`` reads as zero of its sign, as before.
+
+An anchor writes Ma in its cycle 7, Ka in cycle 8, and La with the special
+bit in cycle 14. A pair reads La in its cycle 3, the special bit in cycle 4,
+Ma in cycle 5 and Ka in cycle 8. From these times:
+
+* The first pair that uses new terms comes at least 12 cycles after the
+  anchor input (three intervals), since La is written last and read first.
+* Every write of an anchor falls after the matching read of any pair that
+  came no later than the anchor input. So the last pair of the set's old
+  anchor may come in the cycle of the new anchor input.
+* The ``SCALE`` of a buffer must hold for 10 cycles after an anchor input of
+  that buffer, when La reads it.
+
+``piu_pkg`` gives these figures, and assertions in ``piu_correct`` hold the
+inputs to them (after the first reset of 8 cycles): no two steps on one
+unit in a cycle, every input on the grid of the first, no pair on a set
+written fewer than ``ANCHOR_LEAD`` cycles before or never since reset, and
+no change of a buffer's ``SCALE`` while one of its anchors is prepared.
+
+===================  ========  ========  ========================================
+Parameter            16 lanes  32 lanes  Meaning
+===================  ========  ========  ========================================
+``PAIR_INTERVAL``    4         2         grid of the pair and anchor inputs
+``CORRECT_LATENCY``  13        14        pair input to ``out_valid``
+``ANCHOR_LEAD``      12        10        anchor input to the first pair that
+                                         reads its terms
+``ANCHOR_AFTER``     0         0         last pair of a set's old terms to the
+                                         next anchor input of that set
+``SCALE_HOLD``       10        10        anchor input to the last read of its
+                                         ``SCALE``
+``TERM_SETS``        4         6         term sets
+===================  ========  ========  ========================================
+
+Only 16 lanes are built, and ``piu_correct`` stops elaboration for any other
+value. The 32-lane column is derived below.
+
+Sequencer
+~~~~~~~~~
+
+The pair sequencer generates items on a free-running grid of
+``PAIR_INTERVAL`` cycles. An item holds a pair, the preparation of one
+anchor's terms, or both, and both parts reach ``piu_correct`` at the same
+stage, so its inputs keep the grid. Within a sample and across a switch to
+a complete sample, pairs follow each other on every grid cycle as before.
+
+======  =====================================================================
+Cycle   Step (cycles after the item is generated)
+======  =====================================================================
+0       item generated on a grid cycle
+2       metadata read of the anchor row to prepare
+3       metadata read of row j of the pair
+5       anchor and pair inputs of ``piu_correct``
+9       issue: first row word read of the pair (``LEAD`` of 8 stages)
+12      first cycle in which a pair that uses the prepared set can be
+        generated
+18      P and C reach ``piu_fma`` with D (issue plus 9)
+======  =====================================================================
+
+So a preparation uses the metadata SRAM of its own buffer in cycle 2, and a
+pair that of its buffer in cycle 3. At most two of the four cycles of an
+interval read metadata, where release 1.0 read the anchor row again for
+every pair.
+
+The sequencer counts, for each buffer, the anchors prepared so far, in order
+from anchor 1. The next anchor k of the sample being generated can be
+prepared when k is 1 or 2, or once the last pair of anchor k - 2, the set's
+previous user, is generated, in the same item or earlier. In an item where
+the current sample has no anchor to prepare, the sequencer prepares anchors
+1 and 2 of the next complete sample in the queue, in the sets of the other
+buffer, which the sample before no longer uses. A pair that opens anchor k
+waits until k is prepared and its set is ready, 12 cycles after the
+preparation was generated. A ``row_done`` clears its buffer's count and
+ready flags. Assertions in ``piu_pair_seq`` report a pair generated while
+its set holds the terms of another anchor, and a preparation that takes the
+set of an anchor whose pairs are not all generated.
+
+Densest stretch and sample switch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In steady state the last pair of anchor k carries the preparation of anchor
+k + 2. Anchor k + 1 has k + 1 pairs, so the first pair of k + 2 comes at
+least three intervals later, which is exactly the 12 cycles that a set
+needs when k = 1:
+
+========  ===================  ============================
+Interval  Pair                 Preparation in the same item
+========  ===================  ============================
+0         (1, 0)               anchor 3
+1         (2, 0)
+2         (2, 1)               anchor 4
+3         (3, 0)               anchor 5 waits for (3, 2)
+========  ===================  ============================
+
+At a switch to a sample that was complete in time, its anchors 1 and 2 were
+prepared while the sample before ran, in the first free items after its
+``row_done``. So (1, 0) follows the last pair of the sample before in the
+next interval, and no cycle is lost at F = 27 (the top-level testbench's
+workload runs measure 1,404 cycles for four samples). A sample that becomes
+complete only after the partition went idle is prepared when it arrives:
+anchor 1 in the first grid cycle, anchor 2 in the next, and (1, 0) three
+intervals after anchor 1. Its pairs then issue 11 to 14 cycles later than
+in release 1.0 (12 cycles of lead and up to 3 to the grid, less the cycle
+that the shorter lead saves), which changes no depth and no throughput
+figure. The same holds
+after a sample with F = 1, because the sequencer looks for the next sample
+only at the queue entry behind the current one.
+
+32 lanes
+~~~~~~~~
+
+At 32 lanes the pair interval is 2 cycles, and an anchor change costs one
+interval for the anchor refill, so F = 27 takes 351 x 2 + 26 x 2 = 754
+cycles a sample. Its 351 pairs and 26 anchors need 351 x 4 + 26 x 4 = 1,508
+products, which is 2 x 754, so both multipliers are busy in every cycle of
+the sample and the adder in 377 of them. Each pair fills the pool for its
+interval, pair and anchor inputs never share a cycle, and each anchor
+change interval must carry exactly one preparation.
+
+The same units then work to this schedule, with slots modulo 2:
+
+======  ====================  ====================  ==================
+Cycle   X                     Y                     Adder
+======  ====================  ====================  ==================
+1       v (pair), t (anchor)
+5                             w2 (pair), Ma         u (anchor)
+                              (anchor)
+6       w1 (pair), Ka
+        (anchor)
+10                            P (pair), La          C (pair)
+                              (anchor)
+======  ====================  ====================  ==================
+
+w2 and u leave their units in cycle 9 and are held a cycle for C and La, and
+P and C leave in cycle 14. An anchor writes Ma in cycle 9, Ka in cycle 10
+and La in cycle 14, and a pair reads Ma in cycle 5, La in cycle 6 and Ka in
+cycle 10. So a pair that uses new terms comes at least 10 cycles after the
+anchor input (9, rounded up to the grid), and the set's old anchor may have
+pairs up to the anchor input.
+
+Number the intervals of a sample from its first refill interval. The first
+pair of anchor k is in interval T(k) = k(k+1)/2, and its refill interval is
+T(k) - 1. We let the refill interval of anchor g prepare anchor g + 2 of
+the same stream of anchors:
+
+* Lead. The first pair of anchor g + 2 comes T(g+2) - T(g) + 1 = 2g + 4
+  intervals after the preparation, at least 6 intervals (12 cycles) for
+  g = 1, against the 5 needed.
+* Sets. Anchor g + 2 cannot share a set with anchor g or g + 1, which are
+  still to run, but it can take the set of anchor g - 1, whose last pair is
+  in the interval before. So 32 lanes need three sets a row buffer (anchor
+  k in set k mod 3), six in all.
+* Switch. The refill intervals of anchors F - 2 and F - 1 (25 and 26 at
+  F = 27) prepare anchors 1 and 2 of the next sample, in the other buffer's
+  sets, and the switch interval before its anchor 1 prepares its anchor 3.
+  So anchors 1 and 2 are prepared during the previous sample, which needs
+  the next sample complete about 106 cycles before the switch (the refill
+  interval of anchor 25 is 53 intervals before the end at F = 27).
+
+In a run of samples with F = 2 each sample has one refill interval, and the
+anchor two ahead in the stream belongs to a sample that cannot be complete
+yet, because its buffer is still in use. Such samples, and a next sample
+that is not complete in time, get idle intervals at the switch. At 16 lanes
+every interval has the four slots of a preparation besides its pair, so
+none of this is needed there.
+
+Sizes
+~~~~~
+
+Synthesis of ``piu_correct`` alone and of the partition with the flow's
+synthesis script (``DESIGN=piu_correct`` and ``DESIGN=piu_part``), on this
+release's RTL and on release 1.0's, gives:
+
+==================================  =================  =================
+Item                                Release 1.0        Release 1.1
+==================================  =================  =================
+Multipliers                         8 (six binary32,   2 (24 x 14 and
+                                    two FP16 times     24 x 24)
+                                    row sum)
+Adders                              2                  1
+Flops of ``piu_correct``            2,672              1,343
+Cells of ``piu_correct``            27,001             12,612
+Flops of ``piu_pair_seq``           452                491
+Cells of ``piu_pair_seq``           1,706              2,013
+Cells of the partition              47,849             34,810
+==================================  =================  =================
+
+The flops of the new unit come to 388 in the four term sets (three binary32
+terms and the special bit each), 146 in the input banks, 27 in the valid
+pipelines, 192 in the operand registers of the three units, 526 in their
+stages (174 in X, 204 in Y and 148 in the adder) and 64 in the held w1 and
+P. The sequencer gains the preparation delay line, the counts of prepared
+anchors and the ready flags of the sets. The partition figure for release
+1.1 includes the clock gates that the SRAM wrappers gained in this release
+(the same script gives 48,627 cells for the 1.0 correction with them).
 
 Memories
 --------
