@@ -14,7 +14,13 @@ set clock_root_buffer BUFx12_ASAP7_75t_R
 # beside the pin, fed like the port register leaves. The gate drives only
 # the SRAM's pin, which loads 25 fF, as much as about 40 flops, so it
 # shares no leaf. An item is the SRAM, the net and the pin taken off it.
+# The gate is the strong SLVT cell: the synthesized ICGx1 drove the pin
+# with 191 ps of delay and 404 ps of slew at SS on trial t1's tree, the
+# SLVT ICGx4 with 43 ps and 60 ps.
+set sram_gate_master ICGx4_ASAP7_75t_SL
+
 proc detach_sram_clocks { } {
+  global sram_gate_master
   set detached {}
   foreach inst [instances_of fakeram*] {
     set net [[$inst findITerm clk] getNet]
@@ -30,6 +36,7 @@ proc detach_sram_clocks { } {
     if { $gate == "" } {
       flow_fail "[$inst getName] is not clocked through a clock gate"
     }
+    $gate swapMaster [[ord::get_db] findMaster $sram_gate_master]
     set pin [$gate findITerm CLK]
     set root_net [$pin getNet]
     $pin disconnect
