@@ -24,12 +24,17 @@ CORNERS := ss tt ff
 
 # A stage reruns when the content of its inputs changes. Its stamp holds a
 # hash of them and is rewritten only when that hash differs, so make sees a
-# new date only then.
-define stamp
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+# new date only then. Stamps are made under make -n too (the + lines), so
+# that make -n lists only the stages whose inputs changed, and a stage that
+# make -n saw with an edited input reruns even once the edit is undone.
+# stamp_of takes the command that lists the content, and stamp hashes the
+# prerequisites.
+define stamp_of
+	+@mkdir -p $(@D)
+	+@{ $(1); } | sha256sum > $@.new
+	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
+stamp = $(call stamp_of,sha256sum $(filter-out FORCE,$^))
 
 # The build folder may be a link to a cache that does not exist yet.
 $(shell test ! -L build || mkdir -p "$$(readlink build)")
@@ -139,7 +144,12 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # PARTITION ABSTRACT
 # The LEF and each corner's Liberty come from sessions of their own, since
 # a session with several corners gives every view the slow clock-to-output.
-build/piu_part/stamps/abstract: build/piu_part/$(ABSTRACT_SOURCE).odb $(LIBRARY) flow/stages/abstract.tcl \
+ABSTRACT_SCRIPTS := flow/stages/abstract.tcl
+ABSTRACT_PARASITICS := $(if $(filter 6_final,$(ABSTRACT_SOURCE)),$(foreach corner,$(CORNERS),build/piu_part/6_final_$(corner).spef))
+
+$(foreach corner,$(CORNERS),build/piu_part/6_final_$(corner).spef): build/piu_part/6_final.odb ;
+
+build/piu_part/stamps/abstract: build/piu_part/$(ABSTRACT_SOURCE).odb $(ABSTRACT_PARASITICS) $(LIBRARY) $(ABSTRACT_SCRIPTS) \
     flow/piu_part/setup.tcl constraints/piu_part.sdc FORCE
 	$(stamp)
 

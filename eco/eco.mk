@@ -1,8 +1,8 @@
 # REQUANTIZATION ECO
 # Included by the Makefile. The frozen RTL, tests and scripts stay as they
 # are. eco/requant.patch is applied with patch -p1 to a copy of the files of
-# commit ECO_REV under build/eco/src. The copy is laid anew only when the
-# hash of that commit's tree or of the patch changes.
+# commit ECO_REV under build/eco/src, and build/eco/base holds the same
+# files unpatched.
 
 ECO_REV ?= HEAD
 ECO_PATCH := eco/requant.patch
@@ -20,32 +20,40 @@ ECO_MACRO_MODELS := models/fakeram7_64x256.sv models/fakeram_32x46.sv models/fak
   eco-bench-netlist eco-bench-netlist-fails eco-check
 
 # TREES
+# A copy is laid anew only when the patch or a file under ECO_TREE changes
+# at ECO_REV: the design files, RTL, benches, test cases, models,
+# constraints, flow and other scripts, sign-off and make files. The
+# documents and run records are laid too, because the patch edits two
+# documents and the design files name the interface specification, but no
+# check reads their text, so an edit of them lays no new copy. A document
+# edit that breaks the patch therefore shows only when the copy is next
+# laid.
+ECO_TREE := Makefile design.json designs rtl models tb tests model scripts constraints signoff eco flow
+
 $(ECO_DIR)/stamps/src: FORCE
-	@mkdir -p $(@D)
-	@{ git rev-parse $(ECO_REV)^{tree}; sha256sum < $(ECO_PATCH); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): tree or patch changed"; fi
+	$(call stamp_of,git ls-tree -r $(ECO_REV) -- $(ECO_TREE) && sha256sum $(ECO_PATCH))
 
 $(ECO_DIR)/stamps/base: FORCE
-	@mkdir -p $(@D)
-	@git rev-parse $(ECO_REV)^{tree} | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): tree changed"; fi
+	$(call stamp_of,git ls-tree -r $(ECO_REV) -- $(ECO_TREE))
 
 # The tree is laid in a new folder and moved into place only once the
-# patch has applied whole, so that a failed patch leaves no half-patched copy.
+# patch has applied whole, so that a failed patch leaves no half-patched
+# copy. The copies are laid under make -n too, so that the stamps of the
+# stages that read them see the new files.
 $(ECO_SRC)/.eco_key: $(ECO_DIR)/stamps/src
-	rm -rf $(ECO_SRC) $(ECO_SRC).new
-	mkdir -p $(ECO_SRC).new
-	git archive $(ECO_REV) | tar -x -C $(ECO_SRC).new
-	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC).new -i $(abspath $(ECO_PATCH))
-	cp $< $(ECO_SRC).new/.eco_key
-	mv $(ECO_SRC).new $(ECO_SRC)
+	+rm -rf $(ECO_SRC) $(ECO_SRC).new
+	+mkdir -p $(ECO_SRC).new
+	+git archive $(ECO_REV) | tar -x -C $(ECO_SRC).new
+	+patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC).new -i $(abspath $(ECO_PATCH))
+	+cp $< $(ECO_SRC).new/.eco_key
+	+mv $(ECO_SRC).new $(ECO_SRC)
 
 $(ECO_BASE)/.eco_key: $(ECO_DIR)/stamps/base
-	rm -rf $(ECO_BASE) $(ECO_BASE).new
-	mkdir -p $(ECO_BASE).new
-	git archive $(ECO_REV) | tar -x -C $(ECO_BASE).new
-	cp $< $(ECO_BASE).new/.eco_key
-	mv $(ECO_BASE).new $(ECO_BASE)
+	+rm -rf $(ECO_BASE) $(ECO_BASE).new
+	+mkdir -p $(ECO_BASE).new
+	+git archive $(ECO_REV) | tar -x -C $(ECO_BASE).new
+	+cp $< $(ECO_BASE).new/.eco_key
+	+mv $(ECO_BASE).new $(ECO_BASE)
 
 eco-src: $(ECO_SRC)/.eco_key
 eco-base: $(ECO_BASE)/.eco_key

@@ -2,12 +2,20 @@
 # Included by the Makefile after eco/eco.mk, whose patched tree gives the
 # RTL. The signed-off partition in ECO_START stays as it is, and the ECO's
 # database, views and the top's GDS with the new partition are written
-# under build/piu_part_eco.
+# under build/piu_part_eco. Each stage reruns only when the content of its
+# inputs changes, by a stamp as the level stages have. A stage that reads
+# the patched copy hashes the copy's files that it reads, so that a new copy
+# with the same files reruns nothing.
 
 ECO_START ?= build/piu_part
 ECO_BUILD := build/piu_part_eco
 ECO_TOP_BUILD := $(ECO_BUILD)/piu
 ECO_PART_VIEWS := $(ECO_BUILD)/piu_part.lef $(foreach corner,$(CORNERS),$(ECO_BUILD)/piu_part_$(corner).lib)
+ECO_PARASITICS := $(foreach corner,$(CORNERS),$(ECO_BUILD)/6_final_$(corner).spef)
+ECO_START_PARASITICS := $(foreach corner,$(CORNERS),$(ECO_START)/6_final_$(corner).spef)
+
+# $(1) files of the patched copy that the stage reads, besides its prerequisites
+eco_stamp = $(call stamp_of,sha256sum $(filter-out FORCE,$^) && cd $(ECO_SRC) && sha256sum $(1))
 
 .PHONY: eco eco-synth eco-route eco-abstract eco-gds signoff-eco signoff-piu_part_eco signoff-piu_eco
 
@@ -21,7 +29,10 @@ eco-gds: $(ECO_BUILD)/6_final.gds $(ECO_TOP_BUILD)/6_final.gds
 # The flow's own synthesis script runs in the patched tree, where it reads
 # that tree's design.json and RTL, so the patched requantizer gets the same
 # libraries and cell settings as the frozen one.
-$(ECO_BUILD)/1_synth.v: $(ECO_SRC)/.eco_key flow/synth.tcl
+$(ECO_BUILD)/stamps/synth: flow/synth.tcl FORCE | $(ECO_SRC)/.eco_key
+	$(call eco_stamp,design.json rtl/*.sv)
+
+$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/stamps/synth
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	cd $(ECO_SRC) && DESIGN=piu_part OUT=$(abspath $@) REPORT=$(abspath $(ECO_BUILD)/reports/synth_cells.rpt) \
 	  yosys -c $(abspath flow/synth.tcl) 2>&1 | tee $(abspath $(ECO_BUILD)/logs/1_synth.log) > /dev/null
@@ -35,26 +46,36 @@ $(ECO_BUILD)/1_synth.v: $(ECO_SRC)/.eco_key flow/synth.tcl
 # killer stopped it; clean-4 and clean-5 therefore held it until the top's
 # final database, which left it and both ECO sign-offs to the end of the
 # run (clean-5: 95 minutes after the top's GDS).
-$(ECO_BUILD)/6_final.odb: $(ECO_START)/6_final.odb $(ECO_BUILD)/1_synth.v flow/piu_part/eco_requant.tcl \
-    flow/piu_part/eco_requant_cells.tcl $(LIBRARY) flow/lib/timing.tcl flow/piu_part/setup.tcl constraints/piu_part.sdc
+$(ECO_BUILD)/stamps/route: $(ECO_START)/6_final.odb $(ECO_START_PARASITICS) $(ECO_BUILD)/1_synth.v \
+    flow/piu_part/eco_requant.tcl flow/piu_part/eco_requant_cells.tcl $(LIBRARY) flow/lib/timing.tcl \
+    flow/piu_part/setup.tcl constraints/piu_part.sdc FORCE
+	$(stamp)
+
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/stamps/route
 	@mkdir -p $(ECO_BUILD)/logs
 	DESIGN=piu_part BUILD_DIR=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_NETLIST=$(ECO_BUILD)/1_synth.v \
 	  $(ROUTE_LOCK) $(OPENROAD) flow/piu_part/eco_requant.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_requant.log
 
-$(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v: $(ECO_BUILD)/6_final.odb
+$(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_PARASITICS): $(ECO_BUILD)/6_final.odb ;
 
-$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb scripts/stream_gds.sh
+$(ECO_BUILD)/stamps/gds: $(ECO_BUILD)/6_final.def scripts/stream_gds.sh FORCE
+	$(stamp)
+
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/stamps/gds
 	MACRO_LEFS="$(gds_lefs_piu_part)" scripts/stream_gds.sh piu_part $(ECO_BUILD) 2>&1 | tee $(ECO_BUILD)/logs/6_gds.log
 
 # PARTITION ABSTRACT
 # A session for the LEF and one for each corner's Liberty, as for the
 # signed-off partition.
-$(ECO_BUILD)/piu_part.lef: $(ECO_BUILD)/6_final.odb $(LIBRARY) flow/stages/abstract.tcl flow/piu_part/setup.tcl
+$(ECO_BUILD)/stamps/abstract: $(ECO_BUILD)/6_final.odb $(ECO_PARASITICS) $(LIBRARY) $(ABSTRACT_SCRIPTS) \
+    flow/piu_part/setup.tcl constraints/piu_part.sdc FORCE
+	$(stamp)
+
+$(ECO_BUILD)/piu_part.lef: $(ECO_BUILD)/stamps/abstract
 	DESIGN=piu_part BUILD_DIR=$(ECO_BUILD) ABSTRACT_SOURCE=6_final VIEW=lef \
 	  $(OPENROAD) flow/stages/abstract.tcl 2>&1 | tee $(ECO_BUILD)/logs/abstract_lef.log
 
-$(ECO_BUILD)/piu_part_%.lib: $(ECO_BUILD)/6_final.odb $(LIBRARY) flow/stages/abstract.tcl flow/piu_part/setup.tcl \
-    constraints/piu_part.sdc
+$(ECO_BUILD)/piu_part_%.lib: $(ECO_BUILD)/stamps/abstract
 	DESIGN=piu_part BUILD_DIR=$(ECO_BUILD) ABSTRACT_SOURCE=6_final VIEW=$* \
 	  $(OPENROAD) flow/stages/abstract.tcl 2>&1 | tee $(ECO_BUILD)/logs/abstract_$*.log
 
@@ -62,15 +83,22 @@ $(ECO_BUILD)/piu_part_%.lib: $(ECO_BUILD)/6_final.odb $(LIBRARY) flow/stages/abs
 # The top's database, DEF and netlist stay as signed off and are copied
 # here. Only its GDS is streamed again, with the new partition's layout and
 # LEF.
-$(ECO_TOP_BUILD)/6_final.odb: build/piu/6_final.odb
-	@mkdir -p $(@D)
-	cp $< $@
+$(ECO_BUILD)/stamps/top: build/piu/6_final.odb build/piu/6_final.def FORCE
+	$(stamp)
 
-$(ECO_TOP_BUILD)/6_final.def: build/piu/6_final.def
+$(ECO_TOP_BUILD)/6_final.odb: $(ECO_BUILD)/stamps/top
 	@mkdir -p $(@D)
-	cp $< $@
+	cp build/piu/6_final.odb $@
 
-$(ECO_TOP_BUILD)/6_final.gds: $(ECO_TOP_BUILD)/6_final.def $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/piu_part.lef scripts/stream_gds.sh
+$(ECO_TOP_BUILD)/6_final.def: $(ECO_BUILD)/stamps/top
+	@mkdir -p $(@D)
+	cp build/piu/6_final.def $@
+
+$(ECO_BUILD)/stamps/top_gds: $(ECO_TOP_BUILD)/6_final.def $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/piu_part.lef \
+    scripts/stream_gds.sh FORCE
+	$(stamp)
+
+$(ECO_TOP_BUILD)/6_final.gds: $(ECO_BUILD)/stamps/top_gds
 	@mkdir -p $(ECO_BUILD)/logs
 	MACRO_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(ECO_BUILD)/piu_part.lef" \
 	  scripts/stream_gds.sh piu $(ECO_TOP_BUILD) $(ECO_BUILD)/6_final.gds 2>&1 | tee $(ECO_BUILD)/logs/top_gds.log
@@ -84,16 +112,43 @@ $(ECO_TOP_BUILD)/6_final.gds: $(ECO_TOP_BUILD)/6_final.def $(ECO_BUILD)/6_final.
 # check looks in the partition's record for the GDS that it reads. With an
 # absolute build path, clean-4's top ECO run failed levels ("no run of its
 # own has judged this GDS") although the partition's run had passed.
+#
+# A sign-off runs again when a file that it reads changes, when it did not
+# pass, or with RECORD=1. eco_signoff_reads lists the patched copy's files
+# that the configurations and design files name, so a file that they come
+# to name must be added to it. Sign-off only checks that the interface
+# specification exists, so only its name counts.
+# $(1) level
+eco_signoff_reads = design.json designs/piu_part.json rtl/*.sv tb/*.sv models/*.sv tests/cases/* model/piu_model.py \
+  constraints/$(1).sdc flow/$(1)/setup.tcl signoff/$(1).limits.toml signoff/pending && ls doc/interface.rst
+ECO_PART_RECORD := build/signoff/piu_part_eco/report.json
+
 signoff-eco: signoff-piu_part_eco signoff-piu_eco
+signoff-piu_part_eco: build/signoff/piu_part_eco.rc
+signoff-piu_eco: build/signoff/piu_eco.rc
 
-signoff-piu_part_eco: $(ECO_BUILD)/6_final.gds $(ECO_SRC)/.eco_key
-	@mkdir -p build/signoff; rm -f build/signoff/piu_part_eco.rc
-	ln -sfn $(abspath build) $(ECO_SRC)/build
-	cd $(ECO_SRC) && signoff run $(abspath signoff/piu_part_eco.toml) \
-	  --out $(abspath build/signoff/piu_part_eco) $(SIGNOFF_FLAGS); echo $$? > $(abspath build/signoff/piu_part_eco.rc)
+$(ECO_BUILD)/stamps/signoff_piu_part: signoff/piu_part_eco.toml build/piu_part/6_final.odb $(ECO_BUILD)/1_synth.v \
+    $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds FORCE | $(ECO_SRC)/.eco_key
+	$(call eco_stamp,$(call eco_signoff_reads,piu_part))
 
-signoff-piu_eco: eco signoff-piu_part_eco
-	@mkdir -p build/signoff; rm -f build/signoff/piu_eco.rc
+$(ECO_BUILD)/stamps/signoff_piu: signoff/piu_eco.toml build/piu/1_synth.v build/piu/6_final.def \
+    $(ECO_TOP_BUILD)/6_final.odb $(ECO_TOP_BUILD)/6_final.gds $(ECO_BUILD)/6_final.gds $(ECO_PART_VIEWS) \
+    $(ECO_PART_RECORD) FORCE | $(ECO_SRC)/.eco_key
+	$(call eco_stamp,$(call eco_signoff_reads,piu))
+
+$(ECO_PART_RECORD): build/signoff/piu_part_eco.rc ;
+
+# $(1) level, $(2) its stamp
+define eco_signoff
+	@mkdir -p build/signoff; rm -f $@
 	ln -sfn $(abspath build) $(ECO_SRC)/build
-	cd $(ECO_SRC) && signoff run $(abspath signoff/piu_eco.toml) \
-	  --out $(abspath build/signoff/piu_eco) $(SIGNOFF_FLAGS); echo $$? > $(abspath build/signoff/piu_eco.rc)
+	cd $(ECO_SRC) && signoff run $(abspath signoff/$(1)_eco.toml) \
+	  --out $(abspath build/signoff/$(1)_eco) $(SIGNOFF_FLAGS); echo $$? > $(abspath $@)
+	@test "$$(cat $@)" = 0 || rm -f $(2)
+endef
+
+build/signoff/piu_part_eco.rc: $(ECO_BUILD)/stamps/signoff_piu_part $(if $(RECORD),FORCE)
+	$(call eco_signoff,piu_part,$<)
+
+build/signoff/piu_eco.rc: $(ECO_BUILD)/stamps/signoff_piu $(if $(RECORD),FORCE)
+	$(call eco_signoff,piu,$<)
