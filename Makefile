@@ -144,7 +144,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # PARTITION ABSTRACT
 # The LEF and each corner's Liberty come from sessions of their own, since
 # a session with several corners gives every view the slow clock-to-output.
-ABSTRACT_SCRIPTS := flow/stages/abstract.tcl
+ABSTRACT_SCRIPTS := flow/stages/abstract.tcl flow/handoff/figures.tcl flow/handoff/latency.tcl
 ABSTRACT_PARASITICS := $(if $(filter 6_final,$(ABSTRACT_SOURCE)),$(foreach corner,$(CORNERS),build/piu_part/6_final_$(corner).spef))
 
 $(foreach corner,$(CORNERS),build/piu_part/6_final_$(corner).spef): build/piu_part/6_final.odb ;

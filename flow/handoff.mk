@@ -232,10 +232,10 @@ handoff-bad: $(handoff_part)/piu_part_func.sdc $(handoff_part)/piu_part.v \
 	$(call handoff_expect_failure,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f flow/handoff.mk --no-print-directory \
 	  handoff-read-bad HANDOFF_BAD_SDC=$(HANDOFF_BAD)/dropped.sdc HANDOFF_BAD_CASE=dropped,dropped,res_valid: project .* written none)
 
-# The partition's SS view as its build wrote it, without the derates in
-# its clock tree paths.
+# The partition's SS model as write_timing_model wrote it, without the
+# derates in its clock tree paths.
 	$(call handoff_expect_failure,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f flow/handoff.mk --no-print-directory \
-	  handoff-clock-bad HANDOFF_BAD_VIEW=$(HANDOFF_PART_DIR)/piu_part_ss.lib HANDOFF_BAD_CASE=build_view,build_view,clk rise max: view .* measured)
+	  handoff-clock-bad HANDOFF_BAD_VIEW=$(HANDOFF_PART_DIR)/piu_part_ss.model.lib HANDOFF_BAD_CASE=model,model,clk rise max: view .* measured)
 
 # The minimum rising clock tree path becomes 999 ps, above the maximum.
 	awk '/min_clock_tree_path/ { tree = 1 } tree && /values\(/ && !done { sub(/values\("[^"]*"\)/, "values(\"999.00000\")"); done = 1 } { print }' \

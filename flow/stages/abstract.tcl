@@ -1,5 +1,7 @@
 source flow/lib/setup.tcl
 source flow/$design/setup.tcl
+source flow/handoff/figures.tcl
+source flow/handoff/latency.tcl
 
 set view $::env(VIEW)
 set source_stage $::env(ABSTRACT_SOURCE)
@@ -31,7 +33,19 @@ if { [string match 3_* $source_stage] } {
 }
 
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design}_$view -cell_name $design $build_dir/${design}_$view.lib
+set lib_file $build_dir/${design}_$view.lib
+set model_file $build_dir/${design}_$view.model.lib
+write_timing_model -library_name ${design}_$view -cell_name $design $model_file
+
+# CLOCK TREE PATHS
+# The view takes this session's derated register arrivals as its clock tree
+# paths, as the hand-off views do, because the top adds those values
+# unchanged. A view from before the tree keeps the model's values.
+if { [info exists ::clock_tree_built] } {
+  write_clock_tree_paths $model_file $lib_file $reports_dir/clock_tree_paths_$view.rpt
+} else {
+  file copy -force $model_file $lib_file
+}
 
 # CLOCK LATENCY
 # The top balances its partition pins at each corner against the mean clock
