@@ -133,6 +133,20 @@ if { $design == "piu_part" } {
       [expr { 100 * $own }] [expr { 100 * $low }] [expr { 100 * $high }] [expr { 100 * $utilization }]]
 }
 
+# HOLD CELLS
+# The routed partition's hold cells are those that hold repair inserted
+# (holdN) and those of the route-eco stage (eco_hold_N).
+if { $design == "piu_part" && $stage == "6_final" } {
+  set hold_cells 0
+  foreach inst [$block getInsts] {
+    if { [regexp {^(hold[0-9]+|eco_hold_[0-9]+)$} [$inst getName]] } {
+      incr hold_cells
+    }
+  }
+  result "hold cells" [expr { $hold_cells <= $final_hold_cells }] \
+    [format "%d in the routed partition, at most %d" $hold_cells $final_hold_cells]
+}
+
 # MACRO ORIENTATION AND POSITION
 # SRAM pins lie on the master's west edge: MY turns them east, R0 keeps
 # them west. Each pair must face each other, and every partition is R0.

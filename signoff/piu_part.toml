@@ -87,3 +87,15 @@ plusargs = ["+test=scale_switch", "+test=anchor_special", "+test=anchor_density"
 module = "piu_pair_seq"
 text = ["if (row_done && queue_count == 2'd1 + 2'(pop))"]
 reason = "unreachable from the top's ingress: a ready sample waits at the head only while the partition's other buffer is still busy, so no further sample can be written behind it"
+
+# RELEASE TARGETS
+# Release 1.1 shares the correction datapath and gates the SRAM clocks, so
+# the partition is held to fewer cells and less power than the limits ask.
+# The power figure rests on typical-only SRAM views.
+[[goal]]
+figure = "synth_cells"
+max = 36000
+
+[[goal]]
+figure = "power_mw"
+max = 28.0

@@ -39,3 +39,4 @@ set scan_domains {clk {0 1 2 3 4 5 6 7}}
 set spare_cells 1
 set utilization_band {0.50 0.58}       ;# floorplan check, projected to the routed partition
 set final_utilization_band {0.535 0.55} ;# floorplan check of the routed partition
+set final_hold_cells 3000              ;# floorplan check of the routed partition
