@@ -426,11 +426,24 @@ behavioural model, so the project has its own for all three macros.
 Floorplan
 ---------
 
-The strip is 5:1, its height set by the neighbours. The four partitions sit
-in a row, with the output packer, its SRAMs and the register file in a
-centre column. A 17.28 um north band carries the 256-bit row bus east and west
-from the ingress under the ``in_*`` pins, and a 7 um south band carries the
-result streams, the register port and the scan wires.
+The strip is 5:1, its height set by the neighbours. The four partitions and
+a centre column stand in one row: ``u_part0`` and ``u_part1`` west of the
+column, ``u_part2`` and ``u_part3`` east of it, with a channel between the two
+partitions of each side and the inner partitions against the column. The
+column holds the output packer between its two SRAMs and the ingress north
+of them. The row is centred in the core. A partition narrower than the
+outline allows leaves its width at the west and east ends of the strip, so
+the row bus and the four result streams, the longest crossings of the strip,
+span no more of it than the partitions need.
+
+A 17.28 um north band carries the 256-bit row bus east and west from the
+ingress under the ``in_*`` pins, and a 7 um south band carries the result
+streams, the register port and the scan wires. The register file sits in the
+south band beside its ``reg_*`` pins on the west edge, and its scale transfer
+and handshake run along the band to the centre. The bands run on over the
+ends, and between them the ends are kept free of logic during placement.
+Left open, they drew logic there, the core side of the register crossing
+among it, away from the ingress.
 
 Each partition has its row SRAMs flush with its north edge at the west and
 east sides, mirrored so that their pins face each other, with the anchor
@@ -453,8 +466,9 @@ the flow's grid analysis takes the sums (6.2, 3.7 and 7.2 mW).
 Inside a partition, M5 straps stand 2.7 um apart and the M6 straps, which
 are the supply pins, 5.4 um apart. A metadata SRAM is only 6.08 um wide, so
 it gets six pairs of wide M5 straps of its own across its M4 bars. The top
-puts M7 straps over each partition, placed from the partition's own edge so
-that every copy sees the same pattern, and an M8/M9 mesh over the strip. The
+puts M7 straps over each partition, laid from the partition's middle, where
+the grid analysis draws its current, so that every copy and every partition
+width sees the same pattern there, and an M8/M9 mesh over the strip. The
 partition's grid halo at the top is 0.81 um at the north and south edges,
 so that the band rows' rails next to a partition still meet a strap.
 
@@ -505,21 +519,35 @@ part1 and part2 it passes the inner partitions' own band registers. At 14 um
 the global route overflowed there on M2, M4 and M6 (run record "Placement on
 the 5:1 strip"), and at 17.28 um the horizontal overflow is gone.
 
-===========================  ======================
-Item                         Size (um)
-===========================  ======================
-Partition die                156.384 x 127.710
-Strip height                 152.550 (7.02 south band, 127.71 partition, 17.28 north band, two 0.27 margins)
-Strip length for 5:1         762.750
-Channels                     8.208
-Centre column                120.096 (two SRAMs 33.44, halos 4.32, hold bands 2.40, packer 79.94)
-Die                          762.912 x 152.550, 5.001:1
-===========================  ======================
+The core is as wide as the 5:1 outline allows: 5 x 152.55 = 762.75 um less
+two 0.432 um margins, 762.048 um in 0.432 um steps. The centre column is sized
+by its content, two 16.72 um SRAMs, four 1.08 um halos, two hold bands of
+1.20 um and a 79.92 um packer (release 1.0's), which is 120.075 um and
+120.096 um in whole steps. The channels are 8.208 um, 19 steps, which keeps
+every partition origin on the site and M5 track grids. A partition die ``W``
+um wide (a whole number of steps, as the partition flow makes it) gives a row
+of 4W + 2 x 8.208 + 120.096 = 4W + 136.512 um, so ``W`` can be at most
+156.384 um, and the rest of the core is split between the two ends. Each
+micron taken off the partition shortens the row bus and the result stream of
+an outer partition by 1.5 um and those of an inner one by 0.5 um.
+
+==========================  ================================================
+Item                        Size (um)
+==========================  ================================================
+Partition die               W x 127.710 (release 1.0: 156.384 x 127.710)
+Strip height                152.550 (7.02 south band, 127.71 partition, 17.28 north band, two 0.27 margins)
+Strip length for 5:1        762.750
+Core                        762.048 x 152.010
+Centre column               120.096 (two SRAMs 33.44, halos 4.32, hold bands 2.40, packer 79.92), at x = 321.408 to 441.504
+Channels                    8.208, the inner partitions against the centre column
+Each end                    312.768 - 2W (release 1.0: 0)
+Partition origins           x = 313.200 - 2W, 321.408 - W, 441.504, 449.712 + W (release 1.0: 0.432, 165.024, 441.504, 606.096)
+Partition middle to centre  68.256 + 1.5W outer, 60.048 + 0.5W inner, from the strip centre at x = 381.456 (release 1.0: 302.832, 138.240)
+Die                         762.912 x 152.550, 5.001:1
+==========================  ================================================
 
 The flow derives these figures and prints them in each level's floorplan
-sizing report. The register file sits beside its ``reg_*`` pins on the west
-edge, and its scale transfer and handshake wires run to the centre in the
-south band.
+sizing report.
 
 Port budgets of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

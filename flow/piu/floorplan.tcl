@@ -16,28 +16,34 @@ set macro_halo 1.08
 
 # OUTLINE
 # West to east: part0, channel, part1, centre column, part2, channel,
-# part3, with the partitions flush with the core's west and east edges.
-# The strip is 5:1 and its height is fixed by the partition and the bands,
-# so the centre column takes the width left over, rounded to 0.432 um steps.
-# It holds the packer between the two output SRAMs, their hold buffer bands
-# and halos, and the ingress north of them.
+# part3. The strip is 5:1 and its height is fixed by the partition and the
+# bands, so the core width follows from the outline. The centre column is
+# sized by its content: the packer between the two output SRAMs, their
+# halos and hold buffer bands, and the ingress north of them. The row of
+# partitions and centre column is centred in the core, so a partition
+# narrower than the outline allows leaves its width at the west and east
+# ends, and the row bus and the result streams cross no more of the strip
+# than the partitions need. Widths are whole 0.432 um steps.
+set width_step 0.432
 set band_density 50
 set ram_band [expr { [signal_inputs $ram_master] * $hold_buffers_per_macro_input * [master_area $hold_buffer] \
   / $ram_height / (1.0 - $band_density / 100.0) }]
+set centre_width [expr { ceil((2 * ($ram_width + 2 * $macro_halo + $ram_band) + $packer_width) / $width_step - 1e-6) \
+  * $width_step }]
 set core_height [expr { $south_band + $partition_height + $north_band }]
 set die_height [expr { $core_height + 2 * $core_margin_y }]
 set target_width [expr { $aspect_ratio * $die_height }]
-set centre_width [expr { $target_width - 2 * $core_margin_x - 4 * $partition_width - 2 * $partition_channel }]
-set centre_width [expr { round($centre_width / 0.432) * 0.432 }]
-set packer_width [expr { $centre_width - 2 * ($ram_width + 2 * $macro_halo + $ram_band) }]
-if { $packer_width < $min_packer_width } {
-  flow_fail [format "centre column of %.3f um leaves %.3f um for the packer, under %.3f um" \
-    $centre_width $packer_width $min_packer_width]
+set core_width [expr { round(($target_width - 2 * $core_margin_x) / $width_step) * $width_step }]
+set row_width [expr { 4 * $partition_width + 2 * $partition_channel + $centre_width }]
+if { $row_width > $core_width + 1e-6 } {
+  flow_fail [format "partitions of %.3f um and a centre column of %.3f um need %.3f um, over the %.3f um core of the %.0f:1 strip" \
+    $partition_width $centre_width $row_width $core_width $aspect_ratio]
 }
+set west_end [expr { floor(($core_width - $row_width) / 2.0 / $width_step + 1e-6) * $width_step }]
+set east_end [expr { $core_width - $row_width - $west_end }]
 
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y
-set core_width [expr { 4 * $partition_width + 2 * $partition_channel + $centre_width }]
 set core_x1 [expr { $core_x0 + $core_width }]
 set core_y1 [expr { $core_y0 + $core_height }]
 set die_width [expr { $core_x1 + $core_margin_x }]
@@ -49,15 +55,19 @@ source $platform_dir/openRoad/make_tracks.tcl
 # PARTITIONS
 # All four R0, so one abstract serves every copy.
 set partition_y [expr { $core_y0 + $south_band }]
-set x $core_x0
+set row_x0 [expr { $core_x0 + $west_end }]
+set x $row_x0
+set partition_x {}
 foreach inst $partitions {
   place_macro -macro_name [$inst getName] -orientation R0 -location [list $x $partition_y]
+  lappend partition_x $x
   set x [expr { $x + $partition_width + $partition_channel }]
   if { [$inst getName] == [[lindex $partitions 1] getName] } {
     set centre_x0 [expr { $x - $partition_channel }]
     set x [expr { $centre_x0 + $centre_width }]
   }
 }
+set row_x1 [expr { $row_x0 + $row_width }]
 
 # OUTPUT SRAMS
 # Pins facing each other across the packer, centred on the partition row.
@@ -91,17 +101,34 @@ foreach {x0 x1} [list $core_x0 $centre_x0 $centre_x1 $core_x1] {
   create_blockage -region [list $x0 $partition_y1 $x1 $core_y1] -max_density $side_band_density
 }
 
+# ENDS
+# Between the bands, the ends beside a narrow partition are kept empty
+# during global placement. Left open on a 122.256 um test partition, the
+# west end drew 1,388 cells, the core side of the register crossing among
+# them (core_valid_reg and the SCALE copy), and the ingress paths from
+# SCALE lost 130 ps at SS. The bands run on over the ends, so the register
+# port enters the south band at the west edge as on a full-width row.
+foreach {x0 x1} [list $core_x0 $row_x0 $row_x1 $core_x1] {
+  if { $x1 - $x0 > 0.001 } {
+    create_blockage -region [list $x0 $partition_y $x1 $partition_y1] -max_density $end_density
+  }
+}
+
 report_to_file $reports_dir/floorplan_sizing.rpt {
   puts "Strip outline"
   puts [format "  partition die        %9.3f x %.3f um" $partition_width $partition_height]
   puts [format "  height               %9.3f um = %.3f south band + %.3f partition + %.3f north band + 2 x %.3f margin" \
     $die_height $south_band $partition_height $north_band $core_margin_y]
   puts [format "  width for %.0f:1        %9.3f um = %.1f x %.3f um" $aspect_ratio $target_width $aspect_ratio $die_height]
-  puts [format "  centre column        %9.3f um = %.3f - 4 x %.3f partitions - 2 x %.3f channels - 2 x %.3f margin, in 0.432 um steps" \
-    $centre_width $target_width $partition_width $partition_channel $core_margin_x]
-  puts [format "  centre contents      %9.3f um SRAMs, %.3f halos, %.3f hold bands, %.3f packer" \
-    [expr { 2 * $ram_width }] [expr { 4 * $macro_halo }] [expr { 2 * $ram_band }] $packer_width]
-  puts [format "  core                 %9.3f x %.3f um" $core_width $core_height]
+  puts [format "  core                 %9.3f x %.3f um, width %.3f - 2 x %.3f margin in %.3f um steps" \
+    $core_width $core_height $target_width $core_margin_x $width_step]
+  puts [format "  centre column        %9.3f um = %.3f SRAMs, %.3f halos, %.3f hold bands, %.3f packer, in %.3f um steps" \
+    $centre_width [expr { 2 * $ram_width }] [expr { 4 * $macro_halo }] [expr { 2 * $ram_band }] $packer_width $width_step]
+  puts [format "  partitions and centre %8.3f um = 4 x %.3f + 2 x %.3f channels + %.3f" \
+    $row_width $partition_width $partition_channel $centre_width]
+  puts [format "  ends                 %9.3f um west, %.3f um east" $west_end $east_end]
+  puts [format "  partition x          %s um, centre column %.3f-%.3f um" \
+    [join [lmap value $partition_x { format %.3f $value }] ", "] $centre_x0 $centre_x1]
   puts [format "  die                  %9.3f x %.3f um, %.3f:1" $die_width $die_height \
     [expr { $die_width / $die_height }]]
 }
@@ -204,15 +231,18 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The grid analysis draws a partition's current at the middle of each M6
-# pin. Each partition therefore gets M7 straps of its own, placed from its
-# own edge with one pair astride its middle, so that every copy sees the
-# same pattern, and the M8 pairs lie beside the M6 pin pairs, 5.4 um apart
-# like them. The halo is 0.81 um at the north and south edges, so that the
-# core grid's straps still cross the rails of the first band rows, 1.08 um
-# from a partition.
+# pin. Each partition therefore gets M7 straps of its own, laid from its
+# middle: the VSS strap of the pair nearest the middle is centred 0.96 um
+# east of it, as on the 156.384 um partition of release 1.0, so that every
+# copy and every partition width sees the same pattern there. The M8 pairs
+# lie beside the M6 pin pairs, 5.4 um apart like them. The halo is 0.81 um
+# at the north and south edges, so that the core grid's straps still cross
+# the rails of the first band rows, 1.08 um from a partition.
+set strap_pitch 10.8
+set strap_offset [expr { fmod($partition_width / 2.0 + 0.96, $strap_pitch) }]
 define_pdn_grid -name partitions -macro -cells piu_part -voltage_domains CORE \
   -halo [list $macro_halo 0.81 $macro_halo 0.81]
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 3.552
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.128 -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partitions -layers {M7 M8}
 

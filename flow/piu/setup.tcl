@@ -30,9 +30,10 @@ set north_band 17.28                   ;# 64 rows: the row bus and the band regi
 set south_band 7.02                    ;# 26 rows: results, register port, scan
 set partition_channel 8.208
 set aspect_ratio 5.0
-set min_packer_width 24.192            ;# between the output SRAMs' bands
+set packer_width 79.92                 ;# between the output SRAMs' bands, 185 steps of 0.432 um
 set place_density 0.45
 set side_band_density 30               ;# bands outside the centre column, global placement only
+set end_density 0                      ;# ends beside the partitions, global placement only
 
 # GROWTH FROM SYNTHESIS TO ROUTING
 set hold_buffers_per_macro_input 5
