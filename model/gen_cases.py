@@ -1035,7 +1035,9 @@ def anchor_special_set():
 # by F = 1 and F = 2. The top opens a sample at most every ten cycles or so,
 # while the packer's dense buffer drains, so a short sample runs right after
 # the one before it in its partition only when that one is long (F = 27 and
-# 32 here). Samples n mod 4 share a partition.
+# 32 here). Samples n mod 4 share a partition. The twelve short samples at
+# the end are for the partition's unit bench, which sends every sample to
+# one partition and can run short samples back to back.
 DENSITY_PLAN = [
     (3, 'int4'), (2, 'int4'), (1, 'int4'), (1, 'int4'),
     (2, 'int4'), (3, 'mixed'), (32, 'mixed'), (27, 'int8'),
@@ -1043,6 +1045,9 @@ DENSITY_PLAN = [
     (2, 'int8'), (32, 'mixed'), (2, 'int8'), (2, 'int4'),
     (3, 'int4'), (3, 'int4'), (3, 'mixed'), (1, 'int4'),
     (2, 'int8'), (2, 'mixed'), (2, 'int4'), (3, 'int8'),
+    (2, 'int4'), (3, 'int4'), (2, 'int4'), (3, 'int4'),
+    (3, 'int4'), (2, 'int4'), (2, 'int8'), (2, 'int4'),
+    (2, 'int4'), (2, 'int4'), (3, 'mixed'), (2, 'int4'),
 ]
 
 
@@ -1090,6 +1095,37 @@ def core_reset_set():
     return cases
 
 
+# ANCHORS REUSED OVER SEVERAL PAIRS
+# arith_reuse.hex holds the lines of arith.hex regrouped as the partition
+# uses the correction unit. A sample takes the SCALE of one vector, its
+# anchor k the anchor fields of another vector, and the k pairs of that
+# anchor the streamed fields and D of further vectors, so every vector's
+# streamed fields are used once. Bits [33:32] of a line mark the first pair
+# of an anchor and of a sample.
+REUSE_FIRST_OF_ANCHOR = 1
+REUSE_FIRST_OF_SAMPLE = 2
+
+
+def reuse_lines():
+    rng = random.Random(0xA5E)
+    vectors = arith_vectors()
+    lines = []
+    stream = 0
+    while stream < len(vectors):
+        scale = vectors[rng.randrange(len(vectors))][0]
+        marks = REUSE_FIRST_OF_SAMPLE
+        for anchor in range(1, rng.randint(1, 7) + 1):
+            sa, ba, ra = vectors[rng.randrange(len(vectors))][1:4]
+            marks |= REUSE_FIRST_OF_ANCHOR
+            for _ in range(min(anchor, len(vectors) - stream)):
+                sb, bb, rb, d = vectors[stream][4:8]
+                stream += 1
+                line = int(arith_line(scale, sa, ba, ra, sb, bb, rb, d), 16) | marks << 32
+                lines.append('%080x' % line)
+                marks = 0
+    return lines
+
+
 # WRITING
 
 def all_files():
@@ -1108,6 +1144,7 @@ def all_files():
         files.update(cases.files())
     for cases in (scale_switch_set(), anchor_special_set(), anchor_density_set(), core_reset_set()):
         files.update(cases.files())
+    files['arith_reuse.hex'] = reuse_lines()
     return files
 
 

@@ -512,6 +512,29 @@ def lookalikes_differ_only_in_status_and_byte():
     expect(statuses == [2, 0, 2, 0, 2, 0, 2], 'SPECIAL of the halves: %s' % statuses)
 
 
+@test
+def reuse_lines_regroup_arith():
+    """arith_reuse.hex streams the rows of arith.hex in order, k pairs to anchor k."""
+    arith = read_hex('arith.hex')
+    lines = read_hex('arith_reuse.hex')
+    expect(len(lines) == len(arith) and all(len(line) == 80 for line in lines), 'arith_reuse.hex length')
+    expect([line[20:40] for line in lines] == [line[20:40] for line in arith], 'streamed fields and D')
+    marks = [int(line, 16) >> 32 & 0xFF for line in lines]
+    expect(marks[0] == 3 and set(marks) <= {0, 1, 3}, 'marks %s' % sorted(set(marks)))
+    expect(all(int(line, 16) & 0xFFFFFFFF == 0 for line in lines), 'bits [31:0] are zero')
+
+    groups = []
+    for line, mark in zip(lines, marks):
+        if mark & 1:
+            groups.append([mark >> 1, line[:20], 0])
+        expect(line[:20] == groups[-1][1], 'one SCALE and anchor in a group')
+        groups[-1][2] += 1
+    anchor = 0
+    for number, (opens_sample, _, pairs) in enumerate(groups):
+        anchor = 1 if opens_sample else anchor + 1
+        expect(pairs == anchor or number == len(groups) - 1, 'anchor %d of a sample has %d pairs' % (anchor, pairs))
+
+
 def main():
     passed = 0
     for function in TESTS:

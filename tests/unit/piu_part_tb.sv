@@ -9,7 +9,7 @@ module piu_part_tb;
   localparam int MAX_WORDS = 4096;
   localparam int MAX_SAMPLES = 64;
   localparam int MAX_PAIRS = 8192;
-  localparam int SETS = 6;
+  localparam int SETS = 9;
   localparam int CHECKS = 10;
   localparam int F_STEADY = 27;
   localparam int CYCLES_LIMIT = 1404 + 16;           // 351 pairs x 4 cycles and the switch allowance
@@ -100,7 +100,7 @@ module piu_part_tb;
     check_name[LAST] = "res_last";
     check_name[SPECIAL] = "res_special";
     check_name[DOT] = "dot products at piu_fma";
-    check_name[TERMS] = "inputs of piu_correct";
+    check_name[TERMS] = "anchor and pair inputs of piu_correct";
     check_name[DEPTH] = "issue to res_valid";
     check_name[SPACING] = "interval between bytes";
     check_name[FREE] = "row_free credits";
@@ -262,6 +262,9 @@ module piu_part_tb;
   int       issue_count = 0;
   int       result_count = 0;
   int       last_result_cycle = -1000;
+  int       last_sample_pairs = 0;
+  int       tight_switches = 0;           // a sample's first byte at the pair interval after the last one's
+  int       short_switches = 0;           // the same between samples of three pairs or fewer
   int       sample_end [MAX_SAMPLES];
   logic     monitoring = 1'b0;
 
@@ -289,13 +292,18 @@ module piu_part_tb;
       end
 
       // CORRECTION TERM INPUTS
-      if (dut.u_correct.in_valid) begin
+      // A pair reads the terms of its set before an anchor input of the same
+      // cycle replaces them.
+      if (dut.u_correct.pair_valid) begin
         if (pointer_sample[CORRECT_POINTER] >= sample_total) begin
-          fail(TERMS, "piu_correct input beyond the last pair");
+          fail(TERMS, "piu_correct pair input beyond the last pair");
         end else begin
           check_terms(CORRECT_POINTER);
           pointer_step(CORRECT_POINTER);
         end
+      end
+      if (dut.u_correct.anchor_valid) begin
+        record_anchor();
       end
 
       // DOT PRODUCTS
@@ -320,21 +328,57 @@ module piu_part_tb;
     end
   end
 
+  // TERM SETS
+  // The latest anchor input of each set, with the SCALE of the set's buffer
+  // in the input cycle. It is recorded after the pairs of its cycle are
+  // checked, since such a pair still reads the old terms.
+  int          set_cycle [TERM_SETS];
+  logic [15:0] set_sa [TERM_SETS];
+  logic [15:0] set_ba [TERM_SETS];
+  logic [13:0] set_ra [TERM_SETS];
+  logic [31:0] set_os [TERM_SETS];
+
+  function automatic void clear_sets();
+    for (int t = 0; t < TERM_SETS; t++) begin
+      set_cycle[t] = -1;
+    end
+  endfunction
+
+  function automatic void record_anchor();
+    int t;
+
+    t = int'(dut.u_correct.anchor_set);
+    set_cycle[t] = cycle;
+    set_sa[t] = dut.u_correct.anchor_sa;
+    set_ba[t] = dut.u_correct.anchor_ba;
+    set_ra[t] = dut.u_correct.anchor_ra;
+    set_os[t] = dut.u_correct.scale[t / 2];
+  endfunction
+
   function automatic void check_terms(int n);
     int s;
     int i;
     int j;
+    int t;
 
     s = pointer_sample[n];
     i = pointer_anchor[n];
     j = pointer_stream[n];
-    if (dut.u_correct.in_os !== os[s]
-        || dut.u_correct.in_sa !== row_scale_of[s][i] || dut.u_correct.in_ba !== row_bias_of[s][i]
-        || dut.u_correct.in_sb !== row_scale_of[s][j] || dut.u_correct.in_bb !== row_bias_of[s][j]
-        || dut.u_correct.in_ra !== 14'(row_sum[s][i]) || dut.u_correct.in_rb !== 14'(row_sum[s][j])) begin
-      fail(TERMS, $sformatf("sample %0d pair (%0d, %0d): os %h sa %h ba %h ra %h sb %h bb %h rb %h", s, i, j,
-                            dut.u_correct.in_os, dut.u_correct.in_sa, dut.u_correct.in_ba, dut.u_correct.in_ra,
-                            dut.u_correct.in_sb, dut.u_correct.in_bb, dut.u_correct.in_rb));
+    t = int'(dut.u_correct.pair_set);
+    if (set_cycle[t] < 0) begin
+      fail(TERMS, $sformatf("sample %0d pair (%0d, %0d): set %0d not written since the set began", s, i, j, t));
+    end else if (set_cycle[t] > cycle - ANCHOR_LEAD) begin
+      fail(TERMS, $sformatf("sample %0d pair (%0d, %0d): set %0d written %0d cycles before", s, i, j, t,
+                            cycle - set_cycle[t]));
+    end else if (set_os[t] !== os[s] || set_sa[t] !== row_scale_of[s][i] || set_ba[t] !== row_bias_of[s][i]
+                 || set_ra[t] !== 14'(row_sum[s][i])) begin
+      fail(TERMS, $sformatf("sample %0d pair (%0d, %0d): set %0d holds os %h sa %h ba %h ra %h", s, i, j, t,
+                            set_os[t], set_sa[t], set_ba[t], set_ra[t]));
+    end
+    if (dut.u_correct.pair_sb !== row_scale_of[s][j] || dut.u_correct.pair_bb !== row_bias_of[s][j]
+        || dut.u_correct.pair_rb !== 14'(row_sum[s][j])) begin
+      fail(TERMS, $sformatf("sample %0d pair (%0d, %0d): sb %h bb %h rb %h", s, i, j, dut.u_correct.pair_sb,
+                            dut.u_correct.pair_bb, dut.u_correct.pair_rb));
     end
   endfunction
 
@@ -396,10 +440,17 @@ module piu_part_tb;
     if (cycle - last_result_cycle < INTERVAL) begin
       fail(SPACING, $sformatf("bytes %0d cycles apart", cycle - last_result_cycle));
     end
+    if (pointer_pair[n] == 0 && cycle - last_result_cycle == INTERVAL) begin
+      tight_switches++;
+      if (last_sample_pairs <= 3 && pair_count(s) <= 3) begin
+        short_switches++;
+      end
+    end
     last_result_cycle = cycle;
 
     if (is_last) begin
       sample_end[s] = cycle;
+      last_sample_pairs = pair_count(s);
     end
   endfunction
 
@@ -493,8 +544,12 @@ module piu_part_tb;
   endfunction
 
   // ONE SET
+  // The sets of the added top bench keep their sample table in .vectors.hex.
   task automatic load_set(string directory, string name);
     int expected_pairs;
+    string sample_file;
+
+    sample_file = name inside {"scale_switch", "anchor_special", "anchor_density"} ? ".vectors.hex" : ".samples.hex";
 
     for (int n = 0; n < MAX_BEATS; n++) begin
       beats[n] = 'x;
@@ -504,9 +559,9 @@ module piu_part_tb;
     end
     $readmemh({directory, "/", name, ".beats.hex"}, beats);
     $readmemh({directory, "/", name, ".words.hex"}, words);
-    $readmemh({directory, "/", name, ".samples.hex"}, samples);
+    $readmemh({directory, "/", name, sample_file}, samples);
 
-    sample_total = line_count({directory, "/", name, ".samples.hex"});
+    sample_total = line_count({directory, "/", name, sample_file});
     if (sample_total > MAX_SAMPLES) begin
       $display("%s: %0d samples, only %0d are run", name, sample_total, MAX_SAMPLES);
       sample_total = MAX_SAMPLES;
@@ -555,9 +610,12 @@ module piu_part_tb;
     issue_count = 0;
     result_count = 0;
     last_result_cycle = -1000;
+    tight_switches = 0;
+    short_switches = 0;
     pointer_start(RESULT_POINTER);
     pointer_start(CORRECT_POINTER);
     pointer_start(FMA_POINTER);
+    clear_sets();
     monitoring = 1'b1;
 
     // TRAFFIC
@@ -569,6 +627,8 @@ module piu_part_tb;
       waited++;
     end
     repeat (RESULT_OUT + 8) @(posedge clk);
+    $display("%s: %0d sample switches at the pair interval, %0d of them between samples of at most 3 pairs", name,
+             tight_switches, short_switches);
 
     if (pointer_sample[RESULT_POINTER] < sample_total) begin
       fail(COMPLETE, $sformatf("timed out at sample %0d pair %0d", pointer_sample[RESULT_POINTER],
@@ -688,8 +748,14 @@ module piu_part_tb;
     names[3] = "sizes";
     names[4] = "scales";
     names[5] = "special";
+    names[6] = "scale_switch";
+    names[7] = "anchor_special";
+    names[8] = "anchor_density";
+
+    // The added sets run without gaps, so that short samples follow each
+    // other with no idle pair slot where the row buffers allow.
     for (int n = 0; n < SETS; n++) begin
-      gaps[n] = n >= 3;
+      gaps[n] = n >= 3 && n < 6;
       measure[n] = n < 3;
     end
 
