@@ -8,10 +8,15 @@ reading later added the cases S1 to S4, which concern the scale crossing,
 the framing and the resets, and the review of the requantization ECO added
 S5. The review of release 1.1, which recovers area and power in the
 partition, read its plan against the requirements, the rest of the plan and
-the built release 1.0, and added R14 to R18. Every finding was fixed in the
-plan or in the specification. The table gives the failing case, its
-severity, the fix and the test or run that covers it. Bench runs are named
-by their plusargs (``test=...``).
+the built release 1.0, and added R14 to R18. Every finding up to R18 was
+fixed in the plan or in the specification. A later review of the plan's
+section "Correction datapath" against the specification and the RTL worked
+its cases cycle by cycle, by hand and in simulation, and added R19 and R20.
+The partition's unit bench answers R19, and R20 is still open in the plan.
+The cases that the review worked without finding a fault are listed after
+the table. The table gives the failing case, its severity, the fix and the
+test or run that covers it. Bench runs are named by their plusargs
+(``test=...``).
 
 .. list-table::
    :header-rows: 1
@@ -250,3 +255,150 @@ by their plusargs (``test=...``).
      - Power by group (macros, correction, lanes, tree, hold cells) before
        and after from sign-off's instance power: the release 1.0 half is
        in "Release 1.0 by cause", the release 1.1 half is to be added
+   * - R19
+     - Two paths of the correction datapath are never taken from the top's
+       ports, so no bench of the top judges them: term sets of the next sample
+       prepared while a sample with F = 2 or 3 runs, and the preparation of
+       a ready sample while the sample ahead of it waits for its sets (two
+       samples ready, none started). Over the 11 runs of the top-level
+       testbench and the 4 of the added bench at commit a2d255e, 378
+       switches follow a sample of two or three rows, none of them finds
+       anchor 1 of the next sample prepared before the last pair of the one
+       before, and the second path never occurs. So ``test=scale_switch``
+       judges a set prepared ahead under a new ``SCALE`` only after F = 27
+       (6 of its 16 switches).
+     - low
+     - None in the design, since a probe bench at the partition's row-write
+       port took both paths with no fault (69 of 205 switches after F = 2
+       or 3 prepared ahead, with ``SCALE`` 2.0, 0.5, 1.0 and 0.25 in turn,
+       21,135 bytes as the model's). The partition's unit bench, which sends
+       every sample to one partition, is where these paths are judged.
+     - ``make test-part`` at commit 12b2e09, which checks each pair's set
+       contents and ``SCALE``. Over its sets, 31 switches after F = 2 or 3
+       find the next sample prepared ahead (8 under a new ``SCALE``), and
+       82 preparations are made behind a waiting sample, as a monitor of
+       the sequencer around the bench counted (not kept)
+   * - R20
+     - The plan says that the first pair of anchor 1 always carries a
+       preparation, so that its interval fills all eight multiplier slots.
+       A sample with F = 2 or 3 has no anchor 3, so its (1, 0) carries no
+       preparation of its own. In an F = 3 sample that arrives at an idle
+       partition, anchors 1 and 2 are prepared in the items of cycles g and
+       g + 4, and (1, 0) in cycle g + 12 takes four of the eight slots, or
+       all eight only when anchor 1 of the next ready sample rides on it.
+     - low
+     - The plan is to say that (1, 0) carries the preparation of anchor 3
+       when the sample has one (F of 4 or more). The pool is sized by the
+       item, which carries at most one pair and one preparation, so no size
+       or schedule changes.
+     - The pool assertions of ``piu_correct`` (no two steps on one unit in
+       a cycle) in every bench run
+
+Checked and not reported
+------------------------
+
+The review of the correction datapath worked these cases on the RTL of
+commit 16e9528 and found no fault in them. Besides the hand analysis it ran
+a probe bench that drives the partition at its row-write port and checks
+every byte against the model, and the top-level testbench and the added
+bench of commit a2d255e with a monitor of each partition's sequencer.
+Neither probe is kept.
+
+* At 16 lanes, (1, 0) with the preparation of anchor 3 and (2, 1) with
+  that of anchor 4 each fill the four slots of both multipliers and two of
+  the adder, (2, 0) fills half, and the set of anchor 3 is ready for (3, 0)
+  exactly 12 cycles after its preparation, with no pool assertion firing in
+  any run.
+* At a switch after a sample of F = 27 to 32, anchors 1 and 2 of the next
+  sample of the partition were prepared in the first free items after its
+  ``row_done``, about 1,300 cycles ahead in the F = 27 sets. Of the 96
+  switches of the 15 top-level runs in which the next sample was ready
+  before the last pair of the sample before, 95 had (1, 0) 4 cycles after
+  that pair, and the other one (F = 32 to 3 in ``test=anchor_density``)
+  had anchor 1 prepared only 4 cycles before it and lost one interval, as
+  the plan allows for a sample that is not complete in time.
+* Short samples back to back at the partition's ports (F = 2 then 2 and
+  F = 3 then 2, both buffers written before the first pair) switched with no
+  idle interval, and at the top they never come back to back, because
+  sample n + 4 can be written only once sample n - 4 has freed its buffer,
+  and a short sample n ends before n + 4 is complete.
+* With F = 32, then F = 1, then F = 2 in one partition, the F = 1 sample
+  waits in the queue with nothing prepared until the last pair of the
+  F = 32 sample is generated and is then freed at once, and the F = 2
+  sample, written after that, is prepared on arrival (24 cycles from the
+  last byte of F = 32 to the first of F = 2 at the partition's ports, 9 on
+  release 1.0, and 88 cycles in ``test=anchor_density``).
+* A sample with F = 1 prepares nothing and its ``row_done`` clears only its
+  own buffer's count and ready flags, so the sets of the sample in the other
+  buffer are untouched whether that sample runs, waits at the head or is
+  queued behind it.
+* At F = 32, anchors 1 to 31 take sets 2b + (k mod 2) in turn, the five-bit
+  count of prepared anchors reaches 31, and the anchor number that wraps to
+  0 after the last pair is never read, because generation stops there.
+* A set never takes another sample's ``SCALE``, because a preparation reads
+  its own buffer's register in its cycles 3, 4 and 10, and that register
+  changes only at the buffer's next ``row_done``, at least 23 cycles after
+  the buffer's last preparation. The bytes matched the model in a sweep at
+  the partition's ports (F = 27, 3 and 2 followed by F = 2, 3 and 27, the
+  second written at each of the last 17 bytes of F = 27 or at any byte of
+  F = 3 and 2, 138 runs) and in the 18 switches of the
+  top-level runs that prepared ahead under a new ``SCALE`` (6 in
+  ``test=scale_switch``, 8 in ``test=anchor_special``, 4 in
+  ``test=scales``).
+* The special bit goes into the anchor's own set with La in the anchor's
+  cycle 14 and is read by each pair in its cycle 4, between its reads of La
+  and Ma, so a pair of the set's old anchor in the cycle of the new anchor
+  input still reads the old bit.
+* ``test=anchor_special`` drives 62 special anchor inputs, 47 of them
+  reused over two or more pairs, with 16 sets that go from a special anchor
+  to a finite one and 18 the other way, ``test=special`` reuses NaN anchors
+  over three and four pairs, and the probe sent infinite and NaN ``sa``,
+  ``ba`` and ``SCALE`` against lookalikes with ``SCALE`` 2**127 in 12 runs
+  (2,121 bytes each, 738 of them defined), all as the model's.
+* Core resets of 16 cycles at each byte of an F = 27 sample in each of four
+  phases (1,408 runs), from the write of the next sample to 27 cycles after
+  its ``row_done``, while its preparations were in flight (108 runs), and
+  at three random
+  times in each of 61 random streams left no wrong byte after the release,
+  with the next sample written from the first cycle after it, because the
+  reset clears the ready flags, prepared counts and valid pipelines and so
+  every set is prepared again before a pair reads it.
+* An Icarus run of the partition from unknown flops and SRAM words gave the
+  model's bytes for five stimulus sets (2,503 bytes) and three reset cases,
+  so no pair reads a set that was not written since the first reset.
+* With ``scan_en`` high for 1 to 100 cycles in mid-sample, in RTL where
+  every clock gate then opens, the term sets, the input banks and each
+  buffer's count and ``SCALE`` registers load whatever is at their inputs,
+  so up to 40 bytes went wrong or the ``SCALE`` assertion of
+  ``piu_correct`` fired. A core reset of 16 cycles afterwards gave the
+  model's bytes for every later sample, since nothing that a pair reads
+  survives the reset unwritten, and by the same reasoning a real shift,
+  which replaces every flop, needs only that reset.
+* After an idle partition a sample's first byte came 39 to 41 cycles after
+  its ``row_done``, against 27 on release 1.0, within the plan's 11 to 14
+  cycles of added lead. A stream of short samples at the partition alone,
+  limited by its two credits, ran slower (two F = 2 samples every 32 cycles
+  against 20), while the added bench's four runs took 5,065, 7,666, 3,061
+  and 6,416 cycles against 5,031, 7,576, 3,038 and 6,394 on release 1.0,
+  and the workload stayed at 1,404 cycles for four samples.
+* At 32 lanes the plan's schedule holds when worked slot by slot. Each
+  input uses each unit at most once in an odd and once in an even cycle, so
+  inputs on different grid cycles never meet, and a pair reads La in its
+  cycle 6 against the write in cycle 14, which gives the lead of 10 cycles.
+  Anchor g + 2 can take the set of anchor g - 1, whose last pair is in the
+  interval before, so three sets a buffer suffice. At F = 27 the 351 pairs
+  and 26 refill intervals need 1,508 products, exactly two multipliers over
+  754 cycles, with anchors 1 and 2 of the next sample prepared in the
+  refill intervals of anchors 25 and 26 (53 and 27 intervals before the
+  switch) and anchor 3 in the switch interval.
+* The plan names F = 2 as the sample after which the next one cannot be
+  prepared in time at 32 lanes. The same holds for any sample too short for
+  its successor to be written before the refill interval of its anchor
+  F - 2, below about F = 6 for a successor of two int4 rows and F = 10 for
+  one of 27 int8 rows, and the plan's case of a next sample that is not
+  complete in time covers these.
+
+This review did not run a gate-level or four-state simulation of a release
+1.1 netlist, scan shift through its chains, coverage or mutants with the
+added bench, or the rewritten unit benches. The 32-lane schedule was worked
+by hand only, since it is not built.
