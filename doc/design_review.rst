@@ -12,7 +12,7 @@ the built release 1.0, and added R14 to R18. Every finding up to R18 was
 fixed in the plan or in the specification. A later review of the plan's
 section "Correction datapath" against the specification and the RTL worked
 its cases cycle by cycle, by hand and in simulation, and added R19 and R20.
-The partition's unit bench answers R19, and R20 is still open in the plan.
+The partition's unit bench answers R19, and the plan is corrected for R20.
 The cases that the review worked without finding a fault are listed after
 the table. The table gives the failing case, its severity, the fix and the
 test or run that covers it. Bench runs are named by their plusargs
@@ -202,7 +202,8 @@ test or run that covers it. Bench runs are named by their plusargs
        hazards and survivors get tests in an added bench of the same top,
        and what the top-level testbench cannot judge is listed with its
        reason.
-     - ``make ci`` with the rewritten unit benches (to be added), and sign-off
+     - ``make ci`` with the rewritten unit benches (``make test-arith`` and
+       ``make test-part``), and sign-off
        coverage and mutants with the added bench ``tests/extra/piu_extra_tb``
    * - R15
      - Anchor terms for anchors 1 and 2 of sample n+4 are prepared during

@@ -182,9 +182,12 @@ Slot   X            Y            Adder
 No two steps of a unit share a slot. So pair and anchor inputs that fall on
 one 4-cycle grid never meet on a unit, in any mix, and a pair and an anchor
 may come in the same cycle. A pair takes four multiplier slots and one adder
-slot, and the preparation of an anchor takes the other four and one. The
-first pair of anchor 1 always carries a preparation (see below), so its
-interval fills all eight multiplier slots.
+slot, and the preparation of an anchor takes the other four and one. In a
+sample with F of 4 or more, the first pair of anchor 1 carries the
+preparation of anchor 3 (see below), so its interval fills all eight
+multiplier slots. A sample with F = 2 or 3 has no anchor 3, and its (1, 0)
+takes four slots, or eight when anchor 1 of the next ready sample rides on
+it.
 
 P leaves Y in cycle 12 and waits in the output register. C leaves the adder
 in cycle 13, when ``out_valid`` is asserted, so the unit's latency from the
