@@ -182,30 +182,10 @@ proc scan_stitch {domains input output report} {
       error "$clock has fewer scan flops than its [llength $chains] chains"
     }
 
-    # Chains in the order of their input pins, or of their numbers while
-    # the pins are not placed
-    set ports {}
-    foreach chain $chains {
-      set port [$block findBTerm "$input\[$chain\]"]
-      if {$port eq "NULL" || [$block findBTerm "$output\[$chain\]"] eq "NULL"} {
-        error "no port $input\[$chain\] or $output\[$chain\]"
-      }
-      if {[llength [$port getBPins]] > 0} {
-        set box [$port getBBox]
-        lappend ports [list $chain [$box xMin] [$box yMin]]
-      } else {
-        lappend ports [list $chain $chain 0]
-      }
-    }
-    set ports [lsort -integer -index 1 $ports]
+    set ports [scan_port_order $block $chains $input $output]
 
     # Strips
-    set placed {}
-    foreach inst [dict get $flops $clock] {
-      set box [$inst getBBox]
-      lappend placed [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-    set placed [lsort -integer -index 1 $placed]
+    set placed [lsort -integer -index 1 [lmap inst [dict get $flops $clock] {scan_place $inst}]]
     set count [llength $placed]
     set strips [llength $chains]
     for {set strip 0} {$strip < $strips} {incr strip} {
@@ -216,17 +196,47 @@ proc scan_stitch {domains input output report} {
     }
   }
 
-  # Report
+  scan_write_report $report $rows
+  utl::info FLW 902 "Scan: [llength $rows] chains stitched, [llength $unscanned] synchronizer stages left off."
+}
+
+# Chains as {chain x y} in the order of their input pins, or of their
+# numbers while the pins are not placed
+proc scan_port_order {block chains input output} {
+  set ports {}
+  foreach chain $chains {
+    set port [$block findBTerm "$input\[$chain\]"]
+    if {$port eq "NULL" || [$block findBTerm "$output\[$chain\]"] eq "NULL"} {
+      error "no port $input\[$chain\] or $output\[$chain\]"
+    }
+    if {[llength [$port getBPins]] > 0} {
+      set box [$port getBBox]
+      lappend ports [list $chain [$box xMin] [$box yMin]]
+    } else {
+      lappend ports [list $chain $chain 0]
+    }
+  }
+  return [lsort -integer -index 1 $ports]
+}
+
+proc scan_write_report {report rows} {
   set file [open $report w]
   puts $file [join {chain clock input output length first last} "\t"]
   foreach row [lsort -integer -index 0 $rows] {
     puts $file [join $row "\t"]
   }
-  foreach inst $unscanned {
-    puts $file [join [list unscanned [scan_plain_name $inst] [[$inst getModule] getName]] "\t"]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(DFF|DHL|DLL)} [[$inst getMaster] getName]] && [scan_is_synchronizer $inst]} {
+      puts $file [join [list unscanned [scan_plain_name $inst] [[$inst getModule] getName]] "\t"]
+    }
   }
   close $file
-  utl::info FLW 902 "Scan: [llength $rows] chains stitched, [llength $unscanned] synchronizer stages left off."
+}
+
+# A flop as {inst x y}, at the centre of its cell
+proc scan_place {inst} {
+  set box [$inst getBBox]
+  return [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # Orders the flops of one strip, as {inst x y}, from the end nearest the pin
@@ -388,4 +398,304 @@ proc scan_connect {block order input output chain clock} {
   }
   return [list $chain $clock "$input\[$chain\]" "$output\[$chain\]" [llength $order] \
     [scan_plain_name $first] [scan_plain_name $last]]
+}
+
+# CHAIN ORDER BY CLOCK LEAF
+# A link between two flops of one leaf needs no hold delay, because launch
+# and capture share the clock path up to the leaf's own net, and one that
+# crosses to another branch needed up to five hold buffers in release 1.0.
+# The leaves exist only once the tree is built, so each chain is stitched
+# again then. The chains of a clock share out its leaves in strips by x,
+# each chain keeping its length, and a chain visits its leaves as
+# scan_order visits flops, up the left half of its strip and down the
+# right half, and the flops of a leaf from the one nearest the last. Each
+# chain keeps its first and last flop, which the clock stage has already
+# placed in the port window as port registers.
+
+# The SI pins that a net reaches through buffers
+proc scan_next_inputs {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend found $iterm
+    } elseif {[string match BUF* $master]} {
+      set next [[scan_buffer_pin $inst 1] getNet]
+      if {$next ne "NULL"} {
+        lappend found {*}[scan_next_inputs $next]
+      }
+    }
+  }
+  return $found
+}
+
+proc scan_reaches_port {net name} {
+  foreach port [$net getBTerms] {
+    if {[$port getName] eq $name} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set next [[scan_buffer_pin $inst 1] getNet]
+      if {$next ne "NULL" && [scan_reaches_port $next $name]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# The flops of a stitched chain, from its input to its output
+proc scan_chain_flops {block input output chain} {
+  set net [[$block findBTerm "$input\[$chain\]"] getNet]
+  set flops {}
+  set seen [dict create]
+  while {1} {
+    set next [scan_next_inputs $net]
+    if {[llength $next] == 0} {
+      break
+    }
+    if {[llength $next] > 1} {
+      error "chain $chain forks after [llength $flops] flops, at [$net getName]"
+    }
+    set inst [[lindex $next 0] getInst]
+    if {[dict exists $seen [$inst getName]]} {
+      error "chain $chain loops at [$inst getName]"
+    }
+    dict set seen [$inst getName] 1
+    lappend flops $inst
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      error "chain $chain ends at [$inst getName], whose QN is open"
+    }
+  }
+  if {[llength $flops] == 0 || ![scan_reaches_port $net "$output\[$chain\]"]} {
+    error "chain $chain does not reach $output\[$chain\] after [llength $flops] flops"
+  }
+  return $flops
+}
+
+# The net at the top of a leaf's branch: the one driven by a clock gate or
+# the clock port, above buffers alone
+proc scan_clock_branch {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# Links of the given chains as {same leaf, same branch, other, length um}
+proc scan_link_figures {orders} {
+  set figures {0 0 0 0.0}
+  foreach order $orders {
+    foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
+      set from_net [[$from findITerm CLK] getNet]
+      set to_net [[$to findITerm CLK] getNet]
+      if {$from_net eq $to_net} {
+        lset figures 0 [expr {[lindex $figures 0] + 1}]
+      } elseif {[scan_clock_branch $from_net] eq [scan_clock_branch $to_net]} {
+        lset figures 1 [expr {[lindex $figures 1] + 1}]
+      } else {
+        lset figures 2 [expr {[lindex $figures 2] + 1}]
+      }
+      lassign [scan_place $from] - x0 y0
+      lassign [scan_place $to] - x1 y1
+      lset figures 3 [expr {[lindex $figures 3] + [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]}]
+    }
+  }
+  return $figures
+}
+
+# Flops ({inst x y}) from the one nearest (x, y), each then to the nearest
+# left
+proc scan_nearest_order {members x y} {
+  set order {}
+  while {[llength $members] > 0} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach member $members {
+      set distance [expr {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $members $best] inst x y
+    lappend order $inst
+    set members [lreplace $members $best $best]
+  }
+  return $order
+}
+
+proc scan_restitch {domains input output report} {
+  set block [ord::get_db_block]
+  set rows {}
+  set before {}
+  set after {}
+  dict for {clock chains} $domains {
+    set ports [scan_port_order $block $chains $input $output]
+
+    # Chains as stitched, their ends and lengths
+    foreach chain $chains {
+      if {[scan_port_buffer [[$block findBTerm "$input\[$chain\]"] getNet] 1] eq "NULL" ||
+          [scan_port_buffer [[$block findBTerm "$output\[$chain\]"] getNet] 0] eq "NULL"} {
+        error "chain $chain has lost a port buffer"
+      }
+    }
+    set traced [dict create]
+    set pinned [dict create]
+    set items {}
+    foreach chain $chains {
+      set flops [scan_chain_flops $block $input $output $chain]
+      dict set traced $chain $flops
+      dict set pinned [[lindex $flops 0] getName] $chain
+      dict set pinned [[lindex $flops end] getName] $chain
+      foreach inst $flops {
+        lappend items [concat [scan_place $inst] [[[$inst findITerm CLK] getNet] getName]]
+      }
+    }
+    lappend before {*}[dict values $traced]
+
+    # Leaves in order of their centre's x, cut into strips of the chains'
+    # lengths in the order of their pins; a leaf that a cut meets is split
+    # by x
+    set leaves [dict create]
+    foreach item $items {
+      dict lappend leaves [lindex $item 3] $item
+    }
+    set centres [dict create]
+    dict for {leaf members} $leaves {
+      set x 0
+      set y 0
+      foreach member $members {
+        incr x [lindex $member 1]
+        incr y [lindex $member 2]
+      }
+      dict set centres $leaf [list $leaf [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+    }
+    set strip_of [dict create]
+    set strip 0
+    set filled 0
+    foreach centre [lsort -integer -index 1 [dict values $centres]] {
+      foreach member [lsort -integer -index 1 [dict get $leaves [lindex $centre 0]]] {
+        while {$filled == [llength [dict get $traced [lindex $ports $strip 0]]]} {
+          incr strip
+          set filled 0
+        }
+        dict set strip_of [[lindex $member 0] getName] [lindex $ports $strip 0]
+        incr filled
+      }
+    }
+
+    # A chain end that fell in another strip changes place with the flop
+    # of its own strip nearest to it that is no end
+    dict for {name chain} $pinned {
+      set home [dict get $strip_of $name]
+      if {$home == $chain} {
+        continue
+      }
+      lassign [scan_place [$block findInst $name]] - x y
+      set swap ""
+      foreach item $items {
+        set other [[lindex $item 0] getName]
+        if {[dict get $strip_of $other] != $chain || [dict exists $pinned $other]} {
+          continue
+        }
+        set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+        if {$swap eq "" || $distance < $swap_distance} {
+          set swap $other
+          set swap_distance $distance
+        }
+      }
+      if {$swap eq ""} {
+        error "chain $chain has no flop to give for its end $name"
+      }
+      dict set strip_of $swap $home
+      dict set strip_of $name $chain
+    }
+
+    # Order of each chain: its first flop's leaf, its other leaves as
+    # scan_order takes them, its last flop's leaf, and its last flop
+    set orders [dict create]
+    foreach port $ports {
+      lassign $port chain pin_x pin_y
+      set first [lindex [dict get $traced $chain] 0]
+      set last [lindex [dict get $traced $chain] end]
+      set members [dict create]
+      foreach item $items {
+        set inst [lindex $item 0]
+        if {[dict get $strip_of [$inst getName]] == $chain && [$inst getName] ni [list [$first getName] [$last getName]]} {
+          dict lappend members [lindex $item 3] [lrange $item 0 2]
+        }
+      }
+      set first_leaf [[[$first findITerm CLK] getNet] getName]
+      set last_leaf [[[$last findITerm CLK] getNet] getName]
+      set visits {}
+      set others {}
+      foreach leaf [dict keys $members] {
+        if {$leaf ni [list $first_leaf $last_leaf]} {
+          lappend others [dict get $centres $leaf]
+        }
+      }
+      if {[llength $others] > 0} {
+        set visits [scan_order $others $pin_y]
+      }
+      if {$last_leaf ne $first_leaf} {
+        lappend visits $last_leaf
+      }
+      set visits [linsert $visits 0 $first_leaf]
+
+      lassign [scan_place $first] - x y
+      set order [list $first]
+      foreach leaf $visits {
+        if {![dict exists $members $leaf]} {
+          continue
+        }
+        set part [scan_nearest_order [dict get $members $leaf] $x $y]
+        lappend order {*}$part
+        lassign [scan_place [lindex $part end]] - x y
+      }
+      lappend order $last
+      dict set orders $chain $order
+    }
+    lappend after {*}[dict values $orders]
+
+    # Every SI is taken off before the chains are wired again, and the
+    # buffers that served only the old links are then taken out
+    set old_nets {}
+    foreach order [dict values $traced] {
+      foreach inst $order {
+        set si [$inst findITerm SI]
+        lappend old_nets [[$si getNet] getName]
+        $si disconnect
+      }
+    }
+    dict for {chain order} $orders {
+      lappend rows [scan_connect $block $order $input $output $chain $clock]
+    }
+    foreach name $old_nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} {
+        scan_drop_dangling $net
+      }
+    }
+  }
+
+  scan_write_report $report $rows
+  foreach figures [list [scan_link_figures $before] [scan_link_figures $after]] word {before after} {
+    lassign $figures leaf branch other length
+    utl::info FLW 903 [format "Scan links %s: %d on one leaf, %d on one branch, %d across branches, %.0f um" \
+      $word $leaf $branch $other $length]
+  }
 }

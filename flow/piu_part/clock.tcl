@@ -11,9 +11,9 @@ set clock_root_buffer BUFx12_ASAP7_75t_R
 # ahead of the flops, which costs hundreds of hold buffers. Each SRAM is
 # clocked through its wrapper's clock gate, whose clock pin leaves the net
 # before the tree is built and gets a leaf buffer of its own afterwards,
-# beside the pin, fed like the port register leaves. The gate drives only
-# the SRAM's pin, which loads 25 fF, as much as about 40 flops, so it
-# shares no leaf. An item is the SRAM, the net and the pin taken off it.
+# beside the pin, tapped from the tree alone. The gate drives only the
+# SRAM's pin, which loads 25 fF, as much as about 40 flops, so it shares no
+# leaf. An item is the SRAM, the net and the pin taken off it.
 # The gate is the strong SLVT cell: the synthesized ICGx1 drove the pin
 # with 191 ps of delay and 404 ps of slew at SS on trial t1's tree, the
 # SLVT ICGx4 with 43 ps and 60 ps.
@@ -66,14 +66,15 @@ proc clock_leaf_buffers { root_net } {
 # corner. A port is skipped when its name matches one of the patterns, by
 # default every scan port. The partition counts scan_in and scan_out,
 # because func holds only the scan enable at 0 and the SI pins of the chain
-# ends stay timed from and to those ports.
-proc port_registers { {skipped {scan_*}} } {
+# ends stay timed from and to those ports. The search can be held to the
+# input or the output ports.
+proc port_registers { {skipped {scan_*}} {directions {INPUT OUTPUT}} } {
   set registers [dict create]
   set seen [dict create]
   set pending {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     set name [$bterm getName]
-    if { $name == "clk" || [$bterm getNet] == "NULL" } {
+    if { $name == "clk" || [$bterm getNet] == "NULL" || [$bterm getIoType] ni $directions } {
       continue
     }
     set skip 0
@@ -287,7 +288,27 @@ proc move_clock_pin { iterm net } {
 # are taken off that tree and get leaves of their own, at most 12 registers
 # in a small area each. A trunk buffer drives each group of nearby leaves,
 # and its input is tapped from the net of the tree that brings its
-# registers nearest the mean arrival of all flops.
+# registers nearest their target at SS and FF.
+#
+# The target of a register that takes an input and drives no output lies
+# before the mean. The input's minimum delay counts from the reference
+# register at the mean M, which launches 5% early, and the port register
+# captures 5% late on a clock path that shares nothing with it, so a
+# register A ps before the mean holds by about 1.05 A - 0.1 M - 20 ps (8 ps
+# of hold uncertainty and the -12 ps minimum delay; its port buffer about
+# covers its own hold time). Such a register needs no hold delay at
+# A = (0.1 M + 20) / 1.05, about 39 ps at FF and 57 ps at SS, and is placed
+# that far ahead, but no further than the 44.4 ps window less its trunk's
+# own spread and an allowance for the change from placement estimates to
+# the routed layout. The window binds at SS. The tree's delay is mostly in
+# its cells and about doubles from FF to SS, so a trunk that is 30 ps early
+# at SS is only about 15 ps early at FF, and the input paths keep some hold
+# delay at FF. Every other port register stays at the mean, since an output
+# must hold 47 ps past it.
+set port_window 44.4                   ;# ps, 5% of the period
+set port_drift 8.0                     ;# ps
+set port_hold_need 20.0                ;# ps
+set port_corners {ss ff}
 set port_tolerance 15.0                ;# ps at SS
 set port_radius 25.0                   ;# um
 set clock_fanout_limit 16
@@ -405,12 +426,24 @@ proc port_tap_nets { } {
   return $taps
 }
 
-proc build_port_leaves { registers detached } {
+proc nearest_tap_net { taps x y } {
+  set nearest {}
+  foreach tap $taps {
+    set distance [expr { abs([lindex $tap 1] - $x) + abs([lindex $tap 2] - $y) }]
+    if { $nearest == {} || $distance < $nearest_distance } {
+      set nearest [lindex $tap 0]
+      set nearest_distance $distance
+    }
+  }
+  return $nearest
+}
+
+proc build_port_leaves { registers early detached } {
   global port_leaf_size port_leaf_span port_trunk_size port_trunk_span
   set block [ord::get_db_block]
 
-  # Ungated port registers
-  set items {}
+  # Ungated port registers, by target
+  set items [dict create early {} mean {}]
   set old_nets [dict create]
   foreach name $registers {
     set inst [$block findInst $name]
@@ -420,154 +453,269 @@ proc build_port_leaves { registers detached } {
       continue
     }
     lassign [item_place $inst] x y
-    lappend items [list $iterm $x $y]
+    dict lappend items [expr { $name in $early ? "early" : "mean" }] [list $iterm $x $y]
     dict set old_nets [$net getName] $net
     $iterm disconnect
   }
   set removed [remove_unloaded_buffers [dict values $old_nets]]
 
   # Leaves
-  set leaves {}
-  foreach group [split_by_place $items $port_leaf_size [dbu $port_leaf_span]] {
-    lassign [group_centre $group] x y
-    set leaf [place_clock_buffer clkbuf_port_leaf_[llength $leaves] BUFx8_ASAP7_75t_R $x $y]
-    set net [[$leaf findITerm Y] getNet]
-    foreach item $group {
-      [lindex $item 0] connect $net
+  set leaves [dict create early {} mean {}]
+  set count 0
+  dict for {target group_items} $items {
+    if { [llength $group_items] == 0 } {
+      continue
     }
-    lappend leaves [list $leaf $x $y]
+    foreach group [split_by_place $group_items $port_leaf_size [dbu $port_leaf_span]] {
+      lassign [group_centre $group] x y
+      set leaf [place_clock_buffer clkbuf_port_leaf_$count BUFx8_ASAP7_75t_R $x $y]
+      incr count
+      set net [[$leaf findITerm Y] getNet]
+      foreach item $group {
+        [lindex $item 0] connect $net
+      }
+      dict lappend leaves $target [list $leaf $x $y]
+    }
   }
+
+  # Trunks, and the SRAM leaves, which are tapped alone
+  set taps [port_tap_nets]
+  set trunks {}
   foreach item $detached {
-    set iterm [lindex $item 2]
+    lassign $item sram - iterm
     set box [$iterm getBBox]
     set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
     set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-    set leaf [place_clock_buffer clkbuf_port_leaf_[llength $leaves] BUFx12_ASAP7_75t_R $x $y]
+    set leaf [place_clock_buffer clkbuf_port_leaf_$count BUFx12_ASAP7_75t_R $x $y]
+    incr count
     $iterm connect [[$leaf findITerm Y] getNet]
-    lappend leaves [list $leaf $x $y]
+    [$leaf findITerm A] connect [nearest_tap_net $taps $x $y]
+    lappend trunks [list $leaf sram [$sram getName]]
   }
-
-  # Trunks
-  set taps [port_tap_nets]
-  set trunks {}
-  foreach group [split_by_place $leaves $port_trunk_size [dbu $port_trunk_span]] {
-    lassign [group_centre $group] x y
-    set trunk [place_clock_buffer clkbuf_port_trunk_[llength $trunks] BUFx12_ASAP7_75t_R $x $y]
-    set net [[$trunk findITerm Y] getNet]
-    foreach item $group {
-      [[lindex $item 0] findITerm A] connect $net
+  dict for {target group_leaves} $leaves {
+    if { [llength $group_leaves] == 0 } {
+      continue
     }
-    set nearest {}
-    foreach tap $taps {
-      set distance [expr { abs([lindex $tap 1] - $x) + abs([lindex $tap 2] - $y) }]
-      if { $nearest == {} || $distance < $nearest_distance } {
-        set nearest [lindex $tap 0]
-        set nearest_distance $distance
+    foreach group [split_by_place $group_leaves $port_trunk_size [dbu $port_trunk_span]] {
+      lassign [group_centre $group] x y
+      set trunk [place_clock_buffer clkbuf_port_trunk_[llength $trunks] BUFx12_ASAP7_75t_R $x $y]
+      set net [[$trunk findITerm Y] getNet]
+      foreach item $group {
+        [[lindex $item 0] findITerm A] connect $net
       }
+      [$trunk findITerm A] connect [nearest_tap_net $taps $x $y]
+      lappend trunks [list $trunk $target ""]
     }
-    [$trunk findITerm A] connect $nearest
-    lappend trunks $trunk
   }
-  puts [format "port registers: %d taken off the tree, %d buffers left unloaded and taken out, %d leaves (%d for SRAMs), %d trunks" \
-    [llength $items] $removed [llength $leaves] [llength $detached] [llength $trunks]]
+  puts [format "port registers: %d taken off the tree (%d early), %d buffers left unloaded and taken out, %d leaves (%d for SRAMs), %d trunks" \
+    [expr { [llength [dict get $items early]] + [llength [dict get $items mean]] }] [llength [dict get $items early]] \
+    $removed $count [llength $detached] [expr { [llength $trunks] - [llength $detached] }]]
   return $trunks
+}
+
+# Arrival of the clock at a pin at each corner, midway between early and
+# late, which is how sign-off counts the port window
+proc corner_arrivals { pin_name } {
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+  if { ![dict exists $times clk] } {
+    flow_fail "$pin_name has no clock arrival"
+  }
+  return [dict map {corner time} [dict get $times clk] { sta::time_sta_ui $time }]
+}
+
+proc corner_means { } {
+  global port_corners
+  set means [dict create]
+  foreach corner $port_corners {
+    dict set means $corner [mean_clock_arrival clk $corner]
+  }
+  return $means
+}
+
+# How far before the mean an early register is placed at a corner: what
+# its hold needs, but no further than the window less the given spread of
+# its trunk and the drift to the routed layout
+proc early_port_lead { mean spread } {
+  global port_window port_drift port_hold_need
+  set need [expr { (0.1 * $mean + $port_hold_need) / 1.05 }]
+  return [expr { max(0.0, min($need, $port_window - $port_drift - $spread)) }]
 }
 
 # Each trunk takes its clock from the net of the ungated tree whose arrival,
 # plus the wire to the trunk and the trunk's own delay to its sinks as last
-# measured, lands its sinks nearest the mean. A net takes at most two
-# trunks. A tap that has been tried is judged by the error measured there,
-# so that the choice settles, and each trunk ends on its best one.
-proc trunk_sink_arrivals { trunk } {
-  set arrivals {}
+# measured, lands the average of its sinks nearest its target at the worse
+# corner. A net takes at most two trunks. A tap that has been tried is
+# judged by the errors measured there, so that the choice settles, and each
+# trunk ends on its best one. An SRAM leaf is tapped alike, its target
+# being the arrival at which the worst hold path into the SRAM, before any
+# repair, keeps the hold margin and the drift allowance. That lies 80 ps or
+# more before the mean, high in the tree and often far from the SRAM, so
+# the SRAM leaf moves beside its tap's driver and drives the long wire to
+# its gate itself, and the tap net, whose other sinks would all see that
+# wire, takes only a stub.
+proc trunk_sink_pins { trunk } {
+  set pins {}
   foreach leaf_iterm [[[$trunk findITerm Y] getNet] getITerms] {
     if { [[$leaf_iterm getMTerm] getIoType] != "INPUT" } {
       continue
     }
     foreach iterm [[[[$leaf_iterm getInst] findITerm Y] getNet] getITerms] {
       if { [[$iterm getMTerm] getIoType] == "INPUT" } {
-        lappend arrivals [clock_arrival [clock_pin_name $iterm]]
+        lappend pins [clock_pin_name $iterm]
       }
     }
   }
-  return $arrivals
+  return $pins
+}
+
+# The worst hold slack into an SRAM's pins at a corner, before repair
+proc sram_hold_slack { name corner } {
+  set pins [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set ends [find_timing_paths -path_delay min -to $pins -scenes $corner -group_path_count 1]
+  if { [llength $ends] == 0 } {
+    flow_fail "no hold path into $name at $corner"
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+# The cost of a trunk's errors from its target at the worse corner. A
+# register at the mean may err either way. An early register must not
+# pass its target, which lies as far ahead as the window allows, so an
+# error ahead of it costs three times its size. An SRAM ahead of its target
+# holds with more margin and only gives up setup, of which its inputs have
+# hundreds of ps, so that costs a quarter.
+proc trunk_cost { target errors } {
+  set weight(mean) 1.0
+  set weight(early) 3.0
+  set weight(sram) 0.25
+  set cost 0.0
+  foreach error [dict values $errors] {
+    set cost [expr { max($cost, $error >= 0.0 ? $error : -$weight($target) * $error) }]
+  }
+  return $cost
 }
 
 proc tap_port_trunks { trunks } {
-  global port_tap_radius
+  global port_tap_radius port_corners hold_margin port_drift
+  set sram_hold_goal [expr { $hold_margin + $port_drift }]
   set tried [dict create]
   for { set round 1 } { $round <= 9 } { incr round } {
     estimate_parasitics -placement
-    set mean [lindex [mean_register_clock_arrival] 0]
+    set means [corner_means]
     set taps {}
     foreach tap [port_tap_nets] {
-      lappend taps [concat $tap [clock_arrival [[lindex $tap 3] getName]/Y]]
+      lappend taps [concat $tap [list [corner_arrivals [[lindex $tap 3] getName]/Y]]]
     }
     set added [dict create]
+    foreach item $trunks {
+      if { [lindex $item 1] != "sram" } {
+        dict incr added [[[[lindex $item 0] findITerm A] getNet] getName]
+      }
+    }
     set moves 0
-    set worst 0.0
+    set worst [dict create early 0.0 mean 0.0 sram 0.0]
     set report {}
-    foreach trunk $trunks {
-      set arrivals [trunk_sink_arrivals $trunk]
-      set average [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
-      set error [expr { $average - $mean }]
-      foreach arrival $arrivals {
-        set worst [expr { max($worst, abs($arrival - $mean)) }]
+    foreach item $trunks {
+      lassign $item trunk target sram
+      if { $target == "sram" } {
+        set sinks [list [corner_arrivals $sram/clk]]
+      } else {
+        set sinks [lmap pin [trunk_sink_pins $trunk] { corner_arrivals $pin }]
       }
       set input [$trunk findITerm A]
       set current [$input getNet]
-      dict set tried [$trunk getName] [$current getName] $error
       set tap [net_driver $current]
-      set trunk_arrival [clock_arrival [$trunk getName]/A]
+      set trunk_arrivals [corner_arrivals [$trunk getName]/A]
+      set tap_arrivals [corner_arrivals [$tap getName]/Y]
       lassign [item_place $trunk] tx ty
       lassign [item_place $tap] px py
       set distance [expr { abs($tx - $px) + abs($ty - $py) }]
-      set rate [expr { 0.15 / [dbu 1.0] }]
-      if { $distance > [dbu 5.0] } {
-        set rate [expr { ($trunk_arrival - [clock_arrival [$tap getName]/Y]) / $distance }]
+
+      # Error of the sinks' average from the target, the wire's delay a um
+      # and the trunk's delay to its sinks, at each corner
+      set errors [dict create]
+      set leads [dict create]
+      set rates [dict create]
+      set belows [dict create]
+      foreach corner $port_corners {
+        set mean [dict get $means $corner]
+        set offsets [lmap sink $sinks { expr { [dict get $sink $corner] - $mean } }]
+        set average [expr { [tcl::mathop::+ {*}$offsets] / [llength $offsets] }]
+        set lead 0.0
+        if { $target == "early" } {
+          set lead [early_port_lead $mean [expr { $average - [tcl::mathfunc::min {*}$offsets] }]]
+        } elseif { $target == "sram" } {
+          set lead [expr { ($sram_hold_goal - [sram_hold_slack $sram $corner]) / 1.05 - $average }]
+        }
+        dict set leads $corner $lead
+        dict set errors $corner [expr { $average + $lead }]
+        foreach offset $offsets {
+          dict set worst $target [expr { max([dict get $worst $target], abs($offset + $lead)) }]
+        }
+        set rate [expr { 0.15 / [dbu 1.0] }]
+        if { $distance > [dbu 5.0] } {
+          set rate [expr { ([dict get $trunk_arrivals $corner] - [dict get $tap_arrivals $corner]) / $distance }]
+        }
+        dict set rates $corner [expr { min(max($rate, 0.05 / [dbu 1.0]), 0.5 / [dbu 1.0]) }]
+        dict set belows $corner [expr { $mean + $average - [dict get $trunk_arrivals $corner] }]
       }
-      set rate [expr { min(max($rate, 0.05 / [dbu 1.0]), 0.5 / [dbu 1.0]) }]
-      set below [expr { $average - $trunk_arrival }]
+      dict set tried [$trunk getName] [$current getName] $errors
+
       set best $current
-      set best_error $error
+      set best_error [trunk_cost $target $errors]
       if { $round >= 8 } {
         set taps {}
       }
       foreach candidate $taps {
-        lassign $candidate net x y driver arrival
+        lassign $candidate net x y driver arrivals
         set far [expr { abs($tx - $x) + abs($ty - $y) }]
-        if { $far > [dbu $port_tap_radius] || $net == $current || \
-             ([dict exists $added [$net getName]] && [dict get $added [$net getName]] >= 2) } {
+        if { $net == $current || ($target != "sram" && ($far > [dbu $port_tap_radius] || \
+             ([dict exists $added [$net getName]] && [dict get $added [$net getName]] >= 2))) } {
           continue
         }
         if { [dict exists $tried [$trunk getName] [$net getName]] } {
-          set estimate [dict get $tried [$trunk getName] [$net getName]]
+          set estimate [trunk_cost $target [dict get $tried [$trunk getName] [$net getName]]]
         } else {
-          set estimate [expr { $arrival + $rate * $far + $below - $mean }]
+          set estimates [dict create]
+          foreach corner $port_corners {
+            dict set estimates $corner [expr { [dict get $arrivals $corner] + [dict get $rates $corner] * $far + \
+              [dict get $belows $corner] - [dict get $means $corner] + [dict get $leads $corner] }]
+          }
+          set estimate [trunk_cost $target $estimates]
         }
-        if { abs($estimate) < abs($best_error) - 2.0 } {
+        if { $estimate < $best_error - 2.0 } {
           set best $net
           set best_error $estimate
         }
       }
       if { $round == 8 } {
         dict for {name measured} [dict get $tried [$trunk getName]] {
-          if { abs($measured) < abs($best_error) - 2.0 } {
+          if { $target != "sram" && $name != [$current getName] && [dict exists $added $name] && [dict get $added $name] >= 2 } {
+            continue
+          }
+          if { [trunk_cost $target $measured] < $best_error - 2.0 } {
             set best [[ord::get_db_block] findNet $name]
-            set best_error $measured
+            set best_error [trunk_cost $target $measured]
           }
         }
       }
-      if { $best != $current } {
+      if { $best != $current && $target == "sram" } {
         move_clock_pin $input $best
+        $trunk setLocation {*}[[net_driver $best] getLocation]
+        incr moves
+      } elseif { $best != $current } {
+        move_clock_pin $input $best
+        dict incr added [$current getName] -1
+        dict incr added [$best getName]
         incr moves
       }
-      dict incr added [$best getName]
-      lappend report [format "  %s: %d sinks %+.1f ps from the mean, fed from %s" [$trunk getName] \
-        [llength $arrivals] $error [$current getName]]
+      lappend report [format "  %s (%s): %d sinks, average %s from the target, fed from %s" [$trunk getName] $target \
+        [llength $sinks] [join [lmap corner $port_corners { format "%+.1f ps at %s" [dict get $errors $corner] $corner }] ", "] \
+        [$current getName]]
     }
-    puts [format "port trunks, round %d: mean flop clock arrival %.1f ps, worst sink %.1f ps from it, %d trunks moved" \
-      $round $mean $worst $moves]
+    puts [format "port trunks, round %d: mean flop clock arrival %s, worst sink %.1f ps from its target (early), %.1f ps (mean), %.1f ps (SRAMs), %d trunks moved" \
+      $round [join [lmap corner $port_corners { format "%.1f ps at %s" [dict get $means $corner] $corner }] ", "] \
+      [dict get $worst early] [dict get $worst mean] [dict get $worst sram] $moves]
     if { $moves == 0 } {
       puts [join $report \n]
       break
@@ -576,8 +724,19 @@ proc tap_port_trunks { trunks } {
 }
 
 # Port registers on gated branches are moved one by one to a nearby net of
-# their own branch whose sink there sees the edge nearest the mean.
-proc balance_gated_port_registers { registers } {
+# their own branch whose sink there sees the edge nearest the register's
+# target. These figures are late arrivals at SS, as clock_arrival reads
+# them, so an early register's lead is taken at SS and scaled by the late
+# derate, and it keeps the tolerance inside the window.
+proc gated_port_target { name early mean } {
+  if { $name ni $early } {
+    return $mean
+  }
+  global port_tolerance
+  return [expr { $mean - 1.05 * [early_port_lead [expr { $mean / 1.05 }] $port_tolerance] }]
+}
+
+proc balance_gated_port_registers { registers early } {
   global port_tolerance port_radius
   set block [ord::get_db_block]
   for { set round 1 } { $round <= 4 } { incr round } {
@@ -592,14 +751,15 @@ proc balance_gated_port_registers { registers } {
       if { [llength [[clock_branch_root $net] getBTerms]] > 0 } {
         continue
       }
-      set error [expr { [clock_arrival $name/CLK] - $mean }]
+      set wanted [gated_port_target $name $early $mean]
+      set error [expr { [clock_arrival $name/CLK] - $wanted }]
       if { abs($error) <= $port_tolerance } {
         continue
       }
       set sinks [branch_sinks_of branches $net]
       lassign [[$iterm getInst] getLocation] x y
-      set choice [clock_net_near $sinks $x $y $mean [dbu $port_radius] $net $added flop]
-      if { $choice != {} && abs([lindex $choice 1] - $mean) < abs($error) - 5.0 } {
+      set choice [clock_net_near $sinks $x $y $wanted [dbu $port_radius] $net $added flop]
+      if { $choice != {} && abs([lindex $choice 1] - $wanted) < abs($error) - 5.0 } {
         move_clock_pin $iterm [lindex $choice 0]
         dict incr added [lindex $choice 0]
         incr moves
@@ -611,8 +771,8 @@ proc balance_gated_port_registers { registers } {
     }
   }
 
-  # A register that no net of its branch brings near enough the mean, and
-  # that is early, gets a buffer of its own ahead of its clock pin. The
+  # A register that no net of its branch brings near enough its target,
+  # and that is early, gets a buffer of its own ahead of its clock pin. The
   # buffer is taken out again where it makes the error larger.
   estimate_parasitics -placement
   set mean [lindex [mean_register_clock_arrival] 0]
@@ -620,7 +780,7 @@ proc balance_gated_port_registers { registers } {
   foreach name $registers {
     set iterm [[$block findInst $name] findITerm CLK]
     set net [$iterm getNet]
-    set error [expr { [clock_arrival $name/CLK] - $mean }]
+    set error [expr { [clock_arrival $name/CLK] - [gated_port_target $name $early $mean] }]
     if { [llength [[clock_branch_root $net] getBTerms]] > 0 || $error >= -$port_tolerance } {
       continue
     }
@@ -634,8 +794,8 @@ proc balance_gated_port_registers { registers } {
   set mean [lindex [mean_register_clock_arrival] 0]
   foreach item $delayed {
     lassign $item name buffer net error
-    set new_error [expr { [clock_arrival $name/CLK] - $mean }]
-    puts [format "gated port register %s: %+.1f ps from the mean, %+.1f behind its own buffer" $name $error $new_error]
+    set new_error [expr { [clock_arrival $name/CLK] - [gated_port_target $name $early $mean] }]
+    puts [format "gated port register %s: %+.1f ps from its target, %+.1f behind its own buffer" $name $error $new_error]
     if { abs($new_error) >= abs($error) } {
       set output [[$buffer findITerm Y] getNet]
       move_clock_pin [[$block findInst $name] findITerm CLK] $net
@@ -719,7 +879,7 @@ proc repair_clock_pin_slew { } {
 }
 
 proc build_clock_tree { } {
-  global clock_buffers clock_root_buffer
+  global clock_buffers clock_root_buffer scan_domains reports_dir
   set block [ord::get_db_block]
   set root_net [[$block findBTerm clk] getNet]
   set detached [detach_sram_clocks]
@@ -727,11 +887,19 @@ proc build_clock_tree { } {
     -sink_clustering_enable -repair_clock_nets
   set_propagated_clock [all_clocks]
   set registers [port_registers {scan_en scan_mode}]
-  tap_port_trunks [build_port_leaves $registers $detached]
-  balance_gated_port_registers $registers
+  set outputs [port_registers {scan_en scan_mode} OUTPUT]
+  set early {}
+  foreach name [port_registers {scan_en scan_mode} INPUT] {
+    if { $name ni $outputs } {
+      lappend early $name
+    }
+  }
+  tap_port_trunks [build_port_leaves $registers $early $detached]
+  balance_gated_port_registers $registers $early
   repair_clock_pin_slew
   estimate_parasitics -placement
   repair_clock_nets
+  scan_restitch $scan_domains scan_in scan_out $reports_dir/scan_chains.rpt
 }
 
 # HOLD MARGIN

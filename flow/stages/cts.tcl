@@ -1,5 +1,6 @@
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
+source flow/lib/scan.tcl
 source flow/$design/setup.tcl
 source flow/$design/clock.tcl
 source flow/lib/timing.tcl
