@@ -581,7 +581,9 @@ proc sram_hold_slack { name corner } {
 # The cost of a trunk's errors from its target at the worse corner. A
 # register at the mean may err either way. An early register must not
 # pass its target, which lies as far ahead as the window allows, so an
-# error ahead of it costs three times its size. An SRAM ahead of its target
+# error ahead of it costs three times its size. The taps' arrivals lie
+# some 30 ps apart at SS, so a trunk may still settle ahead of its target,
+# and trim_early_trunks then slows it. An SRAM ahead of its target
 # holds with more margin and only gives up setup, of which its inputs have
 # hundreds of ps, so that costs a quarter.
 proc trunk_cost { target errors } {
@@ -718,6 +720,41 @@ proc tap_port_trunks { trunks } {
       [dict get $worst early] [dict get $worst mean] [dict get $worst sram] $moves]
     if { $moves == 0 } {
       puts [join $report \n]
+      break
+    }
+  }
+}
+
+# An early trunk whose earliest register lies ahead of the window less
+# the drift allowance, at either corner, takes the next weaker clock
+# buffer, a step at a time. On the 1.1 partition, with the trunks as
+# tapped, 43 row write registers stood outside the window at SS.
+proc trim_early_trunks { trunks } {
+  global port_window port_drift port_corners clock_buffers
+  for { set step 1 } { $step <= 3 } { incr step } {
+    estimate_parasitics -placement
+    set means [corner_means]
+    set slowed 0
+    foreach item $trunks {
+      lassign $item trunk target
+      if { $target != "early" } {
+        continue
+      }
+      set ahead 0.0
+      foreach pin [trunk_sink_pins $trunk] {
+        set arrivals [corner_arrivals $pin]
+        foreach corner $port_corners {
+          set ahead [expr { max($ahead, [dict get $means $corner] - [dict get $arrivals $corner]) }]
+        }
+      }
+      set index [lsearch -exact $clock_buffers [[$trunk getMaster] getName]]
+      if { $ahead > $port_window - $port_drift && $index > 0 } {
+        $trunk swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr { $index - 1 }]]]
+        incr slowed
+      }
+    }
+    puts "early trunks, step $step: $slowed slowed"
+    if { $slowed == 0 } {
       break
     }
   }
@@ -894,7 +931,9 @@ proc build_clock_tree { } {
       lappend early $name
     }
   }
-  tap_port_trunks [build_port_leaves $registers $early $detached]
+  set trunks [build_port_leaves $registers $early $detached]
+  tap_port_trunks $trunks
+  trim_early_trunks $trunks
   balance_gated_port_registers $registers $early
   repair_clock_pin_slew
   estimate_parasitics -placement
