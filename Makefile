@@ -89,7 +89,7 @@ build/$(1)/stamps/place: build/$(1)/3_1_place_gp.odb $(LIBRARY) flow/lib/reports
 build/$(1)/3_place.odb: build/$(1)/stamps/place
 	DESIGN=$(1) BUILD_DIR=build/$(1) $(OPENROAD) flow/stages/place.tcl 2>&1 | tee build/$(1)/logs/3_place.log
 
-build/$(1)/stamps/cts: build/$(1)/3_place.odb $(LIBRARY) flow/lib/reports.tcl flow/lib/timing.tcl flow/stages/cts.tcl \
+build/$(1)/stamps/cts: build/$(1)/3_place.odb $(LIBRARY) flow/lib/reports.tcl flow/lib/timing.tcl flow/lib/scan.tcl flow/stages/cts.tcl \
     flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).sdc $$(level_inputs_$(1)) FORCE
 	$$(stamp)
 

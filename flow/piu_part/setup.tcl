@@ -24,12 +24,15 @@ set target_utilization 0.54            ;# final, routed
 set place_density 0.62
 
 # GROWTH FROM SYNTHESIS TO ROUTING
-# Measured on clean-2's final partition against its scan netlist of
-# 6,397.8 um2: resizing, repair buffers and spares 3.0%, clock tree 4.0%,
-# 6,946 hold cells of 506.4 um2 (0.091 um2 a flop), 2,234 taps.
+# Repair and tree as measured on clean-2's final partition against its
+# scan netlist: resizing, repair buffers and spares 3.0%, clock tree 4.0%.
+# Trial t1c (release 1.1 RTL, hold cells treated at their cause) grew by
+# the same 7.1% to global route, with 2,065 hold cells of 0.0729 um2 for
+# 4,267 flops. About 2,300 are expected in the routed partition, so hold
+# cells are sized at 0.039 um2 a flop (clean-2: 6,946 cells, 0.091).
 set repair_growth 0.03                 ;# timing and design repair, spares
 set tree_growth 0.04                   ;# clock tree
-set hold_area_per_flop 0.091           ;# hold cells, um2
+set hold_area_per_flop 0.039           ;# hold cells, um2
 set hold_buffers_per_macro_input 5     ;# room beside the SRAM pins
 
 # SCAN
