@@ -599,7 +599,12 @@ Scan
 
 Every flip-flop but the synchronizer stages is swapped for a scan flip-flop
 after the floorplan and stitched by location after global placement, one
-clock domain a chain. A partition has 8 chains of about 666 flops. The top
+clock domain a chain. A partition has 8 chains of about 533 flops. Once the
+partition's tree is built, each chain is stitched again leaf by leaf
+(leaves in a serpentine by location, flops within a leaf nearest first),
+keeping its length, its ports and its first and last flop, so that most
+links join two flops of one clock leaf and need no hold cell in shift.
+The top
 has 3 chains on ``clk`` and 1 on ``reg_clk``. ASAP7's scan flip-flop has only
 an inverted output, so every chain inverts. No chain ends on a synchronizer's
 first stage. The spare flip-flops for the ECO are left off the chains until
@@ -614,11 +619,16 @@ nodes. The registers on the partition's port paths must see the clock within
 The tree builder puts almost every port register on one ungated tree whose
 spread is about 55 ps either way at SS, so after the tree is built the
 ungated port registers are taken off it and grouped by place into BUFx8
-leaves of at most 12 registers within 16 um. Each SRAM clock pin gets a
-BUFx12 leaf of its own beside the pin, so that the macros are clocked with
-the flops that read them and never through a clock gate. Nearby leaves share
-a BUFx12 trunk, and each trunk is tapped from the net of the ungated tree
-that brings its sinks nearest the mean. Gated port registers are moved within
+leaves of at most 12 registers within 16 um. Each SRAM is clocked through
+the clock gate of its wrapper, enabled by the access, and the gate (swapped
+to the SLVT ICGx4 to drive the macro pin) gets a leaf of its own. Nearby
+leaves share a BUFx12 trunk, and each trunk is tapped from the net of the
+ungated tree that brings its sinks nearest the mean. Registers that only
+take an input are aimed ahead of the mean instead, by what their hold
+needs, within the 44 ps window less 8 ps for routing, so that their input
+paths need few hold cells. A row SRAM's leaf is tapped where its input
+pins get their hold margin, which clocks it about 94 ps ahead of the mean
+at SS. Gated port registers are moved within
 their own branch, or get a buffer of their own where they are early. Clock
 pins are held to 55 ps of slew at SS, about 49 ps at TT against the 60 ps
 limit.
