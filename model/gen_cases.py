@@ -1095,6 +1095,145 @@ def core_reset_set():
     return cases
 
 
+# ROUNDING OF THE SHARED UNITS
+# Two-row samples whose byte changes if one step of the correction terms
+# rounds to its other neighbour, so that the alignment, guard and sticky
+# logic of the shared adder and multipliers shows at the output. Each sample
+# is sent four times in a row, once to each partition.
+TIE_ULP = Fraction(1, 1 << 17)             # ulp of binary32 values in [64, 128)
+
+
+def byte_of(anchor_values, sb, bb, rb, d, alternative=None):
+    """Byte of a pair, optionally with C replaced by the alternative."""
+    ka, la, ma = model.anchor_terms(*anchor_values)
+    p, c, y = model.pair_terms((ka, la, ma), sb, bb, rb, d)
+    if alternative is not None:
+        y = model.fma(p, d, alternative)
+    return model.requantize(y, False), c
+
+
+def sum_tie_rows(rng, difference):
+    """Rows whose C = w1 + w2 is a tie (difference 16, the half from the
+    smaller term's lowest bit) or lies above one by that bit alone
+    (difference 20 to 22), with SCALE = 1.0 and w2 = Ma*v exact.
+
+    C is two ulps below a byte boundary after rounding down from the tie,
+    or one ulp below it after rounding up, and P*D adds one to one and a
+    half ulps, so the rounding of C decides on which side y falls.
+    """
+    for _ in range(20000):
+        k = rng.randint(64, 126)
+        if difference == 16:
+            whole = rng.randint(128, 255)
+            count = 2 * whole + 1
+        else:
+            whole = rng.randrange(1 << (23 - difference), 1 << (24 - difference))
+            count = (whole << (difference - 15)) + (1 << (difference - 16)) + 1
+        exponent_v = -2 - difference                     # w2 = count * 2**exponent_v
+        w1 = Fraction(2 * k + 1, 2) - (whole + 2) * TIE_ULP
+        bias_exponent = rng.randint(-6, 4)
+        stream_exponent = exponent_v - bias_exponent
+        t = w1 - 64 * Fraction(2) ** bias_exponent
+        scaled = t * (1 << 17)
+        if scaled.denominator != 1 or scaled == 0:
+            continue
+        number = abs(scaled.numerator)
+        shift = 0
+        while number % 2 == 0:
+            number //= 2
+            shift += 1
+        divisors = [a for a in range(1, 2048, 2) if number % a == 0 and number // a <= 3900]
+        if not divisors or not -24 <= stream_exponent <= 15:
+            continue
+        odd = rng.choice(divisors)
+        ra = (number // odd) * (1 if scaled > 0 else -1)
+        sa = fp16_exact(0, odd, shift - 17)
+        if sa is None or abs(ra) > 3900:
+            continue
+
+        # P*D = sa * 2**stream_exponent * D between one and one and a half ulps
+        p = Fraction(odd) * Fraction(2) ** (shift - 17 + stream_exponent)
+        d = -(-TIE_ULP // p)
+        if not 20 <= d <= 127 or d * p >= Fraction(3, 2) * TIE_ULP:
+            continue
+        values = (model.from_fp32(FP32_ONE), model.from_fp16(sa), model.from_fp16(fp16_power(bias_exponent)), ra)
+        sb, bb = model.from_fp16(fp16_power(stream_exponent)), model.from_fp16(FP16_ONE)
+        byte, c = byte_of(values, sb, bb, count, d)
+        neighbour = model.add(c, (model.FINITE, int(difference != 16), 1, -17))
+        flipped, _ = byte_of(values, sb, bb, count, d, neighbour)
+        if byte == flipped:
+            continue
+
+        # The terms lie the given number of binades apart, and C rounds
+        # down from a tie, or up from just above one.
+        ka, la, ma = model.anchor_terms(*values)
+        w1 = model.mul(bb, la)
+        w2 = model.mul(ma, model.mul(sb, model.from_int(count)))
+        error = to_fraction(c) - to_fraction(w1) - to_fraction(w2)
+        if binade(w1) - binade(w2) != difference or not (error == -TIE_ULP / 2 if difference == 16 else
+                                                          0 < error < TIE_ULP / 2):
+            raise RuntimeError('C is not on the intended tie at difference %d' % difference)
+        dense = [1] + spread_sum(rng, count - 1, 31) + [0] * 32
+        anchor = [d] + [0] * 31 + spread_sum(rng, ra - d, 32)
+        return [model.Row(dense, fp16_power(stream_exponent), FP16_ONE, 0),
+                model.Row(anchor, sa, fp16_power(bias_exponent), 0)], FP32_ONE
+    raise RuntimeError('no sum tie rows at difference %d' % difference)
+
+
+def product_tie_rows(rng):
+    """Rows whose Ka = SCALE*sa is an exact tie that rounds down to even,
+    the byte boundary lying between y with Ka and y with its upper neighbour.
+
+    With ba = bb = 0, C = 0 and y = Ka*sb*D. For a byte boundary h, Ka is
+    the largest multiple K*2**w with K*2**w*sb*D < h, and SCALE = M*2**p with
+    3M = 2K + 1 puts SCALE*1.5 on the tie just above it.
+    """
+    for _ in range(20000):
+        boundary = Fraction(2 * rng.randint(64, 126) + 1, 2)
+        d = rng.randint(20, 127)
+        exponent_a = rng.randint(-6, 0)
+        exponent_b = rng.randint(-8, 8)
+        target = boundary / (d * Fraction(2) ** exponent_b)
+        w = target.numerator.bit_length() - target.denominator.bit_length() - 23
+        if Fraction(2) ** (w + 23) > target:
+            w -= 1
+        k = -(-target // Fraction(2) ** w) - 1
+        if not 3 << 22 < k < 1 << 24 or (2 * k + 1) % 3 or ((2 * k + 1) // 3) % 4 != 3:
+            continue
+        mantissa = (2 * k + 1) // 3
+        exponent_s = w - exponent_a + 23
+        if not -126 <= exponent_s <= 127:
+            continue
+        scale = fp32(0, exponent_s, mantissa & 0x7FFFFF)
+        sa = fp16(0, exponent_a, 0x200)
+        sb = model.from_fp16(fp16_power(exponent_b))
+        ka = model.mul(model.from_fp32(scale), model.from_fp16(sa))
+        if to_fraction(ka) != k * Fraction(2) ** w:
+            raise RuntimeError('Ka is not the lower neighbour of its tie')
+        values = (model.from_fp32(scale), model.from_fp16(sa), model.zero(), 0)
+        byte, _ = byte_of(values, sb, model.zero(), 0, d)
+        up = model.round32(0, ka[2] + 1, ka[3])
+        flipped = model.requantize(model.fma(model.mul(up, sb), d, model.zero()), False)
+        if byte == flipped:
+            continue
+        dense = [d] + [rng.randint(-128, 127) for _ in range(63)]
+        anchor = [1] + [0] * 63
+        return [model.Row(dense, fp16_power(exponent_b), 0, 0), model.Row(anchor, sa, 0, 0)], scale
+    raise RuntimeError('no product tie rows')
+
+
+def unit_rounding_set():
+    cases = StepSet('unit_rounding', 0x7E5)
+    rng = cases.rng
+    samples = [sum_tie_rows(rng, difference) for difference in (16, 16, 20, 21, 22)]
+    samples += [product_tie_rows(rng) for _ in range(3)]
+    for rows, scale in samples:
+        for _ in range(4):
+            step_sample(cases, rows, scale)
+    cases.step(STEP_CHECK)
+    return cases
+
+
 # ANCHORS REUSED OVER SEVERAL PAIRS
 # arith_reuse.hex holds the lines of arith.hex regrouped as the partition
 # uses the correction unit. A sample takes the SCALE of one vector, its
@@ -1142,7 +1281,8 @@ def all_files():
     ]
     for cases in sets:
         files.update(cases.files())
-    for cases in (scale_switch_set(), anchor_special_set(), anchor_density_set(), core_reset_set()):
+    for cases in (scale_switch_set(), anchor_special_set(), anchor_density_set(), core_reset_set(),
+                  unit_rounding_set()):
         files.update(cases.files())
     files['arith_reuse.hex'] = reuse_lines()
     return files

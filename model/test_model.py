@@ -450,7 +450,7 @@ def regeneration():
 
 # SETS OF THE ADDED BENCH
 
-STEP_SETS = ('scale_switch', 'anchor_special', 'anchor_density', 'core_reset')
+STEP_SETS = ('scale_switch', 'anchor_special', 'anchor_density', 'core_reset', 'unit_rounding')
 
 
 def vector_fields(line):
@@ -472,15 +472,18 @@ def step_sets_are_well_formed():
         for line in vectors:
             expect(len(line) == 24, '%s vectors' % name)
             _, first_beat, beat_count, first_word, word_count = vector_fields(line)
-            expect((first_beat, first_word) == (beat, word) and beat_count and word_count >= 4, '%s vector ranges' % name)
+            expect((first_beat, first_word) == (beat, word) and beat_count and word_count >= 4,
+                   '%s vector ranges' % name)
             beat, word = beat + beat_count, word + word_count
             expect([line[0] for line in words[first_word:word]] == ['0'] * (word_count - 1) + ['1'],
                    '%s last flags' % name)
         expect((beat, word) == (len(beats), len(words)), '%s vectors cover the files' % name)
 
         steps = [(int(line[:4], 16), int(line[4:6], 16), int(line[6:], 16)) for line in read_hex(name + '.steps.hex')]
-        expect([sample for sample, _, _ in steps] == sorted(set(sample for sample, _, _ in steps)), '%s step order' % name)
-        expect(all(kind in (gen_cases.STEP_CHECK, gen_cases.STEP_RESET) for _, kind, _ in steps), '%s step kinds' % name)
+        samples = [sample for sample, _, _ in steps]
+        expect(samples == sorted(set(samples)), '%s step order' % name)
+        expect(all(kind in (gen_cases.STEP_CHECK, gen_cases.STEP_RESET) for _, kind, _ in steps),
+               '%s step kinds' % name)
         expect(steps[-1][:2] == (len(vectors) - 1, gen_cases.STEP_CHECK), '%s ends on a check' % name)
 
 

@@ -112,7 +112,8 @@ plusargs = ["+test=scan_reset"]
 [[extra_bench]]
 top = "piu_extra_tb"
 files = ["tb/piu_port_monitor.sv", "tests/extra/piu_extra_tb.sv"]
-plusargs = ["+test=scale_switch", "+test=anchor_special", "+test=anchor_density", "+test=core_reset"]
+plusargs = ["+test=scale_switch", "+test=anchor_special", "+test=anchor_density", "+test=core_reset",
+            "+test=unit_rounding"]
 
 # COVERAGE
 [[coverage.exclude]]

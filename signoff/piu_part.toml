@@ -80,7 +80,8 @@ top = "piu_extra_tb"
 files = ["rtl/piu.sv", "rtl/piu_core_regs.sv", "rtl/piu_ingress.sv", "rtl/piu_out_ram.sv", "rtl/piu_packer.sv",
          "rtl/piu_regs.sv", "rtl/piu_reset_sync.sv", "rtl/piu_result_band.sv", "rtl/piu_row_band.sv",
          "rtl/piu_rowsum.sv", "rtl/piu_sync.sv", "tb/piu_port_monitor.sv", "tests/extra/piu_extra_tb.sv"]
-plusargs = ["+test=scale_switch", "+test=anchor_special", "+test=anchor_density", "+test=core_reset"]
+plusargs = ["+test=scale_switch", "+test=anchor_special", "+test=anchor_density", "+test=core_reset",
+            "+test=unit_rounding"]
 
 # COVERAGE
 [[coverage.exclude]]

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Added testbench of the PIU top: term sets prepared ahead, special anchors, dense switches and core resets.
+// Added testbench of the PIU top: term sets prepared ahead, special anchors, dense switches, resets and rounding.
 module piu_extra_tb;
 
   // LIMITS
@@ -494,7 +494,7 @@ module piu_extra_tb;
     start_up();
     #(SKEW);
     out_ready = 1'b1;
-    if (!(test_name inside {"scale_switch", "anchor_special", "anchor_density", "core_reset"}))
+    if (!(test_name inside {"scale_switch", "anchor_special", "anchor_density", "core_reset", "unit_rounding"}))
       abort($sformatf("unknown test %s", test_name));
     run_set(test_name);
 

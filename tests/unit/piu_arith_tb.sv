@@ -604,9 +604,10 @@ module piu_arith_tb;
     mode_failed += stray;
     stray = 0;
     failed += mode_failed;
-    $display("mode %0d (%s, anchors %s): %0d pairs in %0d cycles, %0d failed; %0d at the anchor lead, %0d anchors with the old terms' last pair, %0d SCALE changes right after a hold, %0d cycles with an anchor and a pair%s",
-             mode, name, timing, schedule_pairs, schedule_end, mode_failed, tight_lead, tight_after,
-             tight_scale, shared_cycles, mode == REUSE_RESET ? $sformatf(", %0d dropped by the reset", dropped) : "");
+    $display("mode %0d (%s, anchors %s): %0d pairs in %0d cycles, %0d failed%s", mode, name, timing, schedule_pairs,
+             schedule_end, mode_failed, mode == REUSE_RESET ? $sformatf(", %0d dropped by the reset", dropped) : "");
+    $display("mode %0d limits: %0d at the lead, %0d in the old terms' last cycle, %0d SCALE after hold, %0d shared",
+             mode, tight_lead, tight_after, tight_scale, shared_cycles);
   endtask
 
   initial begin
