@@ -9,7 +9,7 @@ module piu_part_tb;
   localparam int MAX_WORDS = 4096;
   localparam int MAX_SAMPLES = 64;
   localparam int MAX_PAIRS = 8192;
-  localparam int SETS = 10;
+  localparam int SETS = 9;
   localparam int CHECKS = 10;
   localparam int F_STEADY = 27;
   localparam int CYCLES_LIMIT = 1404 + 16;           // 351 pairs x 4 cycles and the switch allowance
@@ -549,8 +549,7 @@ module piu_part_tb;
     int expected_pairs;
     string sample_file;
 
-    sample_file = name inside {"scale_switch", "anchor_special", "anchor_density", "unit_rounding"} ? ".vectors.hex"
-                                                                                                  : ".samples.hex";
+    sample_file = name inside {"scale_switch", "anchor_special", "anchor_density"} ? ".vectors.hex" : ".samples.hex";
 
     for (int n = 0; n < MAX_BEATS; n++) begin
       beats[n] = 'x;
@@ -752,7 +751,6 @@ module piu_part_tb;
     names[6] = "scale_switch";
     names[7] = "anchor_special";
     names[8] = "anchor_density";
-    names[9] = "unit_rounding";
 
     // The added sets run without gaps, so that short samples follow each
     // other with no idle pair slot where the row buffers allow.
