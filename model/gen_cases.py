@@ -1109,7 +1109,7 @@ def byte_of(anchor_values, sb, bb, rb, d, alternative=None):
     p, c, y = model.pair_terms((ka, la, ma), sb, bb, rb, d)
     if alternative is not None:
         y = model.fma(p, d, alternative)
-    return model.requantize(y, False), c
+    return model.requantize(y, False, changed=False), c
 
 
 def sum_tie_rows(rng, difference):
@@ -1213,7 +1213,7 @@ def product_tie_rows(rng):
         values = (model.from_fp32(scale), model.from_fp16(sa), model.zero(), 0)
         byte, _ = byte_of(values, sb, model.zero(), 0, d)
         up = model.round32(0, ka[2] + 1, ka[3])
-        flipped = model.requantize(model.fma(model.mul(up, sb), d, model.zero()), False)
+        flipped = model.requantize(model.fma(model.mul(up, sb), d, model.zero()), False, changed=False)
         if byte == flipped:
             continue
         dense = [d] + [rng.randint(-128, 127) for _ in range(63)]
