@@ -52,7 +52,10 @@ proc find_net { name } {
 lassign [marker_nets $source_report] markers names
 set lines [list "route-eco markers: $markers, on [llength $names] nets"]
 if { $markers == 0 } {
+  # The copy keeps the source's date, which would leave the target older
+  # than its stamp and make the stage run again on every make.
   file copy -force $source $target
+  file mtime $target [clock seconds]
   report_to_file $reports_dir/route_markers.rpt {
     puts [lindex $lines 0]
     puts "nothing to route again; the route-eco database passed on unchanged"
