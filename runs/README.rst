@@ -350,3 +350,23 @@ own cells, macros and partitions aside.
      - 
      - 
      - `Release 1.0 by cause <release_1_0_causes.rst>`_
+   * - t1d
+     - piu_part
+     - GDS of the 1.1 RTL with the first hold-at-cause clock stage (f687327): sign-off fails port skew (49.4 ps, early input registers), mutants (23 of 30) and record; power 25.03 mW
+     - +31.3
+     - 0
+     - +10.0
+     - 0
+     - 0 markers
+     - 5,178.4
+     - `Release 1.1 trials <release_1_1_trials.rst>`_
+   * - t2
+     - piu_part
+     - GDS of 44a70b4 (trimmed early trunks, core sized for the expected hold cells): sign-off 28 passed, only record fails; 2,073 hold cells, 54.0% utilization, 25.02 mW
+     - +30.9
+     - 0
+     - +10.0
+     - 0
+     - 0 markers
+     - 5,175.1
+     - `Release 1.1 trials <release_1_1_trials.rst>`_

@@ -372,8 +372,47 @@ dict for {name cell} $new_cells {
     }
   }
 }
-foreach load $requant_outside_loads {
-  lappend sinks $load
+
+# Outside the requantizer, synthesis numbers its gates afresh, so a load's
+# name in the patched netlist need not be that of the routed gate (in the
+# 1.1 trial t2, _59193_ was an AND3 in one and an INV in the other). The
+# output nets keep their names, so each one's loads are read from the
+# routed design, through its buffers.
+proc routed_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getMTerm] getIoType] != "INPUT" } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [string match u_requant* [$inst getName]] } {
+      continue
+    }
+    if { [is_buffer [[$inst getMaster] getName]] } {
+      foreach output [$inst getITerms] {
+        if { [[$output getMTerm] getIoType] == "OUTPUT" && [$output getNet] != "NULL" } {
+          set loads [concat $loads [routed_loads [$output getNet]]]
+        }
+      }
+      continue
+    }
+    lappend loads $iterm
+  }
+  return $loads
+}
+
+foreach name [lsort -unique [lmap load $requant_outside_loads { lindex $load 2 }]] {
+  set net [$block findNet $name]
+  if { $net == "NULL" } {
+    flow_fail "output net $name of u_requant is not in the routed design"
+  }
+  set loads [routed_loads $net]
+  if { [llength $loads] == 0 } {
+    flow_fail "output net $name of u_requant has no load in the routed design"
+  }
+  foreach iterm $loads {
+    lappend sinks [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name]
+  }
 }
 
 set changed {}

@@ -1,0 +1,114 @@
+Release 1.1 trials
+==================
+
+These trials took the release 1.1 RTL (the shared correction datapath of
+commit 16e9528 and the SRAM clock gates of d148165) through the
+partition's flow, one change at a time. Each ran in a worktree of its own
+with an empty build folder, at a pinned thread count. The release 1.0
+figures come from the release run clean-6 and from the record "Release 1.0
+by cause".
+
+Synthesis
+---------
+
+The flow's synthesis of the 1.1 partition (t1, commit a2d255e):
+
+::
+
+    Module                  Cells   Flops  Buffers  Macros   Area_um2     LVT     RVT    SLVT
+    piu_part                34531    4256     1116       4     4365.8   15.9%   53.7%   30.4%
+    piu_requant               279      11        4       0       29.9   10.0%   48.0%   41.9%
+    level piu_part          34810    4267     1120       4     4395.7   15.9%   53.6%   30.5%
+
+=============================  ===========  ===========
+Figure                         1.0 (clean-6)  1.1 (t1)
+=============================  ===========  ===========
+Cells after synthesis          47,849       34,810
+Flops                          5,557        4,267
+Standard-cell area (um2)       5,993        4,396
+=============================  ===========  ===========
+
+SRAM clock gates
+----------------
+
+t1a (a2d255e, 4 threads, to global route) kept the synthesized ICGx1 in
+each SRAM wrapper. It drove the macro's 26.5 fF clock pin with 191 ps of
+delay and 404 ps of slew at SS, so the row SRAMs were clocked at 614 ps
+against about 330 ps at the flops, and their inputs took up to 13 hold
+buffers each. Swapped in the same database, the SLVT ICGx4 gave 43 ps and
+60 ps, and the clock stage now makes that swap (780626b). With it, t1b's
+clock stage started hold repair from -75.5 ps instead of -204.6 ps, but
+global route still missed setup by 143.2 ps on the row write registers,
+whose input paths carried chains of hold buffers with long wires between
+them.
+
+Hold cells at their cause
+-------------------------
+
+The clock stage now stitches the chains again leaf by leaf, aims the
+registers that only take an input ahead of the mean within the port
+window, and taps each row SRAM's leaf where its inputs keep their hold
+margin (b34b6ea, 64bfb01). Counted after hold repair at the clock stage
+with ``scripts/release_causes.py`` on the 1.1 RTL:
+
+=====================  ============  ============
+Class                  Before        After
+=====================  ============  ============
+Input port             1,860         1,403
+Macro input            1,295         3
+Scan link              1,732         381
+Scan link and data     143           30
+Internal               295           344
+Total                  5,325         2,161
+=====================  ============  ============
+
+Trial t1c (the first of those commits, f687327, 4 threads) reached global
+route with 2,065 hold cells, setup +6.6 ps and hold +9.4 ps, and no
+overflow. Its core, sized for release 1.0's 0.091 um2 of hold cells a
+flop, was 52.5% used, below the band. The sizing now counts 0.039 um2 a
+flop (44a70b4).
+
+Routed partitions t1d and t2
+----------------------------
+
+t1d is t1c routed (8 threads). t2 is a new worktree of commit 44a70b4 with
+an empty build folder (6 threads, 61 minutes to GDS beside other
+runs): the trim of early trunks (64bfb01) and the core sized for the
+expected hold cells. Both were judged by the partition's sign-off from the
+main checkout (``signoff run signoff/piu_part.toml -D build=FOLDER``).
+
+==============================  =============  =============  =============
+Figure                          1.0 (clean-6)  1.1 (t1d)      1.1 (t2)
+==============================  =============  =============  =============
+Cells after synthesis           47,849         34,810         34,810
+Placed cells                    56,375         38,838         38,822
+Hold cells (final check)        6,222          not counted    2,073
+Power at the workload, TT (mW)  35.21          25.03          25.02
+of which SRAMs (mW)             19.83          9.89           9.89
+Clock tree (mW)                 3.91           3.37           3.37
+Setup at SS (ps)                +9.1           +31.3          +30.9
+Hold at FF (ps)                 +9.9           +10.0          +10.0
+Port skew (ps, bar 44.4)        34.3           49.4           41.6
+Clock slew at TT (ps)           32.2           36.1           40.5
+IR drop                         0.23%          0.19%          0.16%
+Die width (um, height 127.710)  156.384        127.872        124.416
+Die area (um2)                  19,972         16,331         15,889
+Utilization                     53.5%          52.5%          54.0%
+Mutants caught                  26 of 30       23 of 30       27 of 30
+==============================  =============  =============  =============
+
+t1d: SIGNOFF FAIL, 26 passed, failed ``mutants``, ``clocks`` and
+``record``. Its port skew miss is the early input registers: 113 of 383
+port registers over the bar at SS, the worst
+``row_buffer[0].u_row_ram.write_data[120]_reg`` 49.4 ps ahead of the mean;
+that clock stage had no trim of early trunks yet.
+
+t2: SIGNOFF FAIL, 28 passed, failed only ``record``, which compares every
+figure that release 1.1 changes with release 1.0's recorded rows (a
+recorded run renews them). ``goals`` passes: die 15,889 um2, cells after
+synthesis 34,810 (at most 36,000), power 25.02 mW (at most 28). The
+floorplan check of the routed partition passes every item, with 54.0%
+utilization and 2,073 hold cells. t2's mutant figure was read while the
+added bench was being extended in the same checkout, so it is repeated in
+the release run. The SRAM share of the power rests on typical-only views
+and is an estimate.

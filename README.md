@@ -50,6 +50,54 @@ sign-off read keep write_timing_model's underated clock tree path values
 record](runs/boundary_timing.rst)). The runs are in the [run
 records](runs/README.rst).
 
+## Release 1.1 (in progress)
+
+Release 1.1 recovers area and power in the partition. Function, ports,
+pins and their order, macros, `LANES` = 16, the 19-cycle depth and the
+1,404-cycle throughput stay as released, and the top-level testbench and
+its test cases are those of release 1.0. Release 1.0 can be rebuilt from
+commit 10f32eb. What has landed:
+
+- `piu_correct` takes one pair each pair interval and shares two
+  multipliers and one adder, with the anchor terms prepared once an anchor
+  in term sets owned by a row buffer (plan, section Correction datapath;
+  review R14 to R20).
+- Each SRAM wrapper gates its macro's clock with the access enable, test
+  enable on `scan_en`; the clock stage gives the gate the SLVT ICGx4.
+- Hold cells are treated at their cause: chains stitched again by clock
+  leaf after the tree, input port registers tapped ahead of the mean
+  within the port window, row SRAM leaves tapped for their input hold.
+- The partition core is sized for the hold cells expected, and the top's
+  floorplan follows the partition's width, with the row of partitions
+  centred on the centre column and the freed width at the strip's ends.
+- The ECO stages rerun on a change of the content that they read, and the
+  flow's partition views carry the derated clock tree paths.
+
+Trial figures against release 1.0 (partition trial t2 of commit 44a70b4,
+judged by the partition's sign-off; [trial record](runs/release_1_1_trials.rst),
+[release 1.0 by cause](runs/release_1_0_causes.rst)):
+
+| Partition figure | 1.0 (clean-6) | 1.1 (trial t2) | Target |
+| --- | --- | --- | --- |
+| Cells after synthesis | 47,849 | 34,810 | at most 36,000 |
+| Placed cells | 56,375 | 38,822 | |
+| Hold cells, routed | 6,222 | 2,073 | at most 3,000 |
+| Power at the workload, TT | 35.21 mW | 25.02 mW | at most 28 mW |
+| of which SRAMs (estimate, typical-only views) | 19.83 mW | 9.89 mW | |
+| of which clock tree | 3.91 mW | 3.37 mW | |
+| Die | 156.384 x 127.710 um, 19,972 um2 | 124.416 x 127.710 um, 15,889 um2 | |
+| Utilization, routed | 53.5% | 54.0% | 53.5 to 55% |
+| Setup at SS / hold at FF | +9.1 / +9.9 ps | +30.9 / +10.0 ps | met |
+| Port skew (bar 44.4 ps) | 34.3 ps | 41.6 ps | met |
+
+Release 1.1 is not declared: it needs one `make -k signoff` from a fresh
+clone at one commit, with SIGNOFF PASS at all four configurations and
+every own check passing. Power by group beyond the SRAMs and the clock tree
+is in the release 1.0 record; the 1.1 split by group is still to be
+counted. The top-level testbench alone catches 25 of 30 top mutants of the
+1.1 RTL (26 needed at a release); the added bench brings it to 27, and the
+item stands in `signoff/pending`.
+
 ## Targets
 
 | Target (specification) | Measured | Met | Run |
