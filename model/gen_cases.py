@@ -842,8 +842,9 @@ def random_set():
 # ADDED BENCH SETS
 # Sets of the added top-level bench in tests/extra. In place of one status
 # for the whole set, each holds steps between its samples: a status check
-# once every vector so far has left, or a core reset some cycles after a
-# sample's last beat. A reset clears the status, so each check covers the
+# once every vector so far has left, a core reset some cycles after a
+# sample's last beat, or a bound on the cycles between two vectors' last
+# words (below). A reset clears the status, so each check covers the
 # samples since the step before it.
 STEP_CHECK = 1
 STEP_RESET = 2
@@ -1234,6 +1235,147 @@ def unit_rounding_set():
     return cases
 
 
+# OPERANDS AT THE EDGES OF THE SHARED UNITS
+# Two-row samples, each sent to all four partitions, for paths of the
+# multipliers and the fused multiply-add that ordinary pair values never
+# take: a tie of y's own rounding next to a negative byte boundary, a C so
+# far above P*D that the sum's leading one lies 34 to 36 places above the
+# product's, and a zero operand of multiplier Y under SCALE = 2**127.
+SCALE_TIE = 0x3F000000         # 0.5
+EDGE_TIE_LEVELS = (0, 2, 37, 100)
+EDGE_DOMINANT = ((35, 0), (35, 1), (34, 0), (36, 1))
+
+
+def edge_byte(scale, rows):
+    """Byte of pair (1, 0) before the requantization change, and the model's steps."""
+    dense, anchor = rows
+    result = model.pair(scale, anchor.scale, anchor.bias, model.row_sum(anchor), dense.scale, dense.bias,
+                        model.row_sum(dense), model.dot(anchor, dense))
+    return model.requantize(result.y, result.special_input, changed=False), result
+
+
+def fma_tie_rows(rng, level):
+    """Rows whose y = -(h + ulp/2) for the byte boundary h = level + 1/2.
+
+    The lower magnitude h has an even significand, so y rounds to -h and
+    gives -level, while y rounded away from zero gives -level - 1. With
+    SCALE = 0.5, sa = bb = 1 and ba = 0, C = La = -h from Ra = -(2*level + 1),
+    and P*D = -ulp/2 from D = -1 and sb = ulp.
+    """
+    half = Fraction(2 * level + 1, 2)
+    top = half.numerator.bit_length() - half.denominator.bit_length()
+    if Fraction(2) ** top > half:
+        top -= 1
+    ulp_exponent = top - 23
+    dense = model.Row([1] + [rng.randint(-128, 127) for _ in range(31)] + [0] * 32,
+                      fp16_power(ulp_exponent), FP16_ONE, 0)
+    anchor = model.Row([-1] + [0] * 31 + spread_sum(rng, -2 * level, 32), FP16_ONE, 0, 0)
+    rows = [dense, anchor]
+
+    byte, result = edge_byte(SCALE_TIE, rows)
+    ulps = half / Fraction(2) ** ulp_exponent
+    away = model.requantize((model.FINITE, 1, int(ulps) + 1, ulp_exponent), False, changed=False)
+    exact = to_fraction(result.p) * model.dot(anchor, dense) + to_fraction(result.c)
+    if exact != -half - Fraction(2) ** (ulp_exponent - 1) or to_fraction(result.y) != -half or ulps % 2:
+        raise RuntimeError('y is not the tie below the boundary -%s' % half)
+    if byte != -level or away != -level - 1:
+        raise RuntimeError('the tie does not decide the byte at -%s' % half)
+    return rows, SCALE_TIE
+
+
+def dominant_sum_rows(rng, distance, negative):
+    """Rows whose C lies distance binades above P, with P*D far below an ulp of C.
+
+    With ba = 0 and sa = bb = 1, C = La = SCALE*Ra and P = SCALE*sb, so the
+    distance is log2(Ra/sb). y rounds to C = +-(whole + 1/4), whose byte is
+    +-whole.
+    """
+    row_sum = 2048 if distance <= 35 else 4096
+    stream_exponent = row_sum.bit_length() - 1 - distance
+    whole = rng.randint(9, 100)
+    d = rng.randint(1, 8)
+    sign = -1 if negative else 1
+    scale = fp32_of_fraction(Fraction(4 * whole + 1, 4 * row_sum))
+    dense = model.Row([1] + [0] * 63, fp16_power(stream_exponent), FP16_ONE, 0)
+    anchor = model.Row([d] + spread_sum(rng, sign * row_sum - d, 63), FP16_ONE, 0, 0)
+    rows = [dense, anchor]
+
+    byte, result = edge_byte(scale, rows)
+    if binade(result.c) - binade(result.p) != distance or byte != sign * whole or result.special_input:
+        raise RuntimeError('C is not %d binades above P' % distance)
+    return rows, scale
+
+
+def zero_operand_rows(rng, overflow):
+    """Rows with SCALE = 2**127 whose steps on multiplier Y meet zero operands.
+
+    ba = Ra = 0, so Ma = SCALE*0 and La = SCALE*0. With overflow, sa = 2 makes
+    Ka infinite and sb = 0 makes P = inf*0, a NaN, so the byte is 0 with
+    SPECIAL. Without it, sa = 1 and D = 0 give y = C = 0, and a nonzero bb
+    and Rb would show any of those zeros taken as a value.
+    """
+    if overflow:
+        d = rng.randint(1, 100)
+        dense = model.Row([1] + [0] * 63, 0, 0, 0)
+        anchor = model.Row([d] + spread_sum(rng, -d, 63), FP16_TWO, 0, 0)
+    else:
+        dense = model.Row([rng.randint(0, 127) for _ in range(32)] + [0] * 32, fp16_power(-24),
+                          fp16_exact(0, rng.randint(2, 100), 0), 0)
+        anchor = model.Row([0] * 32 + spread_sum(rng, 0, 32), FP16_ONE, 0, 0)
+    rows = [dense, anchor]
+
+    byte, result = edge_byte(SCALE_HUGE, rows)
+    if byte != 0 or result.nan_result != overflow or result.special_input:
+        raise RuntimeError('zero operands under SCALE = 2**127 do not give the defined or zero byte')
+    return rows, SCALE_HUGE
+
+
+def unit_edges_set():
+    cases = StepSet('unit_edges', 0xED6)
+    rng = cases.rng
+    samples = [fma_tie_rows(rng, level) for level in EDGE_TIE_LEVELS]
+    samples += [dominant_sum_rows(rng, distance, negative) for distance, negative in EDGE_DOMINANT]
+    for rows, scale in samples:
+        for _ in range(4):
+            step_sample(cases, rows, scale)
+    cases.step(STEP_CHECK)
+
+    # The NaN of inf*0 sets SPECIAL, so these samples get their own check.
+    for overflow in (False, True):
+        rows, scale = zero_operand_rows(rng, overflow)
+        for _ in range(4):
+            step_sample(cases, rows, scale)
+        cases.step(STEP_CHECK)
+    return cases
+
+
+# SAMPLE SWITCHES WITHOUT A LOST PAIR SLOT
+# Eight samples of F = 27 back to back with one SCALE. Each partition runs
+# two of them, and the second is complete long before the first ends, so its
+# anchors 1 and 2 are prepared while the first runs and its pair (1, 0)
+# follows the last pair of the first in the next pair interval. A step of
+# kind 3 after sample n asks that the last word of vector n + 4 leave at most
+# that many cycles after the last word of vector n, which is the 351 pair
+# intervals of a sample of 27 rows.
+STEP_SPACING = 3
+PAIR_INTERVAL = 4
+SPACING_COUNT = 27
+
+
+def switch_spacing_set():
+    cases = StepSet('switch_spacing', 0x5CA)
+    rng = cases.rng
+    samples = [random_rows(rng, SPACING_COUNT, 'mixed') for _ in range(8)]
+    scale = calibrated_scale(samples)
+    spacing = PAIR_INTERVAL * len(model.pair_order(SPACING_COUNT))
+    for number, rows in enumerate(samples):
+        step_sample(cases, rows, scale)
+        if number < 4:
+            cases.step(STEP_SPACING, spacing)
+    cases.step(STEP_CHECK)
+    return cases
+
+
 # ANCHORS REUSED OVER SEVERAL PAIRS
 # arith_reuse.hex holds the lines of arith.hex regrouped as the partition
 # uses the correction unit. A sample takes the SCALE of one vector, its
@@ -1282,7 +1424,7 @@ def all_files():
     for cases in sets:
         files.update(cases.files())
     for cases in (scale_switch_set(), anchor_special_set(), anchor_density_set(), core_reset_set(),
-                  unit_rounding_set()):
+                  unit_rounding_set(), unit_edges_set(), switch_spacing_set()):
         files.update(cases.files())
     files['arith_reuse.hex'] = reuse_lines()
     return files

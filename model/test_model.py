@@ -450,7 +450,8 @@ def regeneration():
 
 # SETS OF THE ADDED BENCH
 
-STEP_SETS = ('scale_switch', 'anchor_special', 'anchor_density', 'core_reset', 'unit_rounding')
+STEP_SETS = ('scale_switch', 'anchor_special', 'anchor_density', 'core_reset', 'unit_rounding', 'unit_edges',
+             'switch_spacing')
 
 
 def vector_fields(line):
@@ -482,8 +483,10 @@ def step_sets_are_well_formed():
         steps = [(int(line[:4], 16), int(line[4:6], 16), int(line[6:], 16)) for line in read_hex(name + '.steps.hex')]
         samples = [sample for sample, _, _ in steps]
         expect(samples == sorted(set(samples)), '%s step order' % name)
-        expect(all(kind in (gen_cases.STEP_CHECK, gen_cases.STEP_RESET) for _, kind, _ in steps),
-               '%s step kinds' % name)
+        kinds = (gen_cases.STEP_CHECK, gen_cases.STEP_RESET, gen_cases.STEP_SPACING)
+        expect(all(kind in kinds for _, kind, _ in steps), '%s step kinds' % name)
+        expect(all(sample + 4 < len(vectors) for sample, kind, _ in steps if kind == gen_cases.STEP_SPACING),
+               '%s spacings end inside the set' % name)
         expect(steps[-1][:2] == (len(vectors) - 1, gen_cases.STEP_CHECK), '%s ends on a check' % name)
 
 
@@ -513,6 +516,34 @@ def lookalikes_differ_only_in_status_and_byte():
         expect(ka == la == model.infinity(0) and model.is_zero(ma), 'terms are inf, inf and 0')
     statuses = [int(line[6:], 16) for line in read_hex('anchor_special.steps.hex')]
     expect(statuses == [2, 0, 2, 0, 2, 0, 2], 'SPECIAL of the halves: %s' % statuses)
+
+
+@test
+def switch_spacing_is_the_pair_intervals():
+    """Every sample has F = 27 and one SCALE, and vector n + 4 is due 1,404 cycles after vector n."""
+    vectors = [vector_fields(line) for line in read_hex('switch_spacing.vectors.hex')]
+    beats = read_hex('switch_spacing.beats.hex')
+    steps = [(int(line[:4], 16), int(line[4:6], 16), int(line[6:], 16)) for line in read_hex('switch_spacing.steps.hex')]
+    expect(len({scale for scale, _, _, _, _ in vectors}) == 1, 'one SCALE')
+    for scale, first_beat, beat_count, _, word_count in vectors:
+        rows = [int(line[:10], 16) >> 32 & 0x1F for line in beats[first_beat:first_beat + beat_count]]
+        expect(max(rows) == 26 and word_count == 26, 'a sample of 27 rows in 26 words')
+    spacings = [(sample, value) for sample, kind, value in steps if kind == gen_cases.STEP_SPACING]
+    expect(spacings == [(n, 1404) for n in range(4)], 'spacings %s' % spacings)
+
+
+@test
+def unit_edges_decide_their_bytes():
+    """The tie, dominant-sum and zero-operand samples give the bytes and status that the generator aims at."""
+    words = read_hex('unit_edges.words.hex')
+    vectors = [vector_fields(line) for line in read_hex('unit_edges.vectors.hex')]
+    pair_bytes = [int(words[first_word + 4][1:], 16) & 0xFF for _, _, _, first_word, _ in vectors]
+    ties = [(-level) & 0xFF for level in gen_cases.EDGE_TIE_LEVELS for _ in range(4)]
+    expect(pair_bytes[:16] == ties, 'tie bytes %s' % pair_bytes[:16])
+    expect(all(byte not in (0, 0xFF) for byte in pair_bytes[16:32]), 'dominant sums give whole bytes')
+    expect(pair_bytes[32:] == [0] * 8, 'zero operands give byte 0')
+    statuses = [int(line[6:], 16) for line in read_hex('unit_edges.steps.hex')]
+    expect(statuses == [0, 0, 2], 'SPECIAL of the checks: %s' % statuses)
 
 
 @test

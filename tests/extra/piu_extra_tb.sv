@@ -26,6 +26,7 @@ module piu_extra_tb;
   // STEPS BETWEEN SAMPLES
   localparam int STEP_CHECK = 1;            // drain, compare STATUS, clear what was set
   localparam int STEP_RESET = 2;            // core reset a given number of cycles after the sample
+  localparam int STEP_SPACING = 3;          // most cycles from this vector's last word to that of vector + 4
 
   // PORTS
   logic         clk = 1'b0;
@@ -105,6 +106,7 @@ module piu_extra_tb;
   int vectors_dropped = 0;
   int checks_done = 0;
   int resets_done = 0;
+  int spacings_done = 0;
 
   always @(posedge clk) begin
     cycle++;
@@ -130,6 +132,7 @@ module piu_extra_tb;
   function automatic void report();
     $display("RESULT %s: %0d words in %0d vectors checked, %0d vectors dropped by %0d core resets, %0d status checks",
              test_name, words_checked, vectors_checked, vectors_dropped, resets_done, checks_done);
+    $display("RESULT %s: %0d spacings checked", test_name, spacings_done);
     $display("RESULT %s: %0d mismatched, %0d errors, %0d port violations, %0d clk cycles", test_name, mismatches,
              errors, violations, cycle);
   endfunction
@@ -196,13 +199,28 @@ module piu_extra_tb;
   int step_sample [$];
   int step_kind [$];
   int step_value [$];
+  int spacing_limit [int];                  // by the earlier vector of the two
+  longint vector_out_cycle [int];
 
+  // A set is loaded once the one before it has drained, so its vectors are
+  // numbered from 0 again.
   task automatic load_set(string name);
     string stem;
     int next_beat;
     int next_word;
     logic [39:0] side;
 
+    words.delete();
+    vector_scale.delete();
+    vector_first_beat.delete();
+    vector_beats.delete();
+    vector_first_word.delete();
+    vector_words.delete();
+    step_sample.delete();
+    step_kind.delete();
+    step_value.delete();
+    spacing_limit.delete();
+    vector_out_cycle.delete();
     stem = {"tests/cases/", name};
     read_file({stem, ".beats.hex"}, 74);
     beats = file_values;
@@ -247,8 +265,13 @@ module piu_extra_tb;
       step_kind.push_back(int'(file_values[s][31:24]));
       step_value.push_back(int'(file_values[s][23:0]));
       if ((s > 0 && step_sample[s] <= step_sample[s - 1]) || step_sample[s] >= vector_scale.size()
-          || !(step_kind[s] inside {STEP_CHECK, STEP_RESET}))
+          || !(step_kind[s] inside {STEP_CHECK, STEP_RESET, STEP_SPACING}))
         abort($sformatf("%s: step %0d is out of order or of no known kind", name, s));
+      if (step_kind[s] == STEP_SPACING) begin
+        if (step_sample[s] + 4 >= vector_scale.size())
+          abort($sformatf("%s: step %0d asks for a spacing to a vector that the set does not hold", name, s));
+        spacing_limit[step_sample[s]] = step_value[s];
+      end
     end
     if (step_kind[step_kind.size() - 1] != STEP_CHECK || step_sample[step_sample.size() - 1] != vector_scale.size() - 1)
       abort($sformatf("%s: the last step is not a check after the last vector", name));
@@ -260,6 +283,21 @@ module piu_extra_tb;
   int expected [$];                         // vectors opened and not yet checked or dropped
   int word_in_vector = 0;
   int egress_idle = 0;
+
+  function automatic void check_spacing(int earlier, int later);
+    longint spacing;
+    if (!vector_out_cycle.exists(earlier)) begin
+      error($sformatf("vector %0d left with no time for vector %0d, which a reset dropped", later, earlier));
+      return;
+    end
+    spacings_done++;
+    spacing = vector_out_cycle[later] - vector_out_cycle[earlier];
+    $display("SPACING vector %0d left %0d cycles after vector %0d, at most %0d", later, spacing, earlier,
+             spacing_limit[earlier]);
+    if (spacing > longint'(spacing_limit[earlier]))
+      error($sformatf("vector %0d left %0d cycles after vector %0d, more than %0d", later, spacing, earlier,
+                      spacing_limit[earlier]));
+  endfunction
 
   function automatic void check_word(logic last, logic [127:0] data);
     int vector;
@@ -282,6 +320,9 @@ module piu_extra_tb;
     if (word_in_vector == vector_words[vector]) begin
       if (trace)
         $display("TRACE %0t ps: vector %0d out at cycle %0d", $time, vector, cycle);
+      vector_out_cycle[vector] = cycle;
+      if (spacing_limit.exists(vector - 4))
+        check_spacing(vector - 4, vector);
       vectors_checked++;
       word_in_vector = 0;
       void'(expected.pop_front());
@@ -453,9 +494,12 @@ module piu_extra_tb;
     check_status(2'b00);
   endtask
 
+  // A spacing was read with the set, and is checked when its later vector leaves.
   task automatic run_set(string name);
     int step;
+    int spacings_before;
     load_set(name);
+    spacings_before = spacings_done;
     step = 0;
     for (int v = 0; v < vector_scale.size(); v++) begin
       send_vector(v);
@@ -463,11 +507,13 @@ module piu_extra_tb;
         if (step_kind[step] == STEP_CHECK) begin
           drain();
           check_status(2'(step_value[step]));
-        end else
+        end else if (step_kind[step] == STEP_RESET)
           core_reset(step_value[step]);
         step++;
       end
     end
+    if (spacings_done - spacings_before != spacing_limit.num())
+      error($sformatf("%s: %0d of %0d spacings checked", name, spacings_done - spacings_before, spacing_limit.num()));
   endtask
 
   // MAIN
@@ -494,9 +540,20 @@ module piu_extra_tb;
     start_up();
     #(SKEW);
     out_ready = 1'b1;
-    if (!(test_name inside {"scale_switch", "anchor_special", "anchor_density", "core_reset", "unit_rounding"}))
-      abort($sformatf("unknown test %s", test_name));
-    run_set(test_name);
+    case (test_name)
+      "scale_switch", "anchor_special", "core_reset":
+        run_set(test_name);
+      "anchor_density": begin
+        run_set("anchor_density");
+        run_set("switch_spacing");
+      end
+      "unit_rounding": begin
+        run_set("unit_rounding");
+        run_set("unit_edges");
+      end
+      default:
+        abort($sformatf("unknown test %s", test_name));
+    endcase
 
     report();
     if (words_checked == 0)
