@@ -246,3 +246,172 @@ Not checked: the synchronizers are modelled as ideal flops on a grid of half
 modelled. The free ``reg_clk`` phase covers some of that uncertainty, not all
 of it. The mutant's register is written in the property module from the
 survivor's description and is not taken from the mutated netlist.
+
+Release 1.1
+-----------
+
+The 1.1 RTL shares the correction datapath (multipliers X and Y and one
+adder, scheduled at the pair interval) and prepares anchor terms ahead in
+term sets, so the draw holds new mutants there. The top-level testbench
+stays locked, and the answers are in the added bench
+(``tests/extra/piu_extra_tb.sv``). Two of its runs now send a second set
+once the first has drained: ``unit_rounding`` sends ``unit_edges`` and
+``anchor_density`` sends ``switch_spacing`` (``tests/extra/README.rst``).
+
+The partition sign-off of trial t1d (``--only design,bench,coverage,mutants``,
+with ``-D build`` pointing the netlist files at trial t1's build) caught 23 of 30 over all modules
+(76.7%, bar 26) and 19 of 20 in control logic. Seven survivors:
+
+==  ========================  ===================================================  ===========
+No  Place                     Change                                               Answer
+==  ========================  ===================================================  ===========
+31  ``piu_fma.sv:252``        ``u_fma.sticky_4`` stuck at 1                        caught
+19  ``piu_fp_lzc.sv:26``      ``u_fma.u_lzc.padded[116]`` stuck at 0 (window bit   caught
+                              61 reads as zero)
+5   ``piu_fp_mul.sv:39``      ``u_correct.u_y.b_0[28]`` stuck at 1 in the zero     caught
+                              test of Y's b operand
+3   ``piu_pair_seq.sv:253``   ``queue[0]`` inverted in ``next_buffer``             caught
+2   ``piu_fp_lzc.sv:35``      ``u_fma.u_lzc.padded[127]`` stuck at 0 in            equivalent
+                              ``partial``
+29  ``piu_fp_booth.sv:54``    ``~(triple[1] & triple[0])`` stuck at 1 in Y's       equivalent
+                              negate term
+30  ``piu_fp_add.sv:46``      ``u_correct.u_add.b_0[29]`` stuck at 0 in            equivalent
+                              ``smaller``
+==  ========================  ===================================================  ===========
+
+The four that change an output:
+
+* 31. A sticky bit of 1 rounds every tie of y away from zero. Next to a
+  positive boundary h = k + 1/2 this never moves the byte, because the
+  neighbour below h has an odd significand and the tie goes up anyway.
+  Next to a negative one it does: y = -(h + ulp/2) rounds to -h (even) and
+  gives -k, the mutant gives -(h + ulp) and -k - 1. ``unit_edges`` makes
+  this y with SCALE = 0.5, ``C = La = -h`` and ``P*D = -ulp/2`` for k = 0,
+  2, 37 and 100.
+* 19. C lands in the fused multiply-add's window with its leading one at
+  bit 26 plus the exponent distance of C over P, so window bit 61 leads
+  only when C is 35 binades above P. The mutant's count then skips that
+  bit, and y loses its leading one. ``unit_edges`` puts C = +-(whole + 1/4)
+  34, 35 and 36 binades above P (sb = 2**-24 or 2**-23, Ra = 2048 or
+  4096), with a small D so that the product is not bypassed.
+* 5. Multiplier Y never sees its b operand as zero, so a zero ba, u, v or
+  sb is taken as 2**-127. That shows only with a large a: with SCALE = 2**127,
+  Ma and La become 1.0 instead of 0, and P = inf*0 (Ka overflowed) becomes
+  inf instead of a NaN. ``unit_edges`` has both, the first with D = 0 and
+  y = C = 0, the second with the defined byte and ``SPECIAL``.
+* 3. While a sample is generated, the preparation of the next sample looks
+  at the running sample's buffer instead. There only anchor 2 can qualify,
+  and the current sample's own preparation takes it first, so nothing is
+  prepared ahead. The next sample's anchors 1 and 2 are then prepared at
+  the switch, which costs three pair intervals and no byte. Four samples
+  of F = 27 take 1,416 cycles, inside the specification's 1,420, so the
+  workload figure did not fail a run. ``switch_spacing`` sends eight
+  samples of F = 27 back to back and requires each vector to leave at most
+  1,404 cycles (351 intervals) after the vector four before it.
+
+We ran the two extended runs on t1d's mutated partition netlist
+(``+signoff_mutant=N``) before the sign-off runs:
+
+.. code-block:: text
+
+   no mutant   BENCH PASS on both, every spacing 1404 cycles
+   31          unit_edges vector 0 word 4: expected ...00, got ...ff              BENCH FAIL
+   19          unit_edges vector 16 word 4: expected ...3a, got ...1a             BENCH FAIL
+   5           unit_edges vector 32 word 4: expected ...00, got ...14             BENCH FAIL
+   3           vector 4 left 1416 cycles after vector 0, more than 1404           BENCH FAIL
+   2, 29, 30   BENCH PASS on both
+
+The other three cannot change an output, for any input:
+
+* 2. ``padded[127]`` is bit 72 of the sum's magnitude in the 74-bit
+  window. C sits at bits 71:48 at most, so it is below (2**24 - 1) *
+  2**48, and the product, 8 times P's significand times D, is below 2**48
+  for any 24-bit significand and 22-bit D. The magnitude is then below 2**72, the bit is
+  always 0, and the mutant differs only when it is 1.
+* 29. The net is digit 7 of Y's multiplier (bits 13 to 15). The mutant
+  sets ``negate = triple[2]``, which differs only for the triple 111, a
+  digit of zero. Its row is then ``(2**25 - 1) << 14`` instead of
+  ``2**25 << 14``, and the negate bit adds ``1 << 14`` to row 8, so the sum
+  of the rows modulo 2**48, the product, is the same. This is the argument
+  of the fifth run's survivor in ``u_w2``, on the shared unit.
+* 30. The zero test of the smaller operand loses exponent bit 6 when b is
+  the smaller, so a b of biased exponent 64 (magnitude in [2**-63,
+  2**-62)) is taken as zero. For u, b is 64 * ba, whose exponent is 0 or at
+  least 109. For C, b is w2, and C changes only when w2 is not below half
+  an ulp of w1 and not above w1, so C is below 2**-36 in magnitude. A byte
+  other than 0 needs a y of nearly 0.5 in magnitude, so P*D is above 0.49
+  and, with D at most 2**20, P above 2**-22. w2 / P is ba * Rb / sa to
+  within four roundings, at least 2**-24 / 65504 > 2**-40, so such a pair
+  has w2 above 2**-62. A w2 of exponent 64 comes only with y below 0.26,
+  where both bytes are 0. NaN, infinity and ``SPECIAL`` take the operands
+  before the mutated test.
+
+The same sign-off, ``signoff run signoff/piu_part.toml --only
+design,bench,coverage,mutants`` with the same ``-D build``, now
+catches 27 of 30 over all modules and passes:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 280 s
+           note: all: 73.3% by the design's own bench alone, which is what binds at a release
+           note: survivor 2 (all): rtl/piu_fp_lzc.sv:35: u_fma.u_lzc.padded[127] stuck at 0 ...
+           note: survivor 29 (all): rtl/piu_fp_booth.sv:54: '~(triple[1] & triple[0])' stuck at 1 ...
+           note: survivor 30 (all): rtl/piu_fp_add.sv:46: u_correct.u_add.b_0[29] stuck at 0 ...
+           note: survivor 97 (control): rtl/piu_pair_seq.sv:445: u_pair_seq.tail_free inverted ...
+
+At the top, ``signoff run signoff/piu.toml --only
+design,bench,coverage,mutants`` draws its own 50. It caught 27 of 30 and 19
+of 20 in control logic before these sets. The control survivor was 98,
+``candidate_anchor[0]`` stuck at 1 in the ready flag of
+``u_part0.u_pair_seq``, so that a pair of an even anchor waits for the
+ready flag of the odd anchor's set. Bytes stay right, the spacing goes to
+1,500 cycles and ``switch_spacing`` now fails it. The committed added
+bench, rebuilt on this run's mutated netlist, passes all five runs with
+mutant 98 on and fails ``unit_rounding`` with 8 and 14, the two survivors
+that set was written for. The three survivors over all modules are
+left, none of them able to change an output:
+
+* 13, ``piu_fp_round.sv:26`` in ``u_part0.u_fma``, the overflow test
+  ``exponent == 254 && carry`` stuck at 0. The normal path then packs
+  exponent 254 plus the carry and the incremented fraction of all ones,
+  which is ``{sign, 8'hFF, 0}``, the word of the overflow path.
+* 17, ``piu_fp_mul.sv:38`` in ``u_part0.u_correct.u_x``, a NaN test of X's
+  a operand stuck at 0. That operand is sb, sa, SCALE or the La of a set.
+  A NaN sb, sa or SCALE is a special input itself, and La is finite unless SCALE, sa or ba is infinite or NaN, since u is below
+  2**30, so a NaN there always comes with a special input. Such a pair
+  gives the defined byte and ``SPECIAL`` from the input tests, whatever X
+  returns.
+* 25, ``started_q``, equivalent under the specified clocks (see Formal
+  test of the started flag).
+
+===============================  ==========  ==========
+Draw                             Before      After
+===============================  ==========  ==========
+partition, all (bar 26)          23 of 30    27 of 30
+partition, control (bar 14)      19 of 20    19 of 20
+partition, locked bench alone    22 of 30    22 of 30
+top, all (bar 26)                27 of 30    27 of 30
+top, control (bar 14)            19 of 20    20 of 20
+top, locked bench alone          25 of 30    25 of 30
+===============================  ==========  ==========
+
+The locked bench alone catches 19 of 20 in control logic at both levels.
+The mutant check took 280 s at the partition and 483 s at the top, both
+on 4 cores. The added bench's five runs take 3.6 s together on the RTL in
+Verilator (one thread), about 0.6 s more than before (``unit_rounding``
+0.33 s, ``anchor_density`` 0.82 s). With the ECO patch's ``piu_requant``,
+both extended runs pass with ``+changed`` and fail without it.
+
+Open and not checked:
+
+* Survivor 97 of the partition's control draw is not answered. With
+  ``tail_free`` inverted, the busy flag of the running buffer falls while
+  its last pairs are still read, so the row port can fill that buffer after
+  a sample of F = 1. Whether the top's write latency ever lets such a write
+  meet a read was not worked out, and no test was written.
+* The five equivalences rest on the arguments above. Sign-off's own proof
+  of each was undecided, and it still counts them as survivors.
+* No mutant run was made with ``+changed``.
+* ``switch_spacing`` times only switches between samples of F = 27 whose
+  next sample was complete in time. A lost slot at other switches shows
+  only where it changes a byte.
