@@ -94,9 +94,9 @@ Release 1.1 is not declared: it needs one `make -k signoff` from a fresh
 clone at one commit, with SIGNOFF PASS at all four configurations and
 every own check passing. Power by group beyond the SRAMs and the clock tree
 is in the release 1.0 record; the 1.1 split by group is still to be
-counted. The top-level testbench alone catches 25 of 30 top mutants of the
-1.1 RTL (26 needed at a release); the added bench brings it to 27, and the
-item stands in `signoff/pending`.
+counted. The top-level testbench alone catches 25 of 30 top mutants and
+22 of 30 partition mutants of the 1.1 RTL (26 needed at a release); the
+added bench brings both to 27, and the item stands in `signoff/pending`.
 
 ## Targets
 
