@@ -90,6 +90,12 @@ judged by the partition's sign-off; [trial record](runs/release_1_1_trials.rst),
 | Setup at SS / hold at FF | +9.1 / +9.9 ps | +30.9 / +10.0 ps | met |
 | Port skew (bar 44.4 ps) | 34.3 ps | 41.6 ps | met |
 
+On t2's partition the requantization ECO is open: it changed 530
+instances (1.37%, bar 2%) but took none of the freed gates again, left 78
+routing markers and missed setup into the requantization stage by 295.6 ps
+at SS. The top's trial on t2's partition views is recorded in the trial
+record.
+
 Release 1.1 is not declared: it needs one `make -k signoff` from a fresh
 clone at one commit, with SIGNOFF PASS at all four configurations and
 every own check passing. Power by group beyond the SRAMs and the clock tree
