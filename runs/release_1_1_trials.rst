@@ -156,3 +156,15 @@ gate) and hold -25.7 ps at FF, which route-eco repairs. Its detailed
 route waited on the route lock behind the ECO's, so that make was stopped
 and the top's stages were run again with ``ROUTE_LOCK=`` set empty, the two
 detailed routes side by side (28 GB in use at the peak).
+
+Routed without the lock, the top read before route-eco:
+
+::
+
+    before the ECO: func  setup -16.5 ps (13 endpoints), hold -20.8 ps (4 endpoints), slew 8, capacitance 0
+    before the ECO: shift setup +5085.6 ps (0 endpoints), hold -11.5 ps (2 endpoints), slew 8, capacitance 0
+    post-route balance: partition clock pins from their target after it, 7 cell changes: ss -0.8 -0.9 -1.1 +1.0; tt +1.6 +1.7 -0.0 +0.2; ff +1.5 +1.7 -1.4 -2.2 (21 ps2)
+
+Its route-eco stage was still rerouting when this record was written, so
+the top's repaired figures, its sign-off and flat timing on the new
+positions are not in this record.
