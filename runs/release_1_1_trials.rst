@@ -113,6 +113,10 @@ added bench was being extended in the same checkout, so it is repeated in
 the release run. The SRAM share of the power rests on typical-only views
 and is an estimate.
 
+The picture ``piu_part_t2_final.png`` is t2's final layout picture from
+the flow's final stage, reduced to 600 pixels with ImageMagick's
+``convert -resize 600x600 -colors 64``.
+
 Requantization ECO on t2
 ------------------------
 

@@ -73,6 +73,8 @@ commit 10f32eb. What has landed:
 - The ECO stages rerun on a change of the content that they read, and the
   flow's partition views carry the derated clock tree paths.
 
+![Trial t2's routed 1.1 partition, 124.4 um wide: the row SRAMs at the north corners and the metadata SRAMs on the south edge](runs/piu_part_t2_final.png)
+
 Trial figures against release 1.0 (partition trial t2 of commit 44a70b4,
 judged by the partition's sign-off; [trial record](runs/release_1_1_trials.rst),
 [release 1.0 by cause](runs/release_1_0_causes.rst)):
