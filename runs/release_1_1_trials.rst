@@ -169,6 +169,14 @@ Routed without the lock, the top read before route-eco:
     before the ECO: shift setup +5085.6 ps (0 endpoints), hold -11.5 ps (2 endpoints), slew 8, capacitance 0
     post-route balance: partition clock pins from their target after it, 7 cell changes: ss -0.8 -0.9 -1.1 +1.0; tt +1.6 +1.7 -0.0 +0.2; ff +1.5 +1.7 -1.4 -2.2 (21 ps2)
 
-Its route-eco stage was still rerouting when this record was written, so
-the top's repaired figures, its sign-off and flat timing on the new
-positions are not in this record.
+Route-eco's first round, on the extracted wires:
+
+::
+
+    after the ECO: func  setup +4.4 ps (0 endpoints), hold +9.9 ps (0 endpoints), slew 2, capacitance 0
+    after the ECO: shift setup +5071.3 ps (0 endpoints), hold +10.3 ps (0 endpoints), slew 2, capacitance 0
+
+Two slew pins were left for the second round, which was still running
+when this record was written, so the top's final figures, its sign-off,
+flat timing on the new positions and the top's port skew are not in this
+record.
