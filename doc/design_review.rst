@@ -240,9 +240,10 @@ test or run that covers it. Bench runs are named by their plusargs
        link joins flops of one clock leaf or branch, and input port
        registers tapped early in the tree within the skew bar. The target
        is 3,000, and the core is sized for the count expected.
-     - Hold cells by class before and after, in the run record of the hold
-       work (to be added) beside "Release 1.0 by cause"; the utilization
-       check of the final partition (53.5% to 55%)
+     - Hold cells by class before and after: "Release 1.0 by cause" and
+       "Release 1.1 trials" (5,325 to 2,161 at the clock stage, 2,073
+       routed in trial t2); the final floorplan check (53.5% to 55%
+       utilization, at most 3,000 hold cells)
    * - R18
      - Each partition SRAM's view charges its clock energy on every edge
        whatever the enable, so the four macros take about 19.6 mW of the
@@ -255,7 +256,9 @@ test or run that covers it. Bench runs are named by their plusargs
        is an estimate, because the view is typical only.
      - Power by group (macros, correction, lanes, tree, hold cells) before
        and after from sign-off's instance power: the release 1.0 half is
-       in "Release 1.0 by cause", the release 1.1 half is to be added
+       in "Release 1.0 by cause"; "Release 1.1 trials" gives trial t2's
+       total (25.02 mW), SRAMs (9.89 mW) and clock tree (3.37 mW), and the
+       other groups of release 1.1 are still to be counted
    * - R19
      - Two paths of the correction datapath are never taken from the top's
        ports, so no bench of the top judges them: term sets of the next sample
