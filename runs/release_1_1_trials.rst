@@ -176,7 +176,18 @@ Route-eco's first round, on the extracted wires:
     after the ECO: func  setup +4.4 ps (0 endpoints), hold +9.9 ps (0 endpoints), slew 2, capacitance 0
     after the ECO: shift setup +5071.3 ps (0 endpoints), hold +10.3 ps (0 endpoints), slew 2, capacitance 0
 
-Two slew pins were left for the second round, which was still running
-when this record was written, so the top's final figures, its sign-off,
-flat timing on the new positions and the top's port skew are not in this
-record.
+The second round changed one cell and left the same figures, with two
+slew pins and two port registers open:
+
+::
+
+    port registers beyond 36 ps of the mean at SS, TT or FF before the second round: 2
+      core_valid_reg left at 79.2 ps from the mean, no net of its branch within 100 um brings it nearer
+      core_frame_reg left at 78.1 ps from the mean, no net of its branch within 100 um brings it nearer
+    port registers at ss: worst -79.2 ps from the mean at core_valid_reg, 2 of 735 beyond 44.4 ps
+
+Both are the core side of the register port's crossing, which the new
+floorplan's west end moved (the floorplan change records that their
+placement sets the ``in_ready`` margin). The top's final stage, its
+sign-off and flat timing on the new positions had not run when this
+record was written.
