@@ -280,28 +280,67 @@ dict for {name cell} $new_cells {
   }
 }
 
-# An input is found by its source's pin or port, then by the name of the
-# source's net, then by its own name.
-proc routed_input { net } {
-  global requant_inputs block
-  if { ![dict exists $requant_inputs $net] } {
-    flow_fail "input net $net of the patched requantizer has no listed source"
-  }
-  lassign [dict get $requant_inputs $net] kind source pin source_net
-  set inst [$block findInst $source]
-  set bterm [$block findBTerm $source]
-  if { $kind eq "pin" && $inst != "NULL" && [$inst findITerm $pin] != "NULL" && [[$inst findITerm $pin] getNet] != "NULL" } {
-    return [[$inst findITerm $pin] getNet]
-  }
-  if { $kind eq "port" && $bterm != "NULL" && [$bterm getNet] != "NULL" } {
-    return [$bterm getNet]
-  }
-  foreach name [list $source_net $net] {
-    if { [$block findNet $name] != "NULL" } {
+# An input is found from its source as the patched netlist lists it: by
+# the name of a net between it and its first driver, since nets from
+# outside the requantizer keep the names that the RTL gives them, where the
+# routed design still has one; then by its register or port; then, for a
+# gate, by an equal routed gate on the sources of its inputs. Generated net
+# names (_N_) are not taken, since the two syntheses number their gates and
+# nets afresh outside the requantizer (in the 1.1 trial t2, _59318_ drove
+# fma_y[9] in the patched netlist and another net in the routed design).
+proc routed_source { source } {
+  global block
+  set names [lindex $source 0]
+  set kind [lindex $source 1]
+  foreach name $names {
+    if { ![regexp {^_[0-9]+_$} $name] && [$block findNet $name] != "NULL" } {
       return [$block findNet $name]
     }
   }
-  flow_fail "input net $net of the patched requantizer is not in the routed design"
+  switch -- $kind {
+    register {
+      lassign [lrange $source 2 end] name pin
+      set inst [$block findInst $name]
+      if { $inst != "NULL" && [$inst findITerm $pin] != "NULL" && [[$inst findITerm $pin] getNet] != "NULL" } {
+        return [[$inst findITerm $pin] getNet]
+      }
+    }
+    port {
+      set bterm [$block findBTerm [lindex $source 2]]
+      if { $bterm != "NULL" && [$bterm getNet] != "NULL" } {
+        return [$bterm getNet]
+      }
+    }
+    gate {
+      lassign [lrange $source 2 end] master inputs
+      set roots [dict create]
+      foreach {pin input} $inputs {
+        set routed [routed_source $input]
+        if { $routed eq "" } {
+          return ""
+        }
+        dict set roots $pin [net_root $routed]
+      }
+      set output [equal_routed_gate [cell_family $master] $roots]
+      if { $output ne "" } {
+        return $output
+      }
+    }
+  }
+  return ""
+}
+
+proc routed_input { net } {
+  global requant_inputs
+  if { ![dict exists $requant_inputs $net] } {
+    flow_fail "input net $net of the patched requantizer has no listed source"
+  }
+  set source [dict get $requant_inputs $net]
+  set routed [routed_source $source]
+  if { $routed eq "" } {
+    flow_fail "input net $net of the patched requantizer is not in the routed design (source $source)"
+  }
+  return $routed
 }
 
 set mapping [dict create]

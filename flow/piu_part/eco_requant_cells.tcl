@@ -42,10 +42,55 @@ if { [llength $cells] == 0 } {
 }
 
 # SOURCES OF ITS INPUTS
-# Repair removes and adds buffers, so an input net of the requantizer is
-# given by the first driver ahead of its buffers: a cell pin or a port.
+# Repair removes and adds buffers and renames the nets that it splits, and
+# outside the requantizer the two syntheses number their gates afresh, so
+# an input net is given by its source as the routed design can find it
+# again: the names of the nets from the input back through its buffers,
+# then its first driver ahead of them. A register or a port is kept by
+# name; a gate by its master and the sources of its inputs, to a depth of
+# three gates, so that the routed design's equal gate can stand for it
+# (in the 1.1 trial t2 the requantizer's reset_n was the output of an
+# inverter on reset_n_reg, whose net repair had renamed).
+# Each source: {names port NAME}, {names register INSTANCE PIN},
+# {names gate MASTER {PIN SOURCE ...}} or {names none}.
 proc is_buffer { inst } {
   return [regexp {^(BUF|HB[1-4])x} [[$inst getMaster] getName]]
+}
+
+proc is_storage { inst } {
+  return [regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [[$inst getMaster] getName]]
+}
+
+proc source_of { net depth } {
+  set names [list [$net getName]]
+  set driver [$net getFirstOutput]
+  while { $driver != "NULL" && [is_buffer [$driver getInst]] } {
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend names [$net getName]
+    set driver [$net getFirstOutput]
+  }
+  if { $driver == "NULL" } {
+    if { [llength [$net getBTerms]] == 1 } {
+      return [list $names port [[lindex [$net getBTerms] 0] getName]]
+    }
+    flow_fail "input net [lindex $names 0] of u_requant has no driver"
+  }
+  set inst [$driver getInst]
+  if { [is_storage $inst] } {
+    return [list $names register [$inst getName] [[$driver getMTerm] getName]]
+  }
+  if { $depth >= 3 } {
+    return [list $names none]
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set input [$iterm getNet]
+    if { [[$iterm getMTerm] getIoType] != "INPUT" || $input == "NULL" || [$input getSigType] in {POWER GROUND} } {
+      continue
+    }
+    lappend inputs [[$iterm getMTerm] getName] [source_of $input [expr { $depth + 1 }]]
+  }
+  return [list $names gate [[$inst getMaster] getName] $inputs]
 }
 
 set inputs [dict create]
@@ -59,18 +104,7 @@ foreach cell $cells {
     if { $driver != "NULL" && [string match u_requant/* [[$driver getInst] getName]] } {
       continue
     }
-    while { $driver != "NULL" && [is_buffer [$driver getInst]] } {
-      set source [[[$driver getInst] findITerm A] getNet]
-      set net $source
-      set driver [$net getFirstOutput]
-    }
-    if { $driver != "NULL" } {
-      dict set inputs $name [list pin [[$driver getInst] getName] [[$driver getMTerm] getName] [$net getName]]
-    } elseif { [llength [$net getBTerms]] == 1 } {
-      dict set inputs $name [list port [[lindex [$net getBTerms] 0] getName] [$net getName]]
-    } else {
-      flow_fail "input net $name of u_requant has no driver"
-    }
+    dict set inputs $name [source_of $net 0]
   }
 }
 
