@@ -281,7 +281,7 @@ and ``$OUT`` a scratch folder:
 
 .. code-block:: text
 
-   DESIGN=piu_part OUT=$OUT/1_synth.v REPORT=$OUT/synth_cells.rpt yosys -c $SCRIPTS/synth_hierarchy.tcl
+   DESIGN=piu_part CAUSES_OUT=$OUT yosys -c $SCRIPTS/synth_hierarchy.tcl
    DESIGN=piu_part BUILD_DIR=$OUT/session CAUSES_SOURCE=<build>/piu_part CAUSES_OUT=$OUT \
      [CAUSES_NETLIST=<build>/piu_part/1_synth.v] openroad -exit -threads 4 $SCRIPTS/release_causes.tcl
    $SCRIPTS/release_causes.py hold --connectivity $OUT/connectivity.tsv --endpoints $OUT/hold_endpoints.tsv

@@ -19,6 +19,19 @@ proc yosys {args} {
   return [flow_yosys {*}$args]
 }
 
+# OUTPUT
+# The flow's OUT and REPORT are set here from CAUSES_OUT. On a shell line
+# OUT=$OUT/1_synth.v REPORT=$OUT/... the second takes the new OUT, and the
+# flow then makes the netlist's path a folder for the report.
+if {![info exists ::env(CAUSES_OUT)] || $::env(CAUSES_OUT) eq ""} {
+  error "synth_hierarchy: CAUSES_OUT is not set"
+}
+set ::env(OUT) $::env(CAUSES_OUT)/1_synth.v
+set ::env(REPORT) $::env(CAUSES_OUT)/synth_cells.rpt
+if {[file isdirectory $::env(OUT)]} {
+  error "synth_hierarchy: $::env(OUT) is a folder"
+}
+
 source flow/synth.tcl
 
 # A flow whose script has no single flatten step would write a flat netlist.
