@@ -144,10 +144,30 @@ In clean-6 the same stage took 142 of 207 freed gates again and added 44;
 here it took none, built the patched requantizer almost entirely from new
 gates, missed setup into the requantization stage by 295.6 ps at SS and
 left 78 routing markers. Its detailed route also met a pin without an
-access point (``row_meta_addr_q[4]_reg/SI``) and routed again. Why no
-freed gate was taken again was not traced; the gate names of the two
-syntheses, which differ outside the requantizer, are the first suspect.
-The ECO of release 1.1 is open.
+access point (``row_meta_addr_q[4]_reg/SI``) and routed again. The cause was the stage's map of the requantizer's inputs, which took
+each input's first driver by name from the patched netlist and looked that
+name up in the routed design. Outside the requantizer the two syntheses
+number their gates afresh, so ``_59318_``, the driver of ``fma_y[9]`` in
+the patched netlist, was another gate in the routed one, and the patched
+gates found no equal routed gate on those inputs. The stage now finds an
+input by the names of the nets back to its first driver, then by its
+register or port, then by an equal routed gate on the sources of that
+gate's inputs (494a561). The last rule is needed for ``reset_n``, the
+output of an inverter on ``reset_n_reg`` whose net repair had renamed.
+Run again in t2's worktree (6 threads, 13 minutes):
+
+::
+
+    partition cells before    38822 (2% is 776)
+    added 25, removed 35, resized 103, moved 0: 163 in all, 0.42% of the partition
+    freed gates taken again   171 of 206 (rewired in place, counted only where resized)
+    gates of the patched requantizer 257, buffers aside: 57 equal to routed gates, 200 new
+    nets rerouted 466, 0 left without wires; routing markers 0; placement and supply faults 0
+
+    corner setup into               hold into                setup out                hold out
+    ss     +227.4 -> +133.0         +51.1 -> +53.9           +167.7 -> +167.8         +41.4 -> +41.5
+    tt     +414.2 -> +360.9         +34.0 -> +35.7           +233.8 -> +233.9         +23.7 -> +23.7
+    ff     +509.9 -> +480.8         +20.2 -> +21.4           +270.1 -> +270.2         +15.5 -> +15.6
 
 Top trial on t2
 ---------------

@@ -92,9 +92,10 @@ judged by the partition's sign-off; [trial record](runs/release_1_1_trials.rst),
 | Setup at SS / hold at FF | +9.1 / +9.9 ps | +30.9 / +10.0 ps | met |
 | Port skew (bar 44.4 ps) | 34.3 ps | 41.6 ps | met |
 
-On t2's partition the requantization ECO is open: it changed 530
-instances (1.37%, bar 2%) but took none of the freed gates again, left 78
-routing markers and missed setup into the requantization stage by 295.6 ps
+On t2's partition the requantization ECO, once it found the
+requantizer's inputs by net name instead of by gate name, changed 163
+instances (0.42%, bar 2%), took 171 of 206 freed gates again, left 0
+routing markers and kept +133.0 ps of setup into the requantization stage
 at SS. The top's trial on t2's partition views is recorded in the trial
 record.
 
