@@ -370,3 +370,13 @@ own cells, macros and partitions aside.
      - 0 markers
      - 5,175.1
      - `Release 1.1 trials <release_1_1_trials.rst>`_
+   * - causes-2
+     - piu_part
+     - counts on trial t2 (44a70b4): power at the workload by group (SRAMs 9.89 of 25.02 mW, with about 9.82 of the 9.95 mW saved on them from their clock gates, an estimate, and the correction up from 2.29 to 2.85 mW), cells by module with the hierarchy kept (51,075 against 34,810 flat)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 1.1 power by group <release_1_1_power.rst>`_

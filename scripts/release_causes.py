@@ -28,6 +28,8 @@ ALIASES = [
     (r"correct_in_", "u_pair_seq"),
     (r"capture_", "u_pair_seq"),
     (r"pair_issue", "u_pair_seq"),
+    (r"(anchor|pair)_(ba|ra|sa|bb|rb|sb|set|valid|last)(\[|_reg)", "u_pair_seq"),
+    (r"buffer_scale\[", "u_pair_seq"),
     (r"correct_", "u_correct"),
     (r"d\[", "u_dot"),
     (r"fma_", "u_fma"),
@@ -269,16 +271,38 @@ def nearest_owners(netlist, owner_of_endpoint):
     return memo
 
 
+# The clock gates whose output reaches an SRAM clock pin through buffers
+# and inverters
+def sram_gates(netlist):
+    found = set()
+    for cell, master in netlist.masters.items():
+        if kind(master) != "gate":
+            continue
+        pending = list(netlist.outputs(cell))
+        while pending and cell not in found:
+            for load_cell, _ in netlist.loads[pending.pop()]:
+                if load_cell == "port":
+                    continue
+                if kind(netlist.masters[load_cell]) == "macro":
+                    found.add(cell)
+                elif single_input(netlist, load_cell):
+                    pending.extend(netlist.outputs(load_cell))
+    return found
+
+
 # Logic that drives an SRAM pin is the sequencer's address and enable logic.
+# An SRAM's clock gate takes the same access enable, so its enable logic is
+# the sequencer's too, while the gate itself stays in the clock tree.
 def owners(netlist, instances, clock_port="clk"):
     clock = clock_cells(netlist, clock_port)
+    gates = sram_gates(netlist)
     owner = {}
     for cell, master in netlist.masters.items():
-        if kind(master) in ("flop", "gate"):
+        if kind(master) == "macro" or cell in gates:
+            owner[cell] = ("u_pair_seq", "sequencer and anchor")
+        elif kind(master) in ("flop", "gate"):
             instance = instance_of(cell, instances)
             owner[cell] = (instance, group_of(cell, instance))
-        elif kind(master) == "macro":
-            owner[cell] = ("u_pair_seq", "sequencer and anchor")
     traced = nearest_owners(netlist, owner)
     result = {}
     unreached = 0
@@ -384,8 +408,10 @@ def command_power(arguments):
     if len(by_plain) != len(netlist.masters):
         raise InputError("two cells share a name once escapes are removed")
 
+    gates = sram_gates(netlist)
     power = collections.defaultdict(lambda: [0.0, 0.0, 0.0, 0.0, 0])
     branches = collections.Counter()
+    gated_srams = [0, 0.0]
     total = 0.0
     seen = set()
     with open(arguments.instances) as file:
@@ -415,6 +441,9 @@ def command_power(arguments):
                 gate = gate_above(netlist, by_plain[name])
                 branch = "ungated" if gate == "ungated" else row_of(instance_of(gate, instances), instances, set())
                 branches[branch] += values[3] * 1e3
+                if gate in gates:
+                    gated_srams[0] += 1
+                    gated_srams[1] += values[3] * 1e3
     missing = set(by_plain) - seen
     if missing:
         raise InputError(f"{len(missing)} cells of the database have no power, first {sorted(missing)[:5]}")
@@ -442,6 +471,8 @@ def command_power(arguments):
           f"switching {power['macros'][1]:.3f}, leakage {power['macros'][2]:.3f}) and {added:.3f} mW added by sign-off")
     print("clock tree by the instance of the gate above: " +
           ", ".join(f"{branch or '(partition)'} {value:.3f}" for branch, value in branches.most_common()))
+    print(f"SRAM clock gates: {len(gates)}, with the tree below them {gated_srams[0]} clock tree cells "
+          f"and {gated_srams[1]:.4f} mW")
 
 
 def single_input(netlist, cell):
