@@ -256,9 +256,12 @@ test or run that covers it. Bench runs are named by their plusargs
        is an estimate, because the view is typical only.
      - Power by group (macros, correction, lanes, tree, hold cells) before
        and after from sign-off's instance power: the release 1.0 half is
-       in "Release 1.0 by cause"; "Release 1.1 trials" gives trial t2's
-       total (25.02 mW), SRAMs (9.89 mW) and clock tree (3.37 mW), and the
-       other groups of release 1.1 are still to be counted
+       in "Release 1.0 by cause", the release 1.1 half (trial t2) in
+       "Release 1.1 power by group": 25.02 mW in all, SRAMs 9.89 mW (the
+       gates about 9.8 mW of the 9.95 mW saved, an estimate), clock tree
+       3.37 mW. The correction's own power rose from 2.29 to 2.85 mW
+       instead of falling, for half its cells, and the cause is not
+       traced
    * - R19
      - Two paths of the correction datapath are never taken from the top's
        ports, so no bench of the top judges them: term sets of the next sample
