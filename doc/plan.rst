@@ -644,7 +644,13 @@ corner with the clock port undriven. The pins must see the edge that much
 before the top's flops at SS and at FF alike, so the delay ahead of the
 branch or of the top's tree root is a mix of RVT and SLVT delay cells solved
 for both corners, and each pin must then lie within 30 ps of its target at
-both.
+both. A top port register that no net of its branch within 100 um brings
+into the port window gets a leaf of its own, a chain of one to four BUFx8
+beside it whose length sets the added delay (about 20 ps a buffer at SS).
+The south bands under the outer partitions need it, since their leaves
+are fed from the north edge down about 130 um of wire and arrive late,
+while the branch without the register tree's delay buffers arrives about
+70 ps early there.
 
 ECO readiness
 ~~~~~~~~~~~~~

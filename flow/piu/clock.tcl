@@ -953,7 +953,7 @@ proc retap_port_registers { } {
         puts [format "port registers: %s moved from %s to %s, %+.1f to %+.1f ps, slew %.1f ps" $name \
           [$home getName] [$net getName] $before $after $worst_slew]
         incr moved
-        set done 1
+        set done [expr { abs($after) <= $port_window_tolerance ? 1 : 2 }]
         break
       }
       move_clock_pin $iterm $home
@@ -961,10 +961,13 @@ proc retap_port_registers { } {
     }
     # A gated register's branch is the gate's own few nets, so a leaf of
     # its own is not tried there: the gate was moved above if it could be.
-    if { !$done && [clock_gate_above $home] != "" } {
+    # A move that leaves the register beyond the window (done 2) is
+    # followed by a leaf of its own where that brings it nearer.
+    if { $done != 1 && [clock_gate_above [$iterm getNet]] != "" } {
       set means [port_window_means]
-      puts [format "port registers: %s left at %+.1f ps behind a clock gate" $name $before]
-    } elseif { !$done } {
+      puts [format "port registers: %s left at %+.1f ps behind a clock gate" $name \
+        [port_window_offset $name/CLK $means]]
+    } elseif { $done != 1 } {
       set means [port_window_means]
       set result [own_port_leaf $name $means]
       if { $result != {} } {
@@ -976,71 +979,121 @@ proc retap_port_registers { } {
   puts "port registers: $moved moved, $leaves on leaves of their own"
 }
 
-# A register that no net near it brings nearer gets a leaf of its own: a
-# buffer beside it, fed from the net of its branch within 150 um that lands
-# it nearest the mean. The four nets whose nearest load sees the edge one
-# buffer delay (20 ps) before the mean are tried. The loads of that net and
-# the register stay under the clock pin limit; the leaf's own input, which
-# no sink shares, may see up to twice that, and its output edge is sharp.
+# A register that no net near it brings within the window gets a leaf of
+# its own: a chain of one to four buffers beside it, fed from the net of
+# its branch within 150 um that lands it nearest the mean. The chain's
+# length sets the delay that the leaf adds: in top trial t2 the south band
+# under part0 had only a leaf fed down 130 um of wire from the north edge
+# (core_valid_reg +155.5 ps at SS) and a net of the branch without the
+# register tree's delay buffers (-72.3 ps), so no single buffer could land
+# core_valid_reg and core_frame_reg within the window, and both ended 79 ps
+# ahead of the mean on the routed top. For each length, the four nets whose
+# nearest load sees the edge that many buffer delays (20 ps each) before
+# the mean are tried. The loads of that net and the register stay under the
+# clock pin limit; the chain's first input, which no sink shares, may see
+# up to twice that, and its output edge is sharp.
 set own_leaf_buffer BUFx8_ASAP7_75t_SL
 set own_leaf_radius 150.0              ;# um
 set own_leaf_input_slew 110.0          ;# ps
+set own_leaf_buffer_delay 20.0         ;# ps, a lead for each buffer of the chain
+set own_leaf_max_chain 4
 set own_leaf_count 0
 
+# A chain of buffers beside an instance; returns the first and the last
+proc place_leaf_chain { length x y } {
+  global own_leaf_buffer own_leaf_count
+  set first ""
+  set last ""
+  for { set index 0 } { $index < $length } { incr index } {
+    set buffer [place_clock_buffer clkbuf_port_own_$own_leaf_count $own_leaf_buffer $x $y]
+    incr own_leaf_count
+    if { $last ne "" } {
+      [$buffer findITerm A] connect [[$last findITerm Y] getNet]
+    } else {
+      set first $buffer
+    }
+    set last $buffer
+  }
+  return [list $first $last]
+}
+
+proc remove_leaf_chain { first } {
+  set block [ord::get_db_block]
+  set buffer $first
+  while { $buffer ne "" } {
+    set net [[$buffer findITerm Y] getNet]
+    set next ""
+    foreach load [$net getITerms] {
+      if { [[$load getMTerm] getIoType] == "INPUT" && [string match clkbuf_port_own_* [[$load getInst] getName]] } {
+        set next [$load getInst]
+      }
+    }
+    [$buffer findITerm A] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set buffer $next
+  }
+}
+
 proc own_port_leaf { name means } {
-  global own_leaf_buffer own_leaf_radius own_leaf_count own_leaf_input_slew clock_slew_limit
+  global own_leaf_radius own_leaf_input_slew clock_slew_limit own_leaf_buffer_delay own_leaf_max_chain
   set block [ord::get_db_block]
   set inst [$block findInst $name]
   set iterm [$inst findITerm CLK]
   set home [$iterm getNet]
   set before [port_window_offset $name/CLK $means]
-  set candidates [port_tap_candidates $inst "" $own_leaf_radius $means 20.0]
-  if { [llength $candidates] == 0 } {
+  lassign [$inst getLocation] x y
+  set best {}
+  set best_error [expr { abs($before) - 5.0 }]
+  set tried 0
+  for { set length 1 } { $length <= $own_leaf_max_chain } { incr length } {
+    set candidates [port_tap_candidates $inst "" $own_leaf_radius $means [expr { $length * $own_leaf_buffer_delay }]]
+    if { [llength $candidates] == 0 } {
+      continue
+    }
+    lassign [place_leaf_chain $length $x $y] first last
+    move_clock_pin $iterm [[$last findITerm Y] getNet]
+    foreach candidate [lrange [lsort -real -index 1 $candidates] 0 3] {
+      set net [lindex $candidate 0]
+      [$first findITerm A] connect $net
+      set trial [port_window_means]
+      set after [port_window_offset $name/CLK $trial]
+      set worst_slew [clock_pin_slew $name/CLK]
+      foreach load [$net getITerms] {
+        if { [[$load getMTerm] getIoType] == "INPUT" && $load != [$first findITerm A] } {
+          set worst_slew [expr { max($worst_slew, [clock_pin_slew [clock_pin_name $load]]) }]
+        }
+      }
+      set input_slew [clock_pin_slew [$first getName]/A]
+      puts [format "port registers: %s on a leaf of %d buffers from %s, %+.1f ps, slew %.1f ps, at the leaf's input %.1f ps" \
+        $name $length [$net getName] $after $worst_slew $input_slew]
+      incr tried
+      if { abs($after) < $best_error && $worst_slew <= $clock_slew_limit && $input_slew <= $own_leaf_input_slew } {
+        set best [list $net $length]
+        set best_error [expr { abs($after) }]
+      }
+      [$first findITerm A] disconnect
+    }
+    move_clock_pin $iterm $home
+    remove_leaf_chain $first
+  }
+  if { $tried == 0 } {
     puts [format "port registers: %s left at %+.1f ps, no net within %.0f um for a leaf" $name $before $own_leaf_radius]
     return {}
   }
-
-  set buffer [place_clock_buffer clkbuf_port_own_$own_leaf_count $own_leaf_buffer \
-    [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1]]
-  incr own_leaf_count
-  move_clock_pin $iterm [[$buffer findITerm Y] getNet]
-  set best {}
-  set best_error [expr { abs($before) - 5.0 }]
-  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 3] {
-    set net [lindex $candidate 0]
-    [$buffer findITerm A] connect $net
-    set trial [port_window_means]
-    set after [port_window_offset $name/CLK $trial]
-    set worst_slew [clock_pin_slew $name/CLK]
-    foreach load [$net getITerms] {
-      if { [[$load getMTerm] getIoType] == "INPUT" && $load != [$buffer findITerm A] } {
-        set worst_slew [expr { max($worst_slew, [clock_pin_slew [clock_pin_name $load]]) }]
-      }
-    }
-    set input_slew [clock_pin_slew [$buffer getName]/A]
-    puts [format "port registers: %s on a leaf from %s, %+.1f ps, slew %.1f ps, at the leaf's input %.1f ps" \
-      $name [$net getName] $after $worst_slew $input_slew]
-    if { abs($after) < $best_error && $worst_slew <= $clock_slew_limit && $input_slew <= $own_leaf_input_slew } {
-      set best $net
-      set best_error [expr { abs($after) }]
-      set best_means $trial
-    }
-    [$buffer findITerm A] disconnect
-  }
   if { $best == {} } {
-    move_clock_pin $iterm $home
-    set leaf_net [$block findNet [$buffer getName]]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $leaf_net
     puts [format "port registers: %s left at %+.1f ps, no leaf brings it nearer" $name $before]
     return {}
   }
-  [$buffer findITerm A] connect $best
+  lassign $best net length
+  lassign [place_leaf_chain $length $x $y] first last
+  move_clock_pin $iterm [[$last findITerm Y] getNet]
+  [$first findITerm A] connect $net
   global_connect
   detailed_placement
   set means [port_window_means]
-  puts [format "port registers: %s from %+.1f to %+.1f ps on a leaf of its own fed from %s" $name $before \
-    [port_window_offset $name/CLK $means] [$best getName]]
+  puts [format "port registers: %s from %+.1f to %+.1f ps on a leaf of %d buffers of its own fed from %s" $name $before \
+    [port_window_offset $name/CLK $means] $length [$net getName]]
   return [list $means]
 }
 
