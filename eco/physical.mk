@@ -119,7 +119,7 @@ $(ECO_TOP_BUILD)/6_final.gds: $(ECO_BUILD)/stamps/top_gds
 # to name must be added to it. Sign-off only checks that the interface
 # specification exists, so only its name counts.
 # $(1) level
-eco_signoff_reads = design.json designs/piu_part.json rtl/*.sv tb/*.sv models/*.sv tests/cases/* model/piu_model.py \
+eco_signoff_reads = design.json designs/piu_part.json rtl/*.sv tb/*.sv tests/extra/*.sv models/*.sv tests/cases/* model/piu_model.py \
   constraints/$(1).sdc flow/$(1)/setup.tcl signoff/$(1).limits.toml signoff/pending && ls doc/interface.rst
 ECO_PART_RECORD := build/signoff/piu_part_eco/report.json
 

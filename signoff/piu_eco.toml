@@ -128,6 +128,15 @@ top = "piu_scan_reset_tb"
 files = ["tb/piu_scan_reset_tb.sv"]
 plusargs = ["+test=scan_reset"]
 
+# The term sets that a partition prepares ahead, special anchors against
+# their finite lookalikes, the densest sample switches and core resets in
+# mid-sample, from the case sets of tests/extra/README.rst.
+[[extra_bench]]
+top = "piu_extra_tb"
+files = ["tb/piu_port_monitor.sv", "tests/extra/piu_extra_tb.sv"]
+plusargs = ["+test=scale_switch", "+test=anchor_special", "+test=anchor_density", "+test=core_reset",
+            "+test=unit_rounding"]
+
 # COVERAGE
 [[coverage.exclude]]
 module = "piu_pair_seq"

@@ -21,8 +21,8 @@ gds = "$build/piu_part_eco/6_final.gds"
 [frozen]
 start = "$build/piu_part/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["u_requant/*", "spare_*"]
-reason = "the ECO replaces gates of the requantizer that the new rounding and saturation no longer use, and takes spare gates, which legalization may shift when they are resized"
+except = ["u_requant/*"]
+reason = "the ECO replaces gates of the requantizer that the new rounding and saturation no longer use; on the release 1.1 partition the four spare gates that it takes are rewired where they stand, none resized, and an exception that matches no change fails sign-off"
 
 # ECO SIZE
 # Cells added, removed, resized and moved, against the partition's cells
@@ -93,6 +93,16 @@ reason = "scan flops replace the plain flops after the floorplan and are stitche
 # POWER
 [power]
 workload = "test=workload_int8"
+
+# EXTRA BENCH
+# The added bench of the top, with the top's own RTL, as for the main bench.
+[[extra_bench]]
+top = "piu_extra_tb"
+files = ["rtl/piu.sv", "rtl/piu_core_regs.sv", "rtl/piu_ingress.sv", "rtl/piu_out_ram.sv", "rtl/piu_packer.sv",
+         "rtl/piu_regs.sv", "rtl/piu_reset_sync.sv", "rtl/piu_result_band.sv", "rtl/piu_row_band.sv",
+         "rtl/piu_rowsum.sv", "rtl/piu_sync.sv", "tb/piu_port_monitor.sv", "tests/extra/piu_extra_tb.sv"]
+plusargs = ["+test=scale_switch", "+test=anchor_special", "+test=anchor_density", "+test=core_reset",
+            "+test=unit_rounding"]
 
 # COVERAGE
 [[coverage.exclude]]
