@@ -404,14 +404,131 @@ both extended runs pass with ``+changed`` and fail without it.
 
 Open and not checked:
 
-* Survivor 97 of the partition's control draw is not answered. With
-  ``tail_free`` inverted, the busy flag of the running buffer falls while
-  its last pairs are still read, so the row port can fill that buffer after
-  a sample of F = 1. Whether the top's write latency ever lets such a write
-  meet a read was not worked out, and no test was written.
+* Survivor 97 of the partition's control draw has no test that catches
+  it. The next section argues that no sequence at the top's ports lets it
+  change an output. That is an argument, not a proof, and the mutant check
+  still counts 97 as a survivor.
 * The five equivalences rest on the arguments above. Sign-off's own proof
   of each was undecided, and it still counts them as survivors.
 * No mutant run was made with ``+changed``.
 * ``switch_spacing`` times only switches between samples of F = 27 whose
   next sample was complete in time. A lost slot at other switches shows
   only where it changes a byte.
+
+Survivor 97: buffer release in the sequencer
+--------------------------------------------
+
+.. code-block:: text
+
+   survivor 97 (control): rtl/piu_pair_seq.sv:445: u_pair_seq.tail_free inverted as the
+   condition of 'busy_next[tail_buffer] = 1'b0;'
+
+``row_free`` is built from ``tail_free`` itself, so the credits to the
+ingress do not change. Only ``busy`` does, and apart from an assertion it
+steers only ``fill``, the buffer that the row port writes. With the mutant,
+the flag of the buffer whose pair last passed the free stage is cleared in
+every cycle without ``tail_free``, and one cycle late at ``tail_free``. The
+delay line is not reset, so this holds after a core reset too. Two cases
+can leave ``fill`` on a buffer whose sample is still to be read:
+
+* A, the running buffer. Its flag falls once its first pair has passed the
+  free stage. When the partition's next sample closes in the other buffer,
+  ``fill`` goes back to the running one. If that sample has F = 1, it is
+  released one cycle after the running sample's last pair is generated, and
+  the credit that it returns fills the running buffer.
+* B, a waiting buffer. A sample closed in the buffer whose pair last passed
+  the free stage loses its flag in the next cycle. If the other buffer's
+  sample is still marked busy at that moment, ``fill`` stays on the waiting
+  sample, and the partition's next sample would be written into it while it
+  runs.
+
+Case A, with E the cycle in which the running sample's last pair is
+generated (``LEAD`` = 8, ``FREE_STAGE`` = 10):
+
+=======  =================================================================
+Cycle    Event
+=======  =================================================================
+E        last pair generated
+E+1      F = 1 sample released, ``row_free`` out of the sequencer
+E+2      ``row_free`` in the partition's output register
+E+3      ``row_free`` in the north band
+E+4      credit in the ingress, the next sample opens at the earliest
+E+5      ``row_we`` in the ingress register
+E+6      ``row_we`` in the north band
+E+7      first row write on the SRAM pins, after the partition's input
+         register
+E+9      last pair issued
+E+11     last row read on the SRAM pins (issue + 2), ``tail_free``
+=======  =================================================================
+
+A credit becomes a row write in 6 cycles, and the running sample reads its
+buffer for 10 cycles after the credit, so the credit alone would put the
+first write at the last issue minus 2, in the cycle of a read of the pair
+before it. What holds the write back is the output slots. The sample behind
+the F = 1 one in that partition is eight samples after the running one, and
+``piu_ingress`` opens a sample only while fewer than eight vectors are
+outstanding. ``piu_packer`` frees a vector after its last word has left the
+bank, and the vector is complete only once its last pair byte is staged, 19
+cycles after that pair's issue. With W words to read out, one a cycle, the
+first write comes at least 19 + W + 3 cycles after the last issue, and a
+vector with a pair has W of at least 5. The probe runs below gave 25 + W.
+
+Case B is a race inside the partition's own stream. The waiting sample's
+flag falls only while the other buffer's sample has no pair at the free
+stage yet. That first pair reaches the free stage 24 to 27 cycles after its
+sample's ``row_done`` reaches the sequencer (anchor 1 is prepared at the
+next grid slot, its set is ready 12 cycles later and the pair takes 11 to
+the free stage). The partition's next sample is four openings later, and
+the ingress opens a sample only after the packer's dense-row buffer has
+drained the one before (about 11 cycles for a short sample). With
+well-formed samples of F = 1 and 2 back to back, the next ``row_done`` came
+44 cycles after the first, 18 cycles after the first pair had passed the
+free stage. Holding the first sample open until the next opening beat (a
+framing error), with that beat held back 7 or 8 cycles, brought it down to
+35 cycles, still 10 cycles after. Even then, the write only meets a read
+if the waiting sample runs long enough, since the next sample also waits
+for its output slot.
+
+We checked the cycle counts on the RTL and on a scratch copy with that one
+condition inverted, with a monitor bound into ``piu_pair_seq`` that reports
+every first write of a sample into a buffer and any read of a buffer after
+such a write. The probe builds are not kept. Runs were the added bench's
+five, the main bench's eleven and nine scratch sets of the added bench's
+format: F = 32, 27, 6 or 2 in one partition followed there by F = 1 and
+then a short sample, with F = 1 in the other partitions, and short
+samples after a drained partition, with and without the framing error
+(the opening beat after it held back 0 to 20 cycles, on the mutant only).
+Every word matched on both, and every run passed except the two
+framing-error sets, whose scratch status checks expected no ``FRAME`` and
+failed alike on both. No read followed a new sample's write, and the
+assertion ``row write and read on one SRAM`` never fired. The mutant put
+18 samples in the other buffer:
+
+=============================  =======  ===================================
+Run                            Samples  First write after the buffer's
+                                        last read, cycles
+=============================  =======  ===================================
+``anchor_density`` (added)     8        58 or more
+``sizes`` (main)               2        58 or more
+``malformed`` (main)           5        50 or more
+scratch, F = 6, 27, 32 first   3        28, 49, 58
+=============================  =======  ===================================
+
+To see that the output slots are what bound case A, we took the test of
+outstanding vectors out of ``room`` in ``piu_ingress``, in scratch copies
+of both. On the F = 32 set the RTL then wrote the next sample into its free
+buffer 6 cycles after the F = 1 release, two cycles before the long
+sample's last issue, while the mutant wrote the running buffer in that
+cycle and stopped on the assertion ``row write and read on one SRAM``.
+
+The partition's unit bench (``make test-part``) writes a sample on every
+credit and has no output slots, so it runs short samples back to back in
+one partition. On the mutant it fails 18 of 85 checks (the first is the
+byte of pair (1, 0) of sample 7 of ``sizes``), and it passes on the RTL. It
+is not a bench of the partition's sign-off, so it does not change the
+count.
+
+This is an argument over the RTL, with the probe runs as examples. No
+formal check of the top was run, so it is not a proof, and the mutant
+check still counts 97 as a survivor of the partition's control draw (19 of
+20 in the t1d run above).
