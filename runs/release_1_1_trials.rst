@@ -206,8 +206,52 @@ slew pins and two port registers open:
       core_frame_reg left at 78.1 ps from the mean, no net of its branch within 100 um brings it nearer
     port registers at ss: worst -79.2 ps from the mean at core_valid_reg, 2 of 735 beyond 44.4 ps
 
-Both are the core side of the register port's crossing, which the new
-floorplan's west end moved (the floorplan change records that their
-placement sets the ``in_ready`` margin). The top's final stage, its
-sign-off and flat timing on the new positions had not run when this
-record was written.
+Both are the core side of the register port's crossing. Their clock
+paths, read from the routed top, showed the cause. They stand in the south
+band under part0 (x = 134 and 160 um), where the register tree's leaf is
+fed from the north edge down 130 um of wire (+155.5 ps at SS at the clock
+stage), and the clock stage had moved them to a net of the branch without
+the register tree's eight delay buffers (-72.3 ps), the nearest that one
+move could give. A leaf of their own with a single buffer could not close
+the gap either. The clock stage now gives such a register a leaf of one
+to four buffers in a chain beside it, the chain's length setting the
+added delay, and tries it also after a move that leaves the register
+outside the window (0a269cc).
+
+The top's stages from the clock stage on were run again in t2's worktree
+(6 threads). At the clock stage ``core_frame_reg`` went from -70.7 to
++9.1 ps on a leaf of three buffers, and ``core_valid_reg`` joined it at
++12.9 ps; ``u_ingress.ready_q_reg`` and ``res_data[18]_reg`` also took
+leaves of three and four buffers. After routing:
+
+::
+
+    Before
+      func  setup -8.6 ps (7 endpoints), hold +0.8 ps (0 endpoints), slew 6, capacitance 0
+    After
+      func  setup -11.3 ps (3 endpoints), hold +9.9 ps (0 endpoints), slew 1, capacitance 0
+    After the second round
+      func  setup +3.4 ps (0 endpoints), hold +9.9 ps (0 endpoints), slew 1, capacitance 0
+      shift setup +5071.3 ps (0 endpoints), hold +10.1 ps (0 endpoints), slew 1, capacitance 0
+    port registers at ss: worst -29.4 ps from the mean at u_core_reset/chain\[1\]_reg, 0 of 735 beyond 44.4 ps
+    port registers at tt: worst +26.7 ps from the mean at u_ingress.head_row_bias\[14\]_reg, 0 of 735 beyond 44.4 ps
+    port registers at ff: worst +27.8 ps from the mean at u_ingress.head_row_bias\[14\]_reg, 0 of 735 beyond 44.4 ps
+
+The top's sign-off on this layout (run with ``-D build=`` on t2's build
+folder) failed ``electrical`` on one pin in both modes and at every corner:
+
+::
+
+    fail slew/func/SS: 1 pins over; worst u_ingress.u_skid_gate.u_icg/SE 0.3757 ns (at most 0.32)
+
+The skid clock gate's original instance stands in the south band under
+part1 at (268.1, 4.6) um, 193 um from the scan enable buffer in the centre
+column that drives its SE pin, with part1 between them. Design repair in
+both route-eco rounds left the pin at 376 ps, since the buffers that it
+puts along the net's Steiner tree land over the partition and are
+legalized away from their place. The second round now gives each load
+still over the slew limit and more than 60 um from its driver a buffer
+halfway along the first of the two L-shaped paths whose middle is clear of
+the partitions. On t2's final top it put the buffer at (358.2, 11.7) um in
+the centre column; the route-eco stage with it was run again on t2 (see
+below).

@@ -138,6 +138,100 @@ proc move_late_port_registers { } {
   return [list $lines $moved]
 }
 
+# FAR LOADS OVER THE SLEW LIMIT
+# Design repair buffers a long net along its Steiner tree, and a buffer
+# that lands over a partition is legalized far from its place. In top trial
+# t2 the skid gate u_ingress.u_skid_gate.u_icg stood in the south band
+# under part1, 192 um from the scan enable buffer in the centre column that
+# drives its SE pin, and kept 376 ps of slew (limit 320 ps) through every
+# repair, so sign-off's electrical check failed on that one pin. A load
+# still over the limit and more than 60 um from its driver gets a buffer
+# halfway along one of the two L-shaped paths from the driver, the first
+# whose middle is clear of the partitions.
+set far_load_distance 60.0             ;# um
+set far_load_buffer BUFx8_ASAP7_75t_R
+set far_load_count 0
+
+proc slew_violating_pins { } {
+  set pins {}
+  sta::with_output_to_variable text { report_check_types -max_slew -violators }
+  foreach line [split $text "\n"] {
+    if { [regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin] } {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc over_partition { x y } {
+  foreach inst [instances_of piu_part] {
+    set box [$inst getBBox]
+    if { $x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc split_far_slew_loads { } {
+  global far_load_distance far_load_buffer far_load_count
+  set block [ord::get_db_block]
+  set lines {}
+  foreach pin_name [slew_violating_pins] {
+    regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
+    set inst [$block findInst $inst_name]
+    if { $inst == "NULL" || [$inst findITerm $term_name] == "NULL" } {
+      continue
+    }
+    set iterm [$inst findITerm $term_name]
+    if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" || [[$iterm getNet] getSigType] == "CLOCK" } {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    lassign [item_place [$driver getInst]] x0 y0
+    lassign [item_place $inst] x1 y1
+    set distance [microns [expr { abs($x1 - $x0) + abs($y1 - $y0) }]]
+    if { $distance <= $far_load_distance } {
+      continue
+    }
+    set half [expr { (abs($x1 - $x0) + abs($y1 - $y0)) / 2 }]
+    set place {}
+    foreach first {x y} {
+      if { $first eq "x" } {
+        set leg [expr { min($half, abs($x1 - $x0)) }]
+        set x [expr { $x0 + ($x1 > $x0 ? $leg : -$leg) }]
+        set rest [expr { $half - $leg }]
+        set y [expr { $y0 + ($y1 > $y0 ? $rest : -$rest) }]
+      } else {
+        set leg [expr { min($half, abs($y1 - $y0)) }]
+        set y [expr { $y0 + ($y1 > $y0 ? $leg : -$leg) }]
+        set rest [expr { $half - $leg }]
+        set x [expr { $x0 + ($x1 > $x0 ? $rest : -$rest) }]
+      }
+      if { ![over_partition $x $y] } {
+        set place [list $x $y]
+        break
+      }
+    }
+    if { $place == {} } {
+      lappend lines [format "  %s left: %.0f um from its driver, both halfway points over a partition" $pin_name $distance]
+      continue
+    }
+    lassign $place x y
+    set name far_load_$far_load_count
+    incr far_load_count
+    insert_buffer -buffer_cell $far_load_buffer -load_pins [list [get_pins $pin_name]] \
+      -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net
+    lappend lines [format "  %s: buffer %s at (%.1f, %.1f) um, halfway along %.0f um from %s" \
+      $pin_name $name [microns $x] [microns $y] $distance [[$driver getInst] getName]]
+  }
+  return $lines
+}
+
 proc route_eco_second_round { original } {
   global modes hold_margin hold_repair_options eco_setup_margin eco_slew_margin
   select_mode func
@@ -158,6 +252,8 @@ proc route_eco_second_round { original } {
     return [list [concat $lines [list "second round: nothing to change"]] {} 0]
   }
 
+  set far_lines [split_far_slew_loads]
+  lappend lines "far loads over the slew limit given a buffer halfway: [llength $far_lines]" {*}$far_lines
   foreach mode $modes {
     select_mode $mode
     set state [timing_state]
