@@ -380,3 +380,33 @@ own cells, macros and partitions aside.
      - 
      - 
      - `Release 1.1 power by group <release_1_1_power.rst>`_
+   * - t2-top
+     - piu
+     - top flow on t2's partition views with the chained port leaves (0a269cc), then the far-load buffer (348df7c): port registers 29.3 ps at worst; the skid gate's SE pin 376 ps before the buffer, under the limit after it (sign-off electrical, slack and clocks pass)
+     - +4.7
+     - 0
+     - +9.9
+     - 0
+     - 0 markers
+     - 
+     - `Release 1.1 trials <release_1_1_trials.rst>`_
+   * - clean-7
+     - piu_part
+     - GDS from a clean checkout (d6b041f), one uninterrupted run at 6 threads, byte for byte trial t2: SIGNOFF PASS (27 checks); ECO partition SIGNOFF PASS (28 checks, 184 instances, 0.474%)
+     - +30.9
+     - 0
+     - +10.0
+     - 0
+     - 0 markers
+     - 5,175.1
+     - `Clean checkout <clean_signoff.rst>`_
+   * - clean-7
+     - piu
+     - GDS of the same run: SIGNOFF PASS (28 checks), top with the ECO partition SIGNOFF PASS (29 checks); flat timing passes all six sessions; every own check passes; release 1.1
+     - +6.2
+     - 0
+     - +6.4
+     - 0
+     - 0 markers
+     - 4,055.5
+     - `Clean checkout <clean_signoff.rst>`_

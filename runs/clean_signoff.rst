@@ -686,3 +686,124 @@ copy came from the tree of 669892e; the later commits changed only the
 top's clock and route-eco files, which the partition ECO does not read.
 This is listed as open: the ECO's stages should rerun on a change of the
 content that they read.
+
+Clean-7 (commit d6b041f), release 1.1
+-------------------------------------
+
+A fresh clone of commit d6b041f with ``build`` an empty link into a cache
+folder ran ``make -k -j3 signoff NUM_THREADS=6 RECORD=1`` once, from
+23:34:53, with no restart and no commit pulled in. Six threads were
+chosen so that the partition would repeat trial t2 (6 threads); its
+final DEF and netlist, and the ECO partition's DEF, came out byte for
+byte those of t2. A first clone of 0a269cc had been started at 23:19 and
+was stopped after three minutes, when the ECO partition's sign-off on t2
+showed the ECO configurations without the added bench and with a frozen
+exception that matched no change (fixed in d6b041f); the run above began
+from a new clone.
+
+Partition
+~~~~~~~~~
+
+The partition reached its GDS 68 minutes after the start. Detailed route
+and the route-eco and marker stages left 0 markers. SIGNOFF PASS
+piu_part, 27 passed (7 not applicable, ``record`` among them, since the
+run writes its figures).
+
+=====================================  ===============================
+Partition (clean-7), sign-off figure   Value
+=====================================  ===============================
+Setup, func, SS / TT / FF (ps)         +30.9 / +144.8 / +184.6
+Hold, func, SS / TT / FF (ps)          +20.0 / +15.2 / +10.0
+Setup, shift, SS / TT / FF (ns)        +5.69 / +5.76 / +5.80
+Hold, shift, FF (ps)                   +10.0
+Port register skew, SS / TT / FF (ps)  41.6 / 27.2 / 19.6 (0 of 383 over 44.4)
+Clock-pin slew, TT (ps)                40.5
+Data-pin slew, worst (ps)              258.2 at FF (limit 320)
+Mean clock arrival, sign-off, SS (ps)  338.2
+IR drop (worst net)                    0.16% VDD, 0.15% VSS
+Power (workload, TT)                   25.02 mW (SRAMs 9.89, clock 3.37)
+Cells after synthesis                  34,810 (goal at most 36,000)
+Die                                    124.416 x 127.710 um, 15,889 um2
+Utilization, final                     54.0% (38,822 placed cells, 5,175 um2)
+Hold cells, final                      2,073 (at most 3,000)
+Coverage                               100% lines, 99.6% branches
+Mutants                                27 of 30, control 19 of 20
+DRC                                    0 judged markers on 36 windows
+=====================================  ===============================
+
+Top
+~~~
+
+The top's flow ran on clean-7's partition views. At the clock stage
+``core_frame_reg`` took a leaf of three buffers of its own (-70.7 to
++9.1 ps from the mean at SS) and ``core_valid_reg`` joined it, as in the
+t2 trial. The route-eco stage read func setup -23.7 ps (15 endpoints),
+hold -4.1 ps (7 endpoints) and 5 slew pins before it, and left setup
++4.7 ps, hold +6.4 ps, no slew pin and no timing miss (156 cells added,
+39 resized, 386 nets rerouted, 0 markers), so its second round had
+nothing to change; the worst port registers lay -30.0 ps from the mean at
+SS, 0 of 735 beyond 44.4 ps. Clean-7's top predates the far-load buffer of
+348df7c: the skid clock gate's SE pin, which t2's top left at 376 ps,
+reads 310.5 ps here, under the 320 ps limit by 9.5 ps. SIGNOFF PASS piu,
+28 passed (6 not applicable).
+
+=====================================  ===============================
+Top (clean-7), sign-off figure         Value
+=====================================  ===============================
+Setup, func, SS / TT / FF (ps)         +6.2 / +155.8 / +221.5
+Hold, func, SS / TT / FF (ps)          +22.2 / +15.5 / +6.4
+Setup, shift, SS / TT / FF (ns)        +5.42 / +5.59 / +5.68
+Hold, shift, FF (ps)                   +6.4
+Port register skew, SS / TT / FF (ps)  30.0 / 25.6 / 23.2 (0 of 735 over 44.4)
+Clock-pin slew, TT (ps)                54.1 (limit 60)
+Data-pin slew, SS (ps)                 310.5 at u_ingress.u_skid_gate.u_icg/SE (limit 320)
+Mean clock arrival, sign-off, SS (ps)  609.5
+IR drop (worst net)                    0.57% VDD, 0.49% VSS
+Power (workload, TT)                   116.40 mW (1.0: 162.70)
+Die                                    762.912 x 152.550 um, 116,382 um2
+Cells (own), after synthesis / placed  19,510 / 26,073, 4,055 um2, SLVT 11.5%
+Mutants                                27 of 30 (1 proved equivalent), control 20 of 20
+DRC                                    0 judged markers on 247 windows
+=====================================  ===============================
+
+Own checks and the ECO
+~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing of both final netlists with each partition copy's SPEF passed
+all six sessions:
+
+.. code-block:: text
+
+   mode   corner  setup WNS   hold WNS      setup TNS       hold TNS setup ends  hold ends  result
+   func   ss           4.02      22.18           0.00           0.00          0          0  pass
+   func   tt         153.15      15.22           0.00           0.00          0          0  pass
+   func   ff         220.29       5.79           0.00           0.00          0          0  pass
+   shift  ss        5078.31      24.21           0.00           0.00          0          0  pass
+   shift  tt        5314.27      15.22           0.00           0.00          0          0  pass
+   shift  ff        5444.09      10.11           0.00           0.00          0          0  pass
+
+The top's own run and flat timing differ by 2.2 ps of setup at SS (+6.2
+against +4.0 ps) and 0.6 ps of hold at FF (+6.4 against +5.8 ps). SLVT
+share 25.5% (partition) and 11.5% (top), both PASS. Scan shift through
+every chain of the final netlists: 8 of 8 (partition) and 36 of 36 (top).
+The four-state reset check: 8 passed. The depth test: 19 cycles in every
+partition (7,020 pairs). The final floorplan checks: every check passed at
+both levels, the partition at 54.0% in its 53.5 to 55% band with 2,073
+hold cells, the top with channels of 8.208 um.
+
+The requantization ECO on clean-7's partition: the stage changed 163
+instances by its own count, 184 by sign-off's (25 added, 35 removed, 103
+resized, 21 moved; ``eco_changed_cells_pct`` 0.474, bar 2), took 171 of
+206 freed gates and 4 spare gates again, and left 0 routing markers;
+setup into the requantization stage went from +227.4 to +133.0 ps at SS.
+SIGNOFF PASS piu_part_eco, 28 passed, with mutants 27 of 30 (23 by the
+locked bench alone) and ``frozen`` 5 of 5 with 0 changes outside
+``u_requant``. SIGNOFF PASS piu_eco, 29 passed: ``frozen`` with 0 changes
+to the top's netlist, placement, pins and outline, ``eco_top_changed_cells``
+0, and ``levels`` reading the ECO partition's PASS.
+
+The run ended at 03:30:22 with make's exit status 0, 3 hours 55 minutes
+after it started. Every level is at SIGNOFF PASS and every own check
+passes. Each run of it wrote its figures: the partition's and the top's
+into the clone's ``runs/signoff.csv``, the two ECO runs into the patched
+copy's, and both sets are now in ``runs/signoff.csv``.

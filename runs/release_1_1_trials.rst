@@ -253,5 +253,25 @@ legalized away from their place. The second round now gives each load
 still over the slew limit and more than 60 um from its driver a buffer
 halfway along the first of the two L-shaped paths whose middle is clear of
 the partitions. On t2's final top it put the buffer at (358.2, 11.7) um in
-the centre column; the route-eco stage with it was run again on t2 (see
-below).
+the centre column (348df7c). With it, t2's route-eco, marker and final
+stages were run again (6 threads):
+
+::
+
+    After the second round
+      func  setup +4.7 ps (0 endpoints), hold +9.9 ps (0 endpoints), slew 0, capacitance 0
+      shift setup +5071.3 ps (0 endpoints), hold +10.1 ps (0 endpoints), slew 0, capacitance 0
+    far loads over the slew limit given a buffer halfway: 1
+      u_ingress.u_skid_gate.u_icg/SE: buffer far_load_0 at (358.2, 11.7) um, halfway along 193 um from load_slew5755
+
+Sign-off's ``electrical``, ``slack`` and ``clocks`` checks then passed on
+that top (``--only``, so no sign-off): worst data-pin slew 311.7 ps at
+``_17897_/Y``, setup +4.5 ps at SS, hold +9.6 ps at FF. The other checks
+were not run again on it. Before the fix, t2's full top sign-off had
+failed only ``electrical``, ``levels`` (t2's partition had been judged
+into another folder, so no run in the build folder had judged its GDS)
+and ``record`` (1.0's recorded rows), with 27 passed.
+
+Clean-7's top, built from commit d6b041f before this fix, came out of
+route-eco with no slew pin, its skid gate's SE pin at 310.5 ps (section
+Clean-7 of the clean-run record).

@@ -11,127 +11,144 @@ the register port and four copies of the partition `piu_part`, each with two
 the floating-point correction, fused multiply-add and requantization stages.
 The target is ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
-![The routed partition of clean-6: standard cells, the row SRAMs at the north corners and the metadata SRAMs on the south edge](runs/piu_part_final.png)
+![The routed partition of release 1.1 (clean-7), 124.4 um wide: standard cells, the row SRAMs at the north corners and the metadata SRAMs on the south edge](runs/piu_part_1_1_final.png)
 
-![The strip of clean-6 as placement density: the top's own cells in the bands and the centre column, and the four partitions](runs/piu_final.png)
+![The strip of release 1.1 (clean-7) as placement density: the top's own cells in the bands and the centre column, the four partitions moved toward it, the freed width at the ends](runs/piu_1_1_final.png)
 
-Release 1.0 is the clean run clean-6 (a fresh clone of commit 7d770f9,
-moved by fast-forward to 405353e with make run again in the same clone at
-stage boundaries; [clean-run record](runs/clean_signoff.rst), section
-Clean-6). Every level is signed off:
+## Release 1.1
 
-- `piu_part`: **SIGNOFF PASS** (27 checks): setup +9.1 ps at SS, hold
-  +9.9 ps at FF, port skew 34.3 ps, clock slew 32.2 ps, IR 0.23%, die
-  19,972 um2 at 53.5% utilization, DRC clean on 42 windows.
-- `piu`: **SIGNOFF PASS** (28 checks): setup +18.1 ps at SS, hold +9.2 ps
-  at FF, port skew 36.0 ps, clock slew 52.8 ps, worst data-pin slew
-  301.5 ps, IR 0.79%, 162.70 mW, DRC clean on 247 windows, LVS and
-  routing pass. The route-eco stage's second round on its own extracted
-  wires ([record](runs/route_eco_second.rst)) and the assertion guard of
-  commit 5d63073 closed clean-5's three misses.
-- The requantization ECO on the signed-off partition changed 196
-  instances by sign-off's count (0.348% against the 2% bar) with 0 routing markers;
-  requantization setup at SS +242.1 -> +126.2 ps. `piu_part_eco`:
-  **SIGNOFF PASS** (28 checks, equiv against the patched RTL); `piu_eco`:
-  **SIGNOFF PASS** (29 checks, the top's netlist, placement, pins and
-  outline unchanged) ([ECO run](runs/eco_requant_route.rst), [ECO
-  plan](doc/eco_requant.rst), [bench record](runs/eco_requant_bench.rst)).
-- Flat timing of both levels with the per-copy SPEF passes all six mode
-  and corner sessions: func setup +14.2 ps at SS, func hold +9.2 ps at FF.
-- The hand-off built from the signed-off databases passes its ten
-  read-back comparisons ([contents](runs/handoff.rst)).
+Release 1.1 recovers area and power in the partition. It is the clean run
+clean-7: a fresh clone of commit d6b041f with `build` an empty link into a
+cache folder ran `make -k -j3 signoff NUM_THREADS=6 RECORD=1` once, from
+start to end, with no restart and no commit pulled in
+([clean-run record](runs/clean_signoff.rst), section Clean-7). Function,
+ports, pins and their order, macros, `LANES` = 16, the 19-cycle depth and
+the 1,404-cycle throughput are those of release 1.0, and the top-level
+testbench and its test cases are release 1.0's, unchanged. What changed:
 
-`signoff/pending` is empty. What the release does not cover: the DRC deck
-judges the windows that it draws (42 of 208 in the partition, 247 of 1232
-at the top), the SRAM timing views are typical only, so paths through the
-SRAMs are estimates, and the partition views that the top's own flow and
-sign-off read keep write_timing_model's underated clock tree path values
-(the hand-off views carry the derated ones; [boundary timing
-record](runs/boundary_timing.rst)). The runs are in the [run
-records](runs/README.rst).
-
-## Release 1.1 (in progress)
-
-Release 1.1 recovers area and power in the partition. Function, ports,
-pins and their order, macros, `LANES` = 16, the 19-cycle depth and the
-1,404-cycle throughput stay as released, and the top-level testbench and
-its test cases are those of release 1.0. Release 1.0 can be rebuilt from
-commit 10f32eb. What has landed:
-
-- `piu_correct` takes one pair each pair interval and shares two
-  multipliers and one adder, with the anchor terms prepared once an anchor
-  in term sets owned by a row buffer (plan, section Correction datapath;
-  review R14 to R20).
+- `piu_correct` takes one pair each pair interval and shares one 24x14 and
+  one 24x24 multiplier and one adder, with the anchor terms prepared once
+  an anchor in term sets owned by a row buffer (plan, section Correction
+  datapath; review R14 to R20).
 - Each SRAM wrapper gates its macro's clock with the access enable, test
   enable on `scan_en`; the clock stage gives the gate the SLVT ICGx4.
 - Hold cells are treated at their cause: chains stitched again by clock
   leaf after the tree, input port registers tapped ahead of the mean
   within the port window, row SRAM leaves tapped for their input hold.
-- The partition core is sized for the hold cells expected, and the top's
-  floorplan follows the partition's width, with the row of partitions
-  centred on the centre column and the freed width at the strip's ends.
-- The ECO stages rerun on a change of the content that they read, and the
-  flow's partition views carry the derated clock tree paths.
+- The partition core is sized again for 54% with the hold cells expected,
+  and the top's floorplan follows the partition's width, the partitions
+  moved toward the centre column and the freed width left at the strip's
+  ends. Top port registers that no net lands in the window get a leaf of
+  one to four buffers of their own.
+- The ECO stages rerun on a change of the content that they read, the
+  flow's partition views carry the derated clock tree paths, and the ECO
+  finds the requantizer's inputs by net name rather than by gate name.
 
-![Trial t2's routed 1.1 partition, 124.4 um wide: the row SRAMs at the north corners and the metadata SRAMs on the south edge](runs/piu_part_t2_final.png)
+Every level is signed off in clean-7:
 
-Trial figures against release 1.0 (partition trial t2 of commit 44a70b4,
-judged by the partition's sign-off; [trial record](runs/release_1_1_trials.rst),
-[release 1.0 by cause](runs/release_1_0_causes.rst)):
+- `piu_part`: **SIGNOFF PASS** (27 checks): setup +30.9 ps at SS, hold
+  +10.0 ps at FF, port skew 41.6 ps (bar 44.4), clock slew 40.5 ps, IR
+  0.16%, 25.02 mW, die 15,889 um2 at 54.0% utilization, DRC clean.
+- `piu`: **SIGNOFF PASS** (28 checks): setup +6.2 ps at SS, hold +6.4 ps
+  at FF, port skew 30.0 ps, clock slew 54.1 ps, worst data-pin slew
+  310.5 ps (limit 320), IR 0.57%, 116.40 mW (1.0: 162.70 mW), DRC clean on
+  247 windows, LVS and routing pass.
+- The requantization ECO on the signed-off partition changed 184
+  instances by sign-off's count (25 added, 35 removed, 103 resized, 21
+  moved; 0.474% against the 2% bar; the stage's own count is 163, as it
+  counts no move) with 0 routing markers, taking 171 of 206 freed gates
+  again; requantization setup at SS +227.4 -> +133.0 ps. `piu_part_eco`:
+  **SIGNOFF PASS** (28 checks); `piu_eco`: **SIGNOFF PASS** (29 checks, the top's
+  netlist, placement, pins and outline unchanged).
+- Flat timing of both levels with the per-copy SPEF passes all six mode
+  and corner sessions: func setup +4.0 ps at SS, func hold +5.8 ps at FF.
+- Every own check passes: final floorplan checks at both levels (the
+  partition at 54.0% with 2,073 hold cells), SLVT 25.5% and 11.5%, scan
+  shift through 8 of 8 and 36 of 36 chains, four-state reset, depth 19
+  cycles for all 7,020 pairs.
 
-| Partition figure | 1.0 (clean-6) | 1.1 (trial t2) | Target |
+The partition against release 1.0 (1.0: clean-6; 1.1: clean-7; power by
+group counted on trial t2, whose partition clean-7 repeats database for
+database: [1.1 power record](runs/release_1_1_power.rst), [1.0 by
+cause](runs/release_1_0_causes.rst)):
+
+| Partition | 1.0 | 1.1 | Target of 1.1 |
 | --- | --- | --- | --- |
-| Cells after synthesis | 47,849 | 34,810 | at most 36,000 |
-| Placed cells | 56,375 | 38,822 | |
-| Hold cells, routed | 6,222 | 2,073 | at most 3,000 |
-| Power at the workload, TT | 35.21 mW | 25.02 mW | at most 28 mW |
-| of which SRAMs (estimate, typical-only views) | 19.83 mW | 9.89 mW | |
-| of which clock tree | 3.91 mW | 3.37 mW | |
+| Cells after synthesis | 47,849 | 34,810 | at most 36,000 (met) |
+| Placed cells, final | 56,375 | 38,822 | |
+| Hold cells, final | 6,222 | 2,073 | at most 3,000 (met) |
+| Power at the workload, TT | 35.21 mW | 25.02 mW | at most 28 mW (met) |
+| SRAMs (estimate: typical-only views) | 19.83 mW | 9.89 mW | |
+| Lanes | 5.67 mW | 5.92 mW | |
+| Clock tree (with the SRAM clock gates in 1.1) | 3.91 mW | 3.37 mW | |
+| Correction | 2.29 mW | 2.85 mW | |
+| Sequencer and anchor | 1.39 mW | 1.05 mW | |
+| Fused multiply-add and requantization | 1.30 mW | 1.33 mW | |
+| Port registers | 0.51 mW | 0.51 mW | |
+| Hold cells | 0.26 mW | 0.07 mW | |
 | Die | 156.384 x 127.710 um, 19,972 um2 | 124.416 x 127.710 um, 15,889 um2 | |
-| Utilization, routed | 53.5% | 54.0% | 53.5 to 55% |
+| Utilization, final | 53.5% | 54.0% | 53.5 to 55% (met) |
 | Setup at SS / hold at FF | +9.1 / +9.9 ps | +30.9 / +10.0 ps | met |
-| Port skew (bar 44.4 ps) | 34.3 ps | 41.6 ps | met |
 
-On t2's partition the requantization ECO, once it found the
-requantizer's inputs by net name instead of by gate name, changed 163
-instances (0.42%, bar 2%), took 171 of 206 freed gates again, left 0
-routing markers and kept +133.0 ps of setup into the requantization stage
-at SS. The top's trial on t2's partition views is recorded in the trial
-record.
+About 9.8 mW of the SRAMs' 9.95 mW saving is the SRAM clock gates', an
+estimate, since the SRAM views are typical only. The correction halved
+in cells but draws more than before (2.85 against 2.29 mW), which is not
+traced (review R18).
 
-Release 1.1 is not declared: it needs one `make -k signoff` from a fresh
-clone at one commit, with SIGNOFF PASS at all four configurations and
-every own check passing. Power by group beyond the SRAMs and the clock tree
-is in the release 1.0 record; the 1.1 split by group is still to be
-counted. The top-level testbench alone catches 25 of 30 top mutants and
-22 of 30 partition mutants of the 1.1 RTL (26 needed at a release); the
-added bench brings both to 27, and the item stands in `signoff/pending`.
+What the release does not cover: the DRC deck judges the windows that it
+draws, the SRAM timing and power views are typical only, so paths through
+the SRAMs and the SRAM power are estimates, and the top-level testbench
+alone catches 25 of 30 top mutants and 22 of 30 partition mutants of the
+1.1 RTL, below the 26 that a release judges on it alone; the added bench
+brings both to 27, and the item stands in `signoff/pending`. The runs are
+in the [run records](runs/README.rst).
+
+Commits after d6b041f change no RTL, constraint or sign-off file. One
+changes the flow: 348df7c gives the top's route-eco a buffer halfway along
+a long net whose far load stays over the slew limit after repair (on the
+t2 trial's top, the skid clock gate's SE pin at 376 ps). No clean run has
+used it yet; clean-7's top, built without it, reads 310.5 ps on that pin.
+
+## Release 1.0
+
+Release 1.0 is commit 10f32eb, for those who need to rebuild it. It was
+first built in the clean run clean-6 ([clean-run record](runs/clean_signoff.rst),
+section Clean-6), and a fresh clone of 10f32eb, run once with
+`make -k -j3 signoff NUM_THREADS=8`, gave SIGNOFF PASS for `piu_part`,
+`piu`, `piu_part_eco` and `piu_eco` with clean-6's figures; the only
+difference was the ECO's count, which sign-off gives as 196 instances (44
+added, 65 removed, 84 resized, 3 moved; 0.348%). Its partition was
+156.384 x 127.710 um with 47,849 cells after synthesis, 6,222 hold cells
+and 35.21 mW at the workload; its top drew 162.70 mW.
 
 ## Targets
 
+Release 1.1 (clean-7) against the specification; release 1.0's figures
+are in the [clean-run record](runs/clean_signoff.rst), section Clean-6.
+
 | Target (specification) | Measured | Met | Run |
 | --- | --- | --- | --- |
-| Four samples per 1,420 cycles at F = 27 | 1,404 for int8, int4 and mixed rows | met | bench `test=workload_int8`, `_int4`, `_mixed` under `signoff run --only bench` |
-| At most 21 cycles from issue to the output buffer | 19, the same for every pair | met | `make test-depth` |
-| Core clock 1.125 GHz at SS, partition | sign-off setup +9.1 ps at SS in func (clean-5: +7.8 ps; clean-2: -41.6 ps) | met | clean-6, `signoff run signoff/piu_part.toml` |
-| Hold at FF, partition | +9.9 ps in func and shift, with the derived minimum budgets (clean-2: -1.1 ps) | met | clean-6 sign-off |
-| Core clock and hold, top | setup +18.1 ps at SS, hold +9.2 ps at FF in both modes (clean-2: -56.2 and -55.6 ps) | met | clean-6 sign-off `slack` |
-| Flat timing across both levels | all six sessions pass, setup +14.2 ps at SS, hold +9.2 ps at FF in func (clean-5: SS setup +0.5 ps; clean-2: SS -52.4 ps, FF hold -100.7 ps) | met | `make flat-timing` in clean-6 |
-| Register clock 100 MHz, asynchronous | crossings bounded in the SDC; sign-off `crossings` passes on the partition | met | early sign-off, route-2 |
-| Modes `func` and `shift`, full scan, clock gating | 8 chains in the partition, 4 at the top; shift simulated through every chain of clean-6's final netlists, 8 of 8 in the partition and 36 of 36 at the top; the final floorplan checks trace every chain at both levels | met | `make check-scan-piu_part`, `check-scan-piu`, `check-final-*` in clean-6 |
-| Port budgets 350/320 ps, 4 ns on the register port | in the SDC; port register skew 34.3 ps at the partition (none of 382 over 44.4) and 36.0 ps at the top (none of 735 over; clean-5: 52.8 ps) | met | clean-6 sign-off `clocks` |
-| Clock slew at most 60 ps at TT | 32.2 ps at the partition, 52.8 ps at the top | met | clean-6 sign-off `clocks` |
-| Outline 5:1, die area 20,100 um2 (partition) and 116,400 um2 (strip) | strip 762.912 x 152.550 um (5.00:1, 116,382 um2); partition die 156.384 x 127.710 um (19,972 um2), core 155.520 x 127.170 um | met | clean-6 sign-off `goals` at both levels |
-| Partition utilization 54% (final) | 53.5% of the core (cells, taps and macros, fill excluded; clean-2 52.3%) | met (53.5 to 55%) | clean-6 final area report and sign-off |
-| Channels at most 12 um | 8.2 um | met | `make floorplan DESIGN=piu` |
-| Partitions to M6, top to M7, M8/M9 power | partition routed on M2 to M6, top on M2 to M7, sign-off `routing` passes at both levels | met | clean-6 |
-| Static IR drop 3% (1% partition, 2% top) | partition 0.23%, top 0.79% (worst net; clean-2 had 1.45% and 23.6%) | met | clean-6 sign-off `ir` ([record](runs/power_grid.rst)) |
-| SLVT at most 35% of cells | 25.0% partition, 10.9% top (own cells) | met | clean-6, `make check-slvt-*` |
-| DRC and LVS | partition: DRC passes on the 42 of 208 windows that the deck drew (clean-5 also on 126 more drawn with other seeds), LVS passes (SRAMs as black boxes); top: DRC passes on the 247 of 1232 windows drawn, LVS passes | met | clean-6 sign-off |
-| Partition 26,000 cells, top 15,000 | 47,849 and 19,893 after synthesis; routed 56,375 and 25,461 | planned sizes corrected | [synthesis](runs/synthesis.rst), clean-6 |
-| Coverage 90% of lines and branches | 100% of counted points at both levels, one exclusion | met | [coverage](runs/coverage.rst) |
-| Mutants 26 of 30 | 28 of 30 and the whole control draw; the two survivors argued equivalent, one proved | met | [mutants](runs/mutants.rst) |
-| ECO (round half to even, saturation at -127) | on clean-6's signed-off partition: 196 instances changed by sign-off's count (44 added, 65 removed, 84 resized, 3 moved; 0.348%, bar 2%), 0 routing markers, requantization setup +242.1 -> +126.2 ps at SS; SIGNOFF PASS for the partition (28 checks) and for the top with it (29 checks: frozen netlist, placement, pins and outline, 0 top cells changed) | met | [ECO run](runs/eco_requant_route.rst), [plan](doc/eco_requant.rst), [bench](runs/eco_requant_bench.rst) |
+| Four samples per 1,420 cycles at F = 27 | 1,404 for int8, int4 and mixed rows | met | bench `test=workload_int8`, `_int4`, `_mixed` under sign-off, clean-7 |
+| At most 21 cycles from issue to the output buffer | 19, the same for all 7,020 pairs | met | `make test-depth` in clean-7 |
+| Core clock 1.125 GHz at SS, partition | sign-off setup +30.9 ps at SS in func (1.0: +9.1 ps) | met | clean-7, `signoff run signoff/piu_part.toml` |
+| Hold at FF, partition | +10.0 ps in func and shift, with the derived minimum budgets | met | clean-7 sign-off |
+| Core clock and hold, top | setup +6.2 ps at SS, hold +6.4 ps at FF in both modes (1.0: +18.1 and +9.2 ps) | met | clean-7 sign-off `slack` |
+| Flat timing across both levels | all six sessions pass, setup +4.0 ps at SS, hold +5.8 ps at FF in func | met | `make flat-timing` in clean-7 |
+| Register clock 100 MHz, asynchronous | crossings bounded in the SDC; sign-off `crossings` passes at both levels | met | clean-7 sign-off |
+| Modes `func` and `shift`, full scan, clock gating | 8 chains in the partition, 4 at the top; shift simulated through every chain of the final netlists, 8 of 8 and 36 of 36; the final floorplan checks trace every chain at both levels | met | `make check-scan-piu_part`, `check-scan-piu`, `check-final-*` in clean-7 |
+| Port budgets 350/320 ps, 4 ns on the register port | in the SDC; port register skew 41.6 ps at the partition (none of 383 over 44.4) and 30.0 ps at the top (none of 735 over) | met | clean-7 sign-off `clocks` |
+| Clock slew at most 60 ps at TT | 40.5 ps at the partition, 54.1 ps at the top | met | clean-7 sign-off `clocks` |
+| Outline 5:1, die area 20,100 um2 (partition) and 116,400 um2 (strip) | strip 762.912 x 152.550 um (5.00:1, 116,382 um2); partition die 124.416 x 127.710 um (15,889 um2), core 123.552 x 127.170 um | met | clean-7 sign-off `goals` at both levels |
+| Partition utilization 54% (final) | 54.0% of the core (cells, taps and macros, fill excluded), held to 53.5 to 55% by the final floorplan check | met | clean-7 final check and sign-off |
+| Channels at most 12 um | 8.208 um, partitions abutting the centre column's channels | met | clean-7 final check |
+| Partitions to M6, top to M7, M8/M9 power | partition routed on M2 to M6, top on M2 to M7, sign-off `routing` passes at both levels | met | clean-7 |
+| Static IR drop 3% (1% partition, 2% top) | partition 0.16%, top 0.57% (worst net) | met | clean-7 sign-off `ir` ([record](runs/power_grid.rst)) |
+| SLVT at most 35% of cells | 25.5% partition, 11.5% top (own cells) | met | clean-7, `make check-slvt-*` |
+| DRC and LVS | partition: DRC passes on the 36 of 169 windows that the deck drew, LVS passes (SRAMs as black boxes); top: DRC passes on the 247 of 1232 windows drawn, LVS passes | met | clean-7 sign-off |
+| Partition 26,000 cells, top 15,000 | 34,810 and 19,510 after synthesis; placed 38,822 and 26,073 (1.0: 47,849 and 19,893) | planned sizes corrected | [synthesis](runs/synthesis.rst), clean-7 |
+| Coverage 90% of lines and branches | partition 100% of lines, 99.6% of branches (one `else` of `piu_correct` not reached); top 100% and 99.8%; one exclusion | met | clean-7 sign-off `coverage` |
+| Mutants 26 of 30 | 27 of 30 at both levels with the added bench, control 19 of 20 and 20 of 20; the locked top-level testbench alone catches 25 (top) and 22 (partition), listed in `signoff/pending` | met with the added bench | clean-7 sign-off, [mutants](runs/mutants.rst) |
+| ECO (round half to even, saturation at -127) | on clean-7's signed-off partition: 184 instances changed by sign-off's count (25 added, 35 removed, 103 resized, 21 moved; 0.474%, bar 2%), 0 routing markers, requantization setup +227.4 -> +133.0 ps at SS; SIGNOFF PASS for the partition (28 checks) and for the top with it (29 checks) | met | clean-7, [ECO plan](doc/eco_requant.rst), [trial record](runs/release_1_1_trials.rst) |
 
 ## RTL freeze
 
@@ -170,13 +187,13 @@ supply checks and the floorplan check, and `signoff run --early` at both
 levels. From a fresh clone with an empty `HOME` it took about 20 minutes on
 this machine before coverage joined it.
 
-The flow, a level at a time (`DESIGN=piu_part` or `piu`). The clean runs
-used `NUM_THREADS=8` for every stage; a run repeats exactly only at the
-same count.
+The flow, a level at a time (`DESIGN=piu_part` or `piu`). Release 1.1's
+clean run used `NUM_THREADS=6` for every stage (release 1.0's used 8); a
+run repeats exactly only at the same count.
 
-    make gds DESIGN=piu_part NUM_THREADS=8
+    make gds DESIGN=piu_part NUM_THREADS=6
     make abstract
-    make gds DESIGN=piu NUM_THREADS=8
+    make gds DESIGN=piu NUM_THREADS=6
 
 The stages are `synth`, `floorplan`, `global-place`, `place`, `cts`,
 `global-route`, `route`, `route-eco`, a routing-marker stage, `final` and
@@ -201,7 +218,7 @@ Sign-off of both levels, with the project's own checks of the final layout
 (floorplan and utilization, SLVT share, scan shift through every chain,
 four-state reset, flat timing, depth), takes hours and stays out of CI:
 
-    make -k -j3 signoff NUM_THREADS=8
+    make -k -j3 signoff NUM_THREADS=6
 
 With three jobs, the partition's sign-off and the requantization ECO run
 beside the top's build. A detailed route of either level or of the ECO
