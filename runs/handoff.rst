@@ -32,7 +32,7 @@ themselves are not kept in the repository):
 
    PIU hand-off, written by make handoff from commit 405353e
    partition from build/piu_part_eco, top from build/piu, top GDS build/piu_part_eco/piu/6_final.gds
-   
+
           bytes  sha256                                                            file
       118116962  59a8ebe97541bd694cf93dafbb14ecd1b49122f02f0fe93a195d6e57c674c603  piu/piu.gds
           97199  3c706850db9746006be07e60221c9f0c80b5180288b3ad6ff6dcfe510e9ef34d  piu/piu.lef
@@ -58,3 +58,45 @@ themselves are not kept in the repository):
        71333367  561932e1d731e73ff4732118657893cb23e8e0528d60c1059d90010403a6a55f  piu_part/piu_part_ss.spef
          231310  1a7c632a04ec76398bbd97efec3b728a23cb135abda4beb8463b97046f1f9261  piu_part/piu_part_tt.lib
        71333367  5c51b4061177ecb172434af7f908da3550fb41e2a1a5e6d803f84a02d7528604  piu_part/piu_part_tt.spef
+
+Hand-off of clean-7 (release 1.1)
+---------------------------------
+
+``make handoff NUM_THREADS=6`` in clean-7's clone (commit d6b041f), after
+the run had ended, took 8 minutes (03:36:38 to 03:44:58). It read the same
+folders as for clean-6. All ten read-back comparisons passed: the four
+written SDC files against the project's (largest difference 0.0000 ps,
+tolerance 0.0015 ps) and the six views' clock tree path values against
+their latency reports (largest difference 0.000 ps, tolerance 1.000 ps).
+Its ``CONTENTS.txt``:
+
+.. code-block:: text
+
+   PIU hand-off, written by make handoff from commit d6b041f
+   partition from /var/cache/piu-clean7/build/piu_part_eco, top from /var/cache/piu-clean7/build/piu, top GDS /var/cache/piu-clean7/build/piu_part_eco/piu/6_final.gds
+
+          bytes  sha256                                                            file
+      105599616  1fcf12e453810f3722c393ac342b25091c10dfbbdc7a680d212487e7977656ff  piu/piu.gds
+          97235  fb373df62bc2480d6e7bfa3118667df91f1dfd958ae0bd5422f7368a1b8ee37b  piu/piu.lef
+       10712752  e07f45f5729bafb5451dedd37c5a13631ae66cba190cd49fc3cea33795d4d9fb  piu/piu.v
+         435933  70721a817c83af507c9b816b40db9f514cd6d5319a162fb2dcd65bad01553c2d  piu/piu_ff.lib
+       43066550  167566d47586c0952e17e31b4c5398a0218db3ed689a8b440a2ca5997320aaa0  piu/piu_ff.spef
+         245569  afac6872760c04d6e810f31739976b51f1973592b33c959152de00a4c733ad07  piu/piu_func.sdc
+           2729  ad32c98a2e7f343c27898aa41ff3f1b6d910474213285c58eb2d7fd796e859c4  piu/piu_pins.txt
+         248532  e72fc38b9af7b4a8ec1000b0aaa011cf0100e078a6ddffac19db303262ad6f9a  piu/piu_shift.sdc
+         436839  b58dd1d60b4e20c629c849d150bcf321e2e48471e353146c0d2948ebbbedf41b  piu/piu_ss.lib
+       43066550  e6974b108d208760fc08b61bcbf3329086080377707c4e79d31985486d9b953a  piu/piu_ss.spef
+         436224  938e5161dacd33ee4f44b28efb3b9a2c2c5b0cb7d268f37e34be023b40a0d7d5  piu/piu_tt.lib
+       43066550  0c37e39d5413e0db03df46361fba42e18a5e1f73a933734c01087306ab3600f1  piu/piu_tt.spef
+       50910470  f19905c9f89ed70d8b67186305e2f37d5e5665cffbfe8334b5d352049dbc4739  piu_part/piu_part.gds
+          63779  1f406c436c2c860a5ec18b0a1799497f570b6d316552c9bf7195cd9f7c543e66  piu_part/piu_part.lef
+        7168165  cb2e54b10b1ed534eeb03129cc4bd95064ecff7a94fef9634741b52e69892608  piu_part/piu_part.v
+         230893  ffbd5b430a50d22c03d8547f2dee6018c3797daeae0e4b94745e17bec0eaedc4  piu_part/piu_part_ff.lib
+       52606994  e4df7668ae2bac20511a8d3227ef425fe48c054fec2d7a57cc85ff719a054db0  piu_part/piu_part_ff.spef
+         185696  ecf552bca77a2776b795264f53826731ede78d60f4ae63ed6fdcfc75e35993d0  piu_part/piu_part_func.sdc
+           1997  ac7b9d825ab9c725eda0b3df97f6ab070dc96ac222d64d1e631c67004a1dcddd  piu_part/piu_part_pins.txt
+         162152  5f4aecb1255cc6c40dc9d855544fac67be879569e3243657c60a9120a687ee8a  piu_part/piu_part_shift.sdc
+         232121  6dbb964687dde0c098bdd17bd149b9be9bcac46dba666b186191c9c0204c412d  piu_part/piu_part_ss.lib
+       52606994  3bb8ec7e2883043e9bad3df1832a73031dbcce23054941bac146de56ee4cddb6  piu_part/piu_part_ss.spef
+         231430  f4d94b14009b4844f758846150c2787ba38474b8da2fadbcb23b29f03eb630ac  piu_part/piu_part_tt.lib
+       52606994  4ccefbf343a1d06dae7df13d3a4fd1220ab304f26586f07711d8708833542509  piu_part/piu_part_tt.spef

@@ -66,6 +66,9 @@ Every level is signed off in clean-7:
   partition at 54.0% with 2,073 hold cells), SLVT 25.5% and 11.5%, scan
   shift through 8 of 8 and 36 of 36 chains, four-state reset, depth 19
   cycles for all 7,020 pairs.
+- The hand-off built from clean-7's databases after the run passes its ten
+  read-back comparisons ([contents](runs/handoff.rst), section Hand-off of
+  clean-7).
 
 The partition against release 1.0 (1.0: clean-6; 1.1: clean-7; power by
 group counted on trial t2, whose partition clean-7 repeats database for
