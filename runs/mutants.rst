@@ -410,7 +410,12 @@ Open and not checked:
   still counts 97 as a survivor.
 * The five equivalences rest on the arguments above. Sign-off's own proof
   of each was undecided, and it still counts them as survivors.
-* No mutant run was made with ``+changed``.
+* The ECO levels' mutant draws now run the added bench on the patched
+  tree, which reads the changed words. In the release run clean-7 they
+  caught 27 of 30 at both ECO levels (control 19 of 20 and 20 of 20),
+  where the locked bench alone catches 23 of 30 (partition) and 25 of 30
+  (top). The non-ECO levels in clean-7 gave the figures of the table
+  above (the top's 27 with one survivor proved equivalent by sign-off).
 * ``switch_spacing`` times only switches between samples of F = 27 whose
   next sample was complete in time. A lost slot at other switches shows
   only where it changes a byte.
