@@ -8,21 +8,24 @@ partition ``piu_part`` (all R0) and the top's own logic and output SRAMs.
 These notes give what chip integration needs to place, connect, clock,
 power and test a copy.
 
-The design is signed off. In clean-6 the partition passed its sign-off
-(SIGNOFF PASS, 27 checks), and so did the same partition after the
-requantization ECO (28 checks). The strip passed its sign-off with the
+The design is signed off as release 1.1. In clean-7 the partition passed
+its sign-off (SIGNOFF PASS, 27 checks), and so did the same partition after
+the requantization ECO (28 checks). The strip passed its sign-off with the
 partition before the ECO (28 checks) and with the ECO partition in its four
 places (29 checks). The timing figures of paths through an SRAM and the
 power and IR figures remain estimates, because the three SRAM macros have a
 typical view only (see Estimates).
 
-Every figure below comes from the clean run clean-6 (commit 405353e, run
-record "Sign-off from a clean checkout", section Clean-6), from the own
+Every figure below comes from the clean run clean-7 (commit d6b041f, run
+record "Sign-off from a clean checkout", section Clean-7), from the own
 checks run on its databases, or from the hand-off built from them, and each
-names its source. Clean-6 is the release run.
-``scripts/integration_figures.py BUILD HANDOFF`` prints them from a build
-folder and its hand-off folder, and stops on any file or field that is
-missing.
+names its source. Clean-7 is the run of release 1.1. Against release 1.0
+(clean-6) the partitions are narrower and sit closer to the centre. The
+strip keeps its outline, its interface budgets and every pin except the
+partitions' scan pins, which moved with the partitions.
+``scripts/integration_figures.py BUILD HANDOFF [HANDOFF_WORK]`` prints the
+figures from a build folder and its hand-off folders, and stops on any file
+or field that is missing.
 
 Hand-off views
 --------------
@@ -39,7 +42,7 @@ output folder. The ECO leaves the top's netlist unchanged, so the top's
 netlist, parasitics and abstract come from the top's own build. Its GDS is
 taken from where the handed partition was merged into it: from the top's
 own build when the partition is the one beside it, and from the ECO's
-folder otherwise. The hand-off of clean-6 took its partition from
+folder otherwise. The hand-off of clean-7 took its partition from
 ``build/piu_part_eco`` and its top GDS from ``build/piu_part_eco/piu``.
 
 ======================================  ========================================
@@ -70,29 +73,29 @@ hand-off SDC is written by OpenSTA from the final database with the three
 corners' parasitics loaded, so each budget is a plain ``set_input_delay`` or
 ``set_output_delay`` with the register nearest the mean as its reference pin
 (``-reference_pin``). That register is chosen anew for every build and is
-named in the file. In the hand-off of clean-6, ``piu_func.sdc`` counts the
-``clk`` budgets from ``u_packer.spare_word_q[123]_reg/CLK`` and the
-``reg_clk`` budgets from ``transfer_scale[10]_reg/CLK``. Note that with
+named in the file. In the hand-off of clean-7, ``piu_func.sdc`` counts the
+``clk`` budgets from ``u_packer.region_last_q[47]_reg/CLK`` and the
+``reg_clk`` budgets from ``reg_rdata[18]_reg/CLK``. Note that with
 all three corners loaded the choice can differ from that of a session with
 fewer corners, and sign-off extracts its own parasitics, so figures from
-the hand-off SDC can differ slightly from sign-off's (partition setup at SS
-+9.032 ps in the hand-off of clean-6, +9.1 ps in the ECO partition's
-sign-off).
+the hand-off SDC can differ slightly from sign-off's. In clean-7 the top's
+setup at SS is +4.653 ps in the hand-off and +6.2 ps in the top's sign-off,
+while the partition reads +30.855 ps in both.
 
 The target reads each written SDC back in a plain ``sta`` session with only
 the hand-off netlist, SPEF and views, and fails unless it gives the same
 worst and total slack at every corner, the same count of unconstrained
 endpoints, and the same worst slack at every endpoint of a port path as the
-project SDC on the database. In the hand-off of clean-6 all four files
+project SDC on the database. In the hand-off of clean-7 all four files
 matched to 0.000 ps:
 
 =========  ======  ======================  ===================  ==============
 Level      Mode    Setup WNS, SS (ps)      Hold WNS, FF (ps)    Port endpoints
 =========  ======  ======================  ===================  ==============
-piu        func    +18.479                 +9.177               5,538
-piu        shift   +5,011.935              +10.063              1,806
-piu_part   func    +9.032                  +9.877               2,304
-piu_part   shift   +5,595.791              +9.940               2,226
+piu        func    +4.653                  +6.376               5,538
+piu        shift   +5,072.771              +10.112              1,806
+piu_part   func    +30.855                 +10.031              2,304
+piu_part   shift   +5,697.541              +10.539              2,214
 =========  ======  ======================  ===================  ==============
 
 The port endpoints are counted once for each corner, check and direction.
@@ -105,10 +108,10 @@ Item                         Value
 ===========================  ===========================================
 Die                          762.912 x 152.550 um, 5.00:1, origin at the
                              south-west corner
-Partitions                   156.384 x 127.710 um each, R0, origins at
-                             x = 0.432, 165.024, 441.504 and 606.096 um,
+Partitions                   124.416 x 127.710 um each, R0, origins at
+                             x = 64.368, 196.992, 441.504 and 574.128 um,
                              all at y = 7.290 um
-Signal routing inside        M2 to M7 (M7 carries 29.8 um in all)
+Signal routing inside        M2 to M7 (M7 carries 24.2 um in all)
 Supply mesh inside           M8 and M9, with the M9 straps as supply pins
 Obstruction in the LEF       M1 to M9, x = 0 to 762.480 um, full height
 Signal pins                  M5 on the north and south edges (0.024 um
@@ -117,17 +120,20 @@ Signal pins                  M5 on the north and south edges (0.024 um
                              0.069 um deep) on the west edge
 ===========================  ===========================================
 
-The die and the routing layers are from clean-6's top sign-off (figures
+The die and the routing layers are from clean-7's top sign-off (figures
 ``die_*`` and ``wire_length_M*``), the partition origins from its final DEF,
 and the obstruction and pin shapes from the hand-off's ``piu.lef``. The
-east edge carries no pin. Chip routing must not cross the strip on any
-layer, because the abstract blocks all nine.
+partitions are 8.208 um apart in each pair, and 63.936 um of the core is
+left free at each end of the strip, west of ``u_part0`` and east of
+``u_part3``. The east edge carries no pin. Chip routing must not cross the
+strip on any layer, because the abstract blocks all nine.
 
 Pins
 ----
 
 Positions are the pin centres along the edge, in um from the south-west
-corner, from ``piu_pins.txt`` of the hand-off of clean-6.
+corner, from ``piu_pins.txt`` of the hand-off of clean-7. Every pin is
+where release 1.0 placed it, except the partitions' scan pins.
 
 ==============  ===  =======  ======  ======  =====================
 Port            Dir  Bits     Edge    Layer   Position (um)
@@ -146,14 +152,14 @@ Port            Dir  Bits     Edge    Layer   Position (um)
 ``scan_mode``   in   1        south   M5      x = 392.604
 ``scan_in``     in   35:32    south   M5      x = 392.700 to 393.276
 ``scan_out``    out  35:32    south   M5      x = 392.796 to 393.372
-``scan_in``     in   7:0      south   M5      x = 82.140 to 82.812
-``scan_out``    out  7:0      south   M5      x = 82.908 to 83.580
-``scan_in``     in   15:8     south   M5      x = 245.244 to 245.916
-``scan_out``    out  15:8     south   M5      x = 246.012 to 246.684
-``scan_in``     in   23:16    south   M5      x = 521.724 to 522.396
-``scan_out``    out  23:16    south   M5      x = 522.492 to 523.164
-``scan_in``     in   31:24    south   M5      x = 687.804 to 688.476
-``scan_out``    out  31:24    south   M5      x = 688.572 to 689.244
+``scan_in``     in   7:0      south   M5      x = 128.124 to 128.796
+``scan_out``    out  7:0      south   M5      x = 128.892 to 129.564
+``scan_in``     in   15:8     south   M5      x = 259.260 to 259.932
+``scan_out``    out  15:8     south   M5      x = 260.028 to 260.700
+``scan_in``     in   23:16    south   M5      x = 503.772 to 504.444
+``scan_out``    out  23:16    south   M5      x = 504.540 to 505.212
+``scan_in``     in   31:24    south   M5      x = 637.884 to 638.556
+``scan_out``    out  31:24    south   M5      x = 638.652 to 639.324
 ``reg_rst_n``   in   1        west    M6      y = 0.976
 ``reg_req``     in   1        west    M6      y = 1.104
 ``reg_rdata``   out  31:0     west    M6      y = 5.200 to 2.128
@@ -218,15 +224,15 @@ Clock        Pin        ``func``    ``shift``   Domain
 and the top's tree delivers the clock to the four partition pins one
 partition latency ahead of its own registers. That latency, the mean
 arrival at the partition's registers in the partition's own view with the
-clock port undriven, was 302.3, 215.1 and 164.6 ps at SS, TT and FF for
-clean-6's partition after the ECO.
+clock port undriven, was 290.1, 206.4 and 157.9 ps at SS, TT and FF for
+clean-7's partition after the ECO.
 
 The SDC sets no source latency. The strip expects its ``clk`` and
 ``reg_clk`` pins to be balanced as sinks whose insertion delay is the mean
 arrival at the top's registers, midway between early and late, because that
 point is the reference of every port budget. The table gives the mean for
 each group of registers at each corner, with the SDC's driver on the clock
-pins, from flat timing of clean-6 (``make flat-timing``, one session for
+pins, from flat timing of clean-7 (``make flat-timing``, one session for
 each corner, 5% derate, SRAM clock pins left out). The partitions in that
 run are the ones before the ECO. The ECO added no flip-flop, and its
 sign-off puts the partition's mean arrival within 0.01 ps of the earlier
@@ -235,23 +241,23 @@ one at every corner.
 ===========================  ==========  ==========  ==========
 Mean insertion delay (ps)    SS          TT          FF
 ===========================  ==========  ==========  ==========
-``clk``, top registers       659.4       498.8       410.5
-``clk``, part0 registers     660.3       499.4       411.5
-``clk``, part1 registers     662.4       502.0       414.6
-``clk``, part2 registers     664.8       500.7       410.6
-``clk``, part3 registers     664.7       499.8       409.0
-``reg_clk``, registers       194.5       143.7       118.0
+``clk``, top registers       609.5       458.9       378.0
+``clk``, part0 registers     613.4       463.9       382.2
+``clk``, part1 registers     612.6       463.4       381.9
+``clk``, part2 registers     610.7       459.9       377.0
+``clk``, part3 registers     613.6       460.5       376.0
+``reg_clk``, registers       155.1       115.0       94.4
 ===========================  ==========  ==========  ==========
 
-The top's own sign-off of clean-6 gives the same means for the top's
-registers (659.4, 498.8 and 410.5 ps for ``clk``, 194.5, 143.7 and
-118.0 ps for ``reg_clk``). The earliest and latest register of the strip
-see ``clk`` at 569.1 and 792.3 ps at SS, 431.2 and 616.5 ps at TT and
-352.1 and 521.1 ps at FF, and ``reg_clk`` at 164.7 to 216.5, 119.6 to
-161.1 and 96.9 to 134.8 ps.
+The top's own sign-off of clean-7 gives the same means for the top's
+registers (609.5, 458.9 and 378.0 ps for ``clk``, 155.1, 115.0 and
+94.4 ps for ``reg_clk``). The earliest and latest register of the strip
+see ``clk`` at 529.3 and 815.1 ps at SS, 398.2 and 632.1 ps at TT and
+325.2 and 534.9 ps at FF, and ``reg_clk`` at 140.1 to 170.2, 103.7 to
+126.8 and 85.0 to 104.6 ps.
 
-On clean-6 the partitions' registers see the edge 3.4 to 8.4 ps after the
-top's at SS (late means), and between 3.1 ps before and 5.5 ps after them
+On clean-7 the partitions' registers see the edge 3.2 to 6.5 ps after the
+top's at SS (late means), and between 1.0 ps before and 5.2 ps after them
 at FF. In this run the top's route-eco stage balanced the partition clock
 pins on the extracted wires (run record "Timing across the partition
 boundary", section Post-route balance). A flat session counts the strip's
@@ -270,21 +276,21 @@ path value from ``report_clock_latency -include_internal_latency`` in the
 session that writes the view, for the partition's views as well as the
 top's. It then reads each view back in a plain ``sta`` session and fails
 if a value differs from that measurement by more than 1 ps or a minimum
-lies above its maximum. The hand-off of clean-6 gives these values for the
+lies above its maximum. The hand-off of clean-7 gives these values for the
 rising edge, each equal to the measurement to 0.000 ps
 (``<level>_<corner>_clock_check.rpt`` in the hand-off's work folder):
 
 =============================  ==============  ==============  ==============
 Min to max (ps)                SS              TT              FF
 =============================  ==============  ==============  ==============
-``piu``, ``clk``               550.8 to 771.4  420.8 to 602.8  344.6 to 511.4
-``piu``, ``reg_clk``           97.9 to 139.6   80.3 to 116.0   71.5 to 105.8
-``piu_part``, ``clk``          236.5 to 380.9  169.5 to 278.8  130.5 to 219.2
+``piu``, ``clk``               461.1 to 793.6  356.9 to 618.2  299.9 to 525.0
+``piu``, ``reg_clk``           93.7 to 115.3   75.3 to 92.9    66.1 to 82.2
+``piu_part``, ``clk``          182.1 to 374.9  133.7 to 264.8  106.0 to 203.5
 =============================  ==============  ==============  ==============
 
 The latest ``clk`` register lies in the top at every corner
-(``u_result_band0.res_special_out_reg`` at SS, ``part3_reset_n_reg`` at TT
-and FF). The views are measured with their clock pins undriven, while the
+(``u_core_regs.u_request_sync/meta_reg`` at SS and TT, ``part1_reset_n_reg``
+at FF). The views are measured with their clock pins undriven, while the
 flat figures above have the SDC's driver on them. Note that the clock
 tree paths carry the derates and the other arcs do not, because OpenSTA
 derates a view's data arcs itself but adds its clock tree paths unchanged.
@@ -314,7 +320,7 @@ Supplies and IR drop
 --------------------
 
 The supply pins are from ``piu_pins.txt`` and ``piu_part_pins.txt`` of the
-hand-off of clean-6.
+hand-off of clean-7.
 
 .. list-table::
    :header-rows: 1
@@ -340,7 +346,7 @@ hand-off of clean-6.
    * - piu_part
      - VDD, VSS
      - M6
-     - 24 each, horizontal, x = 0.432 to 155.952, first at y = 1.023 (VDD)
+     - 24 each, horizontal, x = 0.432 to 123.984, first at y = 1.023 (VDD)
        and 0.639 (VSS)
      - 0.288
      - 5.4
@@ -359,31 +365,32 @@ top's own cells.
      - Power at TT (mW)
      - Current at 0.7 V (mA)
      - IR share
-     - IR drop on clean-6
+     - IR drop on clean-7
    * - one partition, after the ECO
-     - 35.21
-     - 50.3
+     - 25.02
+     - 35.7
      - 1%
-     - 0.232% VDD, 0.232% VSS
+     - 0.156% VDD, 0.153% VSS
    * - strip, with its four partitions and the output SRAMs
-     - 162.70
-     - 232.4
+     - 116.40
+     - 166.3
      - 2%
-     - 0.791% VDD, 0.593% VSS
+     - 0.567% VDD, 0.486% VSS
 
-The partition's figures are from its ECO sign-off of clean-6, whose worst
-drop (1.62 mV on each net) lies at a metadata SRAM. The strip's are from
-the top's own sign-off of clean-6, at the sign-off workload, which counts
-each partition at the 35.21 mW of the partition's run before the ECO. Its
-162.70 mW hold 140.83 mW of the four partitions, 14.33 mW of the two
-output SRAMs (the specification's 4.0 mW each added to the view's own
-power) and 7.53 mW of the top's own cells. Its worst drop on VDD
-(5.53 mV) lies over ``u_part2`` and on VSS (4.15 mV) over ``u_part1``.
-Added, the two levels' worst drops come to 1.02% of the 3%.
+The partition's figures are from its ECO sign-off of clean-7, whose worst
+drop on VDD (1.09 mV) lies at a register of ``u_dot`` and on VSS (1.07 mV)
+at a clock buffer. The strip's are from the top's own sign-off of clean-7,
+at the sign-off workload, which counts each partition at the 25.02 mW of
+the partition's run before the ECO. Its 116.40 mW hold 100.07 mW of the
+four partitions, 8.66 mW of the two output SRAMs (the specification's
+4.0 mW each added to the view's own power) and 7.67 mW of the top's own
+cells. Its worst drop on VDD (3.97 mV) lies over ``u_part3`` and on VSS
+(3.4 mV) at a buffer of the top just north of ``u_part1``. Added, the two
+levels' worst drops come to 0.72% of the 3%.
 
-The top's ECO sign-off of clean-6, with the ECO partitions, reads
-162.72 mW and the same worst drops at the same places (0.791% VDD,
-0.593% VSS). The ECO changed the partition's power by less than 0.01 mW.
+The top's ECO sign-off of clean-7, with the ECO partitions, reads
+116.43 mW and the same worst drops at the same places (0.567% VDD,
+0.486% VSS). The ECO changed the partition's power by less than 0.01 mW.
 
 Partition budgets
 -----------------
@@ -411,24 +418,26 @@ derived in the implementation plan, section Port budgets of the partition:
 
 The partition's SDC holds these figures, and ``piu_part_func.sdc`` of the
 hand-off holds them as written. The set is checked in the partition's own
-sign-off and, across both levels, by flat timing. On clean-6 they held:
+sign-off and, across both levels, by flat timing. On clean-7 they held:
 
-* The ECO partition's sign-off measured 34.3 ps of port register skew at
-  SS, at a row buffer's write data register, and none of 382 port
+* The ECO partition's sign-off measured 41.6 ps of port register skew at
+  SS, at a row buffer's write data register, and none of 383 port
   registers beyond the 44.4 ps bar.
-* Flat timing of clean-6 timed the paths across the boundary in ``func``
-  with +191.0 ps of setup at SS at worst (out of the partitions) and
-  +11.8 ps of hold at FF (into the partitions).
-* In the same sessions the partitions' mean arrivals lay between 3.1 ps
-  before and 8.4 ps after the top's, inside the 40 ps that the budgets
-  allow between the levels.
+* Flat timing of clean-7 timed the paths across the boundary in ``func``
+  with +238.5 ps of setup at SS at worst (into the partitions) and
+  +5.8 ps of hold at FF (into the partitions).
+* In the same sessions the partitions' late mean arrivals lay between
+  1.0 ps before and 6.6 ps after the top's (early means 3.0 ps before to
+  3.5 ps after), inside the 40 ps that the budgets allow between the
+  levels.
 
-Flat timing of clean-6 passed all six sessions. Its worst setup slack,
-+14.15 ps in ``func`` at SS, is at a strip input (``in_data[162]`` into the
-ingress skid register), where the top's own sign-off reads +18.1 ps. That
+Flat timing of clean-7 passed all six sessions. Its worst setup slack,
++4.02 ps in ``func`` at SS, is at a strip input (``in_data[131]`` into the
+ingress skid register), where the top's own sign-off reads +6.2 ps. That
 path is on the strip's ingress budget, not on a partition's, and the
-difference comes from the later mean described under Clocks. Flat timing
-was not run with the ECO partition.
+difference comes from the later mean described under Clocks. Its worst
+hold slack, +5.79 ps in ``func`` at FF, is on a path into the partitions.
+Flat timing was not run with the ECO partition.
 
 Scan and test mode
 ------------------
@@ -442,18 +451,18 @@ spare flip-flops. Each chain shifts one bit a cycle from ``scan_in[k]`` to
 ===========  ===========  ==========  ============  ==========
 Chains       Clock        Level       Flops         Inverting
 ===========  ===========  ==========  ============  ==========
-8p to 8p+7   ``clk``      partition   694 or 695    at 695
+8p to 8p+7   ``clk``      partition   533 or 534    at 533
 32           ``clk``      top         1,606         no
 33, 34       ``clk``      top         1,607         yes
 35           ``reg_clk``  top         104           no
 ===========  ===========  ==========  ============  ==========
 
 Partition ``p`` holds chains ``8p`` to ``8p+7``. In each partition the
-chains 0, 2 and 5 (counted within the partition) hold 694 flops and the
-other five 695. ASAP7's scan flip-flop has only an inverted output, so
+chains 2, 5 and 7 (counted within the partition) hold 534 flops and the
+other five 533. ASAP7's scan flip-flop has only an inverted output, so
 every flop of a chain inverts, and a chain of odd length gives its input
 back inverted. The lengths and the inversion of every chain are from the
-scan check of clean-6 (``make check-scan-piu``), which shifted a pattern
+scan check of clean-7 (``make check-scan-piu``), which shifted a pattern
 through all 36 chains of the final netlists before the ECO. The ECO took
 spare gates and no flip-flop, and the scan check was not run on its
 netlist.
@@ -466,8 +475,9 @@ corner. So these figures are estimates:
 
 * every timing figure on a path through an SRAM, at either level and in
   the Liberty views, with the SRAMs' delays derated by 10% each way for
-  the slow and fast corners (the worst setup paths of clean-6 at both
-  levels run from a port to a register and touch no SRAM)
+  the slow and fast corners (the worst setup paths of clean-7 touch no
+  SRAM, from a port to a register in the top and between two registers
+  in the partition)
 * the power of every level and the IR drops, since the SRAMs' power is the
   specification's figure added to the view's own
 
