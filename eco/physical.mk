@@ -58,50 +58,53 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/stamps/route
 
 $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_PARASITICS): $(ECO_BUILD)/6_final.odb ;
 
-$(ECO_BUILD)/stamps/gds: $(ECO_BUILD)/6_final.def scripts/stream_gds.sh FORCE
-	$(stamp)
+# GDS, VIEWS AND TOP
+# The same rules serve every ECO partition's build folder. A session for
+# the LEF and one for each corner's Liberty, as for the signed-off
+# partition. The top's database, DEF and netlist stay as signed off and are
+# copied beside the partition; only its GDS is streamed again, with the new
+# partition's layout and LEF.
+# $(1) build folder
+define eco_partition_outputs
+$(1)/stamps/gds: $(1)/6_final.def scripts/stream_gds.sh FORCE
+	$$(stamp)
 
-$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/stamps/gds
-	MACRO_LEFS="$(gds_lefs_piu_part)" scripts/stream_gds.sh piu_part $(ECO_BUILD) 2>&1 | tee $(ECO_BUILD)/logs/6_gds.log
+$(1)/6_final.gds: $(1)/stamps/gds
+	MACRO_LEFS="$$(gds_lefs_piu_part)" scripts/stream_gds.sh piu_part $(1) 2>&1 | tee $(1)/logs/6_gds.log
 
-# PARTITION ABSTRACT
-# A session for the LEF and one for each corner's Liberty, as for the
-# signed-off partition.
-$(ECO_BUILD)/stamps/abstract: $(ECO_BUILD)/6_final.odb $(ECO_PARASITICS) $(LIBRARY) $(ABSTRACT_SCRIPTS) \
-    flow/piu_part/setup.tcl constraints/piu_part.sdc FORCE
-	$(stamp)
+$(1)/stamps/abstract: $(1)/6_final.odb $(foreach corner,$(CORNERS),$(1)/6_final_$(corner).spef) $$(LIBRARY) \
+    $$(ABSTRACT_SCRIPTS) flow/piu_part/setup.tcl constraints/piu_part.sdc FORCE
+	$$(stamp)
 
-$(ECO_BUILD)/piu_part.lef: $(ECO_BUILD)/stamps/abstract
-	DESIGN=piu_part BUILD_DIR=$(ECO_BUILD) ABSTRACT_SOURCE=6_final VIEW=lef \
-	  $(OPENROAD) flow/stages/abstract.tcl 2>&1 | tee $(ECO_BUILD)/logs/abstract_lef.log
+$(1)/piu_part.lef: $(1)/stamps/abstract
+	DESIGN=piu_part BUILD_DIR=$(1) ABSTRACT_SOURCE=6_final VIEW=lef \
+	  $$(OPENROAD) flow/stages/abstract.tcl 2>&1 | tee $(1)/logs/abstract_lef.log
 
-$(ECO_BUILD)/piu_part_%.lib: $(ECO_BUILD)/stamps/abstract
-	DESIGN=piu_part BUILD_DIR=$(ECO_BUILD) ABSTRACT_SOURCE=6_final VIEW=$* \
-	  $(OPENROAD) flow/stages/abstract.tcl 2>&1 | tee $(ECO_BUILD)/logs/abstract_$*.log
+$(1)/piu_part_%.lib: $(1)/stamps/abstract
+	DESIGN=piu_part BUILD_DIR=$(1) ABSTRACT_SOURCE=6_final VIEW=$$* \
+	  $$(OPENROAD) flow/stages/abstract.tcl 2>&1 | tee $(1)/logs/abstract_$$*.log
 
-# TOP WITH THE NEW PARTITION
-# The top's database, DEF and netlist stay as signed off and are copied
-# here. Only its GDS is streamed again, with the new partition's layout and
-# LEF.
-$(ECO_BUILD)/stamps/top: build/piu/6_final.odb build/piu/6_final.def FORCE
-	$(stamp)
+$(1)/stamps/top: build/piu/6_final.odb build/piu/6_final.def FORCE
+	$$(stamp)
 
-$(ECO_TOP_BUILD)/6_final.odb: $(ECO_BUILD)/stamps/top
-	@mkdir -p $(@D)
-	cp build/piu/6_final.odb $@
+$(1)/piu/6_final.odb: $(1)/stamps/top
+	@mkdir -p $$(@D)
+	cp build/piu/6_final.odb $$@
 
-$(ECO_TOP_BUILD)/6_final.def: $(ECO_BUILD)/stamps/top
-	@mkdir -p $(@D)
-	cp build/piu/6_final.def $@
+$(1)/piu/6_final.def: $(1)/stamps/top
+	@mkdir -p $$(@D)
+	cp build/piu/6_final.def $$@
 
-$(ECO_BUILD)/stamps/top_gds: $(ECO_TOP_BUILD)/6_final.def $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/piu_part.lef \
-    scripts/stream_gds.sh FORCE
-	$(stamp)
+$(1)/stamps/top_gds: $(1)/piu/6_final.def $(1)/6_final.gds $(1)/piu_part.lef scripts/stream_gds.sh FORCE
+	$$(stamp)
 
-$(ECO_TOP_BUILD)/6_final.gds: $(ECO_BUILD)/stamps/top_gds
-	@mkdir -p $(ECO_BUILD)/logs
-	MACRO_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(ECO_BUILD)/piu_part.lef" \
-	  scripts/stream_gds.sh piu $(ECO_TOP_BUILD) $(ECO_BUILD)/6_final.gds 2>&1 | tee $(ECO_BUILD)/logs/top_gds.log
+$(1)/piu/6_final.gds: $(1)/stamps/top_gds
+	@mkdir -p $(1)/logs
+	MACRO_LEFS="$$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(1)/piu_part.lef" \
+	  scripts/stream_gds.sh piu $(1)/piu $(1)/6_final.gds 2>&1 | tee $(1)/logs/top_gds.log
+endef
+
+$(eval $(call eco_partition_outputs,$(ECO_BUILD)))
 
 # SIGN-OFF
 # Both configurations are judged from the patched tree, whose bench reads
@@ -138,17 +141,17 @@ $(ECO_BUILD)/stamps/signoff_piu: signoff/piu_eco.toml build/piu/1_synth.v build/
 
 $(ECO_PART_RECORD): build/signoff/piu_part_eco.rc ;
 
-# $(1) level, $(2) its stamp
+# $(1) configuration, $(2) its stamp, $(3) patched tree
 define eco_signoff
 	@mkdir -p build/signoff; rm -f $@
-	ln -sfn $(abspath build) $(ECO_SRC)/build
-	cd $(ECO_SRC) && signoff run $(abspath signoff/$(1)_eco.toml) \
-	  --out $(abspath build/signoff/$(1)_eco) $(SIGNOFF_FLAGS); echo $$? > $(abspath $@)
+	ln -sfn $(abspath build) $(3)/build
+	cd $(3) && signoff run $(abspath signoff/$(1).toml) \
+	  --out $(abspath build/signoff/$(1)) $(SIGNOFF_FLAGS); echo $$? > $(abspath $@)
 	@test "$$(cat $@)" = 0 || rm -f $(2)
 endef
 
 build/signoff/piu_part_eco.rc: $(ECO_BUILD)/stamps/signoff_piu_part $(if $(RECORD),FORCE)
-	$(call eco_signoff,piu_part,$<)
+	$(call eco_signoff,piu_part_eco,$<,$(ECO_SRC))
 
 build/signoff/piu_eco.rc: $(ECO_BUILD)/stamps/signoff_piu $(if $(RECORD),FORCE)
-	$(call eco_signoff,piu,$<)
+	$(call eco_signoff,piu_eco,$<,$(ECO_SRC))
