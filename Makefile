@@ -204,9 +204,10 @@ ci: test ci-flow
 
 # SIGN-OFF
 # Both levels from the committed files to GDS, the sign-off command on each,
-# the project's own checks of the final layout, and the requantization ECO
-# on the routed partition with its own sign-off at both levels. It runs
-# for hours and stays out of CI. With -k every check runs past a failing
+# the project's own checks of the final layout, the requantization ECO on
+# the routed partition and the metal ECO on that, each with its own
+# sign-off at both levels, and both ECOs' bench checks. It runs for hours
+# and stays out of CI. With -k every check runs past a failing
 # one. RECORD=1 renews runs/signoff.csv from the full runs.
 SIGNOFF_FLAGS := $(if $(RECORD),--record,)
 OWN_CHECKS := check-final-piu_part check-final-piu check-slvt-piu_part check-slvt-piu \
@@ -217,8 +218,8 @@ OWN_CHECKS := check-final-piu_part check-final-piu check-slvt-piu_part check-slv
 # Each level's exit status is kept in build/signoff/LEVEL.rc, so that the
 # top is judged even when the partition is not PASS; the target fails at the
 # end unless both levels and every own check passed.
-signoff: signoff-piu_part signoff-piu own-checks signoff-eco
-	@for level in $(LEVELS) piu_part_eco piu_eco; do \
+signoff: signoff-piu_part signoff-piu own-checks signoff-eco signoff-metal-eco metal-checks eco-checks
+	@for level in $(LEVELS) piu_part_eco piu_eco piu_part_metal_eco piu_metal_eco; do \
 	  rc=$$(cat build/signoff/$$level.rc 2>/dev/null || echo missing); \
 	  echo "signoff $$level: exit status $$rc"; test "$$rc" = 0 || failed=1; \
 	done; test -z "$$failed"
@@ -250,5 +251,7 @@ include tests/signoff.mk
 include tests/flat.mk
 include tests/formal.mk
 include eco/eco.mk
+include eco/marker.mk
 include flow/handoff.mk
 include eco/physical.mk
+include eco/metal.mk

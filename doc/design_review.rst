@@ -13,10 +13,14 @@ fixed in the plan or in the specification. A later review of the plan's
 section "Correction datapath" against the specification and the RTL worked
 its cases cycle by cycle, by hand and in simulation, and added R19 and R20.
 The partition's unit bench answers R19, and the plan is corrected for R20.
-The cases that the review worked without finding a fault are listed after
-the table. The table gives the failing case, its severity, the fix and the
-test or run that covers it. Bench runs are named by their plusargs
-(``test=...``).
+The review of release 1.2, a metal-only ECO that marks each pair without a
+value, read its section of the plan against the requirements, the rest of
+the plan and the built release 1.1 with its ECO scripts, records and
+sign-off files, and added R21 to R23, which were fixed in the plan. The
+cases that these two later reviews worked without finding a fault are
+listed after the table. The table gives the failing case, its severity, the
+fix and the test or run that covers it. Bench runs are named by their
+plusargs (``test=...``).
 
 .. list-table::
    :header-rows: 1
@@ -300,6 +304,62 @@ test or run that covers it. Bench runs are named by their plusargs
        or schedule changes.
      - The pool assertions of ``piu_correct`` (no two steps on one unit in
        a cycle) in every bench run
+   * - R21
+     - The requantization ECO changed the next state of ``out_byte[0]``
+       alone, yet mapping a fresh synthesis of the requantizer onto the
+       routed gates rewired all nine D pins of its output register and
+       rebuilt 200 of the 257 gates (25 cells added, 35 removed, 103
+       resized and 21 moved in clean-7). The marker change made the same way
+       needs new and resized cells, which a metal-only ECO cannot have, so
+       ``base_layers`` of ``[frozen]`` and the goal of 0 changed cells
+       fail.
+     - high
+     - The patch is made at one pin. The D net of ``out_byte[7]_reg`` and
+       that of ``out_special_reg``, which carries ``defined``, are joined
+       through a free NOR2 and inverter of the nearest spare cluster, and
+       the stage fails if any other pin changes. The patched RTL's
+       synthesis is read by the equivalence check alone.
+     - The metal ECO stage's comparison of pins and cells with its start
+       (trial t3: the six pins of ``spare_4_2``, ``spare_4_4`` and the D
+       pin, 0 of 104,823 cells changed); sign-off of
+       ``piu_part_metal_eco``: ``frozen`` with ``base_layers``, the goal
+       ``eco_changed_cells`` at 0, and ``equiv`` against the synthesis of
+       the twice-patched RTL
+   * - R22
+     - The flow's ECO routing clears every non-default rule, clock nets
+       included, rips up every net it touches and runs a full detailed
+       route, in which the router may move neighbouring wires and the clock
+       trunks on M4 to M6. A single moved trunk breaks ``frozen`` layers
+       from V4 up and shifts clock arrivals, where port register skew has
+       2.8 ps to spare and flat timing about 4 ps.
+     - medium
+     - The changed nets are routed on M2 to M4 in a scratch session read
+       from the DEF, with every other net held as special wiring, and their
+       wires are replayed into the database. Before sign-off the stage
+       compares the layers from V4 up, the clock arrivals (1 ps tolerance)
+       and port register skew with the start.
+     - The stage's comparison (trial t3: no layer from V4 up changed,
+       largest arrival shift 0.014 ps at SS over 4,361 clock pins, port
+       register skew 41.6 ps at SS before and after); sign-off ``frozen``
+       with the layers V4, M5, V5 and M6, and ``clocks``, at both metal ECO
+       levels; flat timing with the metal ECO partition
+       (``make metal-checks``)
+   * - R23
+     - The fail leg of ``make eco-check`` expects every run of
+       ``ECO_TESTS`` to fail on the older RTL, but the workload, sizes,
+       scales, malformed and stalls runs hold no defined byte and give the
+       same words under both rules. Its frozen-RTL leg takes
+       ``piu_requant.sv`` from the frozen tree, which fails on rounding
+       and so never runs the requantization ECO's RTL.
+     - medium
+     - For the marker ECO, the runs whose cases set ``SPECIAL`` must fail
+       on the requantization ECO's ``piu_requant.sv``, taken from the first
+       patched copy, and every other run must pass on both.
+     - ``make eco-checks`` in ``make signoff``: ``eco-check`` for the
+       requantization ECO and ``eco-check-marker`` for the marker ECO,
+       which sorts the runs from the case files (``special``, ``requant``,
+       ``resets_core``, ``anchor_special`` and ``unit_rounding`` must fail
+       on the older RTL)
 
 Checked and not reported
 ------------------------
@@ -409,3 +469,30 @@ This review did not run a gate-level or four-state simulation of a release
 1.1 netlist, scan shift through its chains, coverage or mutants with the
 added bench, or the rewritten unit benches. The 32-lane schedule was worked
 by hand only, since it is not built.
+
+The review of release 1.2's plan worked these cases through the plan, the
+requantization ECO's RTL and the release 1.1 scripts, records and sign-off
+files, and found no fault in them:
+
+* Every input class that gives the defined byte (an infinite or NaN
+  ``sa``, ``ba``, ``os``, ``sb`` or ``bb``, or a NaN ``y``) gives
+  ``8'h80`` with the change. Once the requantization ECO is in, no finite
+  ``y`` gives -128, and the lowest byte, which ``-inf`` also gives, is
+  ``8'h81``.
+* The int8 dense row does not pass through the requantizer and may carry
+  -128, and an int4 dense element of -8 arrives as ``8'hF8``, so the marker
+  can hold in the pair section only.
+* Samples with F = 1, samples closed early, pad bytes, the result band and
+  the packer carry the byte through unchanged, and no assertion expects a
+  zero byte with ``res_special``.
+* ``out_byte`` has no reset, and neither the output register's clock gate
+  nor its scan path changes.
+* Each spare cluster contains a NOR2 and an inverter.
+* With two small spare gates and their wires, setup at SS was estimated to
+  keep about 30 to 70 ps of the requantization stage's +133.0 ps in
+  clean-7, and hold can only gain.
+  The stage in trial t3 measured +152.7 ps before and +113.4 ps after on
+  ``out_byte[7]``, and hold at FF +44.4 ps before and +56.9 ps after.
+* The partition's abstract LEF is written with its occupied layers bloated,
+  so wires changed on M2 to M4 leave it, the pins and the outline as they
+  were.

@@ -78,40 +78,51 @@ eco-test: $(ECO_SRC)/.eco_key
 # BENCH PASS. A run that should fail must print BENCH FAIL with mismatched
 # words and no other error, so that a crash or a bench fault never counts as
 # the failure sought.
-ECO_TOP_RTL = $(addprefix $(abspath $(ECO_SRC))/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_SRC)/design.json'))['files']))"))
-ECO_BENCH_FILES = $(addprefix $(abspath $(ECO_SRC))/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_SRC)/designs/piu_part.json'))['bench']['files']))"))
-ECO_SHARED_RTL = $(addprefix $(abspath $(ECO_SRC))/,rtl/piu_pkg.sv rtl/piu_clock_gate.sv)
-ECO_MODELS = $(addprefix $(abspath $(ECO_SRC))/,$(ECO_CLOCK_GATES) $(ECO_MACRO_MODELS))
+# $(1) tree
+eco_top_rtl = $(addprefix $(abspath $(1))/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(1)/design.json'))['files']))"))
+eco_bench_files = $(addprefix $(abspath $(1))/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(1)/designs/piu_part.json'))['bench']['files']))"))
+eco_models = $(addprefix $(abspath $(1))/,$(ECO_CLOCK_GATES) $(ECO_MACRO_MODELS))
 
-# $(1) folder, $(2) sources
+ECO_TOP_RTL = $(call eco_top_rtl,$(ECO_SRC))
+ECO_BENCH_FILES = $(call eco_bench_files,$(ECO_SRC))
+ECO_SHARED_RTL = $(addprefix $(abspath $(ECO_SRC))/,rtl/piu_pkg.sv rtl/piu_clock_gate.sv)
+ECO_MODELS = $(call eco_models,$(ECO_SRC))
+
+# $(1) folder, $(2) sources, $(3) top module if not piu_tb
 define eco_build
 	@mkdir -p $(1)
 	@sha256sum $(2) | sha256sum > $(1)/key.new
-	@if cmp -s $(1)/key.new $(1)/key && test -x $(1)/obj/Vpiu_tb; then rm $(1)/key.new; else \
+	@if cmp -s $(1)/key.new $(1)/key && test -x $(1)/obj/V$(or $(3),piu_tb); then rm $(1)/key.new; else \
 	  echo "building the patched bench in $(1)"; rm -rf $(1)/obj $(1)/key; \
-	  $(ECO_VERILATOR) --top-module piu_tb -Mdir $(abspath $(1))/obj $(2) > $(1)/build.log 2>&1 \
+	  $(ECO_VERILATOR) --top-module $(or $(3),piu_tb) -Mdir $(abspath $(1))/obj $(2) > $(1)/build.log 2>&1 \
 	    || { tail -20 $(1)/build.log; exit 1; }; \
 	  mv $(1)/key.new $(1)/key; fi
 endef
 
-# $(1) folder, $(2) pass or fail. A test is named as in ECO_TESTS, with its
-# seed after a colon.
+# A failed run must end on mismatched words alone, in the result line of
+# its bench.
+ECO_MISMATCHED_piu_tb := ^RESULT [a-z0-9_]+: [0-9]+ words in [0-9]+ vectors checked, [1-9][0-9]* mismatched, 0 errors, 0 port violations$$
+ECO_MISMATCHED_piu_extra_tb := ^RESULT [a-z0-9_]+: [1-9][0-9]* mismatched, 0 errors, 0 port violations, [0-9]+ clk cycles$$
+
+# $(1) folder, $(2) pass or fail, and where they differ from ECO_TESTS, the
+# patched tree and piu_tb: $(3) tests, $(4) tree to run in, $(5) top
+# module. A test is named as in ECO_TESTS, with its seed after a colon.
 define eco_run
 	@good=0; bad=0; \
-	for test in $(ECO_TESTS); do \
+	for test in $(or $(3),$(ECO_TESTS)); do \
 	  log=$(abspath $(1))/$$test.log; \
 	  plusargs="+test=$${test%%:*}"; \
 	  case $$test in *:*) plusargs="$$plusargs +seed=$${test##*:}";; esac; \
-	  (cd $(ECO_SRC) && $(abspath $(1))/obj/Vpiu_tb $$plusargs +period_ns=0.88888) > $$log 2>&1; \
+	  (cd $(or $(4),$(ECO_SRC)) && $(abspath $(1))/obj/V$(or $(5),piu_tb) $$plusargs +period_ns=0.88888) > $$log 2>&1; \
 	  grep -h '^RESULT\|^BENCH' $$log | sed "s/^/$$test: /"; \
 	  if [ $(2) = pass ]; then \
 	    grep -q '^BENCH PASS$$' $$log && ! grep -q '^BENCH FAIL' $$log; \
 	  else \
 	    grep -q '^BENCH FAIL$$' $$log && ! grep -q '^BENCH PASS' $$log \
-	      && grep -Eq '^RESULT [a-z0-9_]+: [0-9]+ words in [0-9]+ vectors checked, [1-9][0-9]* mismatched, 0 errors, 0 port violations$$' $$log; \
+	      && grep -Eq '$(ECO_MISMATCHED_$(or $(5),piu_tb))' $$log; \
 	  fi && good=$$((good + 1)) || { bad=$$((bad + 1)); echo "$$test: not the expected $(2)"; }; \
 	done; \
-	echo "expecting $(2): $$good of $$((good + bad)) runs as expected"; test $$bad -eq 0
+	echo "expecting $(2): $$good of $$((good + bad)) runs as expected"; test $$bad -eq 0 && test $$good -gt 0
 endef
 
 eco-sim-rtl: $(ECO_SRC)/.eco_key

@@ -1,6 +1,7 @@
 # HAND-OFF
 # Included after the Makefile. The views of both levels are taken from the
-# signed-off builds and written into one folder. Nothing here rebuilds a
+# signed-off builds and written into one folder, and those of the metal ECO's
+# partition with the same top into another. Nothing here rebuilds a
 # database: the sources are found by name and hashed, not made.
 
 # The Makefile includes this file, so a command line that names it again
@@ -13,6 +14,8 @@ HANDOFF_PART_DIR ?= build/piu_part_eco
 HANDOFF_TOP_DIR ?= build/piu
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= $(HANDOFF_DIR)_work
+HANDOFF_METAL_PART_DIR ?= build/piu_part_metal_eco
+HANDOFF_METAL_DIR ?= build/handoff_metal_eco
 HANDOFF_MODES := func shift
 
 # The top's GDS holds a copy of the partition's layout. The top's own build
@@ -193,8 +196,18 @@ $(HANDOFF_DIR)/CONTENTS.txt: $(handoff_files) $(handoff_checks) FORCE
 	mv $@.new $@
 	@cat $@
 
-.PHONY: handoff handoff-bad
-handoff: $(HANDOFF_DIR)/CONTENTS.txt
+.PHONY: handoff handoff-metal handoff-bad
+handoff: $(HANDOFF_DIR)/CONTENTS.txt $(if $(HANDOFF_METAL_DIR),handoff-metal)
+
+# METAL ECO
+# The metal ECO's partition is handed off by the same rules in a make of its
+# own, with its own work folder and stamps, against the same top. The top's
+# GDS is the one that the ECO merged its partition into. An empty
+# HANDOFF_METAL_DIR leaves this hand-off out.
+handoff-metal:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory handoff HANDOFF_METAL_DIR= \
+	  HANDOFF_PART_DIR=$(HANDOFF_METAL_PART_DIR) HANDOFF_DIR=$(HANDOFF_METAL_DIR) HANDOFF_WORK=$(HANDOFF_METAL_DIR)_work \
+	  HANDOFF_TOP_GDS=$(HANDOFF_METAL_PART_DIR)/piu/6_final.gds
 
 # BAD INPUTS
 # Each case spoils one input of the partition's func check, which must then
@@ -215,7 +228,7 @@ handoff-bad: $(handoff_part)/piu_part_func.sdc $(handoff_part)/piu_part.v \
 	mkdir -p $(HANDOFF_BAD)/empty
 
 	$(call handoff_expect_failure,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f flow/handoff.mk --no-print-directory handoff \
-	  HANDOFF_PART_DIR=$(HANDOFF_BAD)/empty HANDOFF_DIR=$(HANDOFF_BAD)/out HANDOFF_WORK=$(HANDOFF_BAD)/out_work,missing_input,handoff: missing input $(HANDOFF_BAD)/empty/6_final.odb)
+	  HANDOFF_METAL_DIR= HANDOFF_PART_DIR=$(HANDOFF_BAD)/empty HANDOFF_DIR=$(HANDOFF_BAD)/out HANDOFF_WORK=$(HANDOFF_BAD)/out_work,missing_input,handoff: missing input $(HANDOFF_BAD)/empty/6_final.odb)
 
 	$(call handoff_expect_failure,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f flow/handoff.mk --no-print-directory \
 	  handoff-read-bad HANDOFF_BAD_SDC=constraints/piu_part.sdc HANDOFF_BAD_CASE=project_sdc,project_sdc,depends on the sign-off installation)

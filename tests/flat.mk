@@ -3,8 +3,9 @@
 # together in sta, one session for each mode and corner, two at a time.
 
 FLAT_DESIGN ?= piu
-FLAT_DIR := build/flat
-FLAT_PART_DIR ?= build/piu_part
+FLAT_ECO ?=
+FLAT_DIR := build/flat$(if $(FLAT_ECO),/$(FLAT_ECO))
+FLAT_PART_DIR ?= build/piu_part$(if $(FLAT_ECO),_$(FLAT_ECO))
 FLAT_TOP_DIR ?= build/piu
 FLAT_MODES := func shift
 FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(CORNERS),$(mode)-$(corner)))
@@ -13,7 +14,7 @@ FLAT_SUMMARY := $(FLAT_DIR)/$(if $(filter piu,$(FLAT_DESIGN)),summary.txt,summar
 FLAT_ENV := FLAT_DESIGN=$(FLAT_DESIGN) FLAT_OUT=$(FLAT_DIR) FLAT_PART_DIR=$(FLAT_PART_DIR) \
   FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_THREADS=1
 
-.PHONY: flat-timing flat-timing-bad
+.PHONY: flat-timing flat-timing-metal flat-timing-bad
 
 # The summary is written even when a session fails, and the target fails
 # after it.
@@ -23,6 +24,13 @@ flat-timing:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j2 -k $(addprefix flat-session-,$(FLAT_SESSIONS)); sessions=$$?; \
 	  $(FLAT_ENV) FLAT_STEP=summary FLAT_SUMMARY=$(FLAT_SUMMARY) sta -no_init -exit scripts/flat_timing.tcl; summary=$$?; \
 	  test $$sessions -eq 0 && test $$summary -eq 0
+
+# ECO PARTITIONS
+# FLAT_ECO=eco or FLAT_ECO=metal_eco times that ECO's partition build
+# (build/piu_part_eco or build/piu_part_metal_eco) in the signed-off top,
+# with the sessions and summary in build/flat/eco or build/flat/metal_eco.
+flat-timing-metal:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flat-timing FLAT_ECO=metal_eco
 
 # A session that has not finished after an hour is stopped, and the summary
 # then finds no result for it.

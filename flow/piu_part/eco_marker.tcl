@@ -11,12 +11,13 @@ set nor_family NOR2
 set inverter_family INV
 set bottom_layer M2
 set top_layer M4
-set first_held_layer V4
 
-# Clock nets are not rerouted, so an arrival may move only by the coupling
-# of the new wires. A shift over 1 ps would eat into the 2.8 ps that port
-# register skew has to spare, so it stops the stage.
-set arrival_tolerance 1.0
+# Every layer from V4 up must stay as it is. Clock nets are not rerouted,
+# so an arrival may move only by the coupling of the new wires, and a shift
+# over 1 ps would eat into the 2.8 ps that port register skew has to spare.
+# The bad-input test of the stage's own checks sets both tighter.
+set first_held_layer [expr { [info exists ::env(MARKER_HELD_FROM)] ? $::env(MARKER_HELD_FROM) : "V4" }]
+set arrival_tolerance [expr { [info exists ::env(MARKER_ARRIVAL_TOLERANCE)] ? $::env(MARKER_ARRIVAL_TOLERANCE) : 1.0 }]
 
 read_physical_views $macro_lefs
 read_timing_views $corners $macro_views

@@ -7,8 +7,8 @@ source flow/lib/wires.tcl
 # with the same shapes, routes the changed nets on the given layers, and
 # writes their wiring as a list of wire codes for the ECO stage to replay.
 # The detailed router never moves special wiring, so neighbours and clock
-# trunks stay where they are. A database read from the .odb crashed on this
-# conversion, so the session starts from the DEF.
+# trunks stay where they are. The conversion is reported to crash on a
+# database read from the .odb, so the session starts from the DEF.
 set open_def $::env(MARKER_OPEN_DEF)
 set wire_file $::env(MARKER_WIRES)
 set routed_names $::env(MARKER_NETS)

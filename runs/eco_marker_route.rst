@@ -1,0 +1,113 @@
+Metal ECO for the marked byte, trial t3
+=======================================
+
+The metal ECO stage (``flow/piu_part/eco_marker.tcl``, commit b0ed957 with
+the bad-input settings added after it) ran by ``make metal-eco`` at 4
+threads on trial t2's build, whose partition and requantization ECO
+partition are byte for byte those of clean-7 (release 1.1), and whose top
+includes 348df7c. The stage took 11 minutes, its scratch routing session
+78 seconds and 4.3 GB at its peak.
+
+Patch
+-----
+
+The stage took the NOR2 and the inverter of the spare cluster nearest
+``out_byte[7]_reg`` and changed six pins, all of them the patch's own:
+
+::
+
+  Spare cells taken (cluster of spare_tie_net_4)
+    spare_4_2      NOR2x1_ASAP7_75t_R     at (67.770, 4.050) um, 2.42 um from the byte register
+    spare_4_4      INVx2_ASAP7_75t_R      at (67.446, 2.970) um, 2.43 um from the byte register
+
+  Pins changed
+    spare_4_2/A                        spare_tie_net_4 -> u_requant/eco_net_199
+    spare_4_2/B                        spare_tie_net_4 -> u_requant/eco_net_147
+    spare_4_2/Y                        (open) -> u_requant/marker_nor
+    spare_4_4/A                        spare_tie_net_4 -> u_requant/marker_nor
+    spare_4_4/Y                        (open) -> u_requant/marker_byte
+    u_requant/out_byte\[7\]_reg/D      u_requant/eco_net_199 -> u_requant/marker_byte
+
+  cells added, removed, resized or moved: 0 of 104823
+
+The scratch session held 39,154 nets (696,712 shapes) as special wiring
+and routed the five changed nets on M2 to M4: 20 um of wire, 75 vias, no
+marker after the detailed router's last pass. Their wire codes were
+replayed into the database and gave exactly the scratch session's shapes.
+
+Masks
+-----
+
+::
+
+  M1   117151 shapes before, 117153 after: 11 added, 9 removed
+  V1   1375143 shapes before, 1375145 after: 11 added, 9 removed
+  M2   515005 shapes before, 515014 after: 80 added, 71 removed
+  V2   259082 shapes before, 259087 after: 37 added, 32 removed
+  M3   426996 shapes before, 427005 after: 66 added, 57 removed
+  V3    64430 shapes before,  64430 after: 3 added, 3 removed
+  M4    93952 shapes before,  93952 after: 5 added, 5 removed
+  layers from V4 up changed: 0
+
+Seven masks change, M1 to M4 and V1 to V3. M1 and V1 change only at the
+pin vias of the rerouted nets. The cut nets had M4 segments of their own,
+so routing them on M2 and M3 alone would not spare M4 or V3.
+
+.. image:: piu_part_metal_eco_region.png
+   :alt: The patch's region, 3 um beyond the two registers and the two spares
+
+The picture is drawn by ``scripts/eco_picture.py`` from the stage's dump:
+cell outlines grey, ``out_byte[7]_reg`` and ``out_special_reg`` light
+blue, the two spares orange, the changed nets before the ECO pale grey and
+after it M2 blue, M3 green, M4 red, vias black.
+
+Timing and clock
+----------------
+
+::
+
+  Worst func slack (ps), extracted parasitics: before -> after
+    u_requant/out_byte\[7\]_reg/D      setup SS +152.7 -> +113.4, hold FF +44.4 -> +56.9
+    u_requant/out_special_reg/D        setup SS +404.0 -> +397.5, hold FF +40.1 -> +41.8
+
+  clock arrivals at 4361 clock pins, largest shift (ps): ss 0.014 tt 0.009 ff 0.005
+  port register skew at 383 registers (ps), before -> after:
+    ss  41.6 -> 41.6
+    tt  27.2 -> 27.2
+    ff  19.6 -> 19.6
+
+The NOR2, the inverter and their wires cost the byte's path 39.3 ps at SS,
+and hold gains, so no hold repair was needed. The largest arrival shift,
+from the new wires' coupling, is within the stage's 1 ps bound.
+
+Sign-off
+--------
+
+``make signoff-piu_part_metal_eco RECORD=1`` on the result: SIGNOFF PASS
+``piu_part_metal_eco`` (28 checks). ``frozen`` found 0 changes in
+``base_layers``, pins, pin order, outline and the layers V4, M5, V5 and M6;
+``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved``
+are 0 and ``nets_rerouted`` is 5; ``equiv`` proved 4,271 registers' next
+states and 12 outputs equal to the twice-patched RTL's synthesis; mutants
+27 of 30 (control 19 of 20). Setup +30.9 ps at SS, hold +10.0 ps at FF, port
+skew 41.6 ps, clock slew 40.5 ps, IR drop 0.16% and 25.02 mW are those of
+the requantization ECO's partition.
+
+Bad inputs
+----------
+
+``make metal-eco-bad`` ran the stage with the layers held from M3 up and no
+clock arrival shift allowed. It failed as it must:
+
+::
+
+  FLOW ERROR: metal ECO: 0 routing markers, 0 changed cells, 3 changed layers from M3 up, 0 negative slacks,
+  0 port skews over 44.4 ps, clock arrival shift 0.014 ps
+
+and ``scripts/eco_picture.py`` refused a dump with a short cell line.
+
+Not run here
+------------
+
+The top with this partition and both flat timings are recorded below once
+run. No clean run has yet made this partition from an empty build.

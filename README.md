@@ -237,10 +237,31 @@ into the routed partition with the spare cells, into `build/piu_part_eco`,
 and `make signoff-eco` judges both levels with it. `make signoff` runs
 both.
 
+The marked-byte change of release 1.2 is a metal-only ECO on the
+requantization ECO's partition ([plan](doc/eco_marker.rst)). Its RTL,
+model, test and document changes are `eco/marker.patch`, which
+`make eco-marker-src` applies after `eco/requant.patch` to a copy under
+`build/eco/marker/src`. `make metal-eco` rewires a spare NOR2 and inverter
+beside the requantizer, routes only the new and cut nets on M2 to M4 in a
+scratch session with every other net held as special wiring, and writes the
+partition, its views and the top's GDS with it into
+`build/piu_part_metal_eco`; its report `reports/eco_marker.rpt` lists the
+spare cells taken, the pins and masks changed and the changed path's timing.
+`make signoff-metal-eco` judges `piu_part_metal_eco` and `piu_metal_eco`,
+`make metal-checks` runs flat timing with the new partition, and
+`make eco-checks` runs the bench checks of both ECOs (`eco-check`, and
+`eco-check-marker`, whose runs with a defined byte must fail on the
+requantization ECO's RTL and all others pass on both). `make signoff` runs
+them all. The bench checks stay out of CI: from an empty build they took
+895 s and 1,094 s, most of it in two builds of the top-level testbench
+([record](runs/eco_marker_bench.rst)).
+
 `make handoff` writes each level's GDS, LEF, Liberty at SS, TT and FF,
 netlist, SPEF per corner and resolved `func` and `shift` SDC into
-`build/handoff`, reads the written SDC back in plain `sta` against the
-project's, and lists the contents with their hashes. What chip integration
+`build/handoff` (with the requantization ECO's partition) and the same
+with the metal ECO's partition into `build/handoff_metal_eco`, reads the
+written SDC back in plain `sta` against the project's, and lists the
+contents with their hashes. What chip integration
 needs is in [the integration notes](doc/integration.rst).
 
 Items that fail and are known stand in `signoff/pending` with their figures.
