@@ -100,6 +100,33 @@ piu_part   shift   +5,697.541              +10.539              2,214
 
 The port endpoints are counted once for each corner, check and direction.
 
+Metal ECO of release 1.2
+------------------------
+
+Release 1.2 marks each pair without a value with the byte -128 (``8'h80``)
+in place of 0, as a metal-only ECO on the partition after the requantization
+ECO (plan note "Marked-byte ECO"). ``make handoff`` writes its views into
+``build/handoff_metal_eco`` (work folder ``build/handoff_metal_eco_work``),
+with the same files, names and read-back comparisons as above, from
+``HANDOFF_METAL_PART_DIR`` (default ``build/piu_part_metal_eco``) and the
+top's own build. The figures here are from trial t3 (run record "Metal ECO
+for the marked byte, trial t3").
+
+* No cell is added, removed, moved or resized, fill and taps included. In
+  each partition the spare NOR2 ``spare_4_2`` (NOR2x1) and inverter
+  ``spare_4_4`` (INVx2) of one cluster beside the requantizer are rewired,
+  and the D pin of ``u_requant/out_byte[7]_reg`` moves to the inverter's
+  output.
+* The partition's masks M1, V1, M2, V2, M3, V3 and M4 change. V4 and every
+  layer above, the supply grid and clock trunks on them, and the strip's own
+  layout keep their masks. The partition's outline, pins, LEF and the
+  strip's netlist, placement and parasitics do not change.
+* Chip integration must take again the partition's GDS and the strip's GDS
+  that merges it, the partition's netlist and SPEF, and the partition's and
+  strip's Liberty views and SDC as the metal hand-off writes them. The
+  partition's LEF, the strip's LEF, netlist and SPEF, the pin list and every
+  interface budget stay as handed off.
+
 Outline and layers
 ------------------
 

@@ -410,3 +410,23 @@ own cells, macros and partitions aside.
      - 0 markers
      - 4,055.5
      - `Clean checkout <clean_signoff.rst>`_
+   * - t3
+     - piu_part
+     - metal ECO for the marked byte on t2's requantization ECO partition (byte for byte clean-7's): 2 spare cells rewired at one pin, 5 nets routed on M2 to M4, masks M1 to M4 and V1 to V3, nothing from V4 up; SIGNOFF PASS piu_part_metal_eco (28 checks, 0 changed cells)
+     - +30.9
+     - 0
+     - +10.0
+     - 0
+     - 0 markers
+     - 5,173.9
+     - `Metal ECO, trial t3 <eco_marker_route.rst>`_
+   * - t3
+     - piu
+     - t2's top with 348df7c, route-eco again at a 10 ps setup margin after flat timing missed by 0.06 ps at 5 ps: SIGNOFF PASS piu (30 checks) and piu_metal_eco (30 checks); flat timing passes all six sessions with either partition
+     - +9.0
+     - 0
+     - +9.6
+     - 0
+     - 0 markers
+     - 4,051.7
+     - `Metal ECO, trial t3 <eco_marker_route.rst>`_

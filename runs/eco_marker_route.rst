@@ -106,8 +106,65 @@ clock arrival shift allowed. It failed as it must:
 
 and ``scripts/eco_picture.py`` refused a dump with a short cell line.
 
-Not run here
-------------
+Top and flat timing
+-------------------
 
-The top with this partition and both flat timings are recorded below once
-run. No clean run has yet made this partition from an empty build.
+``make signoff-piu_metal_eco RECORD=1`` on t2's top, which carries 348df7c
+and the 5 ps setup margin of its route-eco stage: SIGNOFF PASS
+``piu_metal_eco`` (29 checks). ``frozen`` found 0 changes in the top's
+netlist, placement, pins and outline, ``eco_top_changed_cells`` is 0, and
+``levels`` read the partition's PASS. Setup +4.5 ps at SS, hold +9.6 ps at
+FF, port skew 29.3 ps, clock slew 54.2 ps, worst data slew 311.7 ps at
+``_17897_/Y`` (limit 320), IR drop 0.57% and 116.43 mW.
+
+Flat timing of the same top with this partition (``make flat-timing-metal``)
+passed all six sessions, at +0.55 ps setup in ``func`` at SS and +6.60 ps
+hold at FF. With the partition before the metal ECO (``make flat-timing``)
+the same top failed ``func`` at SS by 0.06 ps at one endpoint:
+
+::
+
+  func   ss          -0.06      23.44          -0.06           0.00          1          0  fail
+
+Both worst paths run from ``in_side[38]`` through three HB4 hold cells into
+``u_ingress.skid_side_q[38]_reg``, on the strip's ingress budget. The top's
+own session read the path at +4.7 ps of setup and +57.7 ps of hold at FF.
+Flat timing counts the port budgets from the register nearest the mean
+arrival over every flop, partitions included (here
+``u_part0/u_fma.c_4[27]_reg``, and ``u_part2/u_dot.product[12][8]_reg``
+with the metal partition, 0.6 ps apart), so the top's 5 ps setup margin was
+not enough for it. The metal ECO does not cause the miss, which lies in the
+top and stands with either partition.
+
+The path had 57.7 ps of hold to spare at FF, so the top's route-eco stage
+now repairs setup to 10 ps over the limit (``flow/piu/eco.tcl``). Its
+stages from route-eco to GDS ran again in t2's build with the commands of
+the Makefile at 6 threads (the setting is also read by global placement,
+whose stamp the by-hand run left alone; nothing before route-eco reads the
+margin). The stage's second round ended at +9.1 ps setup and +9.9 ps hold
+(against +4.7 and +9.9 ps). Then, on the same partition databases:
+
+=================================  ================  ================  ================
+Figure                             clean-7           t3, 5 ps margin   t3, 10 ps margin
+=================================  ================  ================  ================
+Top route-eco                      before 348df7c    348df7c           348df7c
+``piu`` sign-off                   PASS, 28          levels, record    PASS, 30
+                                                     fail (see below)
+``piu_metal_eco`` sign-off         --                PASS, 29          PASS, 30
+Top setup SS / hold FF (ps)        +6.2 / +6.4       +4.5 / +9.6       +9.0 / +9.6
+Port skew, clock slew (ps)         30.0, 54.1        29.3, 54.2        29.3, 54.2
+Worst data slew (ps)               310.5             311.7             311.7
+Top power, IR drop                 116.40 mW, 0.57%  116.43 mW, 0.57%  116.41 mW, 0.57%
+Placed cells                       26,073            26,034            26,036
+Flat, base partition (ps)          +4.02 / +5.79     -0.06 / +6.14     +4.33 / +6.14
+Flat, metal partition (ps)         --                +0.55 / +6.60     +7.52 / +6.88
+=================================  ================  ================  ================
+
+Flat figures are ``func`` setup at SS and hold at FF. The t3 power of the
+5 ps top is that of its ``piu_metal_eco`` run. Its ``piu`` run had no
+partition record in t2's build, so it failed ``levels`` and ``record`` (its
+power read the top alone) and passed the other 28 checks. ``piu_part`` was
+then signed off again in t2's build (SIGNOFF PASS, 29 checks). The worst
+data slew moved from the skid gate's SE pin (clean-7) to ``_17897_/Y``.
+
+No clean run has yet made this partition from an empty build.

@@ -49,8 +49,12 @@ set eco_delay_cell HB1xp67_ASAP7_75t_R
 # model read them under it, so design repair keeps a margin here.
 set eco_slew_margin 10
 
-# Setup is repaired here to 5 ps over the limit. The resizer's slack after
+# Setup is repaired here to 10 ps over the limit. The resizer's slack after
 # this stage stood 1.0 ps above sign-off's in top trial-1 (+2.4 against
 # +1.4 ps at SS), and clean-3's top left it at +0.5 ps on paths from
-# in_data into the ingress skid registers.
-set eco_setup_margin 5.0
+# in_data into the ingress skid registers. Flat timing counts the port
+# budgets from the mean arrival over the partitions' flops as well, which
+# took 4.7 ps more from in_side[38] into its skid register in trial t3 than
+# the top's own sign-off (+4.7 at the top, -0.1 ps flat, at 5 ps here),
+# while that path kept 57.7 ps of hold at FF in its hold cells.
+set eco_setup_margin 10.0
