@@ -167,4 +167,11 @@ power read the top alone) and passed the other 28 checks. ``piu_part`` was
 then signed off again in t2's build (SIGNOFF PASS, 29 checks). The worst
 data slew moved from the skid gate's SE pin (clean-7) to ``_17897_/Y``.
 
+The stage of f421da9 (with the bad-input settings and the refactored wire
+procedures) ran again on t2's requantization ECO partition at 4 threads and
+wrote the same DEF, netlist, region dump and report, byte for byte. CI
+(``.ci/run`` with an empty ``HOME``) passed in a fresh clone of f421da9 in
+960 s, and of 0527545 in 1,497 s while the top's route-eco and a partition
+sign-off shared the machine.
+
 No clean run has yet made this partition from an empty build.
