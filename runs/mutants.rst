@@ -409,7 +409,10 @@ Open and not checked:
   change an output. That is an argument, not a proof, and the mutant check
   still counts 97 as a survivor.
 * The five equivalences rest on the arguments above. Sign-off's own proof
-  of each was undecided, and it still counts them as survivors.
+  of each was undecided, and it still counts them as survivors. Two of
+  them, 13 and 29, are now proved module by module (section Proofs of two
+  survivors); 2, 17 and 30 depend on what feeds their module and remain
+  arguments.
 * The ECO levels' mutant draws now run the added bench on the patched
   tree, which reads the changed words. In the release run clean-7 they
   caught 27 of 30 at both ECO levels (control 19 of 20 and 20 of 20),
@@ -537,3 +540,60 @@ This is an argument over the RTL, with the probe runs as examples. No
 formal check of the top was run, so it is not a proof, and the mutant
 check still counts 97 as a survivor of the partition's control draw (19 of
 20 in the t1d run above).
+
+Proofs of two survivors
+-----------------------
+
+``make test-survivors`` (in ``make test``, and so in CI) proves two of the
+survivors above equivalent to the RTL, each on its own module with every
+input free. ``tests/formal/mutant_proof.py`` copies the module's source,
+replaces one text that must occur exactly once, renames the copy, and
+builds a miter (``tests/formal/miter_round.sv``, ``miter_booth.sv``) whose
+one output is high where the two differ. Yosys maps the miter to an AIG
+and ABC's ``dprove`` decides it. Only ``UNSATISFIABLE`` (equivalent) or
+``SATISFIABLE`` (different), matching the expected verdict, passes; an
+undecided run, a time-out (600 s), a missing tool or a text found other
+than once fails. Each proof has a near twin, a change beside it that does
+alter the result and must be found different, so that a miter comparing
+nothing cannot pass. The mutated copies are written from the survivors'
+descriptions and are not taken from the mutated netlists.
+
+================  ==================================================  ==========  =====
+Run               Change                                              Verdict     Time
+================  ==================================================  ==========  =====
+``survivor_13``   ``piu_fp_round``: ``exponent == 254 && carry``      equivalent  0.3 s
+                  stuck at 0 in the overflow test
+``near_13``       the underflow test's ``exponent == 0 && !carry``    different   0.2 s
+                  stuck at 0
+``survivor_29``   ``piu_fp_booth`` with Y's parameters (24 x 24,      equivalent  65 s
+                  unsigned): digit 7's negate is ``triple[2]``
+``near_29``       digit 7's negate is ``triple[2] & ~triple[1]``      different   1.8 s
+================  ==================================================  ==========  =====
+
+The times are those of one run of ``make test-survivors`` (68 s for the
+target) while a clean run's partition was in detailed route.
+
+What each proof covers:
+
+* 13 is equivalent outright: ``piu_fp_round``'s result is the same for
+  every input, so no mode and no neighbour can tell it apart.
+* 29 is proved for the product: the sums of the two carry-save rows agree
+  modulo 2**48, and ``piu_fp_mul`` uses nothing else of them in
+  functional operation. The rows themselves differ for a digit of 111,
+  and ``tree_1``, which holds them, is on a scan chain, so a capture in
+  shift mode would show the mutant. It is equivalent in ``func`` mode, not
+  as a stuck-at fault for manufacturing test. The fifth run's survivor,
+  the same change in ``u_w2`` of release 1.0's correction unit, is not
+  proved here; that multiplier is no longer in the RTL.
+
+The script was seen to fail on four bad inputs, each run by hand:
+
+.. code-block:: text
+
+   near_13 expected equivalent   MUTANT PROOF bad_expect: FAIL, expected equivalent, dprove found the mutant different (0.3 s)
+   text that does not occur      MUTANT PROOF bad_find: FAIL, the text to mutate occurs 0 times in rtl/piu_fp_round.sv, not once
+   survivor_29 with --timeout 5  MUTANT PROOF bad_timeout: FAIL, dprove took more than 5 s, undecided
+   yosys-abc not on the path     MUTANT PROOF bad_path: FAIL, yosys-abc is not on the path
+
+Sign-off's mutant check still counts 13 and 29 as survivors; these proofs
+change no count.

@@ -33,3 +33,25 @@ test-formal:
 	$(call sby_task,proof,PASS,0,same_ready)
 	$(call sby_task,weakened,FAIL,2,weakened)
 	$(call sby_task,stopped,FAIL,2,same_ready)
+
+# SURVIVING MUTANTS
+# Two survivors of sign-off's mutant draws proved equivalent module by
+# module (runs/mutants.rst, section Proofs of two survivors). Each proof
+# has a twin: a nearby change that does alter the result, which must be
+# found different, so that a miter that compares nothing cannot pass.
+MUTANT_PROOF = python3 tests/formal/mutant_proof.py --out $(FORMAL_DIR)/mutants
+ROUND_PROOF = --rtl rtl/piu_fp_round.sv --module piu_fp_round --miter tests/formal/miter_round.sv --top miter_round
+BOOTH_PROOF = --rtl rtl/piu_fp_booth.sv --module piu_fp_booth --miter tests/formal/miter_booth.sv --top miter_booth \
+  --extra rtl/piu_fp_csa.sv
+BOOTH_NEGATE = assign negate[digit] = triple[2] & ~(triple[1] & triple[0]);
+
+.PHONY: test-survivors
+test-survivors:
+	$(MUTANT_PROOF) survivor_13 $(ROUND_PROOF) --expect equivalent \
+	  --find "(exponent == 10'sd254 && carry)" --replace "1'b0"
+	$(MUTANT_PROOF) near_13 $(ROUND_PROOF) --expect different \
+	  --find "(exponent == 10'sd0 && !carry)" --replace "1'b0"
+	$(MUTANT_PROOF) survivor_29 $(BOOTH_PROOF) --expect equivalent --find "$(BOOTH_NEGATE)" \
+	  --replace "assign negate[digit] = (digit == 7) ? triple[2] : (triple[2] & ~(triple[1] & triple[0]));"
+	$(MUTANT_PROOF) near_29 $(BOOTH_PROOF) --expect different --find "$(BOOTH_NEGATE)" \
+	  --replace "assign negate[digit] = (digit == 7) ? (triple[2] & ~triple[1]) : (triple[2] & ~(triple[1] & triple[0]));"

@@ -12,7 +12,7 @@ FP_RTL := rtl/piu_pkg.sv rtl/piu_clock_gate.sv $(wildcard rtl/piu_fp_*.sv) rtl/p
 
 .PHONY: test test-model test-arith test-part test-depth test-formal test-bench test-clock-gates
 
-test: test-model test-arith test-part test-depth test-formal test-clock-gates test-bench
+test: test-model test-arith test-part test-depth test-formal test-survivors test-clock-gates test-bench
 
 test-model:
 	python3 model/test_model.py

@@ -183,7 +183,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's self-checks, the arithmetic, partition and depth tests,
-the formal test of the started flag, the bench with coverage (and mutants
+the formal test of the started flag, the module proofs of two
+surviving mutants (`make test-survivors`), the bench with coverage (and mutants
 at the top) under `signoff run --only lock,design,bench,coverage[,mutants]`,
 the partition through global placement with its constraint, macro and
 supply checks and the floorplan check, and `signoff run --early` at both
