@@ -173,6 +173,24 @@ crash on a database read from the ``.odb`` (not tried here).
 In trial t3 the session held 39,154 nets with 696,712 shapes as special
 wiring, and the detailed route ended with 0 markers.
 
+The router does not hold a new wire to every rule against special
+wiring. On the clean run clean-8's start database, whose partition differs
+from clean-7's from the clock stage on, its route ended with 0 markers
+while sign-off's routing check found an M2 corner spacing between the new
+route of ``u_requant/eco_net_147`` and the held ``u_requant/eco_net_159``.
+The stage therefore judges each round with a region DRC of its own: the
+detailed router's check (``drt::check_drc``) over a window of every pin of
+the routed nets and both spare cells, 10 um wider on each side, once on
+the start database and once after each round, each time on a saved
+database in a session of its own (``flow/piu_part/eco_marker_drc.tcl``),
+where every net is a plain net. A marker found after and not before is
+new. A plain signal net with no wire from V4 up that meets a routed net in
+a new marker joins the routed nets for the next round; a new marker with
+no such neighbour becomes a keep-out, an obstruction 45 nm wider than the
+marker on its layer, in the scratch session only. The stage makes at most
+four rounds and fails with any new marker left. Routed wires must stay
+2 um inside the window.
+
 The flow's own ECO routing cannot be used here. It clears every non-default
 rule, clock nets included, and runs a full detailed route, in which the
 router moves neighbours and clock trunks (M4 to M6 in the partition). One
@@ -217,6 +235,7 @@ Check                                     Bar                              Trial
 cells added, removed, resized or moved    0 (fill and taps included)       0 of 104,823
 signal pins changed                       exactly the six of the patch     six
 routing markers of the scratch route      0                                0
+new region DRC markers                    0                                not run in t3
 changed layers from V4 up                 0                                0
 slack at the two D pins, SS and FF        not negative                     see below
 largest clock arrival shift               1 ps at each corner              0.014 ps SS, 0.009 TT,

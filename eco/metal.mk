@@ -23,7 +23,7 @@ metal-eco-route: $(METAL_BUILD)/6_final.odb
 # The stage routes only the changed nets, in a scratch session of its own,
 # which loads the whole partition, so it takes the route lock.
 $(METAL_BUILD)/stamps/route: $(METAL_START)/6_final.odb $(METAL_START_PARASITICS) flow/piu_part/eco_marker.tcl \
-    flow/piu_part/eco_marker_route.tcl flow/lib/wires.tcl $(LIBRARY) flow/lib/timing.tcl flow/piu_part/setup.tcl \
+    flow/piu_part/eco_marker_route.tcl flow/piu_part/eco_marker_drc.tcl flow/lib/wires.tcl $(LIBRARY) flow/lib/timing.tcl flow/piu_part/setup.tcl \
     flow/piu_part/clock.tcl constraints/piu_part.sdc FORCE
 	$(stamp)
 
@@ -73,8 +73,9 @@ build/signoff/piu_metal_eco.rc: $(METAL_BUILD)/stamps/signoff_piu $(if $(RECORD)
 
 # OWN CHECKS
 # Flat timing of both levels with the metal ECO partition, once its
-# netlist and parasitics are written.
-metal-checks: $(METAL_BUILD)/6_final.v $(METAL_PARASITICS)
+# netlist and parasitics and the top's final layout are written (flat
+# timing reads the top by name, so a parallel make would not wait for it).
+metal-checks: $(METAL_BUILD)/6_final.v $(METAL_PARASITICS) build/piu/6_final.gds
 	$(MAKE) flat-timing-metal
 
 # BAD INPUTS

@@ -807,3 +807,96 @@ after it started. Every level is at SIGNOFF PASS and every own check
 passes. Each run of it wrote its figures: the partition's and the top's
 into the clone's ``runs/signoff.csv``, the two ECO runs into the patched
 copy's, and both sets are now in ``runs/signoff.csv``.
+
+Clean-8 (commit 0f4cd9c), release 1.2 not reached
+-------------------------------------------------
+
+A fresh clone of commit 0f4cd9c with ``build`` an empty link into a cache
+folder ran ``make -k -j3 signoff NUM_THREADS=6 RECORD=1`` from 10:19:11.
+It does not sign off release 1.2, for three reasons found in it:
+
+* The metal ECO partition failed sign-off's routing check on one M2 corner
+  spacing that the stage's scratch route did not see (runs/eco_marker_route.rst,
+  section Clean-8). The stage now makes a region DRC of every routing round;
+  on clean-8's start database it then leaves no new marker, and sign-off's
+  ``routing`` and ``frozen`` passed on that result (below). No full
+  sign-off of the new result has been run.
+* ``signoff run signoff/piu.toml`` and the top ECO's run were killed by the
+  kernel's out-of-memory handler at 14:33 and 14:44 (exit status 137),
+  while the metal ECO stage was run by hand beside the clean run. They
+  were not judged; the top's run was started again on clean-8's build
+  (below).
+* ``make metal-checks`` ran flat timing before the top's final netlist
+  existed and failed on ``missing input build/piu/6_final.v``: the target
+  named only the metal partition's files. It now also waits for the top's
+  final layout.
+
+The partition did not repeat clean-7's database. Synthesis, floorplan and
+both placement stages gave the same files byte for byte; from the clock
+stage on they differ. The only difference in the clock stage's log is in
+its last detailed placement, which mirrored 15,997 instances against
+clean-7's 15,998, with the same inputs and 6 threads. Runs at a fixed
+thread count therefore repeat only as a rule, not always, at the clock
+stage.
+
+========================================  ==========================  ==========================
+Clean-8, sign-off figure                  Partition                   Requantization ECO
+========================================  ==========================  ==========================
+Verdict                                   SIGNOFF PASS (27 checks)    SIGNOFF PASS (28 checks)
+Setup func SS / hold func FF (ps)         +31.9 / +9.7                +31.9 / +9.7
+Port register skew, SS (ps)               41.5                        41.6
+Clock-pin slew, TT (ps)                   40.4                        40.4
+IR drop (worst net)                       0.15%                       0.15%
+Power (workload, TT)                      25.02 mW                    25.02 mW
+Placed cells, utilization                 38,823, 54.0%               38,813, 54.0%
+Mutants, control                          27 of 30, 19 of 20          27 of 30, 19 of 20
+ECO cells (sign-off's count)                                          25 added, 35 removed, 103
+                                                                      resized, 21 moved (0.474%)
+========================================  ==========================  ==========================
+
+The top, built from empty with the 10 ps route-eco margin of f421da9,
+reached its GDS at 14:29. Its route-eco stage left func setup +8.8 ps and
+hold +6.8 ps after the second round (353 + 11 cells added, 802 + 55 nets
+rerouted, 0 markers), port registers at most 39.6 ps from the mean at SS
+(0 of 735 beyond 44.4 ps). ``piu_metal_eco``, which judges this top's
+netlist and layout with the metal ECO partition's views, passed every check
+but ``levels`` (28 passed), which reads the metal partition's FAIL: setup
++10.1 ps at SS, hold +7.0 ps at FF, port skew 39.6 ps, clock slew 54.8 ps,
+IR 1.03%, 116.92 mW, 26,496 placed cells, mutants 27 of 30 and 20 of 20,
+DRC 0 judged markers on 247 windows.
+
+Flat timing of the base partition in this top passed all six sessions:
+
+.. code-block:: text
+
+   mode   corner  setup WNS   hold WNS      setup TNS       hold TNS setup ends  hold ends  result
+   func   ss           4.87      10.26           0.00           0.00          0          0  pass
+   func   tt         133.98      10.58           0.00           0.00          0          0  pass
+   func   ff         200.44       0.66           0.00           0.00          0          0  pass
+   shift  ss        4988.46      24.90           0.00           0.00          0          0  pass
+   shift  tt        5244.70      15.76           0.00           0.00          0          0  pass
+   shift  ff        5386.69       8.64           0.00           0.00          0          0  pass
+
+Func hold at FF is +0.66 ps flat, against +7.0 ps in the top's own run and
++5.8 ps flat in clean-7: the thinnest margin of this build.
+
+Every own check of the clean run passed but the metal ECO's flat timing
+(above): final floorplan checks at both levels, SLVT 25.5% and 11.6%, scan
+shift 8 of 8 and 36 of 36 chains, four-state reset 8 passed, depth 19
+cycles for all 7,020 pairs, and both ECOs' bench checks (``eco-check``:
+12 of 12 fail on the frozen RTL, 12 of 12 pass; ``eco-check-marker``:
+special, requant, resets_core, anchor_special and unit_rounding fail on
+the requantization ECO's RTL, the other 9 and 3 pass, and all pass on the
+marked RTL). The run ended at 15:01:33 with make's exit status 2, 4 hours
+42 minutes after it started.
+
+The metal ECO stage with the region DRC, run by hand at 4 threads on
+clean-8's requantization ECO partition (runs/eco_marker_route.rst, section
+Clean-8), was then judged by ``signoff run signoff/piu_part_metal_eco.toml
+--only routing,frozen`` from the twice-patched tree, with ``-D build``
+pointing at that result:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 60 s
+   PASS  routing      6 of 6 items passed, 225 s

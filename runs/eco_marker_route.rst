@@ -175,3 +175,68 @@ wrote the same DEF, netlist, region dump and report, byte for byte. CI
 sign-off shared the machine.
 
 No clean run has yet made this partition from an empty build.
+
+Clean-8: a corner spacing that the scratch route did not see
+------------------------------------------------------------
+
+In the clean run clean-8 (commit 0f4cd9c, runs/clean_signoff.rst,
+section Clean-8) the partition came out different from clean-7's from the
+clock stage on, so the metal ECO started from another requantization ECO
+partition. The stage took the same spare cells and changed the same six
+pins, and its scratch route again ended with 0 markers, but sign-off's
+routing check failed ``piu_part_metal_eco`` on one marker:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 570 s
+           fail rules/Corner_Spacing/M2: 1 in .../routing/violations.txt: u_requant/eco_net_147 and u_requant/eco_net_159 at 67.129 3.573 um
+
+``u_requant/eco_net_147`` is one of the routed nets, ``eco_net_159`` a
+neighbour held as special wiring in the scratch session. The detailed
+router does not hold a new wire to its corner spacing against special
+wiring. The detailed router's own check (``drt::check_drc``) over a window
+round the patch, on the stage's result with every net a plain net, shows
+the marker; the same check a second time in the same session reported
+shorts between the new nets and the tie net, since the router keeps the
+connectivity of its first check, so each check now runs in a session of
+its own on a saved database.
+
+The stage now makes a region DRC of every round (doc/eco_marker.rst,
+section Routing). Run by hand on clean-8's requantization ECO partition,
+at 4 threads, from the stage's file at the commit that adds it (10
+minutes):
+
+.. code-block:: text
+
+   nets routed on M2 to M4: 6 (u_requant/eco_net_199, u_requant/eco_net_147, spare_tie_net_4, u_requant/marker_nor, u_requant/marker_byte, u_requant/eco_net_159); routing markers 0
+   neighbours rerouted for region DRC: 1 (u_requant/eco_net_159)
+   region DRC in window 54854 -7570 79174 15130 (dbu): 14 markers before the ECO, 14 after, 0 new
+     round 1: 5 nets routed, 0 keep-outs, 1 new markers
+     round 2: 6 nets routed, 0 keep-outs, 1 new markers
+     round 3: 6 nets routed, 1 keep-outs, 0 new markers
+     keep-out (scratch session only): M3 67401 3406 67509 3496
+
+Round 1 gave sign-off's marker; ``eco_net_159`` joined the routed nets. Round
+2 gave a corner spacing on M3 between the tie net and ``u_requant/_033_``,
+which has wires from V4 up and so may not be rerouted; it became a
+keep-out, and round 3 left no new marker. The 14 markers that the window
+holds on the start database (end-of-line keep-outs and spacings of single
+nets, and two corner spacings of the clock net ``clknet_leaf_63_clk_regs``,
+which has a non-default rule) are there before the ECO too; sign-off's
+routing check passed that database under ``piu_part_eco``.
+
+=========================================  ==========================
+Figure (clean-8 start, region DRC stage)   Value
+=========================================  ==========================
+cells added, removed, resized or moved     0 of 104,831
+nets routed                                6 (one neighbour)
+changed masks                              M1, V1, M2, V2, M3, V3, M4
+layers from V4 up changed                  0
+``out_byte[7]`` D, setup SS / hold FF      +151.8 -> +110.8 / +44.7 -> +57.5 ps
+``out_special`` D, setup SS / hold FF      +401.2 -> +395.0 / +40.1 -> +41.7 ps
+largest clock arrival shift                0.092 ps SS, 0.063 TT, 0.046 FF
+port register skew, SS / TT / FF           41.6 / 27.4 / 19.7 ps, unchanged
+=========================================  ==========================
+
+The arrival shift is larger than in t3 (0.014 ps), since the rerouted
+neighbour runs beside a clock leaf; it stays under the stage's 1 ps bound.

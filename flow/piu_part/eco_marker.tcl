@@ -228,6 +228,57 @@ proc write_region { path cells net_names stage } {
   close $file
 }
 
+# REGION DRC
+# The scratch session's router sees every held net as special wiring, and
+# it does not hold a new wire to all of its rules against such shapes (a
+# corner spacing on M2 passed it and failed sign-off's routing check). The
+# stage therefore runs the detailed router's own check over a window round
+# the patch, on the start database and after each routing round, with
+# every net a plain net, each time in a session of its own on a saved
+# database (flow/piu_part/eco_marker_drc.tcl). A marker found after and not
+# before is new.
+proc region_markers { odb_file window path } {
+  set ::env(MARKER_DRC_ODB) $odb_file
+  set ::env(MARKER_DRC_WINDOW) $window
+  set ::env(MARKER_DRC_REPORT) $path
+  file delete -force $path
+  if { [catch { exec openroad -no_init -exit -threads $::env(NUM_THREADS) flow/piu_part/eco_marker_drc.tcl \
+                  >@ stdout 2>@ stderr } message] } {
+    flow_fail "region DRC of $odb_file: $message"
+  }
+  require_files $path
+  set markers {}
+  set marker {}
+  set file [open $path]
+  while { [gets $file line] >= 0 } {
+    if { [regexp {^violation type: (.+)$} $line -> type] } {
+      set marker [list $type]
+    } elseif { [regexp {^\s*srcs: (.*)$} $line -> sources] } {
+      lappend marker [lsort $sources]
+    } elseif { [regexp {^\s*bbox = (\(.*\)) on Layer (\S+)$} $line -> box layer] } {
+      if { [llength $marker] != 2 } {
+        close $file
+        flow_fail "$path: a bbox line without its type and sources: $line"
+      }
+      lappend marker $box $layer
+      lappend markers $marker
+      set marker {}
+    } elseif { [string trim $line] ne "" } {
+      close $file
+      flow_fail "$path: unparsed line: $line"
+    }
+  }
+  close $file
+  if { $marker ne "" } {
+    flow_fail "$path: a marker without its bbox"
+  }
+  return [lsort -unique $markers]
+}
+
+proc new_markers { before after } {
+  return [lmap marker $after { expr { $marker in $before ? [continue] : $marker } }]
+}
+
 set choice {}
 dict for {tie members} [free_spares] {
   set nearest [dict create]
@@ -259,6 +310,22 @@ set region_file $reports_dir/eco_marker_region.txt
 set region_cells [list $byte_register $defined_register $nor $inverter]
 set region_nets [list [$value_net getName] [$defined_net getName] $tie_name u_requant/marker_nor u_requant/marker_byte]
 write_region $region_file $region_cells $region_nets before
+
+# The DRC window: every pin of the nets to be routed and both spare cells,
+# 10 um wider on each side. Routed wires must stay 2 um inside it.
+set window_boxes [lmap inst $region_cells { $inst getBBox }]
+foreach net [list $value_net $defined_net $tie_net] {
+  foreach iterm [$net getITerms] {
+    lappend window_boxes [[$iterm getInst] getBBox]
+  }
+}
+set drc_margin [expr { round(10.0 * [$block getDbUnitsPerMicron]) }]
+set drc_window [list \
+  [expr { [tcl::mathfunc::min {*}[lmap box $window_boxes { $box xMin }]] - $drc_margin }] \
+  [expr { [tcl::mathfunc::min {*}[lmap box $window_boxes { $box yMin }]] - $drc_margin }] \
+  [expr { [tcl::mathfunc::max {*}[lmap box $window_boxes { $box xMax }]] + $drc_margin }] \
+  [expr { [tcl::mathfunc::max {*}[lmap box $window_boxes { $box yMax }]] + $drc_margin }]]
+set region_drc_before [region_markers $start_dir/6_final.odb $drc_window $reports_dir/eco_marker_drc_before.rpt]
 
 # PATCH
 foreach inst [list $nor $inverter] {
@@ -300,33 +367,13 @@ if { [lsort $changed_pins] ne [lsort $expected_pins] } {
 # SCRATCH ROUTING
 # The nets that gained or lost a pin lose their wires, and the scratch
 # session routes them on M2 to M4 around every other net held as special
-# wiring. Their wire codes are then replayed here.
-set routed_nets [list $value_net $defined_net $tie_net $nor_net $marker_net]
-set routed_names {}
-foreach net $routed_nets {
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-  lappend routed_names [$net getName]
-}
-set open_def $build_dir/marker_open.def
-set wire_file $build_dir/marker_wires.tcl
-set drc_report $reports_dir/eco_marker_drc.rpt
-file delete -force $open_def $wire_file $drc_report
-write_def $open_def
-
-set ::env(MARKER_OPEN_DEF) $open_def
-set ::env(MARKER_WIRES) $wire_file
-set ::env(MARKER_DRC) $drc_report
-set ::env(MARKER_NETS) $routed_names
-set ::env(MARKER_BOTTOM_LAYER) $bottom_layer
-set ::env(MARKER_TOP_LAYER) $top_layer
-if { [catch { exec openroad -no_init -exit -threads $::env(NUM_THREADS) flow/piu_part/eco_marker_route.tcl \
-                >@ stdout 2>@ stderr } message] } {
-  flow_fail "scratch routing of the metal ECO: $message"
-}
-require_files $wire_file $drc_report
-
+# wiring. Their wire codes are then replayed here, and the region DRC
+# judges the result with every net a plain net. A net that meets a new
+# wire in a new marker joins the routed nets for the next round, if it is
+# a plain signal net with no wire from the first held layer up. A new
+# marker with no such neighbour becomes a keep-out for the next round: an
+# obstruction over the marker's box, 45 nm wider on each side, on its
+# layer, in the scratch session only. The stage makes at most four rounds.
 proc replay_wire { net codes } {
   global block tech
   set wire [odb::dbWire_create $net]
@@ -367,23 +414,130 @@ proc replay_wire { net codes } {
   $encoder end
 }
 
-set file [open $wire_file]
-set replayed 0
-while { [gets $file line] >= 0 } {
-  lassign $line name codes shapes
-  set net [$block findNet $name]
-  if { $net == "NULL" || $name ni $routed_names } {
-    flow_fail "the scratch session routed $name, which the patch did not change"
+proc held_layer_shapes { net } {
+  global layer_names held_from
+  set count 0
+  foreach shape [net_shapes $net] {
+    if { [lsearch $layer_names [lindex $shape 0]] >= $held_from } {
+      incr count
+    }
   }
-  replay_wire $net $codes
-  if { [lsort [wire_shapes [$net getWire]]] ne $shapes } {
-    flow_fail "net $name: the replayed wires differ from the scratch session's"
-  }
-  incr replayed
+  return $count
 }
-close $file
-if { $replayed != [llength $routed_names] } {
-  flow_fail "$replayed of [llength $routed_names] changed nets came back from the scratch session"
+
+set layer_names [lmap layer [$tech getLayers] { $layer getName }]
+set held_from [lsearch $layer_names $first_held_layer]
+set open_def $build_dir/marker_open.def
+set wire_file $build_dir/marker_wires.tcl
+set drc_report $reports_dir/eco_marker_drc.rpt
+set routed_nets [list $value_net $defined_net $tie_net $nor_net $marker_net]
+set neighbour_names {}
+set drc_rounds {}
+set keepouts {}
+for { set round 1 } { 1 } { incr round } {
+  set routed_names {}
+  foreach net $routed_nets {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend routed_names [$net getName]
+  }
+  file delete -force $open_def $wire_file $drc_report
+  write_def $open_def
+
+  set ::env(MARKER_OPEN_DEF) $open_def
+  set ::env(MARKER_WIRES) $wire_file
+  set ::env(MARKER_DRC) $drc_report
+  set ::env(MARKER_NETS) $routed_names
+  set ::env(MARKER_BOTTOM_LAYER) $bottom_layer
+  set ::env(MARKER_TOP_LAYER) $top_layer
+  set ::env(MARKER_KEEPOUTS) $keepouts
+  if { [catch { exec openroad -no_init -exit -threads $::env(NUM_THREADS) flow/piu_part/eco_marker_route.tcl \
+                  >@ stdout 2>@ stderr } message] } {
+    flow_fail "scratch routing of the metal ECO: $message"
+  }
+  require_files $wire_file $drc_report
+
+  set file [open $wire_file]
+  set replayed 0
+  while { [gets $file line] >= 0 } {
+    lassign $line name codes shapes
+    set net [$block findNet $name]
+    if { $net == "NULL" || $name ni $routed_names } {
+      flow_fail "the scratch session routed $name, which the patch did not change"
+    }
+    replay_wire $net $codes
+    if { [lsort [wire_shapes [$net getWire]]] ne $shapes } {
+      flow_fail "net $name: the replayed wires differ from the scratch session's"
+    }
+    incr replayed
+  }
+  close $file
+  if { $replayed != [llength $routed_names] } {
+    flow_fail "$replayed of [llength $routed_names] changed nets came back from the scratch session"
+  }
+
+  # Routed wires stay 2 um inside the DRC window.
+  set inner [expr { round(2.0 * [$block getDbUnitsPerMicron]) }]
+  lassign $drc_window wx1 wy1 wx2 wy2
+  foreach net $routed_nets {
+    foreach shape [wire_shapes [$net getWire]] {
+      lassign [lrange $shape end-3 end] sx1 sy1 sx2 sy2
+      if { min($sx1, $sx2) < $wx1 + $inner || max($sx1, $sx2) > $wx2 - $inner ||
+           min($sy1, $sy2) < $wy1 + $inner || max($sy1, $sy2) > $wy2 - $inner } {
+        flow_fail "net [$net getName] was routed outside the DRC window $drc_window: $shape"
+      }
+    }
+  }
+
+  set round_odb $build_dir/marker_round.odb
+  write_db $round_odb
+  set region_drc_after [region_markers $round_odb $drc_window $reports_dir/eco_marker_drc_after.rpt]
+  file delete -force $round_odb
+  set region_new [new_markers $region_drc_before $region_drc_after]
+  lappend drc_rounds [list $round [llength $routed_names] [llength $region_new] [llength $keepouts]]
+  puts "metal ECO round $round: [llength $routed_names] nets routed, [llength $keepouts] keep-outs, [llength $region_new] new region DRC markers"
+  if { [llength $region_new] == 0 || $round == 4 } {
+    break
+  }
+  set joining {}
+  set added_keepouts 0
+  set dbu [$block getDbUnitsPerMicron]
+  set widen [expr { round(0.045 * $dbu) }]
+  foreach marker $region_new {
+    set candidates {}
+    foreach source [lindex $marker 1] {
+      if { ![regexp {^net:(.+)$} $source -> name] || $name in $routed_names } {
+        continue
+      }
+      set net [$block findNet $name]
+      if { $net == "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" ||
+           [$net getNonDefaultRule] != "NULL" || [held_layer_shapes $net] > 0 } {
+        continue
+      }
+      lappend candidates $name
+    }
+    if { [llength $candidates] > 0 } {
+      foreach name $candidates {
+        if { $name ni $joining } {
+          lappend joining $name
+        }
+      }
+    } elseif { [regexp {^\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)$} [lindex $marker 2] -> mx1 my1 mx2 my2] } {
+      lappend keepouts [list [lindex $marker 3] [expr { round($mx1 * $dbu) - $widen }] [expr { round($my1 * $dbu) - $widen }] \
+                          [expr { round($mx2 * $dbu) + $widen }] [expr { round($my2 * $dbu) + $widen }]]
+      incr added_keepouts
+    } else {
+      flow_fail "region DRC marker without a readable box: $marker"
+    }
+  }
+  if { [llength $joining] == 0 && $added_keepouts == 0 } {
+    break
+  }
+  foreach name $joining {
+    lappend routed_nets [$block findNet $name]
+    lappend neighbour_names $name
+  }
 }
 
 write_region $region_file $region_cells $region_nets after
@@ -516,6 +670,20 @@ report_to_file $reports_dir/eco_marker.rpt {
   puts [format "cells added, removed, resized or moved: %d of %d" $cell_changes [dict size $instances_before]]
   puts [format "nets routed on %s to %s: %d (%s); routing markers %d" $bottom_layer $top_layer \
     [llength $routed_names] [join $routed_names {, }] $markers]
+  puts [format "neighbours rerouted for region DRC: %d (%s)" [llength $neighbour_names] \
+    [expr { [llength $neighbour_names] ? [join $neighbour_names {, }] : "none" }]]
+  puts [format "region DRC in window %s (dbu): %d markers before the ECO, %d after, %d new" \
+    $drc_window [llength $region_drc_before] [llength $region_drc_after] [llength $region_new]]
+  foreach entry $drc_rounds {
+    lassign $entry round count found keepout_count
+    puts [format "  round %d: %d nets routed, %d keep-outs, %d new markers" $round $count $keepout_count $found]
+  }
+  foreach keepout $keepouts {
+    puts "  keep-out (scratch session only): $keepout"
+  }
+  foreach marker $region_new {
+    puts "  new: $marker"
+  }
   puts ""
   puts "Changed masks"
   foreach line $mask_lines {
@@ -537,9 +705,9 @@ report_to_file $reports_dir/eco_marker.rpt {
   }
 }
 
-if { $markers > 0 || $cell_changes > 0 || $held_changes > 0 || $slack_misses > 0 || $skew_misses > 0 ||
+if { $markers > 0 || [llength $region_new] > 0 || $cell_changes > 0 || $held_changes > 0 || $slack_misses > 0 || $skew_misses > 0 ||
      $worst_shift > $arrival_tolerance } {
   file rename -force $build_dir/6_final_unchecked.odb $build_dir/6_final_failed.odb
-  flow_fail "metal ECO: $markers routing markers, $cell_changes changed cells, $held_changes changed layers from $first_held_layer up, $slack_misses negative slacks, $skew_misses port skews over $port_window ps, clock arrival shift [format %.3f $worst_shift] ps (see $reports_dir/eco_marker.rpt)"
+  flow_fail "metal ECO: $markers routing markers, [llength $region_new] new region DRC markers, $cell_changes changed cells, $held_changes changed layers from $first_held_layer up, $slack_misses negative slacks, $skew_misses port skews over $port_window ps, clock arrival shift [format %.3f $worst_shift] ps (see $reports_dir/eco_marker.rpt)"
 }
 file rename -force $build_dir/6_final_unchecked.odb $build_dir/6_final.odb

@@ -75,6 +75,20 @@ if { [llength $open_nets] > 0 } {
 }
 puts "held as special wiring: $held nets, $held_shapes shapes"
 
+# KEEP-OUTS
+# Boxes where the stage's region DRC found a new marker that no neighbour's
+# reroute can clear: obstructions here, so that the new wires avoid them.
+# They are not written back; only the routed nets' wire codes are.
+foreach keepout $::env(MARKER_KEEPOUTS) {
+  lassign $keepout layer x1 y1 x2 y2
+  set tech_layer [$tech findLayer $layer]
+  if { $tech_layer == "NULL" } {
+    flow_fail "keep-out on unknown layer $layer"
+  }
+  odb::dbObstruction_create $block $tech_layer $x1 $y1 $x2 $y2
+}
+puts "keep-outs: [llength $::env(MARKER_KEEPOUTS)]"
+
 # ROUTING
 set_routing_layers -signal $bottom_layer-$top_layer
 global_route -verbose
