@@ -430,3 +430,23 @@ own cells, macros and partitions aside.
      - 0 markers
      - 4,051.7
      - `Metal ECO, trial t3 <eco_marker_route.rst>`_
+   * - clean-8
+     - piu_part
+     - GDS from a clean checkout (0f4cd9c) at 6 threads, not byte for byte clean-7 from the clock stage on: SIGNOFF PASS (27 checks); requantization ECO SIGNOFF PASS (28 checks); metal ECO failed sign-off's routing on one M2 corner spacing, then with 579f3b1's region DRC (3 rounds, one neighbour rerouted, one keep-out) SIGNOFF PASS piu_part_metal_eco (28 checks, 0 changed cells, 6 nets rerouted)
+     - +31.9
+     - 0
+     - +9.7
+     - 0
+     - 0 markers
+     - 5,175.2
+     - `Clean checkout <clean_signoff.rst>`_
+   * - clean-8
+     - piu
+     - GDS from empty with the 10 ps route-eco margin (route-eco left +8.8 / +6.8 ps); sign-off killed by the out-of-memory handler in the run, then run again on its build: SIGNOFF PASS (28 checks); flat timing passes all six sessions with either partition (func hold at FF +0.66 and +0.64 ps)
+     - +10.1
+     - 0
+     - +7.0
+     - 0
+     - 0 markers
+     - 4,110.1
+     - `Clean checkout <clean_signoff.rst>`_

@@ -240,3 +240,16 @@ port register skew, SS / TT / FF           41.6 / 27.4 / 19.7 ps, unchanged
 
 The arrival shift is larger than in t3 (0.014 ps), since the rerouted
 neighbour runs beside a clock leaf; it stays under the stage's 1 ps bound.
+
+The stage with the region DRC then ran again under ``make metal-eco`` in
+clean-8's build at 6 threads (commit 579f3b1, ``make -k -j2 metal-eco
+signoff-metal-eco metal-checks NUM_THREADS=6 RECORD=1``) and gave the run
+by hand's DEF byte for byte and its report line for line (but the start
+database's path). Its region:
+
+.. image:: piu_part_metal_eco_clean8_region.png
+   :alt: The patch's region in clean-8 with the region DRC, the neighbour eco_net_159 not drawn
+
+Drawn by ``scripts/eco_picture.py`` from that run's dump, with the colours
+above. The dump holds the five changed nets only, so the rerouted
+neighbour ``u_requant/eco_net_159`` is not drawn.

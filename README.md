@@ -15,6 +15,50 @@ The target is ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
 ![The strip of release 1.1 (clean-7) as placement density: the top's own cells in the bands and the centre column, the four partitions moved toward it, the freed width at the ends](runs/piu_1_1_final.png)
 
+## Release 1.2, not yet released
+
+Release 1.2 makes a pair without a value (an infinite or NaN input)
+carry the byte `8'h80` (-128) instead of 0, so that the top-MLP engine can
+tell it from a value of 0 ([plan](doc/eco_marker.rst)). It is a metal-only
+ECO on the requantization ECO's routed partition: the spare NOR2
+`spare_4_2` (NOR2x1) and inverter `spare_4_4` (INVx2) beside the
+requantizer are rewired so that `out_byte[7]_reg` stores the OR of its old
+D and the defined flag; no cell is added, removed, moved or resized, the
+new and cut nets are routed on M2 to M4, and the masks M1 to M4 and V1 to
+V3 change, none from V4 up.
+
+It is not released: its clean run has not passed in one piece. The clean
+run clean-8 (commit 0f4cd9c, [record](runs/clean_signoff.rst), section
+Clean-8) gave SIGNOFF PASS for `piu_part` (27 checks) and `piu_part_eco`
+(28), but `piu_part_metal_eco` failed sign-off's `routing` check on one M2
+corner spacing that the ECO stage's scratch route did not see, the top's
+sign-off runs were killed by the out-of-memory handler while a stage ran
+beside them, and the metal ECO's flat timing ran before the top existed.
+Commit 579f3b1 gives the stage a region DRC of every routing round
+([route record](runs/eco_marker_route.rst), section Clean-8) and makes the
+flat timing wait for the top. In clean-8's build, with the stage of
+579f3b1 and the top's runs started again:
+
+- `piu_part_metal_eco`: **SIGNOFF PASS** (28 checks): `frozen` and
+  `routing` pass, 0 changed cells, 6 nets rerouted (one neighbour), setup
+  +31.9 ps at SS, hold +9.7 ps at FF, 25.02 mW; `out_byte[7]` D setup at SS
+  +151.8 -> +110.8 ps by the stage's extraction.
+- `piu`: **SIGNOFF PASS** (28 checks), the first top built from empty with
+  the 10 ps route-eco margin: setup +10.1 ps, hold +7.0 ps, port skew
+  39.6 ps, clock slew 54.8 ps, worst data-pin slew 307.7 ps (limit 320),
+  IR 1.03% (clean-7: 0.57%, not traced), 116.90 mW.
+- `piu_eco` and `piu_metal_eco`: **SIGNOFF PASS** (29 checks each, top
+  unchanged, 116.92 mW).
+- Flat timing passes all six sessions with either partition: func setup
+  +4.87 / +5.32 ps at SS, hold +0.66 / +0.64 ps at FF (base / metal), the
+  thinnest margin of the build.
+
+What is left for the release is one uninterrupted clean run at 579f3b1 or
+later. The partition did not repeat clean-7's database in clean-8: it
+differs from the clock stage on (the stage's last detailed placement
+mirrored one instance fewer), so a run at a fixed thread count repeats
+only as a rule.
+
 ## Release 1.1
 
 Release 1.1 recovers area and power in the partition. It is the clean run
@@ -244,7 +288,8 @@ model, test and document changes are `eco/marker.patch`, which
 `make eco-marker-src` applies after `eco/requant.patch` to a copy under
 `build/eco/marker/src`. `make metal-eco` rewires a spare NOR2 and inverter
 beside the requantizer, routes only the new and cut nets on M2 to M4 in a
-scratch session with every other net held as special wiring, and writes the
+scratch session with every other net held as special wiring (and a
+neighbour that the stage's region DRC finds in a new marker), and writes the
 partition, its views and the top's GDS with it into
 `build/piu_part_metal_eco`; its report `reports/eco_marker.rpt` lists the
 spare cells taken, the pins and masks changed and the changed path's timing.
