@@ -202,7 +202,7 @@ connectivity of its first check, so each check now runs in a session of
 its own on a saved database.
 
 The stage now makes a region DRC of every round (doc/eco_marker.rst,
-section Routing). Run by hand on clean-8's requantization ECO partition,
+section Routing). Run outside make on clean-8's requantization ECO partition,
 at 4 threads, from the stage's file at the commit that adds it (10
 minutes):
 
@@ -243,9 +243,9 @@ neighbour runs beside a clock leaf; it stays under the stage's 1 ps bound.
 
 The stage with the region DRC then ran again under ``make metal-eco`` in
 clean-8's build at 6 threads (commit 579f3b1, ``make -k -j2 metal-eco
-signoff-metal-eco metal-checks NUM_THREADS=6 RECORD=1``) and gave the run
-by hand's DEF byte for byte and its report line for line (but the start
-database's path). Its region:
+signoff-metal-eco metal-checks NUM_THREADS=6 RECORD=1``) and gave the
+DEF of the run outside make byte for byte and its report line for line
+(but the start database's path). Its region:
 
 .. image:: piu_part_metal_eco_clean8_region.png
    :alt: The patch's region in clean-8 with the region DRC, the neighbour eco_net_159 not drawn

@@ -586,7 +586,7 @@ What each proof covers:
   the same change in ``u_w2`` of release 1.0's correction unit, is not
   proved here; that multiplier is no longer in the RTL.
 
-The script was seen to fail on four bad inputs, each run by hand:
+The script was seen to fail on four bad inputs, each run once outside make:
 
 .. code-block:: text
 
