@@ -593,6 +593,35 @@ if { $design == "piu" } {
   result "partition chains" [expr { $joined == $expected }] "$joined of $expected partition scan pins joined to their ports"
 }
 
+# CLOCK GATES
+# Every clock gate drives at least one load. The top's clock stage splits
+# gates into copies by location; a copy without flops is still a clock
+# sink, and in clean-8 the tree builder reached one at the die's corner
+# through a chain of 25 delay buffers.
+set gates 0
+set idle {}
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  incr gates
+  set net [[$inst findITerm GCLK] getNet]
+  set loads 0
+  if { $net != "NULL" } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
+    incr loads [llength [lmap bterm [$net getBTerms] { if { [$bterm getIoType] == "OUTPUT" } { set bterm } else { continue } }]]
+  }
+  if { $loads == 0 } {
+    lappend idle [$inst getName]
+  }
+}
+result "clock gate loads" [expr { $gates > 0 && [llength $idle] == 0 }] \
+  [expr { [llength $idle] ? "[llength $idle] of $gates gates drive nothing: [join [lsort $idle] {, }]" : "each of $gates gates drives a load" }]
+
 if { $misses > 0 } {
   puts "CHECK $design $stage: $misses checks failed"
   exit 1

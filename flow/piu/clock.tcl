@@ -472,6 +472,13 @@ set clock_gate_copies {
   u_packer.u_dense_gate.u_icg 3
 }
 
+# Sinks grouped by location into at most COUNT clusters (k-means, seeded
+# at quantiles of x). A cluster that loses all its sinks is seeded again at
+# the sink farthest from its own cluster's centre; without that its centre
+# became (0, 0): in clean-8 one of u_ingress.u_skid_gate's six copies was
+# placed at the die's corner with no flop behind it, and the tree builder
+# reached it through a chain of 25 delay buffers. Clusters still empty
+# after the last round are dropped.
 proc sink_clusters { sinks count } {
   set sorted [lsort -integer -index 1 $sinks]
   set centres {}
@@ -481,6 +488,8 @@ proc sink_clusters { sinks count } {
   }
   for { set round 0 } { $round < 20 } { incr round } {
     set groups [lrepeat $count {}]
+    set farthest ""
+    set farthest_distance -1
     foreach item $sinks {
       lassign $item - x y
       set best 0
@@ -494,20 +503,43 @@ proc sink_clusters { sinks count } {
         }
       }
       lset groups $best [concat [lindex $groups $best] [list $item]]
+      if { $best_distance > $farthest_distance } {
+        set farthest [lrange $item 1 2]
+        set farthest_distance $best_distance
+      }
     }
-    set centres {}
+    set next {}
+    set reseeded 0
     foreach group $groups {
+      if { [llength $group] == 0 } {
+        if { !$reseeded && $farthest_distance > 0 } {
+          lappend next $farthest
+          set reseeded 1
+        } else {
+          lappend next [lindex $centres [llength $next]]
+        }
+        continue
+      }
       set sum_x 0
       set sum_y 0
       foreach item $group {
         incr sum_x [lindex $item 1]
         incr sum_y [lindex $item 2]
       }
-      set size [expr { max(1, [llength $group]) }]
-      lappend centres [list [expr { $sum_x / $size }] [expr { $sum_y / $size }]]
+      set size [llength $group]
+      lappend next [list [expr { $sum_x / $size }] [expr { $sum_y / $size }]]
+    }
+    set centres $next
+  }
+  set kept_groups {}
+  set kept_centres {}
+  foreach group $groups centre $centres {
+    if { [llength $group] > 0 } {
+      lappend kept_groups $group
+      lappend kept_centres $centre
     }
   }
-  return [list $groups $centres]
+  return [list $kept_groups $kept_centres]
 }
 
 proc copy_clock_gate { gate_name count } {
@@ -523,6 +555,10 @@ proc copy_clock_gate { gate_name count } {
     }
   }
   lassign [sink_clusters $sinks $count] groups centres
+  if { [llength $groups] != $count } {
+    puts "clock gate $gate_name: its sinks form [llength $groups] clusters, not $count"
+  }
+  set count [llength $groups]
   $gate setLocation {*}[lindex $centres 0]
   for { set k 1 } { $k < $count } { incr k } {
     set name ${gate_name}_copy$k
