@@ -450,3 +450,33 @@ own cells, macros and partitions aside.
      - 0 markers
      - 4,110.1
      - `Clean checkout <clean_signoff.rst>`_
+   * - clean-9
+     - both
+     - a fresh clone of 900dced, stopped after 18 minutes in the partition's placement when the top's empty clock gate cluster was found; no result
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Clean checkout <clean_signoff.rst>`_
+   * - clean-10
+     - piu_part
+     - GDS from a clean checkout (7dac8c8), one uninterrupted run at 6 threads, final DEF and netlist byte for byte clean-7's: SIGNOFF PASS (27 checks); requantization ECO SIGNOFF PASS (28 checks); metal ECO SIGNOFF PASS (28 checks, 0 changed cells, 5 nets, masks M1 to M4 and V1 to V3); release 1.2
+     - +30.9
+     - 0
+     - +10.0
+     - 0
+     - 0 markers
+     - 5,175.1
+     - `Clean checkout <clean_signoff.rst>`_
+   * - clean-10
+     - piu
+     - GDS of the same run with 348df7c and the 10 ps route-eco margin: SIGNOFF PASS (28 checks), with the requantization ECO partition SIGNOFF PASS (29 checks) and with the metal ECO partition SIGNOFF PASS (29 checks); IR 0.57% with every clock gate copy loaded; flat timing passes all six sessions with either partition (func hold at FF +6.14 and +6.88 ps); every own check passes
+     - +9.0
+     - 0
+     - +9.6
+     - 0
+     - 0 markers
+     - 4,051.7
+     - `Clean checkout <clean_signoff.rst>`_

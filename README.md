@@ -11,53 +11,70 @@ the register port and four copies of the partition `piu_part`, each with two
 the floating-point correction, fused multiply-add and requantization stages.
 The target is ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
-![The routed partition of release 1.1 (clean-7), 124.4 um wide: standard cells, the row SRAMs at the north corners and the metadata SRAMs on the south edge](runs/piu_part_1_1_final.png)
+![The routed partition of releases 1.1 and 1.2 (clean-7, which clean-10 repeats byte for byte), 124.4 um wide: standard cells, the row SRAMs at the north corners and the metadata SRAMs on the south edge](runs/piu_part_1_1_final.png)
 
 ![The strip of release 1.1 (clean-7) as placement density: the top's own cells in the bands and the centre column, the four partitions moved toward it, the freed width at the ends](runs/piu_1_1_final.png)
 
-## Release 1.2, not yet released
+## Release 1.2
 
-Release 1.2 makes a pair without a value (an infinite or NaN input)
-carry the byte `8'h80` (-128) instead of 0, so that the top-MLP engine can
-tell it from a value of 0 ([plan](doc/eco_marker.rst)). It is a metal-only
-ECO on the requantization ECO's routed partition: the spare NOR2
-`spare_4_2` (NOR2x1) and inverter `spare_4_4` (INVx2) beside the
-requantizer are rewired so that `out_byte[7]_reg` stores the OR of its old
-D and the defined flag; no cell is added, removed, moved or resized, the
-new and cut nets are routed on M2 to M4, and the masks M1 to M4 and V1 to
-V3 change, none from V4 up.
+Release 1.2 is commit 7dac8c8. A pair without a value (an infinite or
+NaN input) now carries the byte `8'h80` (-128) instead of 0, so that the
+top-MLP engine can tell it from a value of 0 ([plan](doc/eco_marker.rst)).
+It is a metal-only ECO on the requantization ECO's routed partition: the
+spare NOR2 `spare_4_2` (NOR2x1) and inverter `spare_4_4` (INVx2), 2.4 um
+from `u_requant/out_byte[7]_reg`, are rewired so that the register stores
+the OR of its old D and the defined flag. Six pins change; no cell is
+added, removed, moved or resized; five nets are routed on M2 to M4; the
+masks M1 to M4 and V1 to V3 change, none from V4 up. The changed path,
+`out_byte[7]` D, goes from +152.7 to +113.4 ps of setup at SS and from
++44.4 to +56.9 ps of hold at FF (the stage's extraction).
 
-It is not released: its clean run has not passed in one piece. The clean
-run clean-8 (commit 0f4cd9c, [record](runs/clean_signoff.rst), section
-Clean-8) gave SIGNOFF PASS for `piu_part` (27 checks) and `piu_part_eco`
-(28), but `piu_part_metal_eco` failed sign-off's `routing` check on one M2
-corner spacing that the ECO stage's scratch route did not see, the top's
-sign-off runs were killed by the out-of-memory handler while a stage ran
-beside them, and the metal ECO's flat timing ran before the top existed.
-Commit 579f3b1 gives the stage a region DRC of every routing round
-([route record](runs/eco_marker_route.rst), section Clean-8) and makes the
-flat timing wait for the top. In clean-8's build, with the stage of
-579f3b1 and the top's runs started again:
+![The patch's region in release 1.2: the two registers light blue, the two spares orange, the changed nets before the ECO pale grey and after it M2 blue, M3 green, M4 red](runs/piu_part_metal_eco_region.png)
 
-- `piu_part_metal_eco`: **SIGNOFF PASS** (28 checks): `frozen` and
-  `routing` pass, 0 changed cells, 6 nets rerouted (one neighbour), setup
-  +31.9 ps at SS, hold +9.7 ps at FF, 25.02 mW; `out_byte[7]` D setup at SS
-  +151.8 -> +110.8 ps by the stage's extraction.
-- `piu`: **SIGNOFF PASS** (28 checks), the first top built from empty with
-  the 10 ps route-eco margin: setup +10.1 ps, hold +7.0 ps, port skew
-  39.6 ps, clock slew 54.8 ps, worst data-pin slew 307.7 ps (limit 320),
-  IR 1.03% (clean-7: 0.57%, not traced), 116.90 mW.
-- `piu_eco` and `piu_metal_eco`: **SIGNOFF PASS** (29 checks each, top
-  unchanged, 116.92 mW).
-- Flat timing passes all six sessions with either partition: func setup
-  +4.87 / +5.32 ps at SS, hold +0.66 / +0.64 ps at FF (base / metal), the
-  thinnest margin of the build.
+The picture is drawn by `scripts/eco_picture.py` from clean-10's dump,
+which gives the same file as trial t3's ([route record](runs/eco_marker_route.rst)).
 
-What is left for the release is one uninterrupted clean run at 579f3b1 or
-later. The partition did not repeat clean-7's database in clean-8: it
-differs from the clock stage on (the stage's last detailed placement
-mirrored one instance fewer), so a run at a fixed thread count repeats
-only as a rule.
+It is the clean run clean-10: a fresh clone of 7dac8c8 with `build` an
+empty link into a cache folder ran `make -k -j3 signoff NUM_THREADS=6
+RECORD=1` once, to its end, with no restart, no commit pulled in and
+nothing else on the machine ([clean-run record](runs/clean_signoff.rst),
+section Clean-10). All six configurations are at SIGNOFF PASS:
+
+| Configuration | Verdict | Figures (clean-10) |
+| --- | --- | --- |
+| `piu_part` | SIGNOFF PASS (27 checks) | setup +30.9 ps SS, hold +10.0 ps FF, port skew 41.6 ps, clock slew 40.5 ps, IR 0.16%, 25.02 mW; final DEF and netlist byte for byte clean-7's |
+| `piu_part_eco` | SIGNOFF PASS (28) | 0.474% of instances changed (25 added, 35 removed, 103 resized, 21 moved) |
+| `piu_part_metal_eco` | SIGNOFF PASS (28) | 0 changed cells, 5 nets rerouted, V4 to M6, pins, pin order and outline unchanged |
+| `piu` | SIGNOFF PASS (28) | setup +9.0 ps SS, hold +9.6 ps FF, port skew 29.3 ps, clock slew 54.2 ps, data slew 311.7 ps (limit 320), IR 0.57%, 116.41 mW |
+| `piu_eco` | SIGNOFF PASS (29) | the top with the requantization ECO partition, top unchanged, 116.43 mW |
+| `piu_metal_eco` | SIGNOFF PASS (29) | the top's netlist, placement, pins and outline unchanged, 116.43 mW |
+
+Flat timing of both levels passes all six mode and corner sessions with
+either partition: func setup +4.33 / +7.52 ps at SS and hold +6.14 /
++6.88 ps at FF (base / metal). Every own check passes: final floorplan
+checks at both levels, SLVT 25.5% and 11.5%, scan shift through 8 of 8
+and 36 of 36 chains, four-state reset, depth 19 cycles for all 7,020
+pairs, and both ECOs' bench checks.
+
+The top now carries 348df7c (a buffer halfway along a long net whose far
+load stays over the slew limit), the 10 ps setup margin of its route-eco
+stage (f421da9), and 7dac8c8: the clock stage no longer leaves a clock
+gate copy without flops. In clean-8 such a copy sat at the die's corner
+behind 25 delay buffers, the top's worst supply drop (1.03%); clean-10's
+top reads 0.57%, as clean-7's did. Against clean-7, the top gains 2.8 ps
+of setup and 3.2 ps of hold, and its worst data-pin slew moves from the
+skid clock gate's SE pin (310.5 ps) to `_17897_/Y` (311.7 ps).
+
+What chip integration takes again for 1.2: the partition's GDS (masks M1
+to M4 and V1 to V3), its netlist and SPEF, and its Liberty views (the
+changed path's arcs), and the top's GDS with it; the LEF, pins and every
+layer from V4 up are those of 1.1's requantization ECO
+([integration notes](doc/integration.rst), section Metal ECO of release
+1.2). What the release does not cover is that
+of release 1.1, below.
+
+For those who need to rebuild them: release 1.0 is commit 10f32eb and
+release 1.1 is commit d6b041f.
 
 ## Release 1.1
 
@@ -150,11 +167,11 @@ alone catches 25 of 30 top mutants and 22 of 30 partition mutants of the
 brings both to 27, and the item stands in `signoff/pending`. The runs are
 in the [run records](runs/README.rst).
 
-Commits after d6b041f change no RTL, constraint or sign-off file. One
-changes the flow: 348df7c gives the top's route-eco a buffer halfway along
-a long net whose far load stays over the slew limit after repair (on the
-t2 trial's top, the skid clock gate's SE pin at 376 ps). No clean run has
-used it yet; clean-7's top, built without it, reads 310.5 ps on that pin.
+Clean-7's top was built before 348df7c, which gives the top's route-eco a
+buffer halfway along a long net whose far load stays over the slew limit
+after repair (on the t2 trial's top, the skid clock gate's SE pin at
+376 ps); clean-7's top reads 310.5 ps on that pin. Release 1.2's clean run
+is the first to use it.
 
 ## Release 1.0
 
@@ -170,32 +187,35 @@ and 35.21 mW at the workload; its top drew 162.70 mW.
 
 ## Targets
 
-Release 1.1 (clean-7) against the specification; release 1.0's figures
-are in the [clean-run record](runs/clean_signoff.rst), section Clean-6.
+Release 1.2 (clean-10) against the specification. Its partition is
+clean-7's byte for byte, so the partition figures are release 1.1's; release
+1.1's top figures are in the [clean-run record](runs/clean_signoff.rst),
+sections Clean-7 and Clean-10, and release 1.0's in section Clean-6.
 
 | Target (specification) | Measured | Met | Run |
 | --- | --- | --- | --- |
-| Four samples per 1,420 cycles at F = 27 | 1,404 for int8, int4 and mixed rows | met | bench `test=workload_int8`, `_int4`, `_mixed` under sign-off, clean-7 |
-| At most 21 cycles from issue to the output buffer | 19, the same for all 7,020 pairs | met | `make test-depth` in clean-7 |
-| Core clock 1.125 GHz at SS, partition | sign-off setup +30.9 ps at SS in func (1.0: +9.1 ps) | met | clean-7, `signoff run signoff/piu_part.toml` |
-| Hold at FF, partition | +10.0 ps in func and shift, with the derived minimum budgets | met | clean-7 sign-off |
-| Core clock and hold, top | setup +6.2 ps at SS, hold +6.4 ps at FF in both modes (1.0: +18.1 and +9.2 ps) | met | clean-7 sign-off `slack` |
-| Flat timing across both levels | all six sessions pass, setup +4.0 ps at SS, hold +5.8 ps at FF in func | met | `make flat-timing` in clean-7 |
-| Register clock 100 MHz, asynchronous | crossings bounded in the SDC; sign-off `crossings` passes at both levels | met | clean-7 sign-off |
-| Modes `func` and `shift`, full scan, clock gating | 8 chains in the partition, 4 at the top; shift simulated through every chain of the final netlists, 8 of 8 and 36 of 36; the final floorplan checks trace every chain at both levels | met | `make check-scan-piu_part`, `check-scan-piu`, `check-final-*` in clean-7 |
-| Port budgets 350/320 ps, 4 ns on the register port | in the SDC; port register skew 41.6 ps at the partition (none of 383 over 44.4) and 30.0 ps at the top (none of 735 over) | met | clean-7 sign-off `clocks` |
-| Clock slew at most 60 ps at TT | 40.5 ps at the partition, 54.1 ps at the top | met | clean-7 sign-off `clocks` |
-| Outline 5:1, die area 20,100 um2 (partition) and 116,400 um2 (strip) | strip 762.912 x 152.550 um (5.00:1, 116,382 um2); partition die 124.416 x 127.710 um (15,889 um2), core 123.552 x 127.170 um | met | clean-7 sign-off `goals` at both levels |
-| Partition utilization 54% (final) | 54.0% of the core (cells, taps and macros, fill excluded), held to 53.5 to 55% by the final floorplan check | met | clean-7 final check and sign-off |
-| Channels at most 12 um | 8.208 um, partitions abutting the centre column's channels | met | clean-7 final check |
-| Partitions to M6, top to M7, M8/M9 power | partition routed on M2 to M6, top on M2 to M7, sign-off `routing` passes at both levels | met | clean-7 |
-| Static IR drop 3% (1% partition, 2% top) | partition 0.16%, top 0.57% (worst net) | met | clean-7 sign-off `ir` ([record](runs/power_grid.rst)) |
-| SLVT at most 35% of cells | 25.5% partition, 11.5% top (own cells) | met | clean-7, `make check-slvt-*` |
-| DRC and LVS | partition: DRC passes on the 36 of 169 windows that the deck drew, LVS passes (SRAMs as black boxes); top: DRC passes on the 247 of 1232 windows drawn, LVS passes | met | clean-7 sign-off |
-| Partition 26,000 cells, top 15,000 | 34,810 and 19,510 after synthesis; placed 38,822 and 26,073 (1.0: 47,849 and 19,893) | planned sizes corrected | [synthesis](runs/synthesis.rst), clean-7 |
-| Coverage 90% of lines and branches | partition 100% of lines, 99.6% of branches (one `else` of `piu_correct` not reached); top 100% and 99.8%; one exclusion | met | clean-7 sign-off `coverage` |
-| Mutants 26 of 30 | 27 of 30 at both levels with the added bench, control 19 of 20 and 20 of 20; the locked top-level testbench alone catches 25 (top) and 22 (partition), listed in `signoff/pending` | met with the added bench | clean-7 sign-off, [mutants](runs/mutants.rst) |
-| ECO (round half to even, saturation at -127) | on clean-7's signed-off partition: 184 instances changed by sign-off's count (25 added, 35 removed, 103 resized, 21 moved; 0.474%, bar 2%), 0 routing markers, requantization setup +227.4 -> +133.0 ps at SS; SIGNOFF PASS for the partition (28 checks) and for the top with it (29 checks) | met | clean-7, [ECO plan](doc/eco_requant.rst), [trial record](runs/release_1_1_trials.rst) |
+| Four samples per 1,420 cycles at F = 27 | 1,404 for int8, int4 and mixed rows | met | bench `test=workload_int8`, `_int4`, `_mixed` under sign-off, clean-10 |
+| At most 21 cycles from issue to the output buffer | 19, the same for all 7,020 pairs | met | `make test-depth` in clean-10 |
+| Core clock 1.125 GHz at SS, partition | sign-off setup +30.9 ps at SS in func (1.0: +9.1 ps) | met | clean-10, `signoff run signoff/piu_part.toml` |
+| Hold at FF, partition | +10.0 ps in func and shift, with the derived minimum budgets | met | clean-10 sign-off |
+| Core clock and hold, top | setup +9.0 ps at SS, hold +9.6 ps at FF in both modes (1.1: +6.2 and +6.4 ps; 1.0: +18.1 and +9.2 ps) | met | clean-10 sign-off `slack` |
+| Flat timing across both levels | all six sessions pass with either partition, func setup +4.33 / +7.52 ps at SS, hold +6.14 / +6.88 ps at FF (base / metal ECO) | met | `make flat-timing` and `make metal-checks` in clean-10 |
+| Register clock 100 MHz, asynchronous | crossings bounded in the SDC; sign-off `crossings` passes at both levels | met | clean-10 sign-off |
+| Modes `func` and `shift`, full scan, clock gating | 8 chains in the partition, 4 at the top; shift simulated through every chain of the final netlists, 8 of 8 and 36 of 36; the final floorplan checks trace every chain at both levels | met | `make check-scan-piu_part`, `check-scan-piu`, `check-final-*` in clean-10 |
+| Port budgets 350/320 ps, 4 ns on the register port | in the SDC; port register skew 41.6 ps at the partition (none of 383 over 44.4) and 29.3 ps at the top (none of 735 over) | met | clean-10 sign-off `clocks` |
+| Clock slew at most 60 ps at TT | 40.5 ps at the partition, 54.2 ps at the top | met | clean-10 sign-off `clocks` |
+| Outline 5:1, die area 20,100 um2 (partition) and 116,400 um2 (strip) | strip 762.912 x 152.550 um (5.00:1, 116,382 um2); partition die 124.416 x 127.710 um (15,889 um2), core 123.552 x 127.170 um | met | clean-10 sign-off `goals` at both levels |
+| Partition utilization 54% (final) | 54.0% of the core (cells, taps and macros, fill excluded), held to 53.5 to 55% by the final floorplan check | met | clean-10 final check and sign-off |
+| Channels at most 12 um | 8.208 um, partitions abutting the centre column's channels | met | clean-10 final check |
+| Partitions to M6, top to M7, M8/M9 power | partition routed on M2 to M6, top on M2 to M7, sign-off `routing` passes at both levels | met | clean-10 |
+| Static IR drop 3% (1% partition, 2% top) | partition 0.16%, top 0.57% (worst net) | met | clean-10 sign-off `ir` ([record](runs/power_grid.rst)) |
+| SLVT at most 35% of cells | 25.5% partition, 11.5% top (own cells) | met | clean-10, `make check-slvt-*` |
+| DRC and LVS | partition: DRC passes on the 36 of 169 windows that the deck drew, LVS passes (SRAMs as black boxes); top: DRC passes on the 247 of 1232 windows drawn, LVS passes | met | clean-10 sign-off |
+| Partition 26,000 cells, top 15,000 | 34,810 and 19,510 after synthesis; placed 38,822 and 26,036 (1.0: 47,849 and 19,893) | planned sizes corrected | [synthesis](runs/synthesis.rst), clean-10 |
+| Coverage 90% of lines and branches | partition 100% of lines, 99.6% of branches (one `else` of `piu_correct` not reached); top 100% and 99.8%; one exclusion | met | clean-10 sign-off `coverage` |
+| Mutants 26 of 30 | 27 of 30 at both levels with the added bench, control 19 of 20 and 20 of 20; the locked top-level testbench alone catches 25 (top) and 22 (partition), listed in `signoff/pending` | met with the added bench | clean-10 sign-off, [mutants](runs/mutants.rst) |
+| ECO (round half to even, saturation at -127) | on clean-7's signed-off partition: 184 instances changed by sign-off's count (25 added, 35 removed, 103 resized, 21 moved; 0.474%, bar 2%), 0 routing markers, requantization setup +227.4 -> +133.0 ps at SS; SIGNOFF PASS for the partition (28 checks) and for the top with it (29 checks) | met | clean-7 and clean-10 (the same figures), [ECO plan](doc/eco_requant.rst), [trial record](runs/release_1_1_trials.rst) |
+| Metal-only ECO, byte `8'h80` for a pair without a value | 0 cells added, removed, resized or moved; 6 pins, 5 nets on M2 to M4; masks M1 to M4 and V1 to V3, none from V4 up; `out_byte[7]` D setup +152.7 -> +113.4 ps at SS; SIGNOFF PASS for the partition (28 checks) and for the top with it (29 checks, top unchanged) | met | clean-10, [ECO plan](doc/eco_marker.rst), [route record](runs/eco_marker_route.rst) |
 
 ## RTL freeze
 
@@ -235,8 +255,8 @@ supply checks and the floorplan check, and `signoff run --early` at both
 levels. From a fresh clone with an empty `HOME` it took about 20 minutes on
 this machine before coverage joined it.
 
-The flow, a level at a time (`DESIGN=piu_part` or `piu`). Release 1.1's
-clean run used `NUM_THREADS=6` for every stage (release 1.0's used 8); a
+The flow, a level at a time (`DESIGN=piu_part` or `piu`). The clean runs of
+releases 1.1 and 1.2 used `NUM_THREADS=6` for every stage (release 1.0's used 8); a
 run repeats exactly only at the same count.
 
     make gds DESIGN=piu_part NUM_THREADS=6
