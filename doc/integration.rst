@@ -110,7 +110,10 @@ ECO (plan note "Marked-byte ECO"). ``make handoff`` writes its views into
 with the same files, names and read-back comparisons as above, from
 ``HANDOFF_METAL_PART_DIR`` (default ``build/piu_part_metal_eco``) and the
 top's own build. The figures here are from trial t3 (run record "Metal ECO
-for the marked byte, trial t3").
+for the marked byte, trial t3"). In release 1.2's clean run, clean-10, the
+metal ECO hand-off differed from the requantization ECO's in the
+partition's GDS, netlist, Liberty views and SPEF and in the top's GDS and
+Liberty views only (run record "Hand-off", section Hand-off of clean-10).
 
 * No cell is added, removed, moved or resized, fill and taps included. In
   each partition the spare NOR2 ``spare_4_2`` (NOR2x1) and inverter

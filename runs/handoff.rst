@@ -100,3 +100,25 @@ Its ``CONTENTS.txt``:
        52606994  3bb8ec7e2883043e9bad3df1832a73031dbcce23054941bac146de56ee4cddb6  piu_part/piu_part_ss.spef
          231430  f4d94b14009b4844f758846150c2787ba38474b8da2fadbcb23b29f03eb630ac  piu_part/piu_part_tt.lib
        52606994  4ccefbf343a1d06dae7df13d3a4fd1220ab304f26586f07711d8708833542509  piu_part/piu_part_tt.spef
+
+Hand-off of clean-10 (release 1.2)
+----------------------------------
+
+``make handoff NUM_THREADS=6`` in clean-10's clone (commit 7dac8c8), after
+the run had ended and with nothing else on the machine, took 17 minutes
+(to 21:58:30, exit status 0). It wrote both hand-offs, the requantization
+ECO partition's into ``build/handoff`` and the metal ECO partition's into
+``build/handoff_metal_eco``, each with the top's views over it. All 20
+read-back comparisons passed: in each hand-off the four written SDC files
+against the project's (largest difference 0.0000 ps, tolerance 0.0015 ps)
+and the six views' clock tree path values against their latency reports
+(largest difference 0.000 ps, tolerance 1.000 ps).
+
+By the two ``CONTENTS.txt`` files, the metal ECO hand-off differs from the
+other in these files only: ``piu_part/piu_part.gds``, ``piu_part.v``, the
+three partition Liberty views and three SPEF files, ``piu/piu.gds`` and
+the three top Liberty views. The partition's LEF, pins and SDC files and
+the top's LEF, netlist, SPEF, pins and SDC files are the same bytes in
+both. Against clean-7's hand-off (above), the requantization ECO
+partition's LEF, netlist, Liberty views, pin list and SDC files have the
+same SHA-256; its GDS and SPEF files do not, and were not compared further.

@@ -17,7 +17,8 @@ The target is ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
 ## Release 1.2
 
-Release 1.2 is commit 7dac8c8. A pair without a value (an infinite or
+Release 1.2 is commit 7dac8c8; the commits after it change only run
+records and documents. A pair without a value (an infinite or
 NaN input) now carries the byte `8'h80` (-128) instead of 0, so that the
 top-MLP engine can tell it from a value of 0 ([plan](doc/eco_marker.rst)).
 It is a metal-only ECO on the requantization ECO's routed partition: the
