@@ -480,3 +480,23 @@ own cells, macros and partitions aside.
      - 0 markers
      - 4,051.7
      - `Clean checkout <clean_signoff.rst>`_
+   * - g0
+     - piu_part_1250
+     - placement at 800 ps, released flow and RTL with both patches (2e35544, 8 threads), ideal clocks; the released flow then reached global route at -7.0 ps
+     - +49.6
+     - 0
+     - 
+     - 
+     - 
+     - 4,816.5
+     - `1.25 GHz grade trial <grade_trial.rst>`_
+   * - g0
+     - piu_1250
+     - placement at 800 ps with the partition's placed views (6 threads), ideal clocks; worst at ``in_ready``
+     - +1.7
+     - 0
+     - 
+     - 
+     - 
+     - 3,309.7
+     - `1.25 GHz grade trial <grade_trial.rst>`_

@@ -1,0 +1,96 @@
+# 1.25 GHZ GRADE
+# The grade is built in a tree of its own under build/grade/src: the files
+# of GRADE_REV, both released patches as the ECOs apply them, the grade's
+# RTL patch if there is one, and then the files under grade/tree copied
+# over their released namesakes. The released Makefile runs in that tree,
+# with its build folder in build/grade/build, so the grade's databases keep
+# the released level names piu_part and piu.
+
+GRADE_REV ?= HEAD
+GRADE_DIR := build/grade
+GRADE_SRC := $(GRADE_DIR)/src
+GRADE_BUILD := $(GRADE_DIR)/build
+GRADE_PATCHES := eco/requant.patch eco/marker.patch $(wildcard grade/rtl.patch)
+GRADE_OVERLAY := $(sort $(shell find grade/tree -type f))
+GRADE_MAKE = $(MAKE) -C $(GRADE_SRC) -f Makefile NUM_THREADS=$(NUM_THREADS)
+
+.PHONY: grade-src
+
+# TREE
+$(GRADE_DIR)/stamps/src: FORCE
+	$(call stamp_of,git ls-tree -r $(GRADE_REV) -- $(ECO_TREE) && sha256sum $(GRADE_PATCHES) $(GRADE_OVERLAY))
+
+# A run in the tree holds its lock, and a new tree is never laid under it.
+$(GRADE_SRC)/.grade_key: $(GRADE_DIR)/stamps/src
+	+@mkdir -p $(GRADE_DIR); flock -n -x $(GRADE_DIR)/tree.lock true \
+	  || { echo "$(GRADE_SRC) is in use by a run and its files have changed" >&2; exit 1; }
+	+rm -rf $(GRADE_SRC) $(GRADE_SRC).new
+	+mkdir -p $(GRADE_SRC).new $(GRADE_BUILD)
+	+git archive $(GRADE_REV) | tar -x -C $(GRADE_SRC).new
+	+for patch in $(GRADE_PATCHES); do \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(GRADE_SRC).new -i $(abspath $$patch) || exit 1; \
+	done
+	+cp -r grade/tree/. $(GRADE_SRC).new/
+	+ln -s $(abspath $(GRADE_BUILD)) $(GRADE_SRC).new/build
+	+cp $< $(GRADE_SRC).new/.grade_key
+	+mv $(GRADE_SRC).new $(GRADE_SRC)
+
+grade-src: $(GRADE_SRC)/.grade_key
+
+# TARGETS OF THE TREE
+# make grade-TARGET runs the released Makefile's TARGET in the grade's tree,
+# with DESIGN and other settings from this command line.
+grade-%: $(GRADE_SRC)/.grade_key
+	+flock -s $(GRADE_DIR)/tree.lock $(GRADE_MAKE) $*
+
+# CI
+# The grade's top-level bench under the sign-off command. The lock is
+# compared from here, since the tree holds the patched bench and cases.
+.PHONY: ci-1250
+ci: ci-1250
+
+ci-1250: $(GRADE_SRC)/.grade_key
+	signoff run signoff/piu_1250.toml --only lock --out build/signoff/lock_piu_1250
+	cd $(GRADE_SRC) && signoff run $(abspath signoff/piu_1250.toml) --only design,bench \
+	  --out $(abspath $(GRADE_BUILD))/signoff/bench_piu_1250
+
+# SIGN-OFF
+# Both grade levels to GDS in the tree, the sign-off command on each from
+# the tree, and the grade's own checks there. Each level's exit status is
+# kept in GRADE_BUILD/signoff/LEVEL.rc, and the target fails at the end
+# unless both levels and every own check passed. RECORD=1 renews the
+# tree's runs/signoff.csv, whose grade rows are then copied into
+# runs/signoff.csv.
+GRADE_LEVELS := piu_part_1250 piu_1250
+GRADE_SIGNOFF := $(abspath $(GRADE_BUILD))/signoff
+GRADE_OWN_CHECKS := check-final-piu_part check-final-piu check-slvt-piu_part check-slvt-piu \
+  check-scan-piu_part check-scan-piu check-xprop flat-timing test-depth
+
+.PHONY: signoff-1250 signoff-piu_part_1250 signoff-piu_1250 own-checks-1250 gds-1250
+
+signoff-1250: signoff-piu_part_1250 signoff-piu_1250 own-checks-1250
+	@for level in $(GRADE_LEVELS); do \
+	  rc=$$(cat $(GRADE_SIGNOFF)/$$level.rc 2>/dev/null || echo missing); \
+	  echo "signoff $$level: exit status $$rc"; test "$$rc" = 0 || failed=1; \
+	done; test -z "$$failed"
+
+gds-1250: $(GRADE_SRC)/.grade_key
+	+flock -s $(GRADE_DIR)/tree.lock $(GRADE_MAKE) build/piu_part/6_final.gds build/piu/6_final.gds
+
+# $(1) level as the released configurations name it, $(2) grade level
+define grade_signoff
+	@mkdir -p $(GRADE_SIGNOFF); rm -f $(GRADE_SIGNOFF)/$(2).rc
+	cd $(GRADE_SRC) && flock -s $(abspath $(GRADE_DIR))/tree.lock signoff run $(abspath signoff/$(2).toml) \
+	  --out $(GRADE_SIGNOFF)/$(2) $(SIGNOFF_FLAGS); echo $$? > $(GRADE_SIGNOFF)/$(2).rc
+	$(if $(RECORD),python3 grade/record.py $(2) $(GRADE_SRC)/runs/signoff.csv runs/signoff.csv)
+endef
+
+signoff-piu_part_1250: gds-1250
+	$(call grade_signoff,piu_part,piu_part_1250)
+
+# The top's run reads the partition's verdict, so the partition goes first.
+signoff-piu_1250: gds-1250 signoff-piu_part_1250
+	$(call grade_signoff,piu,piu_1250)
+
+own-checks-1250: gds-1250
+	+flock -s $(GRADE_DIR)/tree.lock $(GRADE_MAKE) -k $(GRADE_OWN_CHECKS)
