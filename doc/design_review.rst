@@ -18,7 +18,10 @@ value, read its section of the plan against the requirements, the rest of
 the plan and the built release 1.1 with its ECO scripts, records and
 sign-off files, and added R21 to R23, which were fixed in the plan. The
 cases that these two later reviews worked without finding a fault are
-listed after the table. The table gives the failing case, its severity, the
+listed after the table. The review of the 1.25 GHz grade's plan read it
+against the requirements, the released flow, its records and the sign-off
+files, and added R24 to R27, which were fixed in the plan (see the document
+"1.25 GHz grade"). The table gives the failing case, its severity, the
 fix and the test or run that covers it. Bench runs are named by their
 plusargs (``test=...``).
 
@@ -360,6 +363,64 @@ plusargs (``test=...``).
        which sorts the runs from the case files (``special``, ``requant``,
        ``resets_core``, ``anchor_special`` and ``unit_rounding`` must fail
        on the older RTL)
+   * - R24
+     - The released depth is 19 of the 21 cycles that the requirements
+       allow, and only the throughput's 16 spare cycles were named. A stage
+       added in the fused multiply-add, one in the lanes and one more band
+       register on the result streams give 22 cycles while the partition's
+       own assertion passes at its new value and the throughput does not
+       move, so the miss would show only at the end of the release run.
+     - high
+     - The depth of 21 is a target of the grade. At most two stages can be
+       added on a pair's path across both levels, and the trial record
+       shares them out among the path classes before any RTL change.
+     - ``make test-depth`` on the grade's RTL (every pair, at most 21
+       cycles), in ``make signoff-1250``; the trial record's share of the
+       two cycles
+   * - R25
+     - Grade changes written into the shared tree break what is released.
+       The requantization patch applies with no fuzz and both patches
+       rewrite ``piu_requant.sv``, so a stage added there stops both ECO
+       copies and the grade's own source. A grade parameter cannot be set,
+       because sign-off takes the hardened block and the bench with no
+       parameter override. A flow setting changed in a shared stage script
+       rebuilds the released partition differently, and a netlist
+       comparison never runs those scripts.
+     - high
+     - The grade is built in a tree of its own from the released files, both
+       locked patches and the grade's copies under ``grade/tree``; an RTL
+       change is a third patch applied after the two locked ones. Every file
+       that release 1.2's six configurations read is unchanged against
+       7dac8c8.
+     - An empty ``git diff 7dac8c8`` over those files at the grade's
+       release commit, in its record; both locked patches still apply under
+       ``make signoff``
+   * - R26
+     - The sign-off bar on port register skew falls to 40.0 ps at 800 ps, and
+       the released partition reads 41.6 ps. The excess comes from the
+       clock stage aiming input port registers early for hold within a
+       window written as 44.4 ps, so new leaves with that constant fail
+       again, and a window of 40 ps gives those registers less early aim
+       than the about 57 ps at SS that they need to hold without delay
+       cells.
+     - medium
+     - The grade's clock stage takes its port window from the SDC's period.
+       The input hold delay that the smaller aim adds is budgeted within the
+       partition's inside port budget and in the core sizing.
+     - Sign-off ``clocks`` on ``piu_part_1250`` (port register skew at most
+       40.0 ps at every corner); hold cells by endpoint class in the
+       grade's run record
+   * - R27
+     - CI passed in 847 s on release 1.2's landing, and the ECO bench
+       checks were kept out of it for their time, mostly in builds of the
+       top-level testbench. The grade's bench builds that testbench again
+       on a patched tree, and with its own coverage and mutants it would
+       take CI well past its aim of 20 minutes.
+     - medium
+     - CI adds only the grade's top-level sign-off bench (``lock`` from the
+       project's root, ``design`` and ``bench`` from the grade's tree).
+       Mutants and coverage of the grade run in ``make signoff-1250``.
+     - CI's time on the landing that adds the grade
 
 Checked and not reported
 ------------------------
