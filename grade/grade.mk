@@ -68,7 +68,7 @@ GRADE_OWN_CHECKS := check-final-piu_part check-final-piu check-slvt-piu_part che
 
 .PHONY: signoff-1250 signoff-piu_part_1250 signoff-piu_1250 own-checks-1250 gds-1250
 
-signoff-1250: signoff-piu_part_1250 signoff-piu_1250 own-checks-1250
+signoff-1250: signoff-piu_part_1250 signoff-piu_1250 own-checks-1250 release-diff
 	@for level in $(GRADE_LEVELS); do \
 	  rc=$$(cat $(GRADE_SIGNOFF)/$$level.rc 2>/dev/null || echo missing); \
 	  echo "signoff $$level: exit status $$rc"; test "$$rc" = 0 || failed=1; \
@@ -94,3 +94,18 @@ signoff-piu_1250: gds-1250 signoff-piu_part_1250
 
 own-checks-1250: gds-1250
 	+flock -s $(GRADE_DIR)/tree.lock $(GRADE_MAKE) -k $(GRADE_OWN_CHECKS)
+
+# RELEASE 1.2 UNCHANGED
+# Every file of the release commit that a build, check or configuration of
+# release 1.2 can read must be as released: all of them but the documents
+# and run records, less the interface specification, which the design
+# files name.
+RELEASE_1_2 := 7dac8c8
+.PHONY: release-diff
+
+release-diff:
+	@files=$$(git ls-tree -r --name-only $(RELEASE_1_2) | grep -Ev '^(doc/|runs/|README\.md$$|\.ci/)'; echo doc/interface.rst); \
+	  count=$$(echo "$$files" | wc -l); \
+	  changed=$$(git diff --name-only $(RELEASE_1_2) -- $$files); \
+	  if [ -n "$$changed" ]; then echo "changed since release 1.2:"; echo "$$changed"; exit 1; fi; \
+	  echo "release 1.2: $$count files unchanged against $(RELEASE_1_2)"
