@@ -99,7 +99,12 @@ own-checks-1250: gds-1250
 # Every file of the release commit that a build, check or configuration of
 # release 1.2 can read must be as released: all of them but the documents
 # and run records, less the interface specification, which the design
-# files name.
+# files name. The sign-off record also holds the grade's rows, so only the
+# rows of release 1.2's six configurations are compared there, against the
+# commit that recorded the release run's figures.
+RELEASE_1_2_RECORD := 021f45e
+space := $(subst ,, )
+RELEASE_1_2_NAMES := piu_part piu piu_part_eco piu_eco piu_part_metal_eco piu_metal_eco
 RELEASE_1_2 := 7dac8c8
 .PHONY: release-diff
 
@@ -109,3 +114,9 @@ release-diff:
 	  changed=$$(git diff --name-only $(RELEASE_1_2) -- $$files); \
 	  if [ -n "$$changed" ]; then echo "changed since release 1.2:"; echo "$$changed"; exit 1; fi; \
 	  echo "release 1.2: $$count files unchanged against $(RELEASE_1_2)"
+	@pattern='^($(subst $(space),|,$(RELEASE_1_2_NAMES))),'; \
+	  rows=$$(git show $(RELEASE_1_2_RECORD):runs/signoff.csv | grep -Ec "$$pattern"); \
+	  test "$$rows" -gt 0 || { echo "no release 1.2 rows in runs/signoff.csv at $(RELEASE_1_2_RECORD)"; exit 1; }; \
+	  diff <(git show $(RELEASE_1_2_RECORD):runs/signoff.csv | grep -E "$$pattern") <(grep -E "$$pattern" runs/signoff.csv) \
+	    || { echo "release 1.2's rows of runs/signoff.csv changed"; exit 1; }; \
+	  echo "release 1.2: $$rows rows of runs/signoff.csv unchanged"

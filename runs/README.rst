@@ -500,3 +500,13 @@ own cells, macros and partitions aside.
      - 
      - 3,309.7
      - `1.25 GHz grade trial <grade_trial.rst>`_
+   * - g1
+     - piu_part_1250
+     - GDS at 800 ps, clock stage's port window from the period (40.0 ps), 6 threads: SIGNOFF PASS (27 checks, with --record); port register skew 33.3 ps, IR 0.146%, 27.53 mW; own checks of the partition pass
+     - +7.1
+     - 0
+     - +9.8
+     - 0
+     - 0 markers
+     - 5,191.2
+     - `1.25 GHz grade partition <grade_partition.rst>`_

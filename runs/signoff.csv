@@ -56,6 +56,19 @@ piu_part,setup_slack_ns,0.030855
 piu_part,synth_cells,34810
 piu_part,timed_endpoints,18276
 piu_part,wire_length_um,189228
+piu_part_1250,bench_cycles_per_4_samples,1404
+piu_part_1250,cell_area_um2,5191.18
+piu_part_1250,core_area_um2,15712.1
+piu_part_1250,die_area_um2,15889.2
+piu_part_1250,excepted_endpoints,0
+piu_part_1250,exceptions,4
+piu_part_1250,hold_slack_ns,0.009818
+piu_part_1250,period_ns,0.8
+piu_part_1250,power_mw,27.5303
+piu_part_1250,setup_slack_ns,0.007149
+piu_part_1250,synth_cells,34801
+piu_part_1250,timed_endpoints,18276
+piu_part_1250,wire_length_um,191044
 piu_part_eco,bench_cycles_per_4_samples,1404
 piu_part_eco,cell_area_um2,5173.9
 piu_part_eco,core_area_um2,15712.1

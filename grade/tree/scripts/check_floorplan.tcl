@@ -135,11 +135,12 @@ if { $design == "piu_part" } {
 
 # HOLD CELLS
 # The routed partition's hold cells are those that hold repair inserted
-# (holdN) and those of the route-eco stage (eco_hold_N).
+# (holdN) and those of the route-eco stage (eco_hold_N), inside the kept
+# requantizer module too (u_requant/holdN).
 if { $design == "piu_part" && $stage == "6_final" } {
   set hold_cells 0
   foreach inst [$block getInsts] {
-    if { [regexp {^(hold[0-9]+|eco_hold_[0-9]+)$} [$inst getName]] } {
+    if { [regexp {^([^/]+/)?(hold[0-9]+|eco_hold_[0-9]+)$} [$inst getName]] } {
       incr hold_cells
     }
   }

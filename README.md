@@ -15,10 +15,34 @@ The target is ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
 ![The strip of release 1.1 (clean-7) as placement density: the top's own cells in the bands and the centre column, the four partitions moved toward it, the freed width at the ends](runs/piu_1_1_final.png)
 
+## 1.25 GHz grade (release 1.3, in progress)
+
+A second implementation of both levels for the 1.25 GHz bin, with release
+1.2's function, is being built beside the release: `piu_part_1250` and
+`piu_1250`, under the locked limits of those names (800 ps, the released
+uncertainty, the top's port budgets unchanged in ps) ([plan](doc/grade_1250.rst)).
+It is not signed off and not released. It is built in a tree of its own
+(`make grade-src`: the release's files, both locked patches, and the
+grade's copies under `grade/tree`), so that release 1.2 stays as it is:
+
+    make signoff-1250 NUM_THREADS=6            # both grade levels, sign-off and own checks
+    make grade-gds DESIGN=piu_part NUM_THREADS=6   # any target of the flow, in the grade's tree
+    make release-diff                          # release 1.2's files against 7dac8c8
+
+The trial at 800 ps ([record](runs/grade_trial.rst)) found no path class
+that needs an RTL change. The grade's partition (run g1,
+[record](runs/grade_partition.rst)) passes every sign-off check at 800 ps
+with setup +7.1 ps at SS, hold +9.8 ps at FF, port register skew 33.3 ps
+against the bar of 40.0 ps, IR 0.146% and 27.53 mW at the workload; its
+`record` check needs the grade's rows in `runs/signoff.csv`. The grade's
+top had not finished routing when this was written, and neither level has
+been through a clean run.
+
 ## Release 1.2
 
-Release 1.2 is commit 7dac8c8; the commits after it change only run
-records and documents. A pair without a value (an infinite or
+Release 1.2 is commit 7dac8c8; the commits after it change no file that
+release 1.2 builds or reads (`make release-diff` compares them), and add
+the 1.25 GHz grade beside it. A pair without a value (an infinite or
 NaN input) now carries the byte `8'h80` (-128) instead of 0, so that the
 top-MLP engine can tell it from a value of 0 ([plan](doc/eco_marker.rst)).
 It is a metal-only ECO on the requantization ECO's routed partition: the
@@ -252,8 +276,9 @@ the formal test of the started flag, the module proofs of two
 surviving mutants (`make test-survivors`), the bench with coverage (and mutants
 at the top) under `signoff run --only lock,design,bench,coverage[,mutants]`,
 the partition through global placement with its constraint, macro and
-supply checks and the floorplan check, and `signoff run --early` at both
-levels. From a fresh clone with an empty `HOME` it took about 20 minutes on
+supply checks and the floorplan check, `signoff run --early` at both
+levels, and the 1.25 GHz grade's top-level bench (`make ci-1250`: the lock
+from here, design and bench in the grade's tree, 58 s on this machine). From a fresh clone with an empty `HOME` it took about 20 minutes on
 this machine before coverage joined it.
 
 The flow, a level at a time (`DESIGN=piu_part` or `piu`). The clean runs of
