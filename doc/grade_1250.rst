@@ -119,7 +119,9 @@ output buffer, and the released pipeline takes 19. The grade may add at
 most two stages on a pair's path, partition and strip together. The trial
 found no class that calls for one at placement. One cycle is held for the
 fused multiply-add's alignment (a retimed cut), the other for the strip
-(a second band register on the ingress side). Either is spent only when a
+(a second band register on the result streams). A register ahead of the
+ingress skid lies before a pair's issue and costs no cycle of depth.
+Either cycle is spent only when a
 placed path report at 800 ps shows that the implementation cannot close
 the path, and then as the grade's RTL patch with its specification, model
 and bench changes. The throughput does not move with the depth, and the

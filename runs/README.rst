@@ -510,3 +510,13 @@ own cells, macros and partitions aside.
      - 0 markers
      - 5,191.2
      - `1.25 GHz grade partition <grade_partition.rst>`_
+   * - g1
+     - piu_1250
+     - global route at 800 ps with g1's partition views and the top's spare clusters (6 threads); setup misses on the ingress inputs behind hold cells, whose FF reference register is 47 ps ahead of the mean; detailed routing went on
+     - -44.8
+     - -2,171.6
+     - -7.0
+     - 
+     - 
+     - 3,328.7
+     - `1.25 GHz grade top <grade_top.rst>`_

@@ -120,10 +120,12 @@ Register crossing      >150        +83.1        Nothing further
 No class calls for an RTL change at this stage. The two spare cycles of
 depth (19 of 21 used) are held back: the first for the fused multiply-add
 (a retimed cut of its alignment, the partition's worst class), the second
-for the strip (a second band register on the ingress side of the top, where
-the top's inputs fail on the released layout). Neither is spent unless a
-placed path report at 800 ps shows that implementation cannot close the
-class.
+for the strip (a second band register on the result streams from a
+partition to the packer). Neither is spent unless a placed path report at
+800 ps shows that implementation cannot close the class. The top's inputs,
+where they fail on the released layout, need no cycle of depth: a plain
+input register ahead of the ingress skid lies before a pair's issue, from
+which the depth counts.
 
 Not run
 -------

@@ -1,0 +1,79 @@
+1.25 GHz grade top
+==================
+
+Run g1 of the grade's top started from synthesis with the views of g1's
+routed partition (``make grade-gds DESIGN=piu NUM_THREADS=6`` in the
+grade's tree, 951619b's files, from 02:05), with the top's spare clusters
+and otherwise the released top flow at 800 ps. This record covers it up to
+global route; detailed routing was still running when it was written.
+
+Placement
+---------
+
+The placed top has 21,095 cells (3,328.7 um2), 10.0% SLVT, and 132 spare
+cells in 12 clusters, four beside each of the ingress, the packer and the
+register block. With ideal clocks its worst setup is +0.4 ps.
+
+Clock tree
+----------
+
+::
+
+    Corner ss, worst setup and hold endpoints, placement parasitics, after repair
+    u_ingress.u_skid_gate.u_icg/ENA (ICGx4_ASAP7_75t_SL) 1221.93 1233.69  -11.76 (VIOLATED)
+    u_ingress.head_row_bias[15]_reg/D (SDFHx1_ASAP7_75t_L) 1327.71 1324.11    3.60 (MET)
+
+The tree left -109.4 ps of setup and -138.2 ps of hold before repair, and
+-11.8 ps of setup after it, at the skid clock gate's enable, which
+``in_valid`` drives. Hold repair inserted 2,549 cells for 2,074 endpoints.
+
+Global route
+------------
+
+::
+
+    worst slack max -63.2       (before repair)
+    tns max -142.6
+    worst slack min -68.7
+    worst slack max -44.8       (after repair)
+    tns max -2171.6
+    worst slack min -7.0
+    u_ingress.skid_data_q[100]_reg/D (SDFHx1_ASAP7_75t_L) 1339.59 1384.41  -44.82 (VIOLATED)
+    u_ingress.skid_data_q[45]_reg/D (SDFHx1_ASAP7_75t_L) 1339.28 1381.10  -41.82 (VIOLATED)
+    u_ingress.head_row_scale[3]_reg/D (SDFHx1_ASAP7_75t_L) 1348.39 1387.96  -39.57 (VIOLATED)
+
+Hold repair at global route found 839 endpoints and its cells cost setup
+on the top's input paths, the class that the trial found on clean-10's
+layout. Timed again on the saved database (SS and FF, global-route
+parasitics), ``in_data[100]`` reaches ``skid_data_q[100]`` through three
+HB4 cells (``hold9720``, ``hold6120``, ``hold6121``): 366.7 ps at SS, where
+setup misses by 17.9 ps, and 123.7 ps at FF, where hold passes by 43.0 ps,
+so one HB4 more than hold needs.
+
+The cause lies in the input's reference clock. The port budgets count from
+the register nearest the mean arrival at every corner, here
+``u_packer.g_stage[1].word_q[32]_reg``, clocked at 637.0 ps at SS and
+356.4 ps at FF, while the top's mean is 622.0 and 403.9 ps. The skid
+register, behind the skid gate's copy 3, is clocked at 588.3 ps at SS and
+436.0 ps at FF: 49 ps ahead of the reference at SS but 80 ps behind it at
+FF, because its branch has more wire and fewer cells than the reference
+register's. Each hold cell gives about three times its FF delay at SS, so
+every FF picosecond of that spread costs about three at SS on all 256
+``in_data`` bits and the side inputs.
+
+Next attempts
+-------------
+
+* Remove the hold cells that an input path does not need once the
+  database is final, in the grade's copy of the route-eco stage: a cell
+  whose FF delay is below the path's hold slack less a margin goes, where
+  the path misses setup.
+* Build the ingress skid and head branches with the same mix of cell and
+  wire delay as the tree's middle, so that their FF and SS arrivals keep
+  the reference's ratio, and aim them within the 40 ps window at both
+  corners.
+* If neither closes the class at global route, a plain input register
+  ahead of the skid, clocked at the mean, is a third patch with its
+  specification, model and bench changes. It adds no pair depth, since a
+  pair's depth counts from its issue in the partition, so both spare
+  cycles stay held.

@@ -34,9 +34,12 @@ that needs an RTL change. The grade's partition (run g1,
 [record](runs/grade_partition.rst)) passes every sign-off check at 800 ps
 with setup +7.1 ps at SS, hold +9.8 ps at FF, port register skew 33.3 ps
 against the bar of 40.0 ps, IR 0.146% and 27.53 mW at the workload; its
-`record` check needs the grade's rows in `runs/signoff.csv`. The grade's
-top had not finished routing when this was written, and neither level has
-been through a clean run.
+rows stand in `runs/signoff.csv`, and its own checks pass. The grade's
+top (run g1, [record](runs/grade_top.rst)) reached global route at
+-44.8 ps, on the ingress inputs, whose hold cells are sized against a
+reference register that sees the edge 47 ps ahead of the top's mean at FF;
+its detailed routing had not finished when this was written. Neither level
+has been through a clean run.
 
 ## Release 1.2
 
