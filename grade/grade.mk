@@ -17,8 +17,19 @@ GRADE_MAKE = $(MAKE) -C $(GRADE_SRC) -f Makefile NUM_THREADS=$(NUM_THREADS)
 .PHONY: grade-src
 
 # TREE
+# A checkout without git history (an exported copy) lays the tree from its
+# own files instead of GRADE_REV's.
+GRADE_GIT := $(shell git rev-parse --verify -q $(GRADE_REV) > /dev/null 2>&1 && echo yes)
+ifeq ($(GRADE_GIT),yes)
+grade_files = git ls-tree -r $(GRADE_REV) -- $(ECO_TREE)
+grade_export = git archive $(GRADE_REV) | tar -x -C $(1)
+else
+grade_files = find $(ECO_TREE) -type f -print0 | sort -z | xargs -0 sha256sum
+grade_export = tar -c --exclude=./build --exclude=./.git . | tar -x -C $(1)
+endif
+
 $(GRADE_DIR)/stamps/src: FORCE
-	$(call stamp_of,git ls-tree -r $(GRADE_REV) -- $(ECO_TREE) && sha256sum $(GRADE_PATCHES) $(GRADE_OVERLAY))
+	$(call stamp_of,$(grade_files) && sha256sum $(GRADE_PATCHES) $(GRADE_OVERLAY))
 
 # A run in the tree holds its lock, and a new tree is never laid under it.
 $(GRADE_SRC)/.grade_key: $(GRADE_DIR)/stamps/src
@@ -26,7 +37,7 @@ $(GRADE_SRC)/.grade_key: $(GRADE_DIR)/stamps/src
 	  || { echo "$(GRADE_SRC) is in use by a run and its files have changed" >&2; exit 1; }
 	+rm -rf $(GRADE_SRC) $(GRADE_SRC).new
 	+mkdir -p $(GRADE_SRC).new $(GRADE_BUILD)
-	+git archive $(GRADE_REV) | tar -x -C $(GRADE_SRC).new
+	+$(call grade_export,$(GRADE_SRC).new)
 	+for patch in $(GRADE_PATCHES); do \
 	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(GRADE_SRC).new -i $(abspath $$patch) || exit 1; \
 	done
