@@ -131,3 +131,12 @@ release-diff:
 	  diff <(git show $(RELEASE_1_2_RECORD):runs/signoff.csv | grep -E "$$pattern") <(grep -E "$$pattern" runs/signoff.csv) \
 	    || { echo "release 1.2's rows of runs/signoff.csv changed"; exit 1; }; \
 	  echo "release 1.2: $$rows rows of runs/signoff.csv unchanged"
+
+# HAND-OFF
+# The released hand-off in the tree, from the grade's own partition (the
+# grade has no ECO partition) and with no metal ECO set, into
+# GRADE_BUILD/handoff.
+.PHONY: handoff-1250
+
+handoff-1250: gds-1250
+	+flock -s $(GRADE_DIR)/tree.lock $(GRADE_MAKE) handoff HANDOFF_PART_DIR=build/piu_part HANDOFF_METAL_DIR=

@@ -67,7 +67,10 @@ Next attempts
 * Remove the hold cells that an input path does not need once the
   database is final, in the grade's copy of the route-eco stage: a cell
   whose FF delay is below the path's hold slack less a margin goes, where
-  the path misses setup.
+  the path misses setup. A scratch session that tried this on the global
+  route database (placement parasitics, 21 endpoints failing at -9.8 ps)
+  crashed twice with signal 11 while it walked the failing paths' points,
+  so it gave no figure yet.
 * Build the ingress skid and head branches with the same mix of cell and
   wire delay as the tree's middle, so that their FF and SS arrivals keep
   the reference's ratio, and aim them within the 40 ps window at both
