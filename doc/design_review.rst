@@ -417,9 +417,9 @@ plusargs (``test=...``).
        on a patched tree, and with its own coverage and mutants it would
        take CI well past its aim of 20 minutes.
      - medium
-     - CI adds only the grade's top-level sign-off bench (``lock`` from the
-       project's root, ``design`` and ``bench`` from the grade's tree).
-       Mutants and coverage of the grade run in ``make signoff-1250``.
+     - CI adds only the grade's top-level sign-off bench (``lock``,
+       ``design`` and ``bench``, run in the grade's tree). Mutants and
+       coverage of the grade run in ``make signoff-1250``.
      - CI's time on the landing that adds the grade
 
 Checked and not reported
