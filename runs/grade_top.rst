@@ -5,7 +5,8 @@ Run g1 of the grade's top started from synthesis with the views of g1's
 routed partition (``make grade-gds DESIGN=piu NUM_THREADS=6`` in the
 grade's tree, 951619b's files, from 02:05), with the top's spare clusters
 and otherwise the released top flow at 800 ps. This record covers it up to
-global route; detailed routing was still running when it was written.
+detailed routing; the route-eco stage was still running when it was
+written.
 
 Placement
 ---------
@@ -60,6 +61,18 @@ FF, because its branch has more wire and fewer cells than the reference
 register's. Each hold cell gives about three times its FF delay at SS, so
 every FF picosecond of that spread costs about three at SS on all 256
 ``in_data`` bits and the side inputs.
+
+Detailed route
+--------------
+
+Detailed routing ended with 0 violations. On the extracted wires, before
+the route-eco stage's repair, the top read:
+
+::
+
+    before the ECO: func  setup -38.9 ps (98 endpoints), hold -10.5 ps (20 endpoints), slew 11, capacitance 0
+    before the ECO: shift setup +5126.2 ps (0 endpoints), hold -5.8 ps (2 endpoints), slew 11, capacitance 0
+    post-route balance: partition clock pins from their target before the post-route balance: ss +24.9 +29.9 +21.4 +16.8; tt +10.6 +14.9 +7.8 +3.8; ff -0.0 +3.8 -2.5 -6.1 (2723 ps2)
 
 Next attempts
 -------------

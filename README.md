@@ -281,7 +281,9 @@ at the top) under `signoff run --only lock,design,bench,coverage[,mutants]`,
 the partition through global placement with its constraint, macro and
 supply checks and the floorplan check, `signoff run --early` at both
 levels, and the 1.25 GHz grade's top-level bench in the grade's tree
-(`make ci-1250`, about a minute on this machine). From a fresh clone with an empty `HOME` it took about 20 minutes on
+(`make ci-1250`, about a minute on this machine). With it, `.ci/run` from a
+fresh clone with an empty `HOME` took 1,096 s here, beside a flow run at 6
+threads. From a fresh clone with an empty `HOME` it took about 20 minutes on
 this machine before coverage joined it.
 
 The flow, a level at a time (`DESIGN=piu_part` or `piu`). The clean runs of
