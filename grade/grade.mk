@@ -140,3 +140,17 @@ release-diff:
 
 handoff-1250: gds-1250
 	+flock -s $(GRADE_DIR)/tree.lock $(GRADE_MAKE) handoff HANDOFF_PART_DIR=build/piu_part HANDOFF_METAL_DIR=
+
+# PICTURES
+# Each level's final layout drawn at 700 px and reduced to 480 px and 16
+# colours for runs/, where a full-size drawing would be over a megabyte.
+.PHONY: pictures-1250
+
+pictures-1250: gds-1250
+	@mkdir -p $(GRADE_BUILD)/pictures
+	for level in piu_part piu; do \
+	  (cd $(GRADE_SRC) && DESIGN=$$level BUILD_DIR=build/$$level PICTURE_WIDTH=700 \
+	    PICTURE_OUT=$(abspath $(GRADE_BUILD))/pictures/$$level.png \
+	    $(OPENROAD) $(abspath grade/picture.tcl)) > $(GRADE_BUILD)/pictures/$$level.log 2>&1 || exit 1; \
+	  convert $(GRADE_BUILD)/pictures/$$level.png -resize 480x -colors 16 runs/$${level}_1250_final.png || exit 1; \
+	done
