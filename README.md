@@ -29,6 +29,8 @@ grade's copies under `grade/tree`), so that release 1.2 stays as it is:
     make grade-gds DESIGN=piu_part NUM_THREADS=6   # any target of the flow, in the grade's tree
     make release-diff                          # release 1.2's files against 7dac8c8
 
+![The grade's routed partition (run g1), on the released 124.4 um die](runs/piu_part_1250_final.png)
+
 The trial at 800 ps ([record](runs/grade_trial.rst)) found no path class
 that needs an RTL change. The grade's partition (run g1,
 [record](runs/grade_partition.rst)) passes every sign-off check at 800 ps
