@@ -74,9 +74,20 @@ the route-eco stage's repair, the top read:
     before the ECO: shift setup +5126.2 ps (0 endpoints), hold -5.8 ps (2 endpoints), slew 11, capacitance 0
     post-route balance: partition clock pins from their target before the post-route balance: ss +24.9 +29.9 +21.4 +16.8; tt +10.6 +14.9 +7.8 +3.8; ff -0.0 +3.8 -2.5 -6.1 (2723 ps2)
 
+The stage reads the SDC before it has parasitics, so the reference
+register is chosen on clock arrivals without wires. Read again after
+``estimate_parasitics -global_routing``, as sign-off reads it after the
+SPEF, the SDC names ``u_ingress.meta_bias_q[7]_reg`` instead, and the same
+path reads -46.0 ps of setup at SS and +62.8 ps of hold at FF. The hold
+cells are then further from what the path needs, and one HB4 less (about
+37 ps at FF and 110 ps at SS on this path) would meet both.
+
 Next attempts
 -------------
 
+* Read the SDC after the parasitics in the grade's copies of the global
+  route and route-eco stages, so that the flow's reference register is the
+  one that sign-off picks.
 * Remove the hold cells that an input path does not need once the
   database is final, in the grade's copy of the route-eco stage: a cell
   whose FF delay is below the path's hold slack less a margin goes, where
