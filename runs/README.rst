@@ -512,11 +512,11 @@ own cells, macros and partitions aside.
      - `1.25 GHz grade partition <grade_partition.rst>`_
    * - g1
      - piu_1250
-     - global route at 800 ps with g1's partition views and the top's spare clusters (6 threads); setup misses on the ingress inputs behind hold cells, whose FF reference register is 47 ps ahead of the mean; detailed routing went on
-     - -44.8
-     - -2,171.6
-     - -7.0
+     - global route at 800 ps with g1's partition views and the top's spare clusters (6 threads): -44.8 ps, TNS -2,171.6 ps, hold -7.0 ps, on the ingress inputs behind hold cells; detailed route 0 violations; the route-eco stage's second round started from -33.1 ps (208 endpoints); not signed off
+     - -33.1
      - 
      - 
+     - 0
+     - 0 violations
      - 3,328.7
      - `1.25 GHz grade top <grade_top.rst>`_

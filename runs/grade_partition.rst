@@ -4,8 +4,8 @@
 Run g1 took the grade's partition from its placed database (trial g0's,
 whose synthesis and placement it keeps byte for byte) through the clock
 tree, routing, the route-eco stage and GDS at 800 ps, in the grade's tree
-at 951619b's files (``make grade-gds grade-abstract DESIGN=piu_part
-NUM_THREADS=6``, 01:00 to 01:43). The only flow change against release 1.2
+at 1a94b0d's files (``make grade-gds grade-abstract DESIGN=piu_part
+NUM_THREADS=6``, 23:43 to 00:38). The only flow change against release 1.2
 is the clock stage's port window, which now comes from the SDC's period
 (40.0 ps at 800 ps, against the released 44.4 ps). Sign-off ran from the
 grade's tree (``signoff run signoff/piu_part_1250.toml -j 8``, 9 minutes).

@@ -3,7 +3,7 @@
 
 Run g1 of the grade's top started from synthesis with the views of g1's
 routed partition (``make grade-gds DESIGN=piu NUM_THREADS=6`` in the
-grade's tree, 951619b's files, from 02:05), with the top's spare clusters
+grade's tree, 951619b's files, from 01:44), with the top's spare clusters
 and otherwise the released top flow at 800 ps. This record covers it up to
 detailed routing; the route-eco stage was still running when it was
 written.
@@ -74,7 +74,16 @@ the route-eco stage's repair, the top read:
     before the ECO: shift setup +5126.2 ps (0 endpoints), hold -5.8 ps (2 endpoints), slew 11, capacitance 0
     post-route balance: partition clock pins from their target before the post-route balance: ss +24.9 +29.9 +21.4 +16.8; tt +10.6 +14.9 +7.8 +3.8; ff -0.0 +3.8 -2.5 -6.1 (2723 ps2)
 
-The stage reads the SDC before it has parasitics, so the reference
+The route-eco stage balanced the partition clock pins in one round (7
+cells changed, the pins within 5.4 ps of their targets at every corner) and
+then repaired on the extracted wires. Its first setup repair stopped with
+``RSZ-0062`` (unable to repair all setup violations) at -3.0 ps on the head
+clock gate's enable, and after its reroute the second round started from
+-33.1 ps at ``u_ingress.head_second_reg/D`` with 208 endpoints failing.
+The stage, and the final stage after it, were still running at the
+record's time, so the top has not been through sign-off.
+
+At global route, the stage reads the SDC before it has parasitics, so the reference
 register is chosen on clock arrivals without wires. Read again after
 ``estimate_parasitics -global_routing``, as sign-off reads it after the
 SPEF, the SDC names ``u_ingress.meta_bias_q[7]_reg`` instead, and the same

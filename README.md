@@ -39,9 +39,10 @@ against the bar of 40.0 ps, IR 0.146% and 27.53 mW at the workload; its
 rows stand in `runs/signoff.csv`, and its own checks pass. The grade's
 top (run g1, [record](runs/grade_top.rst)) reached global route at
 -44.8 ps, on the ingress inputs, whose hold cells are sized against a
-reference register that sees the edge 47 ps ahead of the top's mean at FF;
-its detailed routing had not finished when this was written. Neither level
-has been through a clean run.
+reference register that sees the edge 47 ps ahead of the top's mean at FF
+and so hold more than their paths need; after detailed routing its
+route-eco stage still missed setup on the ingress (-33.1 ps), and it has
+not been signed off. Neither level has been through a clean run.
 
 ## Release 1.2
 
