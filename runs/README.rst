@@ -512,8 +512,8 @@ own cells, macros and partitions aside.
      - `1.25 GHz grade partition <grade_partition.rst>`_
    * - g1
      - piu_1250
-     - global route at 800 ps with g1's partition views and the top's spare clusters (6 threads): -44.8 ps, TNS -2,171.6 ps, hold -7.0 ps, on the ingress inputs behind hold cells; detailed route 0 violations; the route-eco stage's second round started from -33.1 ps (208 endpoints); not signed off
-     - -33.1
+     - global route at 800 ps with g1's partition views and the top's spare clusters (6 threads): -44.8 ps, TNS -2,171.6 ps, hold -7.0 ps, on the ingress inputs behind hold cells; detailed route 0 violations; the route-eco stage's second round went from -33.1 ps (208 endpoints) to -3.6 ps and stopped on RSZ-0074 (net u_ingress.head_load routed to 1 of 4 pins); no final database, not signed off
+     - -3.6
      - 
      - 
      - 0

@@ -4,9 +4,8 @@
 Run g1 of the grade's top started from synthesis with the views of g1's
 routed partition (``make grade-gds DESIGN=piu NUM_THREADS=6`` in the
 grade's tree, 951619b's files, from 01:44), with the top's spare clusters
-and otherwise the released top flow at 800 ps. This record covers it up to
-detailed routing; the route-eco stage was still running when it was
-written.
+and otherwise the released top flow at 800 ps. This record covers it to the
+route-eco stage, which stopped on an error in its second round.
 
 Placement
 ---------
@@ -80,8 +79,17 @@ then repaired on the extracted wires. Its first setup repair stopped with
 ``RSZ-0062`` (unable to repair all setup violations) at -3.0 ps on the head
 clock gate's enable, and after its reroute the second round started from
 -33.1 ps at ``u_ingress.head_second_reg/D`` with 208 endpoints failing.
-The stage, and the final stage after it, were still running at the
-record's time, so the top has not been through sign-off.
+That repair reached -3.6 ps (33 endpoints, at the head clock gate's
+enable and ``head_data_q``), and the stage then stopped:
+
+::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_25646_/Y' and net 'u_ingress.head_load' at grid (351975, 115425): found route to 1 pins, expected 4
+    Error: route_eco.tcl, 348 RSZ-0074
+
+The stage left only ``5_3_eco_unchecked.odb``, so the top has no final
+database and has not been through sign-off. The net is the ingress head
+load, one of those that the repair had buffered in the round.
 
 At global route, the stage reads the SDC before it has parasitics, so the reference
 register is chosen on clock arrivals without wires. Read again after
@@ -94,6 +102,10 @@ cells are then further from what the path needs, and one HB4 less (about
 Next attempts
 -------------
 
+* Find why the second round's incremental global route left
+  ``u_ingress.head_load`` with a route to one of its four pins, and make
+  the grade's copy of the stage reroute such a net before the repair
+  reads it.
 * Read the SDC after the parasitics in the grade's copies of the global
   route and route-eco stages, so that the flow's reference register is the
   one that sign-off picks.

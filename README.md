@@ -41,8 +41,9 @@ top (run g1, [record](runs/grade_top.rst)) reached global route at
 -44.8 ps, on the ingress inputs, whose hold cells are sized against a
 reference register that sees the edge 47 ps ahead of the top's mean at FF
 and so hold more than their paths need; after detailed routing its
-route-eco stage still missed setup on the ingress (-33.1 ps), and it has
-not been signed off. Neither level has been through a clean run.
+route-eco stage reached -3.6 ps on the ingress and then stopped on a tool
+error (RSZ-0074), so the top has no final database and has not been
+signed off. Neither level has been through a clean run.
 
 ## Release 1.2
 
