@@ -102,6 +102,12 @@ count. A sample with no complete row closes with ``F`` = 1, and the elements
 of row 0 that did not arrive are sent as zero. Every opened sample gives
 exactly one output vector, in the order in which the samples were opened.
 
+The core sets ``STATUS.FRAME`` at most 3 ``clk`` cycles after the beat that
+sets it, except for one case. A first beat of row 0 waits in the ingress
+until its sample can open on a partition (see Partition ports), and the
+ingress takes at most one more beat behind it. That beat is checked only once
+the sample has opened, so its ``FRAME`` can come much later.
+
 Scale of a sample
 ~~~~~~~~~~~~~~~~~
 
@@ -114,7 +120,8 @@ Egress
 
 A word is transferred on a rising edge of ``clk`` at which ``out_valid`` and
 ``out_ready`` are both high. Once ``out_valid`` is high, it stays high and
-``out_data`` and ``out_last`` stay unchanged until the word is taken.
+``out_data`` and ``out_last`` stay unchanged until the word is taken. The
+delay from a sample's last beat to its first word is free.
 
 A sample's output vector has ``N = 64 + F(F-1)/2`` bytes, sent in
 ``ceil(N/16)`` words. Byte ``n`` is in word ``n/16`` at
@@ -141,9 +148,13 @@ A transfer completes on a rising edge of ``reg_clk`` at which ``reg_req``
 and ``reg_ack`` are both high. The requester holds ``reg_we``, ``reg_addr``
 and ``reg_wdata`` unchanged from raising ``reg_req`` until that edge.
 ``reg_ack`` is never high in two cycles in a row, so a ``reg_req`` held high
-makes one transfer every second cycle at best. ``reg_rdata`` is the read
-data in the cycle of ``reg_ack`` and zero for a write. Address bits ``[1:0]``
-are ignored. An unmapped address reads zero and ignores writes.
+makes one transfer every second cycle at best. A transfer completes on the
+second rising edge of ``reg_clk`` after ``reg_req`` rises, or after the
+previous transfer while ``reg_req`` stays high (after a register reset, see
+Resets). ``reg_rdata`` is the read data in the cycle of ``reg_ack`` and zero
+for a write. A read returns the register as it stood in the cycle before
+``reg_ack`` rose. Address bits ``[1:0]`` are ignored. An unmapped address
+reads zero and ignores writes.
 
 =======  ==========  ======  ================  ==================================
 Address  Name        Access  Reset             Content
@@ -169,17 +180,21 @@ Bit       Name         Access  Set when
 ``FRAME`` and ``SPECIAL`` are kept in the core and read through
 synchronizers, so a read shows an event from at most 4 ``reg_clk`` cycles
 earlier. Writing 1 to one of them clears it in the core. A clear and an
-event in the same core cycle leave the bit set.
+event in the same core cycle leave the bit set. ``SPECIAL`` is set in the
+core before the first word of the vector that holds the defined byte is sent.
 
 The core holds its own copy of ``SCALE``. The register side sends it across
 on a request and acknowledge handshake whenever the register differs from the
 value last acknowledged, whenever a clear is requested, after a register
 reset, and whenever the core reports that it holds no valid copy (after a core
-reset). ``PENDING`` is 1 from the edge that completes the write, or from the
-assertion of ``reg_rst_n``, until such a transfer has finished and the copy
-matches the register. It also reads 1 after a core reset, from at most 3
-``reg_clk`` cycles after ``rst_n`` falls until the transfer after the release
-has finished, because the core then holds no valid copy. While the core sees
+reset). ``PENDING`` is 1 from the edge that completes a write that changes
+``SCALE`` or requests a clear, or from the assertion of ``reg_rst_n``, until
+such a transfer has finished and the copy matches the register. A write of
+the value that ``SCALE`` already holds, or a ``STATUS`` write with bits 0 and
+1 both 0, starts no transfer and leaves ``PENDING`` as it is. ``PENDING``
+also reads 1 after a core reset, from at most 3 ``reg_clk`` cycles and 3
+``clk`` cycles after ``rst_n`` falls until the transfer after the release has
+finished, because the core then holds no valid copy. While the core sees
 ``PENDING`` as 1 (up to 3 ``clk`` cycles late), ``in_ready`` is low. So:
 
 * a sample whose first beat is accepted before the write's edge uses the old
@@ -213,7 +228,9 @@ Reset            Minimum length      Effect
                                      reset ``SCALE``. Samples in flight keep their scale
                                      and finish. ``in_ready`` is low from at most 3
                                      ``clk`` cycles after the assertion until the
-                                     transfer has finished.
+                                     transfer has finished. A clear that has not
+                                     reached the core when ``reg_rst_n`` asserts may
+                                     be lost.
 both             both lengths        As both together. The first transfer after the
                                      later release loads the register's value.
 ===============  ==================  ===================================================
