@@ -109,22 +109,28 @@ own-checks-1250: gds-1250
 # RELEASE 1.2 UNCHANGED
 # Every file of the release commit that a build, check or configuration of
 # release 1.2 can read must be as released: all of them but the documents
-# and run records, less the interface specification, which the design
-# files name. The sign-off record also holds the grade's rows, so only the
+# and run records. The interface specification, which the design files
+# name, is compared with its corrected text (RELEASE_1_2_SPEC), which
+# states release 1.2's behaviour where the released text was wrong or
+# silent. The sign-off record also holds the grade's rows, so only the
 # rows of release 1.2's six configurations are compared there, against the
 # commit that recorded the release run's figures.
 RELEASE_1_2_RECORD := 021f45e
 space := $(subst ,, )
 RELEASE_1_2_NAMES := piu_part piu piu_part_eco piu_eco piu_part_metal_eco piu_metal_eco
 RELEASE_1_2 := 7dac8c8
+RELEASE_1_2_SPEC := 44a6bb2
 .PHONY: release-diff
 
 release-diff:
-	@files=$$(git ls-tree -r --name-only $(RELEASE_1_2) | grep -Ev '^(doc/|runs/|README\.md$$|\.ci/)'; echo doc/interface.rst); \
+	@files=$$(git ls-tree -r --name-only $(RELEASE_1_2) | grep -Ev '^(doc/|runs/|README\.md$$|\.ci/)'); \
 	  count=$$(echo "$$files" | wc -l); \
 	  changed=$$(git diff --name-only $(RELEASE_1_2) -- $$files); \
 	  if [ -n "$$changed" ]; then echo "changed since release 1.2:"; echo "$$changed"; exit 1; fi; \
 	  echo "release 1.2: $$count files unchanged against $(RELEASE_1_2)"
+	@git diff --quiet $(RELEASE_1_2_SPEC) -- doc/interface.rst \
+	  || { echo "doc/interface.rst changed since its correction $(RELEASE_1_2_SPEC)"; exit 1; }; \
+	  echo "release 1.2: doc/interface.rst unchanged against $(RELEASE_1_2_SPEC)"
 	@pattern='^($(subst $(space),|,$(RELEASE_1_2_NAMES))),'; \
 	  rows=$$(git show $(RELEASE_1_2_RECORD):runs/signoff.csv | grep -Ec "$$pattern"); \
 	  test "$$rows" -gt 0 || { echo "no release 1.2 rows in runs/signoff.csv at $(RELEASE_1_2_RECORD)"; exit 1; }; \

@@ -27,7 +27,7 @@ grade's copies under `grade/tree`), so that release 1.2 stays as it is:
 
     make signoff-1250 NUM_THREADS=6            # both grade levels, sign-off and own checks
     make grade-gds DESIGN=piu_part NUM_THREADS=6   # any target of the flow, in the grade's tree
-    make release-diff                          # release 1.2's files against 7dac8c8
+    make release-diff                          # release 1.2's files against 7dac8c8, its specification against 44a6bb2
 
 ![The grade's routed partition (run g1), on the released 124.4 um die](runs/piu_part_1250_final.png)
 
@@ -49,7 +49,12 @@ signed off. Neither level has been through a clean run.
 
 Release 1.2 is commit 7dac8c8; the commits after it change no file that
 release 1.2 builds or reads (`make release-diff` compares them), and add
-the 1.25 GHz grade beside it. A pair without a value (an infinite or
+the 1.25 GHz grade beside it. Its interface specification was corrected
+in 44a6bb2, where the released text was wrong (when `PENDING` reads 1
+after a core reset) or silent (register transfer latency, when a read
+takes its value, which writes start a transfer, when `FRAME` and
+`SPECIAL` are set, a clear lost at a register reset, the egress delay);
+the design it describes is unchanged. A pair without a value (an infinite or
 NaN input) now carries the byte `8'h80` (-128) instead of 0, so that the
 top-MLP engine can tell it from a value of 0 ([plan](doc/eco_marker.rst)).
 It is a metal-only ECO on the requantization ECO's routed partition: the
