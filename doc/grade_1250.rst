@@ -158,6 +158,15 @@ Changes from release 1.2
 * The top places spare cells.
 * The power goal of the partition scales with the clock, as the SRAM power
   of the limits does (31.1 mW against 28.0 mW). The cell goal stays.
+* The top's global-route stage reads the SDC again once it has the routed
+  estimates, so that the input budgets count from the register that
+  sign-off picks, and then shrinks hold cells (HB4 to HB1) on paths below
+  20 ps of setup while their hold slack stays at 15 ps or more in both
+  modes (the top's run g1; the partition keeps the released stage, with
+  which it passed).
+* A repair of the top's second route-eco round that stops on a tool error
+  no longer ends the stage; the round legalizes and reroutes what it
+  changed, and a net left without wires still fails the stage.
 
 Any further change follows the trial's classes and is recorded with the run
 that called for it (see the run records under "1.25 GHz grade").

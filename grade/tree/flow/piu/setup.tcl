@@ -45,5 +45,10 @@ set scan_domains {clk {32 33 34} reg_clk {35}}
 set spare_cells 1                      ;# clusters for a metal-only ECO at the top
 set utilization_band {0.0 0.54}            ;# own cells over the area outside the macros
 
+# GLOBAL ROUTE
+set route_sdc_after_parasitics 1       ;# input budgets' reference picked on routed wires
+set hold_trim_setup_goal 20.0          ;# ps, hold cells on paths below it may shrink
+set hold_trim_hold_floor 15.0          ;# ps, hold slack they keep (flow margin + 5 for flat timing)
+
 # REPORTS
 set picture_density 1                  ;# own cells too small to draw at this scale
