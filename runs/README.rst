@@ -520,3 +520,13 @@ own cells, macros and partitions aside.
      - 0 violations
      - 3,328.7
      - `1.25 GHz grade top <grade_top.rst>`_
+   * - g2
+     - piu_1250
+     - GDS attempt at 800 ps, c342920's files (6 threads): SDC read again on the routed estimates and hold cells shrunk at global route (-27.6 ps, TNS -49.0 ps, hold -8.6 ps); detailed route 0 violations; route-eco first round func -5.9 ps (1 endpoint, head clock gate enable), hold +9.7 ps, shift clean; second round stopped on RSZ-0074 (u_ingress.head_load) and OpenROAD on signal 11; no final database, not signed off
+     - -5.9
+     - 1
+     - +9.7
+     - 0
+     - 0 violations
+     - 
+     - `1.25 GHz grade top <grade_top.rst>`_

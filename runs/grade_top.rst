@@ -1,6 +1,9 @@
 1.25 GHz grade top
 ==================
 
+Runs g1 and g2 of the grade's top are recorded here; g2 follows g1's
+findings.
+
 Run g1 of the grade's top started from synthesis with the views of g1's
 routed partition (``make grade-gds DESIGN=piu NUM_THREADS=6`` in the
 grade's tree, 951619b's files, from 01:44), with the top's spare clusters
@@ -125,3 +128,78 @@ Next attempts
   specification, model and bench changes. It adds no pair depth, since a
   pair's depth counts from its issue in the partition, so both spare
   cycles stay held.
+
+Run g2
+------
+
+Run g2 started from synthesis with c342920's files (``make -f Makefile
+DESIGN=piu NUM_THREADS=6 gds`` in the grade's tree, 21:31 to 23:16), on a
+partition rebuilt from 1a94b0d's files in this run's build folder, whose
+sign-off gave the same figures as g1's (SIGNOFF PASS piu_part_1250, 28
+checks: setup +7.1 ps SS, hold +9.8 ps FF, 27.53 mW). The grade's copy of
+the global-route stage changes only the top (its new steps are gated by the
+top's settings), so the partition's global route was not run again
+(``-o build/piu_part/5_1_grt.odb``). Against g1 the top's global-route stage
+reads the SDC again on the routed estimates and then shrinks hold cells on
+paths below 20 ps of setup while their hold stays at 15 ps, and the second
+route-eco round goes on when a repair stops on a tool error.
+
+Placement and the tree are as in g1 (the stages' inputs are unchanged):
+after the tree -11.8 ps at the skid clock gate's enable, 2,549 hold cells
+for 2,074 endpoints.
+
+::
+
+    global route, before repair   worst setup -54.7 ps, TNS -218.5 ps, worst hold -68.7 ps
+    hold cell trim: 304 candidates below 20.0 ps of setup, 131 resized, 0 undone for shift hold
+    global route, after repair    worst setup -27.6 ps, TNS -49.0 ps, worst hold -8.6 ps
+    u_ingress.u_skid_gate.u_icg/ENA (ICGx4_ASAP7_75t_SL)  -27.56 (VIOLATED)
+    u_ingress.close_scale_q[10]_reg/D (SDFHx1_ASAP7_75t_L) -19.90 (VIOLATED)
+
+Read after the routed estimates, the SDC leaves the input class about
+where sign-off puts it: hold repair at global route inserted 608 cells, and
+the total negative slack fell from -2,171.6 ps (g1) to -49.0 ps. The worst
+hold, -8.6 ps at ``core_ack_reg/SI`` at FF, is a scan path behind three
+HB4 cells that holds by +12.6 ps on placement estimates of the same
+database.
+
+What remains is the skid clock gate's first copy, ``u_icg``: its sinks
+are the 34 ``skid_scale_q`` registers, which the placer puts at the
+strip's south edge beside the scale's source, so the gate sits at y =
+4.9 um while its enable comes from ``in_valid`` on the north edge. On
+placement estimates the enable arrives through an input buffer, an AND5,
+an OA21 and a BUFx16f wire buffer with 84.5 ps of the path spent going
+south, and misses by 16.9 ps; the five other copies, on the north edge,
+pass by 14.9 to 34.8 ps. The head gate's first copy also sits in the
+south with the 32 ``head_scale_q`` registers (+12.7 ps there).
+
+Detailed routing ended with 0 violations (22:03 to 22:40). The route-eco
+stage read, on the extracted wires:
+
+::
+
+    before the ECO: func  setup -7.9 ps (1 endpoints), hold -12.2 ps (14 endpoints), slew 4, capacitance 0
+    before the ECO: shift setup +5130.5 ps (0 endpoints), hold -3.8 ps (2 endpoints), slew 4, capacitance 0
+    after the ECO:  func  setup -5.9 ps (1 endpoints), hold +9.7 ps (0 endpoints), slew 0, capacitance 0
+    after the ECO:  shift setup +5098.3 ps (0 endpoints), hold +10.3 ps (0 endpoints), slew 0, capacitance 0
+
+After the first round one endpoint missed, ``u_ingress.u_head_gate.u_icg/ENA``
+by 5.9 ps. The second round's setup repair stopped at once with RSZ-0074 on
+the same net as in g1 (``u_ingress.head_load``, routed to 1 of its 4 pins
+by the incremental global route) before it changed any cell. The round went
+on as g2's stage now lets it, with no cell changed, and OpenROAD then
+stopped with signal 11 in the round's reroute. The stage left only
+``5_3_eco_unchecked.odb``, so g2 has no final database and no sign-off.
+
+Next attempts after g2
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Run the second round only when it has a cell to change, and build its
+  global routes afresh from the first round's database (a new session
+  reading ``5_3_eco_unchecked.odb``) instead of reusing the incremental
+  router's routes, which twice held ``u_ingress.head_load`` with a route to
+  one of its four pins.
+* Keep the ingress's scale registers (``skid_scale_q``, ``head_scale_q``)
+  with the rest of the ingress at the north edge, or give the first copy of
+  each of the two gates a clock that arrives later by what the enable
+  lacks, so that the gates' enables from ``in_valid`` stop missing.

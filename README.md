@@ -43,7 +43,13 @@ reference register that sees the edge 47 ps ahead of the top's mean at FF
 and so hold more than their paths need; after detailed routing its
 route-eco stage reached -3.6 ps on the ingress and then stopped on a tool
 error (RSZ-0074), so the top has no final database and has not been
-signed off. Neither level has been through a clean run.
+signed off. Its run g2, which reads the SDC again on the routed estimates
+and shrinks hold cells that a path does not need, reached global route at
+-27.6 ps (TNS -49.0 ps against -2,171.6 ps) and, after detailed routing and
+the route-eco stage's first round, -5.9 ps at one endpoint (the head clock
+gate's enable from `in_valid`) with hold and shift clean; its second round
+stopped on the same tool error and OpenROAD then crashed (signal 11), so
+the top is still not signed off. Neither level has been through a clean run.
 
 ## Release 1.2
 
